@@ -1,0 +1,760 @@
+===============
+Skardu-RXR plan
+===============
+
+Skardu-RXR is the receive reassembler of one 400G port of the fabric NIC. The
+packets of a message are sprayed over many fabric paths and arrive in any order
+on a 512-bit receive stream. Each packet carries a message ID, an offset and a
+length in 64-byte lines. The payload waits in a staging buffer while the header
+goes to one of four tracker slices, which merges it into its message's set of
+received extents and returns a verdict. Accepted payload is translated through
+a buffer table and written to host memory over a 512-bit AXI4 write port. When a
+message is whole and its last host write has been answered, a completion record
+leaves on a 128-bit stream.
+
+The block runs at 1.05 GHz in ASAP7. It sustains one 512-bit beat and one header
+a cycle, including unbroken runs of one-line packets to one message. Ports,
+field layouts and the ordering rules seen from outside are in the Skardu-RXR
+interface specification.
+
+Data flow
+=========
+
+A packet takes this path through the block:
+
+#. The placement partition parses the header on ``rx_tuser`` and writes the
+   beats into the staging buffer as they arrive.
+#. At the packet's last beat, once the beat count has been checked, the header
+   goes to the top's header intake.
+#. The top's hub hashes the message ID to a slice and sends the header there.
+   Configuration and malformed packets reach no slice.
+#. The slice reads the message's context and extent set, merges the new extent
+   and returns a verdict. It writes the result back and queues a completion
+   record when the message closes.
+#. The top returns verdicts to the placement partition in header order.
+#. The placement partition drops the staged beats of a rejected packet. For an
+   accepted packet it translates the buffer handle, rotates the data to the host
+   line alignment and issues the host writes.
+#. When the packet that completed a message retires (its last B response has
+   returned), the placement partition sends a completion token to the top. The
+   top's completion arbiter releases the slice's record against that token.
+
+Message posts from the host enter on the ``msg_`` port and take the same
+request path into their slice.
+
+Levels and instances
+====================
+
+The block has two partition types under one top. The four slices are copies of
+one master with no parameter override at the instance.
+
+===================  =============  ============================  ================  =======================================
+level                module         instances                     cells (estimate)  SRAM macros
+===================  =============  ============================  ================  =======================================
+top                  ``rxr_top``    1                             30,000 own        none
+placement partition  ``rxr_place``  ``u_place``                   55,000            4 x fakeram7_64x256, 2 x fakeram_256x64
+tracker slice        ``rxr_slice``  ``u_slice0`` to ``u_slice3``  45,000 each       1 x fakeram_256x64, 5 x fakeram_256x128
+===================  =============  ============================  ================  =======================================
+
+The block totals about 265,000 cells and 30 macros. The cell counts are
+estimates and are replaced by the counts of the first synthesis (see Sizing
+parameter).
+
+Clock
+=====
+
+There is one clock, ``clk``, and every register uses its rising edge. Two modes
+are timed:
+
+=====  ========  ===========  ====================
+mode   period    ``scan_en``  use
+=====  ========  ===========  ====================
+func   0.952 ns  0            functional, 1.05 GHz
+shift  10 ns     1            scan shift, 100 MHz
+=====  ========  ===========  ====================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. The MAC and
+the host bridge own their clock crossings, so every port of the block is
+synchronous to ``clk``. The clock tree is described under Clocking.
+
+Reset
+=====
+
+``rst_n`` is active low and asynchronous at the pin. The top synchronizes it
+with a two-flop data synchronizer (``rxr_reset_sync``), so both edges take effect
+after two clocks and the synchronizer flops are scannable. The synchronized
+reset is registered once more in the top and drives each partition's ``rst_n``
+pin from a flop. Each partition registers its ``rst_n`` at its edge and fans it
+out through a pipelined reset tree of up to three stages. Every partition has
+the same reset pipeline depth. All registers use a synchronous reset, because
+the ASAP7 scan flops have no asynchronous one. Data-path registers whose value
+is qualified by a valid bit have no reset.
+
+A reset clears every transfer in progress. Contexts, extent sets, staged
+payload, verdicts, completion records, completion tokens and host writes in
+flight are lost, the buffer table is invalid and the drop counters are zero.
+The host must post its messages again and rewrite the buffer table. There is
+one clock domain, so a reset of the block is a reset of that domain. The host
+bridge and the MAC are reset with the block by the same ``rst_n``.
+
+Minimum length
+--------------
+
+``rst_n`` must be held low for at least 16 cycles of a running ``clk``. The
+figure is built up as follows:
+
+==========================================================  ======
+step                                                        cycles
+==========================================================  ======
+two-flop synchronizer                                       2
+top reset register                                          1
+partition edge register                                     1
+partition reset tree                                        3
+reset has reached every register                            7
+asynchronous edge sampled one cycle late                    1
+host bridge and MAC clear their state with the ports quiet  8
+minimum low time at the pin                                 16
+==========================================================  ======
+
+Every register sees the reset for as long as the pin is low, because assertion
+and release take the same path. Seven cycles after the pin falls the
+host-write port stage holds ``hw_awvalid``, ``hw_wvalid`` and ``hw_bready`` low
+and ``rx_tready`` and ``msg_ready`` are low. The remaining eight cycles are the
+window in which the host bridge discards any open burst and any B response it
+still owes, and the MAC abandons its packet in progress. Both must have done so
+before ``rst_n`` rises. A bridge that needs longer sets the length of the pulse.
+
+Nothing is sent across a partition boundary in the first 16 cycles after
+release, because the first transfers are the credits that follow the init
+walks. A skew of a few cycles between the release of registers in different
+partitions therefore loses no transfer.
+
+Init walks and ready time
+-------------------------
+
+After release each slice walks its 256 contexts and sets them idle, and the
+placement partition walks its 256 buffer table entries and clears their valid
+bits. Stage A of a slice gives every cycle to the walk. A slice returns its 12
+request credits to the hub only after its walk. The top raises ``rx_enable``
+to the placement partition once every slice has returned its credits, and the
+placement partition raises ``rx_tready`` only when its own walk is done and
+``rx_enable`` is high. ``msg_ready`` rises under the same condition.
+
+=============================================  ======
+step after ``rst_n`` rises                     cycles
+=============================================  ======
+release reaches every register                 7
+context and table walks (in parallel)          256
+12 credit pulses returned one a cycle          12
+credit registered at the slice and hub edges   2
+``rx_enable``, place edge, ``rx_tready`` flop  3
+ready ports raised                             280
+=============================================  ======
+
+``rx_tready`` and ``msg_ready`` are high at most 300 cycles after ``rst_n``
+rises. This is the specification's limit, and the testbench checks it. The
+walks write the SRAMs, so nothing that arrives early can meet a context or a
+table entry from before the reset.
+
+Scan and clock gating
+=====================
+
+Every level has ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. In the RTL
+the partitions tie ``scan_out`` low and read ``scan_en`` only at their clock
+gates' test enable. Chain k runs from ``scan_in[k]`` through ``u_place``, then
+``u_slice0`` to ``u_slice3``, then the top's own flops, to ``scan_out[k]``. The
+chains are stitched by location after the first global placement of each level.
+The top RTL connects ``scan_out[k]`` to ``u_slice3.scan_out[k]`` so that the
+wiring exists before stitching.
+
+Clock gates are ICG cells behind one wrapper (``rxr_clock_gate``), with the test
+enable on ``scan_en``. The wrapper ORs the local reset into the enable, so a
+gated register with a reset is clocked during reset. The flow's constraints
+leave ``scan_en`` free, so that shift paths get hold repair with the functional
+ones. Only the sign-off mode files hold it by case analysis.
+
+Memories
+========
+
+Every macro is single-ported and sits behind a wrapper with the ports ``clk``,
+``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``. Read data appears one cycle
+after the access (218 ps clock to output, typical) and is held until the next
+access. Read data after a write cycle is undefined, and the design never uses
+it. The kit's macros have all pins on their west edge on M4.
+
+=======================  ===============  =====  ============  =====================================
+use                      macro            count  size (um)     organisation
+=======================  ===============  =====  ============  =====================================
+staging buffer (place)   fakeram7_64x256  4      33.25 x 46.8  one 64 x 1024-bit memory, 128 beats
+buffer table (place)     fakeram_256x64   2      16.72 x 42.0  256 entries of 128 bits, side by side
+context (each slice)     fakeram_256x64   1 x 4  16.72 x 42.0  256 context words of 64 bits
+extent set (each slice)  fakeram_256x128  5 x 4  16.72 x 84.0  256 sets of 640 bits
+=======================  ===============  =====  ============  =====================================
+
+The six macros of a slice share one address (the message index) and are
+accessed together.
+
+Data formats
+============
+
+The header on ``rx_tuser``, the configuration packet, the post descriptor on
+``msg_data``, the completion record on ``cpl_tdata``, the verdict reasons and
+the status codes are defined in the interface specification (Formats). The
+internal formats are given here.
+
+Message ID hash
+   slice = id[1:0] ^ id[3:2] ^ id[5:4] ^ id[7:6] ^ id[9:8], and index =
+   id[9:2]. The map is one to one, and consecutive IDs spread over the four
+   slices. The top rebuilds id[1:0] from the slice number and the index.
+
+Context word (64 bits)
+   [1:0] state (0 idle, 1 active), [9:2] buffer handle, [29:10] message length
+   in lines, [49:30] lines received, [57:50] generation, [62:58] extent count,
+   [63] spare (0).
+
+Extent set (640 bits)
+   Extent i occupies bits [40i+39:40i], with start in the low 20 bits and end
+   (exclusive) in the high 20 bits. Extents are sorted ascending and valid for
+   i below the count.
+
+Buffer table entry
+   [63:0] host byte address, [83:64] buffer size in lines, [84] valid. The
+   entry spans the two 256x64 macros.
+
+Units
+=====
+
+Placement partition
+-------------------
+
+The units lie west to east along the data path.
+
+* **Intake and parser.** Registers the receive stream at the edge, decodes
+  ``rx_tuser`` on the first beat and counts beats. The header goes to the hub
+  at the packet's last beat, once the count has been checked, so a slice never
+  counts a malformed packet. Malformed and configuration packets are sent with
+  their own kind and take a slot in the verdict order. After reset the parser
+  discards only the beats before the first beat with ``rx_tuser[0]`` set.
+* **Staging buffer.** The four 64x256 macros form one memory of 64 words of two
+  beats (128 beats). Pairs are written on even cycles and read on odd cycles,
+  so the single-port macros carry one beat in and one beat out every cycle. A
+  pair that the stream leaves half filled is written half and completed later.
+  Configuration packets store no payload.
+* **Verdict intake.** Takes verdicts from the top in header order into an
+  8-entry FIFO. The read side handles one packet at a time in that order. It
+  discards the beats of a dropped or malformed packet and applies a buffer
+  table write (``pv_tbl_we``) at its place in the order, so the write affects
+  exactly the packets after it.
+* **Translation.** Reads the buffer table by handle and checks the packet
+  against the buffer size. An invalid entry, or an offset plus length beyond
+  the size, is a translation drop. The host address is the entry's base plus
+  the offset times 64.
+* **Rotator and write engine.** Rotates each beat by the low six address bits
+  and issues INCR bursts of 64-byte beats that never cross a 4 KB boundary.
+  A misaligned buffer costs one extra host beat a packet. Packets retire in
+  order as their B responses return.
+* **Retire and error tracking.** A sticky error bit per buffer handle is set by
+  a translation drop or an error response. When the packet that completes a
+  message retires, the engine sends a completion token for its slice, carrying
+  that handle's error bit, and clears the bit.
+
+Tracker slice
+-------------
+
+The slice is one pipeline with one single-port access a cycle to its six
+macros.
+
+=====  ===================================================================================================
+stage  work
+=====  ===================================================================================================
+I      request register (header or post) and the 12-entry request queue
+A      schedule one SRAM operation (read, write-back or init walk), register the address beside the macros
+S      SRAM access
+R      read data registered
+M      merge, verdict and completion decision, result register
+=====  ===================================================================================================
+
+The verdict and the write-back come from M's result register.
+
+* **Merge.** In one cycle, M compares the new extent with every extent of the
+  set, marks any overlap as a duplicate, coalesces the extent with the
+  neighbours that it touches, and compacts the set. A set that would exceed N
+  extents drops the packet as overflow. A packet with offset plus length beyond
+  the message length is out of range, and a packet for an idle context is
+  dropped as idle. A header whose lines received plus its length equal the
+  message length completes the message. The context returns to idle and a
+  completion record is queued.
+* **Forwarding.** M takes its input from its own result of the previous cycle
+  when the index is the same, else from a write-back buffer entry with that
+  index, else from the read data. Every request therefore sees the effect of
+  every earlier request, at any spacing. A run of headers to one message is
+  merged every cycle with no SRAM access between them.
+* **Write-back buffer.** Entries coalesce by index and are searched by the
+  forwarding logic. A read is issued in A only when an entry is reserved for
+  its result, counting the operations in A, S, R and M, so M never stalls. Each
+  entry has a dirty bit. An entry is released only when its latest contents
+  have been written and every read issued before that write has passed M. The
+  entry count is derived under Throughput.
+* **Completion queue.** Eight entries. A request enters A only with a queue
+  slot reserved, because every request can produce a record (a completion or a
+  rejected post). The slot is released when the request leaves M without a
+  record, or when its record is sent to the top against a record credit. The
+  slice starts with four record credits, one for each entry of the top's record
+  FIFO.
+* **Post handler.** A post takes the header path (read, M, write-back), so it
+  sees the latest context. To an idle context with a nonzero length it writes a
+  new active context and an empty set. It is rejected with a record when the
+  context is active or the length is zero.
+* **Init walk.** After reset, A gives every cycle to the walk that writes all
+  256 contexts idle. Only then are the 12 request credits returned.
+* **Generation.** The header's generation enters at ``req_gen`` and is carried
+  from stage I through the request queue to M, where nothing reads it in this
+  design. Synthesis keeps these registers so that the stale-packet check can be
+  added beside the context SRAM without new flops (see Decisions from review).
+
+Top
+---
+
+* **Header intake.** A 4-entry FIFO takes headers from the placement
+  partition and returns a credit for each entry it frees.
+* **Hub.** Sends each data header to its slice when that slice has a request
+  credit and a reserved verdict FIFO slot (fewer than 24 headers outstanding
+  to that slice). A header that can't go stalls those behind it, so order is
+  kept. Every header takes an entry in the 64-entry order FIFO. Configuration
+  headers go to the configuration decoder and malformed ones straight to the
+  verdict return.
+* **Post intake.** A skid buffer at the ``msg_`` port, a register that hashes
+  the ID, and a merge into the same per-slice request register as the headers.
+  A post needs a request credit and no verdict slot. When a header and a post
+  reach one slice's request register in the same cycle, the header goes first.
+  Otherwise each slice serves the two sources in arrival order.
+* **Verdict return.** One 24-entry verdict FIFO per slice. The return pops the
+  order FIFO's head target, takes the verdict from that slice's FIFO (or from
+  the decoder, or forms a malformed verdict) and sends it to the placement
+  partition against its verdict credits. An assertion checks that header to
+  verdict takes at most 11 cycles without contention.
+* **Configuration decoder.** Executes each configuration packet at its turn in
+  the order. A buffer table write leaves with the verdict (``pv_tbl_we``), and
+  the response record goes to the completion arbiter. It holds the six drop
+  counters, which count the verdicts as they are returned.
+* **Completion arbiter.** One 4-entry record FIFO per slice with credits back
+  to the slice, and one 16-entry token FIFO per slice. It serves the four
+  slices and the configuration responses round robin. A completion record
+  leaves only with a token for its slice, and a token with its error bit set
+  turns the status into a data error. Records of rejected posts need no token.
+* **Host-write port stage.** A 4-entry AW FIFO, an 8-entry W FIFO and a B skid
+  buffer, near the east edge. It drives the ``hw_`` ports and returns credits
+  to the placement partition.
+* **Reset.** The synchronizer and the reset registers that drive the
+  partitions.
+
+Queue sizes
+-----------
+
+The sizes in the interface specification follow from the 11-cycle loop.
+
+* **Verdict FIFO, 24 per slice.** From the hub's request register to the
+  verdict FIFO's output the loop is at most 11 cycles, so a slice running one
+  header a cycle has 11 headers in flight, and up to 12 more can wait in its
+  request queue. Twenty-four slots cover both, so the reservation binds only
+  when another slice holds the head of the order FIFO.
+* **Token FIFO, 16 per slice.** A token never arrives before its record has
+  been queued at M. Tokens waiting for their records are bounded by the
+  slice's completion queue (8), the top's record FIFO (4) and one record in
+  flight, 13 in all.
+* **Order FIFO, 64.** It covers the 11-cycle loop several times over. A full
+  order FIFO stalls the hub and loses nothing.
+* **Header intake, 4, and place verdict FIFO, 8.** Each covers the credit loop
+  across one boundary (send register, receive register, free and credit
+  registers) at one transfer a cycle.
+
+Latency budget
+==============
+
+Header to verdict is counted from the placement partition's header output
+register to its verdict input register, without contention.
+
+======  ==================================================================
+cycle   stage
+======  ==================================================================
+1       hub request register
+2       slice stage I
+3       slice stage A, address registered beside the macros
+4       slice stage S, SRAM access (218 ps typical, 240 ps derated by 10%)
+5       slice stage R, read data registered
+6       slice stage M, verdict register
+7       hub verdict FIFO and order select
+8       hub verdict output register
+9       placement partition verdict input register
+10, 11  spare, for wire stages to the farthest slice
+======  ==================================================================
+
+The staging buffer is sized from this. The header leaves at the packet's last
+beat, and its verdict is back 11 cycles later at most. At full rate 11 more
+beats arrive in that time, so a packet of L lines holds L + 11 beats of the
+buffer before its first beat can be read. For a 64-line packet that is 75 of
+the 128 beats. The remaining 53 beats absorb host-write stalls and slice
+contention before ``rx_tready`` must fall.
+
+A post reaches its slice's request register 3 cycles after its handshake on
+``msg_`` (skid register, hash register, request register) when the slice has a
+credit. This is the post path latency of the interface specification
+(Ordering).
+
+Throughput
+==========
+
+The block takes one beat and one header a cycle. A same-message run is merged
+once a cycle through forwarding and needs no SRAM access. Distinct messages in
+one slice need a read and a write-back each, so a slice takes one such header
+every two cycles. Traffic that the hash spreads over the four slices therefore
+has twice the slice capacity it needs.
+
+Write-back entries
+------------------
+
+The entry count follows from the lifetime of a reservation. The table below
+follows distinct messages in one slice at one header every two cycles, with
+reads in even cycles and write-backs in odd ones. Header h0's read passes A in
+cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - A
+     - S
+     - R
+     - M
+     - entries held
+   * - 0
+     - read h0
+     -
+     -
+     -
+     - h0
+   * - 1
+     -
+     - read h0
+     -
+     -
+     - h0
+   * - 2
+     - read h1
+     -
+     - h0
+     -
+     - h0 h1
+   * - 3
+     -
+     - read h1
+     -
+     - h0
+     - h0 h1
+   * - 4
+     - read h2
+     -
+     - h1
+     -
+     - h0 h1 h2
+   * - 5
+     - write h0
+     - read h2
+     -
+     - h1
+     - h0 h1 h2
+   * - 6
+     - read h3
+     - write h0
+     - h2
+     -
+     - h0 h1 h2 h3
+   * - 7
+     - write h1
+     - read h3
+     -
+     - h2
+     - h0 h1 h2 h3
+   * - 8
+     - read h4
+     - write h1
+     - h3
+     -
+     - h1 h2 h3 h4
+
+The result of h0 is in its entry from cycle 4, and its write passes A in
+cycle 5, the first write slot. The entry is released at the end of cycle 7,
+once the write has been done and the reads issued before it (h1 and h2) have
+passed M. A read in A at cycle t therefore holds its entry to t + 7, and at one
+read every two cycles four entries are held at once. The scheduler counts the
+release from a register, which adds one cycle, so five entries are the minimum
+for this schedule.
+
+.. The final entry count from the slice RTL replaces the planned figure below.
+
+**Write-back buffer: 6 entries (planned).** We plan one entry above the
+minimum, so that a write-back which loses one port slot does not cost a read.
+The slice design fixes the final count, which is at least five.
+
+Throughput runs
+---------------
+
+The testbench measures three figures, each over at least 10,000 cycles with
+the host always ready and line-aligned buffers. Each must be 990 or more.
+
+=======================================  =======================================================================================
+figure                                   workload
+=======================================  =======================================================================================
+``rx_beats_per_kcycle``                  the MAC offers a beat every cycle, mixed lengths and messages
+``same_message_headers_per_kcycle``      one-beat packets in an unbroken run to one message
+``distinct_message_headers_per_kcycle``  one-beat packets alternating between two slices, to distinct messages posted beforehand
+=======================================  =======================================================================================
+
+The third run loads each of the two slices at exactly its rate of one header
+every two cycles, so it fails when the write-back buffer is too small.
+
+Sizing parameter
+================
+
+N is the number of extents per message. N = 16 fills the five 256x128 macros
+(16 x 40 = 640 bits). The requirements accept 6 to 20, but N below 13 needs
+only four macros (12 x 40 = 480 bits) and N above 16 needs six, and the macro
+count is fixed. N therefore stays within 13 to 16, and the extent count field
+of the context (5 bits) holds 16. N is set at the first synthesis to bring the
+slice nearest 45,000 cells. Fewer extents tolerate less path reordering but
+keep the rate.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle, fixed at RTL freeze. Utilization is the
+standard-cell area over the core less the macros and their halos.
+
+Area estimate
+-------------
+
+The first estimate takes 0.14 um2 a synthesized cell, the starting
+utilizations (slice 60%, placement partition 64%) and a 2 um macro halo.
+
+====================  ======  =========  ===========  =========  ===========
+level                 cells   cell area  macros+halo  outline    utilization
+====================  ======  =========  ===========  =========  ===========
+tracker slice         45,000  6,300 um2  9,180 um2    175 x 112  60%
+placement partition   55,000  7,700 um2  8,630 um2    90 x 232   63%
+top (corridor, east)  30,000  4,200 um2  none         see below  about 13%
+====================  ======  =========  ===========  =========  ===========
+
+With a 38 um corridor, 10 um channels between the columns, an 8 um channel
+between the slice rows and a 70 um east region, this gives an outline of
+540 x 270 um (width 90 + 175 + 175 + 70 um plus three channels, height 38 +
+112 + 112 um plus one channel). The top's cells fill about 13% of the corridor
+and east region, which are set by the bus and the keep-out rather than by
+cells.
+
+Derived from the first synthesis
+--------------------------------
+
+The table above holds the estimate. It is replaced by the cell counts and
+areas of the first synthesis of each level, and the outline and partition
+sizes below are derived again from them before RTL freeze.
+
+Placement
+---------
+
+::
+
+   y=270 +--------+-----------------+-----------------+--+-----------+
+         |        | u_slice0 (R0)   | u_slice1 (MY)   |  | keep-out  |
+         |        | macros    logic | logic    macros |  | 70 x 70   |
+         |        |                *|*                |  +-----------+ y=200
+   y=158 |        +-----------------+-----------------+  |           |
+         | u_place                                       | top east  |
+   y=150 |        +-----------------+-----------------+  | region:   |
+   rx_ ->| staging| u_slice2 (R0)   | u_slice3 (MY)   |  | port      |-> hw_
+         | cluster| macros    logic | logic    macros |  | stage,    |-> cpl_
+         |        |                *|*                |  | arbiter   |
+   y=38  +--------+-----------------+-----------------+--+-----------+
+         | corridor: hub, post intake, decoder, reset, write stage   |
+   y=0   +-----------------------------------------------------------+
+         x=0   x=90 x=100     x=275 x=285       x=460 x=470       x=540
+                         msg_, clk, rst_n, scan_ (south edge)
+
+   * partition ports, facing the channel between the slice columns
+
+* **Corridor.** The receive stream (about 650 wires) enters the placement
+  partition on the west edge, and the host-write bus (about 650 wires) leaves
+  it on its south edge. A 10 um channel can carry neither bus, and the top
+  can't route across a partition horizontally (M7 is vertical and M8 is for
+  the grid). The top therefore has a corridor along the south edge, 38 um tall
+  and set by the bus, which carries the host-write bus to the east edge. It
+  holds the hub, the post intake beside the ``msg_`` pins, the configuration
+  decoder, the reset synchronizer and a register stage of the host-write bus.
+* **Placement partition.** A block on the west edge (x 0 to 90, y 38 to 270).
+  The four staging macros form a 2 x 2 cluster around a vertical logic spine,
+  with the west pair mirrored, so that every pin edge faces the spine and no
+  staging bus crosses a macro. The parser lies beside the receive pins, and
+  translation, the buffer table, rotator and write engine between the cluster
+  and the south edge.
+* **Slices.** The four copies form a 2 x 2 block, R0 in the west column
+  (x 100 to 275) and MY in the east column (x 285 to 460), with rows at y 38
+  to 150 and y 158 to 270. The master has its ports at the south end of its
+  east edge, so every copy's ports face the vertical channel between the
+  columns, which meets the corridor and the hub at its south end. In each
+  slice the six macros stand in a row at the outer end with their pin edges
+  facing the logic. The context macro is the one nearest the logic, with room
+  for spare cells beside it. The upper slices, held west of the east region by
+  the keep-out, set the round trip.
+* **East region.** Below the keep-out (x 470 to 540, y 38 to 200), it holds the
+  completion arbiter and the host-write port stage beside the ``hw_`` and
+  ``cpl_`` pins.
+* **Keep-out.** The 70 x 70 um square at the north-east corner (x 470 to 540,
+  y 200 to 270) holds the die's process and thermal monitor. No cell, macro,
+  pin or partition of any level enters it.
+* **Channels.** Every channel between partitions is 10 um wide or less.
+
+Pin sides
+---------
+
+=============================  ===================================
+pins                           side
+=============================  ===================================
+``rx_``                        west, along ``u_place``
+``msg_``                       south, beside the post intake
+``hw_``, ``cpl_``              east, below the keep-out
+``clk``, ``rst_n``, ``scan_``  south, in the corridor
+``u_place`` receive ports      west edge of the partition
+``u_place`` other ports        south edge of the partition
+``rxr_slice`` ports            south end of the master's east edge
+=============================  ===================================
+
+Macro orientation
+-----------------
+
+The kit's macros have their pins on the west edge, so a macro whose pins must
+face east is placed MY.
+
+* Slice master: the six macros stand at the west end, placed MY, so their pins
+  face the logic. In the east column the MY instance turns them to face west.
+* Placement partition: the west pair of the staging cluster is MY and the east
+  pair R0, so both face the spine. The buffer table macros face the
+  translation logic.
+
+Layers
+------
+
+Partitions route signals to M6 and have their supply pins on M6. The top routes
+signals to M7, over the partitions where needed. M8 and M9 carry only the
+power grid.
+
+Clocking
+========
+
+``clk`` enters on the south edge into the corridor. One top tree, rooted in the
+corridor and branched through the channels, feeds the five partition clock pins
+with matched arrival. The top's own registers are delayed by the partitions'
+insertion delay, so that registers at both levels see the same mean arrival and
+a path across a boundary sees only the skew of the two trees. The partition
+trees are built inside each partition, and their insertion delay is carried to
+the top in the partition's timing view. The project's skew and insertion script
+at the top reports the arrival at each partition pin.
+
+Power grid and IR drop
+======================
+
+Each partition has M1 rails and straps on M5 and M6, with its supply pins on
+M6. The top's grid is on M8 and M9 and drops to the partitions' M6 pins and to
+the top's own rows. The static IR drop limit of 3% of the supply per rail is
+shared out between the levels, since their drops add:
+
+============================  =====  =========
+level                         share  at 0.63 V
+============================  =====  =========
+inside each partition         1%     6.3 mV
+top grid, pins to partitions  2%     12.6 mV
+total per rail                3%     18.9 mV
+============================  =====  =========
+
+The macro powers taken for the analysis are 5 mW per 256x128, 3 mW per 256x64
+and 4 mW per 64x256. A slice carries 28 mW of macros and the placement
+partition 22 mW, 134 mW for the block. Cell power comes from the activity of the
+sustained workload run.
+
+Vt policy
+=========
+
+LVT is the default flavour. SLVT is used where paths need it, the merge loop
+first, and stays within 25% of the cells at every level.
+
+Timing budgets
+==============
+
+Top ports
+---------
+
+The requirements give one delay per interface. We apply it to the return
+signals of the same interface too (ready, B channel), since those are timed
+against the same neighbour. Every port is registered at its level's edge, and
+ready outputs come from flops.
+
+=========  =====  =================  ====================================
+interface  edge   external delay     left inside (less 30 ps uncertainty)
+=========  =====  =================  ====================================
+``rx_``    west   380 ps in and out  542 ps
+``msg_``   south  475 ps in and out  447 ps
+``hw_``    east   520 ps out and in  402 ps
+``cpl_``   east   430 ps out and in  492 ps
+``scan_``  south  30% of the period  both modes
+=========  =====  =================  ====================================
+
+In mode shift every port takes 30% of the period. Every port has the same
+driver and load.
+
+Partition ports
+---------------
+
+A path across a partition boundary starts at a register on one side and ends at
+a register on the other. We split the 952 ps period in three shares:
+
+=================================================  =========  ===
+share                                              of period  ps
+=================================================  =========  ===
+register to output pin, in the sending partition   30%        286
+top wire between the pins, with its buffers        40%        381
+input pin to register, in the receiving partition  30%        286
+=================================================  =========  ===
+
+A partition output therefore gets an output delay of 70% of the period
+(666 ps), and a partition input an input delay of 70% (666 ps). The receiving
+side's 286 ps includes the setup uncertainty. A path that can't meet its share
+on the top wire gets one of the spare wire stages of the latency budget.
+
+Ports of ``u_place`` that connect to a top pin directly (the ``rx_`` ports)
+take the top's external delay plus 10% of the period for the short top wire on
+the west edge, 475 ps in and out, which leaves 447 ps inside the partition.
+
+Decisions from review
+=====================
+
+A second review of the plan worked five cases through it. Each held, and the
+rules below settle them. The review table (Skardu-RXR design review) lists the
+tests.
+
+#. **Room for verdicts and records.** A header or post enters slice stage A
+   only with a completion-queue slot reserved. The hub sends a header only with
+   a verdict FIFO slot reserved for it. The verdict FIFO has 24 entries per
+   slice, sized for the full loop (Queue sizes). Back-pressure on ``cpl_`` then
+   stops the receive stream in order and loses nothing.
+#. **Host bridge reset.** The host bridge is reset with the block and discards
+   open bursts and owed B responses before ``rst_n`` is released. Its window is
+   part of the 16-cycle minimum reset length.
+#. **First-beat flag.** ``rx_tuser[0]`` flags the first beat of a packet and is
+   valid on every beat. After reset the parser discards only the beats before
+   the first beat with this flag set, so a complete first packet is kept.
+#. **Write-back buffer size.** The buffer is sized from the lifetime of a
+   reservation, at least five entries (Write-back entries). A throughput run of
+   one-beat packets to distinct messages checks the rate.
+#. **Generation registers.** The generation field is in the slice's request
+   port (``req_gen``), and its registers are kept from stage I through the
+   request queue to M in synthesis (8 bits in each of 12 queue slots and 5
+   stages, 136 flops). A check on the frozen slice netlist confirms that they
+   are present.
