@@ -1,0 +1,184 @@
+// Completion arbiter: record and token queues per slice, round robin onto the completion stream.
+module rxr_top_completion
+  import rxr_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // SLICE RECORDS
+  input  logic [3:0]                    cr_valid,
+  input  logic [3:0][INDEX_BITS-1:0]    cr_index,
+  input  logic [3:0][GEN_BITS-1:0]      cr_gen,
+  input  logic [3:0][LINE_BITS-1:0]     cr_length,
+  input  logic [3:0][HANDLE_BITS-1:0]   cr_handle,
+  input  logic [3:0][1:0]               cr_status,
+  output logic [3:0]                    cr_credit,
+
+  // COMPLETION TOKENS
+  input  logic       tok_valid,
+  input  logic [1:0] tok_slice,
+  input  logic       tok_error,
+  output logic       token_error,      // a token with its error bit arrived, for the drop counter
+
+  // CONFIGURATION RESPONSES
+  input  logic         response_valid,
+  input  logic [127:0] response_record,
+  output logic         response_taken,
+
+  // COMPLETION STREAM
+  output logic [127:0] cpl_tdata,
+  output logic         cpl_tvalid,
+  input  logic         cpl_tready
+);
+
+  localparam int SLICES = 4;
+  localparam int SOURCES = SLICES + 1;   // the configuration responses come last
+  localparam int RECORD_WIDTH = 2 + HANDLE_BITS + LINE_BITS + GEN_BITS + INDEX_BITS;
+
+  // TOKEN EDGE REGISTER
+  logic       token_valid;
+  logic [1:0] token_slice;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      token_valid <= 1'b0;
+      token_error <= 1'b0;
+    end else begin
+      token_valid <= tok_valid;
+      token_error <= tok_valid && tok_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token_slice <= tok_slice;
+  end
+
+  // SLICE QUEUES
+  logic [SOURCES-1:0]         request;
+  logic [SOURCES-1:0]         grant;
+  logic [SOURCES-1:0][127:0]  record;
+  logic                       take;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic [RECORD_WIDTH-1:0] head;
+    logic [2:0]              record_count;
+    logic                    token_head;
+    logic [4:0]              token_count;
+    logic                    record_pop;
+    logic                    token_pop;
+
+    logic [1:0]             status;
+    logic [HANDLE_BITS-1:0] handle;
+    logic [LINE_BITS-1:0]   length;
+    logic [GEN_BITS-1:0]    gen;
+    logic [INDEX_BITS-1:0]  index;
+    logic [1:0]             id_low;
+    logic [2:0]             record_status;
+
+    rxr_top_fifo #(
+      .WIDTH           (RECORD_WIDTH),
+      .DEPTH           (TOP_RECORD_DEPTH),
+      .GATE_EACH_ENTRY (1'b1)
+    ) u_record_fifo (
+      .clk       (clk),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .push      (cr_valid[s]),
+      .push_data ({cr_status[s], cr_handle[s], cr_length[s], cr_gen[s], cr_index[s]}),
+      .pop       (record_pop),
+      .head      (head),
+      .count     (record_count)
+    );
+
+    rxr_top_fifo #(
+      .WIDTH (1),
+      .DEPTH (TOP_TOKEN_DEPTH)
+    ) u_token_fifo (
+      .clk       (clk),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .push      (token_valid && (token_slice == 2'(s))),
+      .push_data (token_error),
+      .pop       (token_pop),
+      .head      (token_head),
+      .count     (token_count)
+    );
+
+    assign {status, handle, length, gen, index} = head;
+
+    // A message completion waits for its slice's token, a rejected post needs none.
+    assign request[s] = (record_count != '0) && ((status != 2'd0) || (token_count != '0));
+
+    assign record_pop = take && grant[s];
+    assign token_pop = record_pop && (status == 2'd0);
+
+    // RECORD FORMAT
+    assign id_low = 2'(s) ^ index[1:0] ^ index[3:2] ^ index[5:4] ^ index[7:6];
+    assign record_status = (status == 2'd0) ? {2'b00, token_head} : {1'b0, status};
+    assign record[s] = {77'd0, record_status, handle, length, gen, index, id_low, 2'd0};
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        cr_credit[s] <= 1'b0;
+      end else begin
+        cr_credit[s] <= record_pop;
+      end
+    end
+  end
+
+  assign request[SLICES] = response_valid;
+  assign record[SLICES] = response_record;
+  assign response_taken = take && grant[SLICES];
+
+  // ROUND ROBIN
+  // The source granted last has the lowest priority in the next round.
+  logic [SOURCES-1:0] last_grant;
+
+  always_comb begin
+    grant = '0;
+    for (int step = 1; step <= SOURCES; step++) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (last_grant[(s + SOURCES - step) % SOURCES] && request[s] && (grant == '0)) begin
+          grant[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  // cpl_tready drives the register's load directly, which its input budget leaves room for.
+  logic         load;
+  logic [127:0] granted_record;
+
+  assign load = !cpl_tvalid || cpl_tready;
+  assign take = load && (request != '0);
+
+  always_comb begin
+    granted_record = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (grant[s]) begin
+        granted_record = granted_record | record[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cpl_tvalid <= 1'b0;
+      last_grant <= SOURCES'(1) << (SOURCES - 1);
+    end else if (load) begin
+      cpl_tvalid <= (request != '0);
+      if (take) begin
+        last_grant <= grant;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      cpl_tdata <= granted_record;
+    end
+  end
+
+endmodule
