@@ -1,0 +1,119 @@
+// Burst engine that splits each translated packet at 4 KB and sends its write addresses.
+module rxr_place_burst
+  import rxr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  // translated packets
+  input  logic        packet_push,
+  input  logic        packet_skip,
+  input  logic [6:0]  packet_lines,
+  input  logic [5:0]  packet_rotation,
+  input  logic [6:0]  packet_beats,
+  input  logic [6:0]  packet_first_burst,
+  input  logic        packet_second_burst,
+  input  logic [57:0] packet_line_address,
+  output logic        packet_taken,
+
+  // jobs to the read scheduler
+  output logic        job_push,
+  output logic        job_skip,
+  output logic [6:0]  job_lines,
+  output logic [5:0]  job_rotation,
+  output logic [6:0]  job_beats,
+  output logic [6:0]  job_first_burst,
+  input  logic [3:0]  job_count,
+
+  // host write address
+  output logic        aw_valid,
+  output logic [63:0] aw_addr,
+  output logic [7:0]  aw_len,
+  input  logic        aw_credit
+);
+
+  localparam int PACKET_BITS = 87;
+  localparam int JOB_DEPTH   = 8;
+
+  // PACKET QUEUE
+  logic                   head_valid;
+  logic [PACKET_BITS-1:0] head;
+  logic                   head_second_burst;
+  logic [57:0]            head_line_address;
+
+  rxr_place_fifo #(
+    .WIDTH        (PACKET_BITS),
+    .POINTER_BITS (3)
+  ) u_packet_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (packet_push),
+    .push_data ({packet_skip, packet_lines, packet_rotation, packet_beats, packet_first_burst,
+                 packet_second_burst, packet_line_address}),
+    .pop       (packet_taken),
+    .head_data (head),
+    .not_empty (head_valid),
+    .count     ()
+  );
+
+  assign {job_skip, job_lines, job_rotation, job_beats, job_first_burst, head_second_burst, head_line_address} = head;
+
+  // ADDRESS CREDITS
+  logic       credit_registered;
+  logic [2:0] credits;
+  logic       address_room;
+
+  assign address_room = credits != 3'd0 | credit_registered;
+
+  // BURSTS
+  logic second_phase;
+  logic act;
+  logic send_first;
+  logic send_second;
+  logic send;
+
+  assign act = head_valid & (job_count < 4'(JOB_DEPTH));
+  assign send_first = act & ~job_skip & ~second_phase & address_room;
+  assign send_second = act & second_phase & address_room;
+  assign send = send_first | send_second;
+  assign packet_taken = (act & job_skip) | (send_first & ~head_second_burst) | send_second;
+  assign job_push = packet_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_registered <= 1'b0;
+      credits           <= 3'(TOP_AW_DEPTH);
+      second_phase      <= 1'b0;
+      aw_valid          <= 1'b0;
+    end else begin
+      credit_registered <= aw_credit;
+      credits           <= credits + {2'd0, credit_registered} - {2'd0, send};
+      second_phase      <= second_phase ? ~send_second : (send_first & head_second_burst);
+      aw_valid          <= send;
+    end
+  end
+
+  // ADDRESS REGISTER
+  logic output_clk;
+
+  rxr_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (output_clk)
+  );
+
+  // the second burst starts on the next 4 KB page
+  always_ff @(posedge output_clk) begin
+    aw_addr <= second_phase ? {head_line_address[57:6] + 52'd1, 12'd0} : {head_line_address, 6'd0};
+    aw_len  <= second_phase ? {1'b0, job_beats - job_first_burst - 7'd1} : {1'b0, job_first_burst - 7'd1};
+  end
+
+  // CHECKS
+  credit_bound : assert property (@(posedge clk) disable iff (reset) credits <= 3'(TOP_AW_DEPTH));
+  never_crosses : assert property (@(posedge clk) disable iff (reset) send_first |-> {1'b0, head_line_address[5:0]} + job_first_burst <= 7'd64);
+
+endmodule

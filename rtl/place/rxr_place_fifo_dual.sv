@@ -1,0 +1,75 @@
+// Register queue that takes up to two entries a cycle, with a clock gate on every entry.
+module rxr_place_fifo_dual #(
+  parameter int WIDTH        = 8,
+  parameter int POINTER_BITS = 3
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+  input  logic                  push_first,
+  input  logic [WIDTH-1:0]      first_data,
+  input  logic                  push_second,  // goes in behind the first when both push
+  input  logic [WIDTH-1:0]      second_data,
+  input  logic                  pop,
+  output logic [WIDTH-1:0]      head_data,
+  output logic                  not_empty,
+  output logic [POINTER_BITS:0] count
+);
+
+  localparam int DEPTH = 1 << POINTER_BITS;
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] second_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [WIDTH-1:0]        entry [DEPTH];
+  logic [POINTER_BITS:0]   pushes;
+
+  assign second_pointer = write_pointer + POINTER_BITS'(push_first);
+  assign pushes = (POINTER_BITS + 1)'(push_first) + (POINTER_BITS + 1)'(push_second);
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      write_pointer <= write_pointer + pushes[POINTER_BITS-1:0];
+      read_pointer  <= read_pointer + POINTER_BITS'(pop);
+      count         <= count + pushes - (POINTER_BITS + 1)'(pop);
+    end
+  end
+
+  // STORAGE
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic             take_first;
+    logic             take_second;
+    logic [WIDTH-1:0] stored;
+
+    assign take_first = push_first && write_pointer == POINTER_BITS'(i);
+    assign take_second = push_second && second_pointer == POINTER_BITS'(i);
+
+    rxr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_first | take_second),
+      .test_enable (scan_en),
+      .reset       (reset),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= take_first ? first_data : second_data;
+    end
+
+    assign entry[i] = stored;
+  end
+
+  assign head_data = entry[read_pointer];
+  assign not_empty = count != '0;
+
+  // CHECKS
+  no_overflow : assert property (@(posedge clk) disable iff (reset) count + pushes - (POINTER_BITS + 1)'(pop) <= (POINTER_BITS + 1)'(DEPTH));
+  no_underflow : assert property (@(posedge clk) disable iff (reset) pop |-> not_empty);
+
+endmodule

@@ -1,0 +1,228 @@
+// Staging read scheduler that turns packet jobs into pairs of beat slots.
+module rxr_place_reader (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            scan_en,
+  input  logic            read_cycle,
+
+  // jobs from the burst engine
+  input  logic            job_push,
+  input  logic            job_skip,
+  input  logic [6:0]      job_lines,
+  input  logic [5:0]      job_rotation,
+  input  logic [6:0]      job_beats,
+  input  logic [6:0]      job_first_burst,
+  output logic [3:0]      job_count,
+
+  // staging reads
+  output logic [1:0]      read_enable,
+  output logic [1:0][5:0] read_address,
+  output logic [6:0]      ring_freed,
+
+  // slots to the rotator, A first
+  output logic            slot_a_valid,
+  output logic            slot_a_flush,
+  output logic            slot_a_first,
+  output logic            slot_a_last,
+  output logic            slot_a_bank,
+  output logic [5:0]      slot_a_rotation,
+  output logic            slot_b_valid,
+  output logic            slot_b_flush,
+  output logic            slot_b_first,
+  output logic            slot_b_last,
+  output logic            slot_b_bank,
+  output logic [5:0]      slot_b_rotation,
+  input  logic            beat_sent
+);
+
+  localparam int OUTPUT_DEPTH = 8;
+  localparam int JOB_BITS     = 28;
+
+  // JOB QUEUE
+  logic                job_pop;
+  logic                head_valid;
+  logic [JOB_BITS-1:0] head;
+  logic                head_skip;
+  logic [6:0]          head_lines;
+  logic [5:0]          head_rotation;
+  logic [6:0]          head_beats;
+  logic [6:0]          head_first_burst;
+  logic                head_read;
+
+  rxr_place_fifo #(
+    .WIDTH        (JOB_BITS),
+    .POINTER_BITS (3)
+  ) u_job_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (job_push),
+    .push_data ({job_skip, job_lines, job_rotation, job_beats, job_first_burst}),
+    .pop       (job_pop),
+    .head_data (head),
+    .not_empty (head_valid),
+    .count     (job_count)
+  );
+
+  assign {head_skip, head_lines, head_rotation, head_beats, head_first_burst} = head;
+  assign head_read = head_valid & ~head_skip;
+
+  // CURRENT JOB
+  logic       current_valid;
+  logic [6:0] current_lines;
+  logic [5:0] current_rotation;
+  logic [6:0] current_beats;
+  logic [6:0] current_first_burst;
+  logic [6:0] current_slot;
+  logic [6:0] read_index;
+  logic [3:0] slots_owed;  // issued slots whose beat has not left the output queue
+
+  // SLOT A
+  // Slot A continues the current job, or starts the head job when none is open.
+  logic       a_from_head;
+  logic [6:0] a_lines;
+  logic [5:0] a_rotation;
+  logic [6:0] a_beats;
+  logic [6:0] a_first_burst;
+  logic [6:0] a_slot;
+  logic       a_end;
+  logic       a_flush;
+  logic       a_first;
+  logic       a_last;
+  logic       a_read;
+
+  assign a_from_head = ~current_valid;
+  assign a_lines = a_from_head ? head_lines : current_lines;
+  assign a_rotation = a_from_head ? head_rotation : current_rotation;
+  assign a_beats = a_from_head ? head_beats : current_beats;
+  assign a_first_burst = a_from_head ? head_first_burst : current_first_burst;
+  assign a_slot = a_from_head ? 7'd0 : current_slot;
+  assign a_end = a_slot + 7'd1 == a_beats;
+  assign a_flush = a_slot == a_lines;
+  assign a_first = a_slot == 7'd0;
+  assign a_last = a_slot + 7'd1 == a_first_burst || a_end;
+  assign a_read = ~a_flush;
+
+  // SLOT B
+  // Slot B continues A's job, or starts the head job when A ended the current one.
+  logic       b_same;
+  logic       b_from_head;
+  logic       b_valid;
+  logic [6:0] b_lines;
+  logic [5:0] b_rotation;
+  logic [6:0] b_beats;
+  logic [6:0] b_first_burst;
+  logic [6:0] b_slot;
+  logic       b_end;
+  logic       b_flush;
+  logic       b_first;
+  logic       b_last;
+  logic       b_read;
+
+  assign b_same = ~a_end;
+  assign b_from_head = a_end & ~a_from_head & head_read;
+  assign b_valid = b_same | b_from_head;
+  assign b_lines = b_same ? a_lines : head_lines;
+  assign b_rotation = b_same ? a_rotation : head_rotation;
+  assign b_beats = b_same ? a_beats : head_beats;
+  assign b_first_burst = b_same ? a_first_burst : head_first_burst;
+  assign b_slot = b_same ? a_slot + 7'd1 : 7'd0;
+  assign b_end = b_slot + 7'd1 == b_beats;
+  assign b_flush = b_slot == b_lines;
+  assign b_first = b_slot == 7'd0;
+  assign b_last = b_slot + 7'd1 == b_first_burst || b_end;
+  assign b_read = b_valid & ~b_flush;
+
+  // ISSUE AND SKIP
+  // Pairs are issued on even cycles for the odd read. Odd cycles open the head job or
+  // pass over a dropped packet's beats, which never costs a read.
+  logic       issue;
+  logic       open;
+  logic [6:0] index_a;
+  logic [6:0] index_b;
+  logic [3:0] slots_issued;
+
+  assign issue = ~read_cycle & (current_valid | head_read) & (slots_owed <= 4'(OUTPUT_DEPTH - 2));
+  assign open = read_cycle & ~current_valid & head_valid;
+  assign job_pop = (issue & (a_from_head | b_from_head)) | open;
+  assign index_a = read_index;
+  assign index_b = read_index + {6'd0, a_read};
+  assign slots_issued = issue ? 4'd1 + {3'd0, b_valid} : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      current_valid <= 1'b0;
+      read_index    <= '0;
+      ring_freed    <= '0;
+      slots_owed    <= '0;
+    end else begin
+      slots_owed <= slots_owed + slots_issued - {3'd0, beat_sent};
+      if (issue) begin
+        current_valid <= b_valid & ~b_end;
+        read_index    <= read_index + {6'd0, a_read} + {6'd0, b_read};
+        ring_freed    <= {6'd0, a_read} + {6'd0, b_read};
+      end else if (open && head_skip) begin
+        read_index    <= read_index + head_lines;
+        ring_freed    <= head_lines;
+      end else if (open) begin
+        current_valid <= 1'b1;
+        ring_freed    <= '0;
+      end else begin
+        ring_freed    <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      current_lines       <= b_lines;
+      current_rotation    <= b_rotation;
+      current_beats       <= b_beats;
+      current_first_burst <= b_first_burst;
+      current_slot        <= b_slot + 7'd1;
+    end else if (open) begin
+      current_lines       <= head_lines;
+      current_rotation    <= head_rotation;
+      current_beats       <= head_beats;
+      current_first_burst <= head_first_burst;
+      current_slot        <= 7'd0;
+    end
+  end
+
+  // READ PORTS AND SLOT TAGS
+  // These hold from the issue through the read and the cycle that sees the read data.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_enable  <= '0;
+      slot_a_valid <= 1'b0;
+      slot_b_valid <= 1'b0;
+    end else if (!read_cycle) begin
+      read_enable[0] <= issue & ((a_read & ~index_a[0]) | (b_read & ~index_b[0]));
+      read_enable[1] <= issue & ((a_read & index_a[0]) | (b_read & index_b[0]));
+      slot_a_valid   <= issue;
+      slot_b_valid   <= issue & b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!read_cycle) begin
+      read_address[0] <= (a_read & ~index_a[0]) ? index_a[6:1] : index_b[6:1];
+      read_address[1] <= (a_read & index_a[0]) ? index_a[6:1] : index_b[6:1];
+      slot_a_flush    <= a_flush;
+      slot_a_first    <= a_first;
+      slot_a_last     <= a_last;
+      slot_a_bank     <= index_a[0];
+      slot_a_rotation <= a_rotation;
+      slot_b_flush    <= b_flush;
+      slot_b_first    <= b_first;
+      slot_b_last     <= b_last;
+      slot_b_bank     <= index_b[0];
+      slot_b_rotation <= b_rotation;
+    end
+  end
+
+  // CHECKS
+  owed_bound : assert property (@(posedge clk) disable iff (reset) slots_owed <= 4'(OUTPUT_DEPTH));
+  banks_apart : assert property (@(posedge clk) disable iff (reset) issue && a_read && b_read |-> index_a[0] != index_b[0]);
+
+endmodule

@@ -1,0 +1,159 @@
+// In-order retirement against write responses, with sticky handle errors and completion tokens.
+module rxr_place_retire (
+  input  logic       clk,
+  input  logic       reset,
+  input  logic       scan_en,
+
+  // accepted packets in verdict order
+  input  logic       packet_push,
+  input  logic [7:0] packet_handle,
+  input  logic       packet_last,
+  input  logic [1:0] packet_slice,
+  input  logic [1:0] packet_bursts,
+  input  logic       packet_error,
+  output logic       packet_retired,
+
+  // write responses
+  input  logic       b_valid,
+  input  logic [1:0] b_resp,
+
+  // completion tokens
+  output logic       tok_valid,
+  output logic [1:0] tok_slice,
+  output logic       tok_error
+);
+
+  localparam int PACKET_BITS = 14;
+  localparam int RESPONSE_DEPTH = 64;  // every burst of a full retire queue
+
+  // RETIRE QUEUE
+  logic                   head_valid;
+  logic [PACKET_BITS-1:0] head;
+  logic [7:0]             head_handle;
+  logic                   head_last;
+  logic [1:0]             head_slice;
+  logic [1:0]             head_bursts;
+  logic                   head_error;
+  logic [5:0]             queue_count;
+
+  rxr_place_fifo #(
+    .WIDTH        (PACKET_BITS),
+    .POINTER_BITS (5)
+  ) u_retire_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (packet_push),
+    .push_data ({packet_handle, packet_last, packet_slice, packet_bursts, packet_error}),
+    .pop       (packet_retired),
+    .head_data (head),
+    .not_empty (head_valid),
+    .count     (queue_count)
+  );
+
+  assign {head_handle, head_last, head_slice, head_bursts, head_error} = head;
+
+  // RESPONSE QUEUE
+  // One error bit per write response, taken in burst order.
+  logic                      response_valid;
+  logic                      response_error;
+  logic [RESPONSE_DEPTH-1:0] response_bits;
+  logic [5:0]                response_write;
+  logic [5:0]                response_read;
+  logic [6:0]                response_count;
+  logic                      response_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= b_valid;
+    end
+  end
+
+  // SLVERR and DECERR are errors, EXOKAY counts as OKAY
+  always_ff @(posedge clk) begin
+    response_error <= b_resp == 2'd2 || b_resp == 2'd3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_write <= '0;
+      response_read  <= '0;
+      response_count <= '0;
+    end else begin
+      response_write <= response_write + {5'd0, response_valid};
+      response_read  <= response_read + {5'd0, response_take};
+      response_count <= response_count + {6'd0, response_valid} - {6'd0, response_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_valid) begin
+      response_bits[response_write] <= response_error;
+    end
+  end
+
+  // HEAD PACKET
+  logic seen;            // one of the head's two responses is in
+  logic gathered_error;
+  logic need_none;
+  logic need_one;
+  logic need_two;
+  logic response_ready;
+  logic error_now;
+
+  assign need_none = head_bursts == 2'd0;
+  assign need_one = head_bursts == 2'd1 || (head_bursts == 2'd2 && seen);
+  assign need_two = head_bursts == 2'd2 && !seen;
+  assign response_ready = response_count != 7'd0;
+  assign response_take = head_valid & (need_one | need_two) & response_ready;
+  assign packet_retired = head_valid & (need_none | (need_one & response_ready));
+  assign error_now = head_error | gathered_error | (response_take & response_bits[response_read]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seen           <= 1'b0;
+      gathered_error <= 1'b0;
+    end else if (packet_retired) begin
+      seen           <= 1'b0;
+      gathered_error <= 1'b0;
+    end else if (response_take) begin
+      seen           <= 1'b1;
+      gathered_error <= error_now;
+    end
+  end
+
+  // STICKY ERRORS
+  logic [255:0] sticky;
+  logic         handle_error;
+
+  assign handle_error = sticky[head_handle] | error_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sticky <= '0;
+    end else if (packet_retired) begin
+      sticky[head_handle] <= handle_error & ~head_last;
+    end
+  end
+
+  // TOKEN
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tok_valid <= 1'b0;
+      tok_slice <= '0;
+      tok_error <= 1'b0;
+    end else begin
+      tok_valid <= packet_retired & head_last;
+      tok_slice <= head_slice;
+      tok_error <= handle_error;
+    end
+  end
+
+  // CHECKS
+  response_room : assert property (@(posedge clk) disable iff (reset) response_valid |-> response_count < 7'(RESPONSE_DEPTH) || response_take);
+  responses_bounded : assert property (@(posedge clk) disable iff (reset) response_count <= {queue_count, 1'b0});
+  response_owed : assert property (@(posedge clk) disable iff (reset) response_valid |-> head_valid);
+
+endmodule
