@@ -1,0 +1,151 @@
+============================
+Skardu-RXR integration notes
+============================
+
+Skardu-RXR is delivered as one hard block, ``rxr_top``, with its two partition
+types inside it. The NIC carries two instances, one per 400G port. Each
+instance takes the receive stream of its MAC, the message posts of the host
+and the write port of a host bridge, and it returns completion records. The
+ports, formats and ordering rules are in the Skardu-RXR interface
+specification, and the design behind them in the Skardu-RXR plan.
+
+Clock
+=====
+
+* ``clk`` is the only clock, 1.05 GHz (0.952 ns) in functional mode and 100 MHz
+  in scan shift. The MAC and the host bridge must present their ports
+  synchronous to it and own any crossing into their own clocks.
+* The block's timing includes 30 ps of setup and 8 ps of hold uncertainty. The
+  chip's clock must not need more.
+* The clock pin is on the south edge. The block's insertion delay is in its
+  Liberty view, and the chip balances its tree to that pin against the
+  registers of the MAC and the bridge.
+* ``clk`` must run while ``rst_n`` is low, because every register has a
+  synchronous reset.
+* ``scan_en`` must be 0 in functional operation.
+
+Reset
+=====
+
+* ``rst_n`` is active low and may be asserted and released asynchronously.
+* It must stay low for at least 16 cycles of ``clk``.
+* The MAC and the host bridge must be reset by the same reset. Before ``rst_n``
+  rises the bridge must have discarded any open burst and any B response it
+  still owes, and the MAC must have abandoned any packet in progress. A bridge
+  that needs more time sets a longer pulse.
+* ``rx_tready`` and ``msg_ready`` are raised at most 300 cycles after ``rst_n``
+  rises. Nothing sent before then is lost, since the ports take no transfer.
+* A reset loses every message in progress. The host must rewrite the buffer
+  table and post its messages again.
+
+Obligations of the neighbours
+=============================
+
+MAC (receive stream)
+--------------------
+
+* Sets ``rx_tuser[0]`` on the first beat of every packet and clears it on the
+  others, and puts the header on the first beat.
+* Sends one packet at a time, one 64-byte line a beat, with ``rx_tlast`` on the
+  last beat, and holds a beat until ``rx_tready`` takes it.
+* May resume in the middle of a packet after reset. Those beats are discarded.
+
+Host bridge (host write)
+------------------------
+
+* Takes 64-byte beats and INCR bursts as fixed, since there are no ``awsize``
+  or ``awburst`` pins, and expects one ID.
+* Returns B responses in AW order, and accepts AW and W independently.
+* Reports errors as SLVERR or DECERR, which the block turns into a data error in
+  the message's completion.
+
+Host software
+-------------
+
+* Writes the buffer table entry for a handle before it posts a message on it.
+* Posts a message before the sender can start, so that the post reaches the
+  block at least 3 cycles before the message's first beat.
+* Keeps one live message per buffer handle, and reposts a handle or a message
+  ID only after the earlier message's completion record.
+* Uses line-aligned buffers where the full rate is needed. A misaligned buffer
+  works but costs one host beat a packet.
+
+Port budgets
+============
+
+The block is timed with these external delays in functional mode. The same
+figure applies to the inputs and outputs of an interface. Every port is
+modelled with a BUFx4_ASAP7_75t_L driver and a 10 fF load. In shift mode, and
+for the ``scan_`` ports in both modes, every port takes 30% of the period.
+
+========================  =====  ======================
+interface                 edge   input and output delay
+========================  =====  ======================
+receive stream (``rx_``)  west   380 ps
+message post (``msg_``)   south  475 ps
+host write (``hw_``)      east   520 ps
+completion (``cpl_``)     east   430 ps
+``scan_``                 south  30% of the period
+========================  =====  ======================
+
+Every port is registered inside the block, and every ready output comes from a
+flop. No path runs from an input to an output within one cycle.
+``rst_n`` is asynchronous and enters a synchronizer, so it has no budget.
+
+Outline and pins
+================
+
+* The outline is a 2:1 rectangle, about 540 x 270 um at the first estimate. It
+  is fixed at RTL freeze, and the LEF view then gives the final figure.
+* The receive stream is on the west edge, the message post on the south edge,
+  and the host write and completion on the east edge below the keep-out. The
+  clock, reset and scan pins are on the south edge.
+* A 70 x 70 um keep-out at the north-east corner holds the die's process and
+  thermal monitor. The block has no cell, macro, pin or wire in it, and the
+  chip places the monitor there.
+* The block uses M1 to M7 for signals over its whole outline, outside the
+  keep-out. The chip can route over it on M8 and M9 only where the block's grid
+  leaves tracks free.
+
+Supply and IR drop
+==================
+
+* The block's grid is on M8 and M9, with straps that the chip's grid connects
+  to. VDD and VSS are the only supplies.
+* The static IR drop inside the block is at most 3% of the supply per rail,
+  measured from its M9 straps: 2% in the top's grid and 1% inside each
+  partition. The chip's own drop to those straps comes on top of it.
+* The analysis takes 5 mW for each of the 20 extent-set macros, 3 mW for each
+  of the 6 context and buffer table macros, and 4 mW for each of the 4 staging
+  macros, 134 mW in all. Cell power follows from the sustained workload's
+  activity and is reported with the hand-off.
+
+Scan
+====
+
+There are 8 chains. Chain k enters at ``scan_in[k]``, runs through the
+placement partition, the four slices and the top's own flops, and leaves at
+``scan_out[k]``. Shift runs at 100 MHz with ``scan_en`` at 1. The clock gates
+take ``scan_en`` as their test enable.
+
+Hand-off views
+==============
+
+The Makefile builds these views for the frozen design and again for the ECO.
+Their targets and paths are given here once the hand-off step of the flow is in
+place.
+
+=======  =====================================================================
+view     contents
+=======  =====================================================================
+GDS      full layout of ``rxr_top`` with the partitions and macros merged
+LEF      abstract with outline, pins, keep-out and routing blockages
+Liberty  timing view at the slow and fast corners, each written in its own run
+netlist  routed netlist of ``rxr_top`` and its partitions, with scan stitched
+SPEF     extracted parasitics of each level at each corner
+SDC      constraints of modes func and shift
+=======  =====================================================================
+
+The ECO changes only the slices' logic beside their context macros. The
+outline, pins and macro placement of every level stay as they are, so the LEF
+view of the ECO equals that of the frozen design.
