@@ -30,8 +30,8 @@ First review
        is checked. Malformed packets take their own verdict slot and reach no
        slice. The staging size was derived again (L + 11 beats).
      - Bench run ``malformed_retransmit`` (packets that end early and late,
-       then their good retransmission, expecting a whole message with every
-       line written).
+       then their good retransmission, expecting a whole message with all
+       lines written).
    * - A 64-line message is posted on a 32-line buffer. A packet at offset 40
        is counted, then dropped at translation, and the host gets a normal
        completion. An invalid table entry or a B error does the same.
@@ -47,7 +47,7 @@ First review
      - Completion tokens per slice from the write engine. The arbiter releases
        a slice's head record against its token.
      - Bench run ``cpl_hold`` (``cpl_tready`` low for 1,000 cycles under
-       traffic, then every completion expected), and the message protocol
+       traffic, then all completions expected), and the message protocol
        model with the token rule.
    * - A post in the first cycle after reset is overwritten by the init walk. A
        packet before the walk reads a context from before the reset, and the
@@ -72,8 +72,8 @@ First review
        message can leave an entry without its newest contents.
      - serious
      - A read issues only with an entry reserved, entries carry a dirty bit,
-       and an entry is released only after its latest write and every earlier
-       read have passed.
+       and an entry is released only after its latest write and all earlier
+       reads have passed.
      - The slice pipeline model, and bench runs ``slice_distinct_burst`` and
        ``same_message_pairs`` (same-message pairs with the port free).
    * - At 500 x 250 um the two slice rows, the band and the channels need
@@ -96,7 +96,7 @@ First review
      - minor
      - The table counts 9 cycles with 2 spare.
      - Assertion in the top's RTL that header to verdict takes at most 11
-       cycles without contention, active in every bench run.
+       cycles without contention, active in all bench runs.
    * - The locked cell counts are twice the estimates.
      - minor
      - None. They are a ceiling for the size check, and synthesis settings
@@ -106,7 +106,7 @@ First review
    * - The port budgets leave no room for an input to reach a ready output in
        one cycle.
      - minor
-     - Every port is registered, with skid buffers, and ready comes from a
+     - All ports are registered, with skid buffers, and ready comes from a
        flop.
      - Flow run: port paths in the top's sign-off timing.
    * - A clock root at the die centre falls inside a partition.
@@ -150,9 +150,9 @@ Second review
      - A request enters stage A only with a completion-queue slot reserved,
        and the hub sends a header only with a verdict FIFO slot reserved. The
        verdict FIFO has 24 entries per slice, sized for the full loop.
-     - Bench runs ``verdict_backlog`` (the case above, expecting every verdict
+     - Bench runs ``verdict_backlog`` (the case above, expecting all verdicts
        in order) and ``cpl_hold_short`` (``cpl_tready`` low while one-line
-       messages complete, expecting back-pressure and every record).
+       messages complete, expecting back-pressure and all records).
    * - The bridge has taken the address of a 64-beat burst and 10 beats when
        reset arrives. After reset the new packet's data lands at the old
        address, and owed B responses retire new packets early. Held for the
@@ -168,7 +168,7 @@ Second review
        the first complete packet, normally a configuration packet, is dropped
        without a response and its handle stays invalid. Held for the plan.
      - serious
-     - ``rx_tuser[0]`` is a first-beat flag valid on every beat. After reset
+     - ``rx_tuser[0]`` is a first-beat flag valid on all beats. After reset
        the parser discards only the beats before the first flagged beat.
      - Bench runs ``reset_packet_boundary`` (a configuration packet on the
        first beat after init, expecting its response) and

@@ -14,13 +14,13 @@ Clock
 
 * ``clk`` is the only clock, 1.05 GHz (0.952 ns) in functional mode and 100 MHz
   in scan shift. The MAC and the host bridge must present their ports
-  synchronous to it and own any crossing into their own clocks.
+  synchronous to it and own any crossing into their clocks.
 * The block's timing includes 30 ps of setup and 8 ps of hold uncertainty. The
   chip's clock must not need more.
 * The clock pin is on the south edge. The block's insertion delay is in its
   Liberty view, and the chip balances its tree to that pin against the
   registers of the MAC and the bridge.
-* ``clk`` must run while ``rst_n`` is low, because every register has a
+* ``clk`` must run while ``rst_n`` is low, because the registers have a
   synchronous reset.
 * ``scan_en`` must be 0 in functional operation.
 
@@ -35,7 +35,7 @@ Reset
   that needs more time sets a longer pulse.
 * ``rx_tready`` and ``msg_ready`` are raised at most 300 cycles after ``rst_n``
   rises. Nothing sent before then is lost, since the ports take no transfer.
-* A reset loses every message in progress. The host must rewrite the buffer
+* A reset loses the messages in progress. The host must rewrite the buffer
   table and post its messages again.
 
 Obligations of the neighbours
@@ -44,7 +44,7 @@ Obligations of the neighbours
 MAC (receive stream)
 --------------------
 
-* Sets ``rx_tuser[0]`` on the first beat of every packet and clears it on the
+* Sets ``rx_tuser[0]`` on the first beat of each packet and clears it on the
   others, and puts the header on the first beat.
 * Sends one packet at a time, one 64-byte line a beat, with ``rx_tlast`` on the
   last beat, and holds a beat until ``rx_tready`` takes it.
@@ -74,9 +74,9 @@ Port budgets
 ============
 
 The block is timed with these external delays in functional mode. The same
-figure applies to the inputs and outputs of an interface. Every port is
+figure applies to the inputs and outputs of an interface. All ports are
 modelled with a BUFx4_ASAP7_75t_L driver and a 10 fF load. In shift mode, and
-for the ``scan_`` ports in both modes, every port takes 30% of the period.
+for the ``scan_`` ports in both modes, the ports take 30% of the period.
 
 ========================  =====  ======================
 interface                 edge   input and output delay
@@ -88,8 +88,8 @@ completion (``cpl_``)     east   430 ps
 ``scan_``                 south  30% of the period
 ========================  =====  ======================
 
-Every port is registered inside the block, and every ready output comes from a
-flop. No path runs from an input to an output within one cycle.
+All ports are registered inside the block, and the ready outputs come from
+flops. No path runs from an input to an output within one cycle.
 ``rst_n`` is asynchronous and enters a synchronizer, so it has no budget.
 
 Outline and pins
@@ -114,7 +114,7 @@ Supply and IR drop
   to. VDD and VSS are the only supplies.
 * The static IR drop inside the block is at most 3% of the supply per rail,
   measured from its M9 straps: 2% in the top's grid and 1% inside each
-  partition. The chip's own drop to those straps comes on top of it.
+  partition. The chip's drop to those straps comes on top of it.
 * The analysis takes 5 mW for each of the 20 extent-set macros, 3 mW for each
   of the 6 context and buffer table macros, and 4 mW for each of the 4 staging
   macros, 134 mW in all. Cell power follows from the sustained workload's
@@ -124,7 +124,7 @@ Scan
 ====
 
 There are 8 chains. Chain k enters at ``scan_in[k]``, runs through the
-placement partition, the four slices and the top's own flops, and leaves at
+placement partition, the four slices and the top's flops, and leaves at
 ``scan_out[k]``. Shift runs at 100 MHz with ``scan_en`` at 1. The clock gates
 take ``scan_en`` as their test enable.
 
@@ -135,17 +135,17 @@ The Makefile builds these views for the frozen design and again for the ECO.
 Their targets and paths are given here once the hand-off step of the flow is in
 place.
 
-=======  =====================================================================
+=======  ========================================================================
 view     contents
-=======  =====================================================================
+=======  ========================================================================
 GDS      full layout of ``rxr_top`` with the partitions and macros merged
 LEF      abstract with outline, pins, keep-out and routing blockages
-Liberty  timing view at the slow and fast corners, each written in its own run
+Liberty  timing view at the slow and fast corners, each written in a separate run
 netlist  routed netlist of ``rxr_top`` and its partitions, with scan stitched
 SPEF     extracted parasitics of each level at each corner
 SDC      constraints of modes func and shift
-=======  =====================================================================
+=======  ========================================================================
 
 The ECO changes only the slices' logic beside their context macros. The
-outline, pins and macro placement of every level stay as they are, so the LEF
+outline, pins and macro placement of all levels stay as they are, so the LEF
 view of the ECO equals that of the frozen design.

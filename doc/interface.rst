@@ -7,8 +7,8 @@ receive stream (``rx_``), the host posts messages on the message post port
 (``msg_``), payload leaves on the host-write master (``hw_``) and completion
 records leave on the completion stream (``cpl_``). Configuration packets arrive
 on the receive stream like data and are answered on the completion stream. All
-ports are synchronous to the rising edge of ``clk``. Every output that acts as a
-ready or a valid comes from a flop.
+ports are synchronous to the rising edge of ``clk``. The outputs that act as a
+ready or a valid come from flops.
 
 Ports
 =====
@@ -87,7 +87,7 @@ Formats
 Receive header
 --------------
 
-``rx_tuser[0]`` is the first-beat flag. It is 1 on the first beat of every
+``rx_tuser[0]`` is the first-beat flag. It is 1 on the first beat of each
 packet and 0 on the others, and it is valid on every beat. Bits 127:1 are the
 header and are read on the first beat only.
 
@@ -110,8 +110,8 @@ bits    width  field
 127:49  79     reserved, ignored
 ======  =====  ===============================================================
 
-Beat i of a data packet carries line offset + i of the message. Every byte of a
-beat is payload.
+Beat i of a data packet carries line offset + i of the message. All 64 bytes of a
+beat are payload.
 
 Configuration packet (opcode 1) is one beat with the first-beat flag and
 ``rx_tlast`` both set. Its ``rx_tdata`` is ignored.
@@ -194,7 +194,7 @@ Status codes
 ======  =====================  ==========================================================================================
 status  name                   meaning
 ======  =====================  ==========================================================================================
-0       ok                     every line of the message was written and answered with OKAY
+0       ok                     all lines of the message were written and answered with OKAY
 1       data error             a packet counted by the slice was dropped at translation, or a write got an error response
 2       post rejected, active  the message was already active, and its context is unchanged
 3       post rejected, length  the post's length was 0
@@ -206,7 +206,7 @@ must treat its buffer contents as incomplete.
 Verdict reasons
 ---------------
 
-Every data packet gets one verdict. The reasons are not visible at the ports,
+Each data packet gets one verdict. The reasons are not visible at the ports,
 but the drop counters count them and the host writes follow from them.
 
 ======  ================  ==================================================================
@@ -223,7 +223,7 @@ reason  name              cause
 
 A slice checks the reasons in the order idle, out of range, duplicate,
 overflow, and reports the first that holds. A translation drop is found after
-the slice has counted the packet, so it sets the handle's error bit and the
+the slice has counted the packet. It sets the handle's error bit and the
 message completes with status 1.
 
 A packet is accepted when its message is active, it lies within the message,
@@ -235,12 +235,12 @@ Host writes
 
 The host-write port uses this subset of AXI4:
 
-* Every beat is 64 bytes and every burst is INCR, so there are no ``awsize`` or
+* Beats are 64 bytes and bursts are INCR, so there are no ``awsize`` or
   ``awburst`` pins. The bridge must take both as fixed.
 * There is one ID and no ID pins. B responses must return in AW order.
 * A burst never crosses a 4 KB boundary, so ``hw_awlen`` is at most 63.
 * ``hw_awaddr`` is the 64-byte aligned address of the first beat. For a
-  line-aligned buffer every strobe is set. For a misaligned buffer the data is
+  line-aligned buffer all strobes are set. For a misaligned buffer the data is
   rotated to the host alignment, the first and last beats of a packet carry
   partial strobes, and the packet takes one more beat than its length.
 * The host address of line k of a message is the buffer's base address plus
@@ -255,19 +255,19 @@ The host-write port uses this subset of AXI4:
 Handshakes
 ==========
 
-Every transfer takes place at a rising edge of ``clk`` at which valid and ready
+A transfer takes place at a rising edge of ``clk`` at which valid and ready
 are both high. A valid, once raised, stays high with its data unchanged until
 the transfer. Ready may rise and fall in any cycle.
 
-=============  ========  ============================================================================================================================
+=============  ========  ================================================================================================================
 interface      ready     timing
-=============  ========  ============================================================================================================================
+=============  ========  ================================================================================================================
 ``rx_``        flop      one beat a cycle at most. ``rx_tready`` falls when the staging buffer nears full
 ``msg_``       flop      one post a cycle at most. ``msg_ready`` falls when the post intake is full
 ``hw_`` AW, W  bridge    the block holds ``hw_awvalid`` or ``hw_wvalid`` and its data until the bridge takes it
-``hw_`` B      flop      ``hw_bready`` is high in every cycle after reset, because the block keeps room for the response of every burst it has issued
+``hw_`` B      flop      ``hw_bready`` stays high after reset, because the block keeps room for the responses of all bursts it has issued
 ``cpl_``       receiver  the block holds ``cpl_tvalid`` and the record until ``cpl_tready``
-=============  ========  ============================================================================================================================
+=============  ========  ================================================================================================================
 
 Back-pressure propagates without loss. Holding ``cpl_tready`` low fills the
 completion queues, then the slices' request queues, and then stops
@@ -297,7 +297,7 @@ Buffer table
 
 The table has 256 entries, one per buffer handle. An entry holds the host byte
 address (64 bits), the size in lines (20 bits) and a valid bit. The address may
-be any byte address. Reset clears every valid bit. The table is written only by
+be any byte address. Reset clears all valid bits. The table is written only by
 command 0 and can't be read back.
 
 Drop counters
@@ -319,7 +319,7 @@ bits     counter           counts
 =======  ================  =================================================================
 
 The first five counters count verdicts as they are returned in stream order. A
-read therefore reports every such drop of the packets before it and none after
+read therefore reports all such drops of the packets before it and none after
 it, and a clear removes exactly those before it. The translation-drop counter
 counts completion tokens whose error bit is set, one per message whatever the
 number of its dropped packets. These tokens arrive after the host writes, so
@@ -346,12 +346,12 @@ port            in reset                  after ``rst_n`` rises
 The outputs reach these values at most 7 cycles after ``rst_n`` falls. No port
 takes a transfer while the logic behind it is in reset or init.
 
-After a reset every context is idle, every buffer table entry is invalid and the
+After a reset all contexts are idle, all buffer table entries are invalid and the
 drop counters are zero. Packets, posts, records and host writes that were in
 progress are lost. The host bridge must discard any open burst and any B
 response still owed before ``rst_n`` rises. The parser discards the beats
-before the first beat with ``rx_tuser[0]`` set, so the MAC may resume in the
-middle of a packet, and a packet that starts on the first beat is kept.
+before the first beat with ``rx_tuser[0]`` set. The MAC may therefore resume in
+the middle of a packet, and a packet that starts on the first beat is kept.
 
 Ordering
 ========
@@ -361,7 +361,7 @@ The block keeps these orders:
 * Verdicts return in the order of the packets in the receive stream, whatever
   their kind or slice.
 * Requests to one slice (headers and posts) are handled in the order they reach
-  the slice, and each sees the effect of every earlier one.
+  the slice, and each sees the effect of all earlier ones.
 * Host writes of accepted packets are issued in stream order.
 * The completion records of one slice leave in the order the slice produced
   them. Between slices, and between message completions and configuration
@@ -411,8 +411,8 @@ Where requests meet on one address or resource, the outcome is as follows.
        with the old entry, and packets after it with the new entry, even when
        their host writes are still waiting.
    * - A completion and its message's host writes
-     - The completion record leaves only after every host write of the
-       message has its B response. A write error or a translation drop in the
+     - The completion record leaves only after all host writes of the
+       message have their B responses. A write error or a translation drop in the
        message gives status 1.
    * - Reuse of a buffer handle
      - A handle belongs to one live message at a time. The host must not post a
@@ -430,9 +430,9 @@ Where requests meet on one address or resource, the outcome is as follows.
 Partition ports
 ===============
 
-The partitions talk only to the top. Every port is registered on both sides of
+The partitions talk only to the top. Ports are registered on both sides of
 the boundary. Credit ports carry one-cycle pulses, and each pulse returns one
-credit. A sender keeps a count, spends one credit on every transfer and sends
+credit. A sender keeps a count, spends one credit on each transfer and sends
 nothing at zero.
 
 rxr_slice
@@ -470,11 +470,11 @@ port            dir  width  meaning
 ==============  ===  =====  ==================================================================
 
 * **Requests.** The hub starts with no request credits. After its init walk the
-  slice returns 12 credits, one pulse a cycle, and then one for every request
+  slice returns 12 credits, one pulse a cycle, and then one for each request
   that leaves its queue.
-* **Verdicts.** One verdict for every header, in request order, without
+* **Verdicts.** One verdict for each header, in request order, without
   back-pressure. The hub reserves a slot in that slice's 24-entry verdict FIFO
-  for every header it sends.
+  for each header it sends.
 * **Records.** The slice starts with 4 record credits and sends a record only
   against one. The top returns a credit when a record leaves its 4-entry record
   FIFO. A record of status 0 waits in the top for its completion token.
@@ -533,7 +533,7 @@ port              dir  width  meaning
   verdict is consumed.
 * **Host writes.** The partition starts with 4 AW credits and 8 W credits, the
   depths of the top's AW and W FIFOs. B responses are forwarded without
-  back-pressure, because the partition keeps room for every burst it has
+  back-pressure, because the partition keeps room for all bursts it has
   issued.
 * **Tokens.** Sent without credits. The top's 16-entry token FIFO per slice
   can't overflow (Skardu-RXR plan, Queue sizes).

@@ -63,7 +63,7 @@ parameter).
 Clock
 =====
 
-There is one clock, ``clk``, and every register uses its rising edge. Two modes
+There is one clock, ``clk``, and all registers use its rising edge. Two modes
 are timed:
 
 =====  ========  ===========  ====================
@@ -74,7 +74,7 @@ shift  10 ns     1            scan shift, 100 MHz
 =====  ========  ===========  ====================
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. The MAC and
-the host bridge own their clock crossings, so every port of the block is
+the host bridge own their clock crossings, and all ports of the block are
 synchronous to ``clk``. The clock tree is described under Clocking.
 
 Reset
@@ -85,16 +85,16 @@ with a two-flop data synchronizer (``rxr_reset_sync``), so both edges take effec
 after two clocks and the synchronizer flops are scannable. The synchronized
 reset is registered once more in the top and drives each partition's ``rst_n``
 pin from a flop. Each partition registers its ``rst_n`` at its edge and fans it
-out through a pipelined reset tree of up to three stages. Every partition has
+out through a pipelined reset tree of up to three stages. All partitions have
 the same reset pipeline depth. All registers use a synchronous reset, because
 the ASAP7 scan flops have no asynchronous one. Data-path registers whose value
 is qualified by a valid bit have no reset.
 
-A reset clears every transfer in progress. Contexts, extent sets, staged
+A reset clears all transfers in progress. Contexts, extent sets, staged
 payload, verdicts, completion records, completion tokens and host writes in
 flight are lost, the buffer table is invalid and the drop counters are zero.
 The host must post its messages again and rewrite the buffer table. There is
-one clock domain, so a reset of the block is a reset of that domain. The host
+one clock domain, and a reset of the block is a reset of that domain. The host
 bridge and the MAC are reset with the block by the same ``rst_n``.
 
 Minimum length
@@ -110,13 +110,14 @@ two-flop synchronizer                                       2
 top reset register                                          1
 partition edge register                                     1
 partition reset tree                                        3
-reset has reached every register                            7
 asynchronous edge sampled one cycle late                    1
 host bridge and MAC clear their state with the ports quiet  8
 minimum low time at the pin                                 16
 ==========================================================  ======
 
-Every register sees the reset for as long as the pin is low, because assertion
+The first four steps bring the reset to every register within 7 cycles.
+
+Each register sees the reset for as long as the pin is low, because assertion
 and release take the same path. Seven cycles after the pin falls the
 host-write port stage holds ``hw_awvalid``, ``hw_wvalid`` and ``hw_bready`` low
 and ``rx_tready`` and ``msg_ready`` are low. The remaining eight cycles are the
@@ -134,10 +135,10 @@ Init walks and ready time
 
 After release each slice walks its 256 contexts and sets them idle, and the
 placement partition walks its 256 buffer table entries and clears their valid
-bits. Stage A of a slice gives every cycle to the walk. A slice returns its 12
+bits. Stage A of a slice gives all its cycles to the walk. A slice returns its 12
 request credits to the hub only after its walk. The top raises ``rx_enable``
-to the placement partition once every slice has returned its credits, and the
-placement partition raises ``rx_tready`` only when its own walk is done and
+to the placement partition once all slices have returned their credits, and the
+placement partition raises ``rx_tready`` only when its table walk is done and
 ``rx_enable`` is high. ``msg_ready`` rises under the same condition.
 
 =============================================  ======
@@ -152,31 +153,31 @@ ready ports raised                             280
 =============================================  ======
 
 ``rx_tready`` and ``msg_ready`` are high at most 300 cycles after ``rst_n``
-rises. This is the specification's limit, and the testbench checks it. The
-walks write the SRAMs, so nothing that arrives early can meet a context or a
+rises. This is the specification's limit, and the testbench checks it. Because the
+walks write the SRAMs, nothing that arrives early can meet a context or a
 table entry from before the reset.
 
 Scan and clock gating
 =====================
 
-Every level has ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. In the RTL
+Each level has ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. In the RTL
 the partitions tie ``scan_out`` low and read ``scan_en`` only at their clock
 gates' test enable. Chain k runs from ``scan_in[k]`` through ``u_place``, then
-``u_slice0`` to ``u_slice3``, then the top's own flops, to ``scan_out[k]``. The
+``u_slice0`` to ``u_slice3``, then the top's flops, to ``scan_out[k]``. The
 chains are stitched by location after the first global placement of each level.
 The top RTL connects ``scan_out[k]`` to ``u_slice3.scan_out[k]`` so that the
 wiring exists before stitching.
 
 Clock gates are ICG cells behind one wrapper (``rxr_clock_gate``), with the test
-enable on ``scan_en``. The wrapper ORs the local reset into the enable, so a
-gated register with a reset is clocked during reset. The flow's constraints
+enable on ``scan_en``. The wrapper ORs the local reset into the enable. A
+gated register with a reset is then clocked during reset. The flow's constraints
 leave ``scan_en`` free, so that shift paths get hold repair with the functional
 ones. Only the sign-off mode files hold it by case analysis.
 
 Memories
 ========
 
-Every macro is single-ported and sits behind a wrapper with the ports ``clk``,
+Each macro is single-ported and sits behind a wrapper with the ports ``clk``,
 ``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``. Read data appears one cycle
 after the access (218 ps clock to output, typical) and is held until the next
 access. Read data after a write cycle is undefined, and the design never uses
@@ -237,14 +238,14 @@ The units lie west to east along the data path.
   discards only the beats before the first beat with ``rx_tuser[0]`` set.
 * **Staging buffer.** The four 64x256 macros form one memory of 64 words of two
   beats (128 beats). Pairs are written on even cycles and read on odd cycles,
-  so the single-port macros carry one beat in and one beat out every cycle. A
+  so the single-port macros carry one beat in and one beat out each cycle. A
   pair that the stream leaves half filled is written half and completed later.
   Configuration packets store no payload.
 * **Verdict intake.** Takes verdicts from the top in header order into an
   8-entry FIFO. The read side handles one packet at a time in that order. It
   discards the beats of a dropped or malformed packet and applies a buffer
-  table write (``pv_tbl_we``) at its place in the order, so the write affects
-  exactly the packets after it.
+  table write (``pv_tbl_we``) at its place in the order. The write therefore
+  affects the packets after it and none before it.
 * **Translation.** Reads the buffer table by handle and checks the packet
   against the buffer size. An invalid entry, or an offset plus length beyond
   the size, is a translation drop. The host address is the entry's base plus
@@ -276,7 +277,7 @@ M      merge, verdict and completion decision, result register
 
 The verdict and the write-back come from M's result register.
 
-* **Merge.** In one cycle, M compares the new extent with every extent of the
+* **Merge.** In one cycle, M compares the new extent with all extents of the
   set, marks any overlap as a duplicate, coalesces the extent with the
   neighbours that it touches, and compacts the set. A set that would exceed N
   extents drops the packet as overflow. A packet with offset plus length beyond
@@ -284,28 +285,28 @@ The verdict and the write-back come from M's result register.
   dropped as idle. A header whose lines received plus its length equal the
   message length completes the message. The context returns to idle and a
   completion record is queued.
-* **Forwarding.** M takes its input from its own result of the previous cycle
+* **Forwarding.** M takes its input from its result of the previous cycle
   when the index is the same, else from a write-back buffer entry with that
-  index, else from the read data. Every request therefore sees the effect of
-  every earlier request, at any spacing. A run of headers to one message is
-  merged every cycle with no SRAM access between them.
+  index, else from the read data. A request therefore sees the effect of
+  all earlier requests, at any spacing. A run of headers to one message is
+  merged each cycle with no SRAM access between them.
 * **Write-back buffer.** Entries coalesce by index and are searched by the
   forwarding logic. A read is issued in A only when an entry is reserved for
   its result, counting the operations in A, S, R and M, so M never stalls. Each
   entry has a dirty bit. An entry is released only when its latest contents
-  have been written and every read issued before that write has passed M. The
+  have been written and all reads issued before that write have passed M. The
   entry count is derived under Throughput.
 * **Completion queue.** Eight entries. A request enters A only with a queue
-  slot reserved, because every request can produce a record (a completion or a
+  slot reserved, because any request can produce a record (a completion or a
   rejected post). The slot is released when the request leaves M without a
   record, or when its record is sent to the top against a record credit. The
   slice starts with four record credits, one for each entry of the top's record
   FIFO.
-* **Post handler.** A post takes the header path (read, M, write-back), so it
-  sees the latest context. To an idle context with a nonzero length it writes a
+* **Post handler.** A post takes the header path (read, M, write-back) and
+  therefore sees the latest context. To an idle context with a nonzero length it writes a
   new active context and an empty set. It is rejected with a record when the
   context is active or the length is zero.
-* **Init walk.** After reset, A gives every cycle to the walk that writes all
+* **Init walk.** After reset, A gives all cycles to the walk that writes all
   256 contexts idle. Only then are the 12 request credits returned.
 * **Generation.** The header's generation enters at ``req_gen`` and is carried
   from stage I through the request queue to M, where nothing reads it in this
@@ -319,12 +320,13 @@ Top
   partition and returns a credit for each entry it frees.
 * **Hub.** Sends each data header to its slice when that slice has a request
   credit and a reserved verdict FIFO slot (fewer than 24 headers outstanding
-  to that slice). A header that can't go stalls those behind it, so order is
-  kept. Every header takes an entry in the 64-entry order FIFO. Configuration
+  to that slice). A header that can't go stalls those behind it, which keeps
+  the order. Each header takes an entry in the 64-entry order FIFO. Configuration
   headers go to the configuration decoder and malformed ones straight to the
   verdict return.
-* **Post intake.** A skid buffer at the ``msg_`` port, a register that hashes
-  the ID, and a merge into the same per-slice request register as the headers.
+* **Post intake.** An edge register at the ``msg_`` port, the ID hash, a
+  3-entry queue, and a merge into the same per-slice request register as the
+  headers.
   A post needs a request credit and no verdict slot. When a header and a post
   reach one slice's request register in the same cycle, the header goes first.
   Otherwise each slice serves the two sources in arrival order.
@@ -397,7 +399,7 @@ the 128 beats. The remaining 53 beats absorb host-write stalls and slice
 contention before ``rx_tready`` must fall.
 
 A post reaches its slice's request register 3 cycles after its handshake on
-``msg_`` (skid register, hash register, request register) when the slice has a
+``msg_`` (edge register, queue, request register) when the slice has a
 credit. This is the post path latency of the interface specification
 (Ordering).
 
@@ -406,7 +408,7 @@ Throughput
 
 The block takes one beat and one header a cycle. A same-message run is merged
 once a cycle through forwarding and needs no SRAM access. Distinct messages in
-one slice need a read and a write-back each, so a slice takes one such header
+one slice need a read and a write-back each, and a slice takes one such header
 every two cycles. Traffic that the hash spreads over the four slices therefore
 has twice the slice capacity it needs.
 
@@ -510,8 +512,8 @@ figure                                   workload
 ``distinct_message_headers_per_kcycle``  one-beat packets alternating between two slices, to distinct messages posted beforehand
 =======================================  =======================================================================================
 
-The third run loads each of the two slices at exactly its rate of one header
-every two cycles, so it fails when the write-back buffer is too small.
+The third run loads each of the two slices at its full rate of one header
+every two cycles. It fails when the write-back buffer is too small.
 
 Sizing parameter
 ================
@@ -591,14 +593,14 @@ Placement
   decoder, the reset synchronizer and a register stage of the host-write bus.
 * **Placement partition.** A block on the west edge (x 0 to 90, y 38 to 270).
   The four staging macros form a 2 x 2 cluster around a vertical logic spine,
-  with the west pair mirrored, so that every pin edge faces the spine and no
+  with the west pair mirrored, so that all pin edges face the spine and no
   staging bus crosses a macro. The parser lies beside the receive pins, and
   translation, the buffer table, rotator and write engine between the cluster
   and the south edge.
 * **Slices.** The four copies form a 2 x 2 block, R0 in the west column
   (x 100 to 275) and MY in the east column (x 285 to 460), with rows at y 38
   to 150 and y 158 to 270. The master has its ports at the south end of its
-  east edge, so every copy's ports face the vertical channel between the
+  east edge, so the ports of all four copies face the vertical channel between the
   columns, which meets the corridor and the hub at its south end. In each
   slice the six macros stand in a row at the outer end with their pin edges
   facing the logic. The context macro is the one nearest the logic, with room
@@ -610,7 +612,7 @@ Placement
 * **Keep-out.** The 70 x 70 um square at the north-east corner (x 470 to 540,
   y 200 to 270) holds the die's process and thermal monitor. No cell, macro,
   pin or partition of any level enters it.
-* **Channels.** Every channel between partitions is 10 um wide or less.
+* **Channels.** Channels between partitions are 10 um wide or less.
 
 Pin sides
 ---------
@@ -630,13 +632,13 @@ pins                           side
 Macro orientation
 -----------------
 
-The kit's macros have their pins on the west edge, so a macro whose pins must
+The kit's macros have their pins on the west edge. A macro whose pins must
 face east is placed MY.
 
-* Slice master: the six macros stand at the west end, placed MY, so their pins
+* Slice master: the six macros stand at the west end and are placed MY to
   face the logic. In the east column the MY instance turns them to face west.
 * Placement partition: the west pair of the staging cluster is MY and the east
-  pair R0, so both face the spine. The buffer table macros face the
+  pair R0, and both face the spine. The buffer table macros face the
   translation logic.
 
 Layers
@@ -651,7 +653,7 @@ Clocking
 
 ``clk`` enters on the south edge into the corridor. One top tree, rooted in the
 corridor and branched through the channels, feeds the five partition clock pins
-with matched arrival. The top's own registers are delayed by the partitions'
+with matched arrival. The top's registers are delayed by the partitions'
 insertion delay, so that registers at both levels see the same mean arrival and
 a path across a boundary sees only the skew of the two trees. The partition
 trees are built inside each partition, and their insertion delay is carried to
@@ -663,8 +665,8 @@ Power grid and IR drop
 
 Each partition has M1 rails and straps on M5 and M6, with its supply pins on
 M6. The top's grid is on M8 and M9 and drops to the partitions' M6 pins and to
-the top's own rows. The static IR drop limit of 3% of the supply per rail is
-shared out between the levels, since their drops add:
+the top's rows. The static IR drop limit of 3% of the supply per rail is
+divided between the levels, since their drops add:
 
 ============================  =====  =========
 level                         share  at 0.63 V
@@ -693,7 +695,7 @@ Top ports
 
 The requirements give one delay per interface. We apply it to the return
 signals of the same interface too (ready, B channel), since those are timed
-against the same neighbour. Every port is registered at its level's edge, and
+against the same neighbour. All ports are registered at their level's edge, and
 ready outputs come from flops.
 
 =========  =====  =================  ====================================
@@ -706,7 +708,7 @@ interface  edge   external delay     left inside (less 30 ps uncertainty)
 ``scan_``  south  30% of the period  both modes
 =========  =====  =================  ====================================
 
-In mode shift every port takes 30% of the period. Every port has the same
+In mode shift all ports take 30% of the period. All ports have the same
 driver and load.
 
 Partition ports
