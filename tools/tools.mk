@@ -1,0 +1,19 @@
+# TOOLS
+THREADS ?= 8
+SYNTH   ?= gatesyn
+PNR     ?= laypnr -exit -no_init -threads $(THREADS)
+SIM     ?= poppy
+EQCHECK ?= eqcheck
+
+SYNTH_SCRIPT  := tools/synth.tcl
+TOOL_VERSIONS := $(shell $(firstword $(SYNTH)) --version 2>&1; $(firstword $(PNR)) --version 2>&1)
+
+# SYNTHESIS
+# $(1) level, $(2) RTL files
+synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) build/$(1)/synth $(THREADS) $(2) \
+	> build/$(1)/synth/synth.log 2>&1 || { tail -n 30 build/$(1)/synth/synth.log; exit 1; }
+
+# LAYOUT
+# $(1) level, $(2) stage. The stage script reads LEVEL and writes into build/LEVEL/STAGE.
+pnr_command = LEVEL=$(1) $(PNR) flow/$(2).tcl \
+	> build/$(1)/$(2)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(2)/$(2).log; exit 1; }
