@@ -1,0 +1,131 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# DESIGN
+read_libraries
+read_verilog $netlist
+link_design $level
+
+# DIE AND ROWS
+if {$level eq "rxr_top"} {
+  set die $die_box
+} else {
+  lassign $partition_size($level) width height
+  set die [list 0 0 $width $height]
+}
+initialize_floorplan -die_area $die -core_area $die -site asap7sc7p5t
+
+# TRACKS
+# layer, pitch, offset from the die corner (both directions)
+foreach {layer pitch offset} {
+  M1 0.036 0.009  M3 0.036 0.009  M4 0.048 0.012  M5 0.048 0.012
+  M6 0.064 0.016  M7 0.064 0.016  M8 0.080 0.116  M9 0.080 0.116
+} {
+  make_tracks $layer -x_pitch $pitch -y_pitch $pitch -x_offset $offset -y_offset $offset
+}
+# M2 follows the cell grid: five tracks in every 0.27 um row.
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+  make_tracks M2 -x_pitch 0.036 -x_offset 0.009 -y_pitch 0.27 -y_offset $offset
+}
+
+# MACROS
+set block [ord::get_db_block]
+dict for {master slots} $macro_slots {
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend insts [$inst getName]
+    }
+  }
+  set insts [lsort -dictionary $insts]
+  if {[llength $insts] != [llength $slots]} {
+    error "$master: [llength $insts] instances for [llength $slots] slots"
+  }
+  foreach name $insts slot $slots {
+    lassign $slot x y orient
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+}
+
+# PARTITIONS
+foreach entry $partitions {
+  lassign $entry name master x y orient
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# KEEP-OUT
+# Rows are trimmed off the keep-out so that no cell can be legalized into it.
+if {$level eq "rxr_top"} {
+  lassign $keepout_box kx0 ky0 kx1 ky1
+  create_blockage -region $keepout_box
+  set dbu [$block getDbUnitsPerMicron]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $ky0 * $dbu || [$box xMax] <= $kx0 * $dbu} {
+      continue
+    }
+    set site [$row getSite]
+    set sites [expr {int(($kx0 * $dbu - [$box xMin]) / [$site getWidth])}]
+    lassign [$row getOrigin] ox oy
+    set row_name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $row_name $site $ox $oy $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
+
+# PINS COPIED FROM A PARTITION
+# The receive pins of the top lie on the die edge exactly where the placement
+# partition has its own, so that the two join by abutment.
+foreach {pattern source} $pin_copies {
+  set inst [$block findInst $source]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    set iterm [$inst findITerm $name]
+    set box [$iterm getBBox]
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set dbu [$block getDbUnitsPerMicron]
+    place_pin -pin_name $name -layer [[$shape getTechLayer] getName] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -pin_size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
+  }
+}
+
+# PINS
+set assigned {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
+    lappend assigned [$bterm getName]
+  }
+}
+foreach region $pin_regions {
+  set patterns [lassign $region edge begin end]
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $assigned} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        lappend assigned $name
+        break
+      }
+    }
+  }
+  if {[llength $names] > 0} {
+    set_io_pin_constraint -region $edge:$begin-$end -pin_names $names
+  }
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+save_checkpoint $build_dir/floorplan/floorplan.odb

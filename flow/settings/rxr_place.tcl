@@ -1,0 +1,56 @@
+# FLOORPLAN
+# Four staging macros in a 2 x 2 cluster around a vertical spine, the west pair
+# mirrored, so that every pin edge faces the spine. The two table macros stand
+# side by side below the cluster and face the same spine.
+set hard_blocks {}
+set macro_slots {
+  fakeram7_64x256 {
+    {0.000 188.46 MY} {54.864 188.46 R0} {0.000 141.48 MY} {54.864 141.48 R0}
+  }
+  fakeram_256x64 {
+    {16.524 99.36 MY} {54.864 99.36 R0}
+  }
+}
+set pin_copies {}
+set pin_regions {
+  {left 1 139 rx_*}
+  {bottom 1 87 aw_* w_* clk}
+  {right 0 80 *}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M3 M5}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 14
+
+# PDN
+# layer, width, spacing, pitch, offset
+set pdn_pin_layer M6
+set pdn_straps {
+  {M5 0.12 0.072 10.8 2.0}
+  {M6 0.288 0.096 10.8 2.0}
+}
+set pdn_connects {
+  {M1 M2} {M2 M5} {M5 M6}
+}
+set pdn_macro_grids {
+  sram fakeram* {
+    {M5 0.12 0.072 5.4 1.0}
+  } {
+    {M4 M5} {M5 M6}
+  }
+}
+
+# SCAN
+set scan_chains 8
+set sync_first_stages {}
+
+# PLACEMENT
+set min_routing_layer M2
+set max_routing_layer M6
+set place_density 0.68
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7_75t_R}
+
+# TIMING
+set ocv_derate 0.05
+set sram_derate 0.10

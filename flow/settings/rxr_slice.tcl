@@ -1,0 +1,53 @@
+# FLOORPLAN
+# Six macros in one row at the west end of the master, all mirrored so that their
+# pin edges face the logic to the east. The context macro stands nearest the logic.
+set hard_blocks {}
+set macro_slots {
+  fakeram_256x128 {
+    {0.000 15.12 MY} {18.900 15.12 MY} {37.800 15.12 MY} {56.700 15.12 MY} {75.600 15.12 MY}
+  }
+  fakeram_256x64 {
+    {94.500 36.18 MY}
+  }
+}
+set pin_copies {}
+set pin_regions {
+  {right 0 45 *}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 14
+
+# PDN
+# layer, width, spacing, pitch, offset
+set pdn_pin_layer M6
+set pdn_straps {
+  {M5 0.12 0.072 10.8 2.0}
+  {M6 0.288 0.096 10.8 2.0}
+}
+set pdn_connects {
+  {M1 M2} {M2 M5} {M5 M6}
+}
+set pdn_macro_grids {
+  sram fakeram* {
+    {M5 0.12 0.072 5.4 1.0}
+  } {
+    {M4 M5} {M5 M6}
+  }
+}
+
+# SCAN
+set scan_chains 8
+set sync_first_stages {}
+
+# PLACEMENT
+set min_routing_layer M2
+set max_routing_layer M6
+set place_density 0.68
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7_75t_R}
+
+# TIMING
+set ocv_derate 0.05
+set sram_derate 0.10

@@ -1,0 +1,165 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint $build_dir/floorplan/pdn.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# FIRST GLOBAL PLACEMENT
+# Wire length alone: it only gives the flops their places for the chain order.
+global_placement -density $place_density -skip_io
+
+# CHAIN ORDER
+# A serpentine over horizontal bands, cut into equal chains.
+set flops {}
+set ymax 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list [$inst getName] $x $y]
+    set ymax [expr {max($ymax, $y)}]
+  }
+}
+set bands [expr {2 * $scan_chains}]
+set band_height [expr {$ymax / double($bands) + 1}]
+set keyed {}
+foreach flop $flops {
+  lassign $flop name x y
+  set band [expr {int($y / $band_height)}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  lappend keyed [list $name $band $along]
+}
+set order [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
+
+# SYNCHRONIZERS
+# A first stage goes just ahead of its second stage, so that no chain ends on it
+# and its only loads stay the second stage.
+proc flop_after {block name} {
+  set net [[[$block findInst $name] findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+set first_stages {}
+foreach name $order {
+  foreach pattern $sync_first_stages {
+    if {[string match $pattern $name]} {
+      lappend first_stages $name
+    }
+  }
+}
+foreach name $first_stages {
+  set next [flop_after $block $name]
+  set order [lsearch -all -inline -not -exact $order $name]
+  set position [expr {$next eq "" ? 0 : [lsearch -exact $order $next]}]
+  set order [linsert $order $position $name]
+}
+
+set length [expr {int(ceil([llength $order] / double($scan_chains)))}]
+set chains {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  lappend chains [lrange $order [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]
+}
+for {set k 0} {$k < $scan_chains - 1} {incr k} {
+  set last [lindex $chains $k end]
+  if {$last in $first_stages} {
+    lset chains $k [lrange [lindex $chains $k] 0 end-1]
+    lset chains [expr {$k + 1}] [linsert [lindex $chains [expr {$k + 1}]] 0 $last]
+  }
+}
+
+# SCAN OUTPUT TIES
+# The RTL ties each scan output low. Where it is driven by other logic instead
+# (the top's partitions), that net becomes the head of the chain.
+proc chain_head {block k} {
+  set out_term [$block findBTerm "scan_out\[$k\]"]
+  set in_term [$block findBTerm "scan_in\[$k\]"]
+  set old [$out_term getNet]
+  set head ""
+  if {$old ne "NULL"} {
+    $out_term disconnect
+    set ties {}
+    set others 0
+    foreach iterm [$old getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr others
+      }
+    }
+    if {$others == 0 && [llength [$old getBTerms]] == 0} {
+      foreach tie $ties {
+        set used 0
+        foreach iterm [$tie getITerms] {
+          if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $old && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            set used 1
+          }
+        }
+        if {!$used} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      odb::dbNet_destroy $old
+    } elseif {[llength $ties] == 0} {
+      set head $old
+    } else {
+      foreach tie $ties {
+        foreach iterm [$tie getITerms] {
+          if {[$iterm getNet] eq $old} {
+            $iterm disconnect
+          }
+        }
+      }
+    }
+  }
+  if {$head eq ""} {
+    set head [$in_term getNet]
+    if {$head eq "NULL"} {
+      set head [odb::dbNet_create $block "scan_in_$k"]
+      $in_term connect $head
+    }
+  }
+  set tail [odb::dbNet_create $block "scan_out_$k"]
+  $out_term connect $tail
+  return [list $head $tail]
+}
+
+# STITCHING
+# Every scan flop drives SI from QN, so a chain inverts once a flop. An odd chain
+# gets an inverter at its end, so that each level passes its chains on unchanged.
+file mkdir $build_dir/place
+set report [open $build_dir/place/scan_chains.txt w]
+for {set k 0} {$k < $scan_chains} {incr k} {
+  lassign [chain_head $block $k] previous tail
+  foreach name [lindex $chains $k] {
+    set inst [$block findInst $name]
+    [$inst findITerm SI] connect $previous
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      $qn connect [odb::dbNet_create $block ${name}_scan]
+    }
+    set previous [$qn getNet]
+  }
+  set count [llength [lindex $chains $k]]
+  if {$count % 2} {
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] scan_out_inv_$k]
+    [$inverter findITerm A] connect $previous
+    [$inverter findITerm Y] connect $tail
+  } else {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_out_buf_$k]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $tail
+  }
+  puts $report "chain $k flops $count first [lindex $chains $k 0] last [lindex $chains $k end]"
+}
+close $report
+puts "scan chains: [llength $order] flops in $scan_chains chains of at most $length"
+
+global_connect
+save_checkpoint $build_dir/place/stitch.odb
