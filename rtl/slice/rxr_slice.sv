@@ -107,7 +107,7 @@ module rxr_slice
   logic                  land_changed;
   logic                  issue_read;
   logic [ENTRIES-1:0]    issue_entry;
-  logic [ENTRIES-1:0]    write_entry;
+  logic [ENTRIES-1:0]    write_choice;
   logic                  memory_enable;
   logic                  memory_write;
   logic [INDEX_BITS-1:0] memory_address;
@@ -128,7 +128,7 @@ module rxr_slice
     .issue          (issue),
     .issue_read     (issue_read),
     .issue_entry    (issue_entry),
-    .write_entry    (write_entry),
+    .write_choice   (write_choice),
     .memory_enable  (memory_enable),
     .memory_write   (memory_write),
     .memory_address (memory_address)
@@ -152,12 +152,15 @@ module rxr_slice
     .land_word   (land_word),
     .read_entry  (buffer_entry),
     .read_word   (buffer_word),
-    .write_entry (write_entry),
+    .write_entry (write_choice),
     .memory_word (write_word)
   );
 
   // STAGE S
   logic [SET_BITS+63:0] read_word;
+  logic                 write_ready;
+
+  assign write_ready = ~init_done | (|write_choice);
 
   rxr_slice_memory u_memory (
     .clk        (clk),
@@ -165,6 +168,7 @@ module rxr_slice
     .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),
+    .data_ready (write_ready),
     .address    (memory_address),
     .write_word (write_word),
     .read_word  (read_word)

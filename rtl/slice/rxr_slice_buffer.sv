@@ -23,11 +23,32 @@ module rxr_slice_buffer
   output logic [SET_BITS+63:0]      memory_word
 );
 
+  // COUNT AT LANDING
+  // The count is stored in binary and kept as a thermometer everywhere else. It is
+  // converted as a word lands, so the write-back path holds only the entry select.
+  logic [EXTENTS:0] land_valid;   // thermometer with a zero above it
+  logic [4:0]       land_count;
+
+  assign land_valid = {1'b0, land_word[CTX_COUNT_LO +: EXTENTS]};
+
+  always_comb begin
+    land_count = '0;
+
+    for (int n = 1; n <= EXTENTS; n++) begin
+      if (land_valid[n-1] && !land_valid[n]) begin
+        land_count = land_count | 5'(n);
+      end
+    end
+  end
+
   // ENTRIES
-  logic [WORD-1:0] entry [ENTRIES];
+  logic [WORD-1:0] entry       [ENTRIES];
+  logic [4:0]      entry_count [ENTRIES];
 
   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
-    logic entry_clk;
+    logic            entry_clk;
+    logic [WORD-1:0] entry_data;
+    logic [4:0]      entry_total;
 
     rxr_clock_gate u_gate (
       .clk         (clk),
@@ -37,13 +58,13 @@ module rxr_slice_buffer
       .gated_clk   (entry_clk)
     );
 
-    logic [WORD-1:0] entry_data;
-
     always_ff @(posedge entry_clk) begin
-      entry_data <= land_word;
+      entry_data  <= land_word;
+      entry_total <= land_count;
     end
 
-    assign entry[k] = entry_data;
+    assign entry[k]       = entry_data;
+    assign entry_count[k] = entry_total;
   end
 
   // FORWARDING READ
@@ -56,32 +77,12 @@ module rxr_slice_buffer
   end
 
   // WRITE-BACK WORD
-  logic [WORD-1:0]    write_word;
-  logic [EXTENTS:0]   write_valid;   // thermometer with a zero above it
-  logic [4:0]         write_count;
-
   always_comb begin
-    write_word = '0;
+    memory_word = '0;
 
     for (int k = 0; k < ENTRIES; k++) begin
-      write_word = write_word | ({WORD{write_entry[k]}} & entry[k]);
+      memory_word = memory_word | ({(SET_BITS+64){write_entry[k]}} & {entry[k][WORD-1 -: SET_BITS], 1'b0, entry_count[k], entry[k][CTX_COUNT_LO-1:0]});
     end
   end
-
-  assign write_valid = {1'b0, write_word[CTX_COUNT_LO +: EXTENTS]};
-
-  // The count is stored in binary and kept as a thermometer everywhere else, so
-  // only this path converts it.
-  always_comb begin
-    write_count = '0;
-
-    for (int n = 1; n <= EXTENTS; n++) begin
-      if (write_valid[n-1] && !write_valid[n]) begin
-        write_count = write_count | 5'(n);
-      end
-    end
-  end
-
-  assign memory_word = {write_word[WORD-1 -: SET_BITS], 1'b0, write_count, write_word[CTX_COUNT_LO-1:0]};
 
 endmodule

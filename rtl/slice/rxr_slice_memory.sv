@@ -7,6 +7,7 @@ module rxr_slice_memory
   input  logic                  scan_en,
   input  logic                  enable,
   input  logic                  write,
+  input  logic                  data_ready,     // a write word is waiting, known before the issue
   input  logic [INDEX_BITS-1:0] address,
   input  logic [SET_BITS+63:0]  write_word,
   output logic [SET_BITS+63:0]  read_word
@@ -35,9 +36,11 @@ module rxr_slice_memory
     macro_address <= address;
   end
 
+  // The data register loads whenever a write word is waiting, not only when the
+  // write is issued, so its clock gate does not wait for the issue decision.
   rxr_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (enable & write),
+    .enable      (data_ready),
     .test_enable (scan_en),
     .reset       (reset),
     .gated_clk   (data_clk)

@@ -93,19 +93,32 @@ module rxr_slice_merge
   assign overflow   = insert & valid_in[EXTENTS-1];
 
   // VERDICT
-  logic idle;
-  logic active;
-  logic in_range;
-  logic header_ok;
-  logic [LINE_BITS:0] received_sum;
-  logic complete;
+  logic                 idle;
+  logic                 active;
+  logic                 in_range;
+  logic                 header_ok;
+  logic [LINE_BITS-1:0] addend;
+  logic [LINE_BITS-1:0] received_sum;
+  logic [LINE_BITS:0]   carry;       // carries that received plus lines would need to equal length
+  logic                 complete;
 
   assign idle         = (state == STATE_IDLE);
   assign active       = (state == STATE_ACTIVE);
   assign in_range     = (stop <= {1'b0, length});
   assign header_ok    = ~post & active & in_range & ~duplicate & ~overflow;
-  assign received_sum = {1'b0, received} + {{(LINE_BITS-PKT_LINES_BITS+1){1'b0}}, lines};
-  assign complete     = (received_sum == {1'b0, length});
+  assign addend       = {{(LINE_BITS-PKT_LINES_BITS){1'b0}}, lines};
+  assign received_sum = received + addend;
+
+  // Completion compares the sum with the length without waiting for the adder's
+  // carry chain. Bit i of the sum equals length exactly when the carry into bit i
+  // is received ^ lines ^ length there, and that carry follows from bit i-1 alone.
+  assign carry[0] = 1'b0;
+
+  for (genvar i = 0; i < LINE_BITS; i++) begin : g_carry
+    assign carry[i+1] = (received[i] & addend[i]) | ((received[i] ^ addend[i]) & ~length[i]);
+  end
+
+  assign complete = ((received ^ addend ^ length) == carry[LINE_BITS-1:0]) & ~carry[LINE_BITS];
 
   always_comb begin
     if (!active) begin
@@ -221,7 +234,7 @@ module rxr_slice_merge
       context_out[CTX_RECEIVED_LO +: LINE_BITS] = '0;
       context_out[CTX_GEN_LO +: GEN_BITS]       = generation;
     end else if (header_ok) begin
-      context_out[CTX_RECEIVED_LO +: LINE_BITS] = received_sum[LINE_BITS-1:0];
+      context_out[CTX_RECEIVED_LO +: LINE_BITS] = received_sum;
 
       if (complete) begin
         context_out[CTX_STATE_LO +: 2] = STATE_IDLE;

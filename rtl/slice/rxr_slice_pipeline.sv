@@ -108,8 +108,8 @@ module rxr_slice_pipeline
   end
 
   // FORWARDING SOURCE
-  // A request that shares its entry with the one in M takes M's own result in
-  // the next cycle. Otherwise the newest copy is in W, in the buffer or, for a
+  // A request that shares its entry with the one in M takes M's own result as
+  // its operand. Otherwise the newest copy is in W, in the buffer or, for a
   // request that read, in the memory.
   logic                 m_valid;
   logic [ENTRIES-1:0]   m_entry;
@@ -121,8 +121,8 @@ module rxr_slice_pipeline
   logic                 from_buffer;
 
   assign own_next    = m_valid & (|(m_entry & r_entry));
-  assign from_result = ~r_read & w_valid & (|(w_entry & r_entry));
-  assign from_buffer = ~r_read & ~from_result;
+  assign from_result = ~r_read & ~own_next & w_valid & (|(w_entry & r_entry));
+  assign from_buffer = ~r_read & ~own_next & ~from_result;
 
   assign buffer_entry = r_entry;
 
@@ -142,7 +142,6 @@ module rxr_slice_pipeline
   assign memory_operand = {memory_set, memory_valid, memory_context[CTX_COUNT_LO-1:0]};
 
   // STAGE M
-  logic                      m_own;
   logic                      m_post;
   logic [INDEX_BITS-1:0]     m_index;
   logic [LINE_BITS-1:0]      m_start;
@@ -162,7 +161,6 @@ module rxr_slice_pipeline
   end
 
   always_ff @(posedge clk) begin
-    m_own        <= own_next;
     m_entry      <= r_entry;
     m_post       <= r_post;
     m_index      <= r_index;
@@ -181,14 +179,10 @@ module rxr_slice_pipeline
     .gated_clk   (operand_clk)
   );
 
-  always_ff @(posedge operand_clk) begin
-    m_operand <= ({WORD{r_read}} & memory_operand)
-               | ({WORD{from_result}} & w_word)
-               | ({WORD{from_buffer}} & buffer_word);
-  end
-
   // MERGE LOOP
-  logic [WORD-1:0]         operand;
+  // The own result enters the operand register at the end of M, so the loop
+  // carries one early-selected AND-OR and no select tree.
+  logic [WORD-1:0]         merged;
   logic [CTX_COUNT_LO-1:0] context_out;
   logic [EXTENTS-1:0]      valid_out;
   logic [SET_BITS-1:0]     set_out;
@@ -198,7 +192,12 @@ module rxr_slice_pipeline
   logic                    record;
   logic [1:0]              status;
 
-  assign operand = m_own ? w_word : m_operand;
+  always_ff @(posedge operand_clk) begin
+    m_operand <= ({WORD{own_next}} & merged)
+               | ({WORD{r_read}} & memory_operand)
+               | ({WORD{from_result}} & w_word)
+               | ({WORD{from_buffer}} & buffer_word);
+  end
 
   rxr_slice_merge u_merge (
     .post        (m_post),
@@ -207,9 +206,9 @@ module rxr_slice_pipeline
     .lines       (m_lines),
     .generation  (m_generation),
     .handle      (m_handle),
-    .context_in  (operand[CTX_COUNT_LO-1:0]),
-    .valid_in    (operand[CTX_COUNT_LO +: EXTENTS]),
-    .set_in      (operand[WORD-1 -: SET_BITS]),
+    .context_in  (m_operand[CTX_COUNT_LO-1:0]),
+    .valid_in    (m_operand[CTX_COUNT_LO +: EXTENTS]),
+    .set_in      (m_operand[WORD-1 -: SET_BITS]),
     .context_out (context_out),
     .valid_out   (valid_out),
     .set_out     (set_out),
@@ -219,6 +218,8 @@ module rxr_slice_pipeline
     .record      (record),
     .status      (status)
   );
+
+  assign merged = {set_out, valid_out, context_out};
 
   // STAGE W
   logic result_clk;
@@ -240,12 +241,12 @@ module rxr_slice_pipeline
     w_changed         <= changed;
     w_record          <= record;
     vd_reason         <= reason;
-    vd_handle         <= operand[CTX_HANDLE_LO +: HANDLE_BITS];
+    vd_handle         <= m_operand[CTX_HANDLE_LO +: HANDLE_BITS];
     vd_last           <= last;
     record_index      <= m_index;
-    record_generation <= m_post ? m_generation : operand[CTX_GEN_LO +: GEN_BITS];
-    record_length     <= m_post ? m_start : operand[CTX_LENGTH_LO +: LINE_BITS];
-    record_handle     <= m_post ? m_handle : operand[CTX_HANDLE_LO +: HANDLE_BITS];
+    record_generation <= m_post ? m_generation : m_operand[CTX_GEN_LO +: GEN_BITS];
+    record_length     <= m_post ? m_start : m_operand[CTX_LENGTH_LO +: LINE_BITS];
+    record_handle     <= m_post ? m_handle : m_operand[CTX_HANDLE_LO +: HANDLE_BITS];
     record_status     <= status;
   end
 
@@ -258,7 +259,7 @@ module rxr_slice_pipeline
   );
 
   always_ff @(posedge result_clk) begin
-    w_word <= {set_out, valid_out, context_out};
+    w_word <= merged;
   end
 
   // BUFFER AND COMPLETION
@@ -276,6 +277,7 @@ module rxr_slice_pipeline
   // CHECKS
   // A request that read the memory has no older request of its message in flight.
   read_alone : assert property (@(posedge clk) disable iff (reset) (r_valid && r_read) |-> !(own_next || (w_valid && (w_entry & r_entry) != '0)));
+  one_source : assert property (@(posedge clk) disable iff (reset) r_valid |-> ((4'(own_next) + 4'(r_read) + 4'(from_result) + 4'(from_buffer)) == 4'd1));
   one_entry  : assert property (@(posedge clk) disable iff (reset) s_valid |-> (s_entry != '0 && (s_entry & (s_entry - 1'b1)) == '0));
 
 endmodule

@@ -22,7 +22,7 @@ module rxr_slice_schedule
   output logic                  issue,
   output logic                  issue_read,
   output logic [ENTRIES-1:0]    issue_entry,
-  output logic [ENTRIES-1:0]    write_entry,    // zero when no write-back
+  output logic [ENTRIES-1:0]    write_choice,   // entry whose word goes to the memory register
 
   // memory operation, registered beside the macros
   output logic                  memory_enable,
@@ -58,6 +58,7 @@ module rxr_slice_schedule
   logic [ENTRIES-1:0] victim;
   logic [ENTRIES-1:0] allocate;
   logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] write_entry;   // zero when no write-back
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
@@ -68,7 +69,8 @@ module rxr_slice_schedule
   end
 
   // LOWEST VICTIM AND CANDIDATE
-  logic [ENTRIES-1:0] write_choice;
+  // The write choice depends on registers only, so the write word is selected
+  // while the issue is still being decided.
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
