@@ -106,9 +106,10 @@ module rxr_place_burst
     .gated_clk   (output_clk)
   );
 
-  // the second burst starts on the next 4 KB page
+  // The second burst starts on the next 4 KB page, counted from the first burst's address
+  // register so that the increment does not follow the queue's read multiplexer.
   always_ff @(posedge output_clk) begin
-    aw_addr <= second_phase ? {head_line_address[57:6] + 52'd1, 12'd0} : {head_line_address, 6'd0};
+    aw_addr <= second_phase ? {aw_addr[63:12] + 52'd1, 12'd0} : {head_line_address, 6'd0};
     aw_len  <= second_phase ? {1'b0, job_beats - job_first_burst - 7'd1} : {1'b0, job_first_burst - 7'd1};
   end
 

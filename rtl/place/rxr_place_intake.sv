@@ -43,6 +43,7 @@ module rxr_place_intake
 
   // EDGE REGISTERS
   logic         accept;
+  logic         ready;              // rx_tready's own copy, which keeps the port flop off the internal loads
   logic         enable_registered;
   logic         credit_registered;
   logic         beat_valid;
@@ -51,7 +52,7 @@ module rxr_place_intake
   logic [127:0] beat_user;
   logic         beat_last;
 
-  assign accept = rx_tvalid & rx_tready;
+  assign accept = rx_tvalid & ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -275,15 +276,20 @@ module rxr_place_intake
   logic [6:0] descriptor_need;
 
   assign pushes = {1'b0, close_open} + {1'b0, close_start};
-  assign ring_need = {1'b0, occupancy} + {8'd0, store_valid} + {8'd0, rx_tready} + 9'd1;
-  assign header_need = {1'b0, header_count} + {3'd0, pushes} + {3'd0, rx_tready, 1'b0} + 5'd2;
-  assign descriptor_need = {1'b0, descriptor_count} + {5'd0, pushes} + {5'd0, rx_tready, 1'b0} + 7'd2;
+  logic       room;
+
+  assign ring_need = {1'b0, occupancy} + {8'd0, store_valid} + {8'd0, ready} + 9'd1;
+  assign header_need = {1'b0, header_count} + {3'd0, pushes} + {3'd0, ready, 1'b0} + 5'd2;
+  assign descriptor_need = {1'b0, descriptor_count} + {5'd0, pushes} + {5'd0, ready, 1'b0} + 7'd2;
+  assign room = init_done & enable_registered & (ring_need <= 9'(RING_BEATS)) & (header_need <= 5'(HEADER_DEPTH)) & (descriptor_need <= 7'(DESCRIPTOR_DEPTH));
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      ready     <= 1'b0;
       rx_tready <= 1'b0;
     end else begin
-      rx_tready <= init_done & enable_registered & (ring_need <= 9'(RING_BEATS)) & (header_need <= 5'(HEADER_DEPTH)) & (descriptor_need <= 7'(DESCRIPTOR_DEPTH));
+      ready     <= room;
+      rx_tready <= room;
     end
   end
 

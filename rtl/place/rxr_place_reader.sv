@@ -68,72 +68,50 @@ module rxr_place_reader (
   assign head_read = head_valid & ~head_skip;
 
   // CURRENT JOB
+  // The job in progress keeps its remaining counts, so that slot A needs no arithmetic.
   logic       current_valid;
-  logic [6:0] current_lines;
+  logic       current_fresh;      // no slot issued yet
+  logic [6:0] current_left;       // slots still to issue
+  logic [6:0] current_reads;      // staged beats still to read, zero at the flush slot
+  logic [6:0] current_to_split;   // slots up to the end of the first burst
   logic [5:0] current_rotation;
-  logic [6:0] current_beats;
-  logic [6:0] current_first_burst;
-  logic [6:0] current_slot;
   logic [6:0] read_index;
-  logic [3:0] slots_owed;  // issued slots whose beat has not left the output queue
+  logic [3:0] slots_owed;         // issued slots whose beat has not left the output queue
 
   // SLOT A
-  // Slot A continues the current job, or starts the head job when none is open.
-  logic       a_from_head;
-  logic [6:0] a_lines;
-  logic [5:0] a_rotation;
-  logic [6:0] a_beats;
-  logic [6:0] a_first_burst;
-  logic [6:0] a_slot;
-  logic       a_end;
-  logic       a_flush;
-  logic       a_first;
-  logic       a_last;
-  logic       a_read;
+  logic a_end;
+  logic a_flush;
+  logic a_last;
+  logic a_read;
 
-  assign a_from_head = ~current_valid;
-  assign a_lines = a_from_head ? head_lines : current_lines;
-  assign a_rotation = a_from_head ? head_rotation : current_rotation;
-  assign a_beats = a_from_head ? head_beats : current_beats;
-  assign a_first_burst = a_from_head ? head_first_burst : current_first_burst;
-  assign a_slot = a_from_head ? 7'd0 : current_slot;
-  assign a_end = a_slot + 7'd1 == a_beats;
-  assign a_flush = a_slot == a_lines;
-  assign a_first = a_slot == 7'd0;
-  assign a_last = a_slot + 7'd1 == a_first_burst || a_end;
+  assign a_end = current_left == 7'd1;
+  assign a_flush = current_reads == 7'd0;
+  assign a_last = current_to_split == 7'd1 || a_end;
   assign a_read = ~a_flush;
 
   // SLOT B
-  // Slot B continues A's job, or starts the head job when A ended the current one.
+  // Slot B continues A's job, or starts the head job when A ends the current one.
   logic       b_same;
   logic       b_from_head;
   logic       b_valid;
-  logic [6:0] b_lines;
-  logic [5:0] b_rotation;
-  logic [6:0] b_beats;
-  logic [6:0] b_first_burst;
-  logic [6:0] b_slot;
   logic       b_end;
   logic       b_flush;
   logic       b_first;
   logic       b_last;
   logic       b_read;
+  logic [5:0] b_rotation;
 
   assign b_same = ~a_end;
-  assign b_from_head = a_end & ~a_from_head & head_read;
+  assign b_from_head = a_end & head_read;
   assign b_valid = b_same | b_from_head;
-  assign b_lines = b_same ? a_lines : head_lines;
-  assign b_rotation = b_same ? a_rotation : head_rotation;
-  assign b_beats = b_same ? a_beats : head_beats;
-  assign b_first_burst = b_same ? a_first_burst : head_first_burst;
-  assign b_slot = b_same ? a_slot + 7'd1 : 7'd0;
-  assign b_end = b_slot + 7'd1 == b_beats;
-  assign b_flush = b_slot == b_lines;
-  assign b_first = b_slot == 7'd0;
-  assign b_last = b_slot + 7'd1 == b_first_burst || b_end;
+  assign b_end = b_same ? current_left == 7'd2 : head_beats == 7'd1;
+  assign b_flush = b_same & (current_reads == 7'd1);
+  assign b_first = ~b_same;
+  assign b_last = b_same ? (current_to_split == 7'd2 || b_end) : (head_first_burst == 7'd1 || b_end);
   assign b_read = b_valid & ~b_flush;
+  assign b_rotation = b_same ? current_rotation : head_rotation;
 
-  // ISSUE AND SKIP
+  // ISSUE AND OPEN
   // Pairs are issued on even cycles for the odd read. Odd cycles open the head job or
   // pass over a dropped packet's beats, which never costs a read.
   logic       issue;
@@ -142,9 +120,9 @@ module rxr_place_reader (
   logic [6:0] index_b;
   logic [3:0] slots_issued;
 
-  assign issue = ~read_cycle & (current_valid | head_read) & (slots_owed <= 4'(OUTPUT_DEPTH - 2));
+  assign issue = ~read_cycle & current_valid & (slots_owed <= 4'(OUTPUT_DEPTH - 2));
   assign open = read_cycle & ~current_valid & head_valid;
-  assign job_pop = (issue & (a_from_head | b_from_head)) | open;
+  assign job_pop = (issue & b_from_head) | open;
   assign index_a = read_index;
   assign index_b = read_index + {6'd0, a_read};
   assign slots_issued = issue ? 4'd1 + {3'd0, b_valid} : 4'd0;
@@ -174,18 +152,23 @@ module rxr_place_reader (
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      current_lines       <= b_lines;
-      current_rotation    <= b_rotation;
-      current_beats       <= b_beats;
-      current_first_burst <= b_first_burst;
-      current_slot        <= b_slot + 7'd1;
+    if (issue && b_same) begin
+      current_fresh    <= 1'b0;
+      current_left     <= current_left - 7'd2;
+      current_reads    <= current_reads - {6'd0, a_read} - {6'd0, b_read};
+      current_to_split <= current_to_split - 7'd2;
+    end else if (issue) begin
+      current_fresh    <= 1'b0;
+      current_left     <= head_beats - 7'd1;
+      current_reads    <= head_lines - 7'd1;
+      current_to_split <= head_first_burst - 7'd1;
+      current_rotation <= head_rotation;
     end else if (open) begin
-      current_lines       <= head_lines;
-      current_rotation    <= head_rotation;
-      current_beats       <= head_beats;
-      current_first_burst <= head_first_burst;
-      current_slot        <= 7'd0;
+      current_fresh    <= 1'b1;
+      current_left     <= head_beats;
+      current_reads    <= head_lines;
+      current_to_split <= head_first_burst;
+      current_rotation <= head_rotation;
     end
   end
 
@@ -209,10 +192,10 @@ module rxr_place_reader (
       read_address[0] <= (a_read & ~index_a[0]) ? index_a[6:1] : index_b[6:1];
       read_address[1] <= (a_read & index_a[0]) ? index_a[6:1] : index_b[6:1];
       slot_a_flush    <= a_flush;
-      slot_a_first    <= a_first;
+      slot_a_first    <= current_fresh;
       slot_a_last     <= a_last;
       slot_a_bank     <= index_a[0];
-      slot_a_rotation <= a_rotation;
+      slot_a_rotation <= current_rotation;
       slot_b_flush    <= b_flush;
       slot_b_first    <= b_first;
       slot_b_last     <= b_last;

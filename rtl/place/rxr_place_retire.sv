@@ -54,12 +54,12 @@ module rxr_place_retire (
   assign {head_handle, head_last, head_slice, head_bursts, head_error} = head;
 
   // RESPONSE QUEUE
-  // One error bit per write response, taken in burst order.
+  // One error bit per write response, taken in burst order. The pointers carry a wrap bit.
   logic                      response_valid;
   logic                      response_error;
   logic [RESPONSE_DEPTH-1:0] response_bits;
-  logic [5:0]                response_write;
-  logic [5:0]                response_read;
+  logic [6:0]                response_write;
+  logic [6:0]                response_read;
   logic [6:0]                response_count;
   logic                      response_take;
 
@@ -80,19 +80,19 @@ module rxr_place_retire (
     if (reset) begin
       response_write <= '0;
       response_read  <= '0;
-      response_count <= '0;
     end else begin
-      response_write <= response_write + {5'd0, response_valid};
-      response_read  <= response_read + {5'd0, response_take};
-      response_count <= response_count + {6'd0, response_valid} - {6'd0, response_take};
+      response_write <= response_write + {6'd0, response_valid};
+      response_read  <= response_read + {6'd0, response_take};
     end
   end
 
   always_ff @(posedge clk) begin
     if (response_valid) begin
-      response_bits[response_write] <= response_error;
+      response_bits[response_write[5:0]] <= response_error;
     end
   end
+
+  assign response_count = response_write - response_read;
 
   // HEAD PACKET
   logic seen;            // one of the head's two responses is in
@@ -106,10 +106,10 @@ module rxr_place_retire (
   assign need_none = head_bursts == 2'd0;
   assign need_one = head_bursts == 2'd1 || (head_bursts == 2'd2 && seen);
   assign need_two = head_bursts == 2'd2 && !seen;
-  assign response_ready = response_count != 7'd0;
+  assign response_ready = response_write != response_read;
   assign response_take = head_valid & (need_one | need_two) & response_ready;
   assign packet_retired = head_valid & (need_none | (need_one & response_ready));
-  assign error_now = head_error | gathered_error | (response_take & response_bits[response_read]);
+  assign error_now = head_error | gathered_error | (response_take & response_bits[response_read[5:0]]);
 
   always_ff @(posedge clk) begin
     if (reset) begin

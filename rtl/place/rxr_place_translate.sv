@@ -220,6 +220,9 @@ module rxr_place_translate
   logic        split_last;
   logic [1:0]  split_slice;
   logic        split_clk;
+  logic [25:0] split_low;      // buffer base plus offset, up to bit 25
+  logic        split_carry;
+  logic [37:0] split_base_high;
   logic [63:0] split_address;
 
   always_ff @(posedge clk) begin
@@ -248,9 +251,14 @@ module rxr_place_translate
     .gated_clk   (split_clk)
   );
 
+  // The sum is cut at bit 26, so the carry into the upper bits is added a cycle later,
+  // away from the table's read data.
   always_ff @(posedge split_clk) begin
-    split_address <= entry_address + {38'd0, lookup_offset, 6'd0};
+    {split_carry, split_low} <= {1'b0, entry_address[25:0]} + {1'b0, lookup_offset, 6'd0};
+    split_base_high          <= entry_address[63:26];
   end
+
+  assign split_address = {split_base_high + {37'd0, split_carry}, split_low};
 
   // A misaligned buffer takes one more host beat than the packet has lines.
   logic [6:0] host_beats;
