@@ -351,8 +351,6 @@ module rxr_top
   logic [7:0]   config_index;
   logic [84:0]  config_entry;
   logic         config_execute;
-  logic         verdict_sent;
-  logic [2:0]   verdict_reason;
 
   rxr_top_hub u_hub (
     .clk                (clk),
@@ -390,8 +388,6 @@ module rxr_top
     .config_index       (config_index),
     .config_entry       (config_entry),
     .config_execute     (config_execute),
-    .verdict_sent       (verdict_sent),
-    .verdict_reason     (verdict_reason),
     .pv_valid           (pv_valid),
     .pv_kind            (pv_kind),
     .pv_reason          (pv_reason),
@@ -421,8 +417,8 @@ module rxr_top
     .table_index      (config_index),
     .table_entry      (config_entry),
     .execute          (config_execute),
-    .verdict_sent     (verdict_sent),
-    .verdict_reason   (verdict_reason),
+    .pv_valid         (pv_valid),
+    .pv_reason        (pv_reason),
     .translation_drop (token_error),
     .response_valid   (response_valid),
     .response_record  (response_record),

@@ -175,10 +175,17 @@ module rxr_top_completion
     end
   end
 
+  // Bits 127:112 and the upper kind bit are zero in every record, so they need no flops.
+  logic [109:0] record_fields;
+  logic         record_kind;
+
   always_ff @(posedge clk) begin
     if (take) begin
-      cpl_tdata <= granted_record;
+      record_fields <= granted_record[111:2];
+      record_kind <= granted_record[0];
     end
   end
+
+  assign cpl_tdata = {16'd0, record_fields, 1'b0, record_kind};
 
 endmodule

@@ -15,8 +15,8 @@ module rxr_top_config
   output logic [7:0]   table_index,
   output logic [84:0]  table_entry,
   input  logic         execute,
-  input  logic         verdict_sent,
-  input  logic [2:0]   verdict_reason,
+  input  logic         pv_valid,          // verdict register toward placement
+  input  logic [2:0]   pv_reason,
   input  logic         translation_drop,  // completion token with its error bit set
 
   // RESPONSES TO THE COMPLETION ARBITER
@@ -72,27 +72,27 @@ module rxr_top_config
   // DROP COUNTERS
   // Counter k counts verdict reason k + 1, except the last one: placement reports no translation
   // drop in the verdict order, so it counts completion tokens that carry the error bit instead.
+  // Verdicts are counted from the verdict register, one cycle after their turn, to keep the order
+  // select off the counters' path. A read therefore returns each count with the event of this cycle
+  // added, and a clear drops that event because its verdict came first.
   logic [COUNTERS-1:0][15:0] counter;
+  logic [COUNTERS-1:0][15:0] counter_now;
   logic [COUNTERS-1:0]       counter_event;
 
   for (genvar k = 0; k < COUNTERS - 1; k++) begin : g_verdict_event
-    assign counter_event[k] = verdict_sent && (verdict_reason == 3'(k + 1));
+    assign counter_event[k] = pv_valid && (pv_reason == 3'(k + 1));
   end
 
   assign counter_event[COUNTERS-1] = translation_drop;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
-    logic [15:0] base;
-
-    assign base = (execute && clear_counters) ? '0 : counter[k];
+    assign counter_now[k] = (counter_event[k] && (counter[k] != 16'hffff)) ? counter[k] + 16'd1 : counter[k];
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset || (execute && clear_counters)) begin
         counter[k] <= '0;
-      end else if (counter_event[k] && (base != 16'hffff)) begin
-        counter[k] <= base + 16'd1;
       end else begin
-        counter[k] <= base;
+        counter[k] <= counter_now[k];
       end
     end
   end
@@ -102,7 +102,7 @@ module rxr_top_config
   logic [RESPONSE_WIDTH-1:0] response_head;
   logic [1:0]                response_count;
 
-  assign response_data = {read_counters ? counter : '0, command[2:0], bad_command, tag};
+  assign response_data = {read_counters ? counter_now : '0, command[2:0], bad_command, tag};
 
   rxr_top_fifo #(
     .WIDTH           (RESPONSE_WIDTH),

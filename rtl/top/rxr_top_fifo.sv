@@ -80,10 +80,19 @@ module rxr_top_fifo #(
     end
   end
 
-  assign head = storage[read_pointer];
+  // READ SELECT
+  // The select covers the entries alone, so a depth that is no power of two never reads past the end.
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        head = storage[i];
+      end
+    end
+  end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset) !(push && !pop && (count == COUNT_BITS'(DEPTH))));
-  assert property (@(posedge clk) disable iff (reset) !(pop && (count == '0)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !pop && (count == COUNT_BITS'(DEPTH))));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && (count == '0)));
 
 endmodule

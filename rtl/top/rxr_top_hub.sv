@@ -47,8 +47,6 @@ module rxr_top_hub
   input  logic [7:0]             config_index,
   input  logic [84:0]            config_entry,
   output logic                   config_execute,
-  output logic                   verdict_sent,
-  output logic [2:0]             verdict_reason,
 
   // VERDICTS TO PLACEMENT
   output logic                   pv_valid,
@@ -313,6 +311,8 @@ module rxr_top_hub
   end
 
   // VERDICT REGISTER
+  logic [2:0] verdict_reason;
+
   always_comb begin
     if (target_slice) begin
       verdict_reason = select_reason;
@@ -322,8 +322,6 @@ module rxr_top_hub
       verdict_reason = REASON_MALFORMED;
     end
   end
-
-  assign verdict_sent = verdict_go;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -374,7 +372,7 @@ module rxr_top_hub
 
     assign quiet_arrival = hh_valid && (hh_kind == KIND_DATA) && (incoming_slice == 2'(s)) && header_empty && order_empty && (request_credits[s] == REQUEST_CREDITS) && (verdict_credits != '0);
 
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       $past(quiet_arrival && !send[s] && !$past(send[s], 1) && !$past(send[s], 2) && !$past(send[s], 3) && !$past(send[s], 4) && !$past(send[s], 5) && !$past(send[s], 6), 10)
       |-> (pv_valid || $past(pv_valid, 1) || $past(pv_valid, 2) || $past(pv_valid, 3) || $past(pv_valid, 4) || $past(pv_valid, 5) || $past(pv_valid, 6) || $past(pv_valid, 7) || $past(pv_valid, 8) || $past(pv_valid, 9)));
   end
