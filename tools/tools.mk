@@ -15,5 +15,5 @@ synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) build/$(1)/synth $(THREADS) $(2) \
 
 # LAYOUT
 # $(1) level, $(2) stage. The stage script reads LEVEL and writes into build/LEVEL/STAGE.
-pnr_command = LEVEL=$(1) $(PNR) flow/$(2).tcl \
+pnr_command = LEVEL=$(1) THREADS=$(THREADS) $(PNR) flow/$(2).tcl \
 	> build/$(1)/$(2)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(2)/$(2).log; exit 1; }
