@@ -115,7 +115,7 @@ module rxr_top_completion
 
     // RECORD FORMAT
     assign id_low = 2'(s) ^ index[1:0] ^ index[3:2] ^ index[5:4] ^ index[7:6];
-    assign record_status = (status == 2'd0) ? {2'b00, token_head} : {1'b0, status};
+    assign record_status = (status != 2'd0) ? {1'b0, status} : (token_head ? STATUS_DATA_ERROR : STATUS_OK);
     assign record[s] = {77'd0, record_status, handle, length, gen, index, id_low, 2'd0};
 
     always_ff @(posedge clk) begin
@@ -146,13 +146,19 @@ module rxr_top_completion
     end
   end
 
-  // OUTPUT REGISTER
-  // cpl_tready drives the register's load directly, which its input budget leaves room for.
+  // OUTPUT REGISTER AND SKID
+  // The queues are popped only while the skid register is empty, so cpl_tready drives no more than
+  // the clock gates of the output and skid registers and two valid flops.
+  // Bits 127:112 and the upper kind bit are zero in every record, so they need no flops.
   logic         load;
   logic [127:0] granted_record;
+  logic [110:0] granted_fields;
+  logic [110:0] output_fields;
+  logic [110:0] skid_fields;
+  logic         skid_valid;
 
   assign load = !cpl_tvalid || cpl_tready;
-  assign take = load && (request != '0);
+  assign take = (request != '0) && !skid_valid;
 
   always_comb begin
     granted_record = '0;
@@ -163,29 +169,53 @@ module rxr_top_completion
     end
   end
 
+  assign granted_fields = {granted_record[111:2], granted_record[0]};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cpl_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
       last_grant <= SOURCES'(1) << (SOURCES - 1);
-    end else if (load) begin
-      cpl_tvalid <= (request != '0);
+    end else begin
+      if (load) begin
+        cpl_tvalid <= skid_valid || take;
+        skid_valid <= 1'b0;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+      end
       if (take) begin
         last_grant <= grant;
       end
     end
   end
 
-  // Bits 127:112 and the upper kind bit are zero in every record, so they need no flops.
-  logic [109:0] record_fields;
-  logic         record_kind;
+  logic output_clk;
+  logic skid_clk;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      record_fields <= granted_record[111:2];
-      record_kind <= granted_record[0];
-    end
+  rxr_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .reset       (1'b0),
+    .gated_clk   (output_clk)
+  );
+
+  rxr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!load && take),
+    .test_enable (scan_en),
+    .reset       (1'b0),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_fields <= skid_valid ? skid_fields : granted_fields;
   end
 
-  assign cpl_tdata = {16'd0, record_fields, 1'b0, record_kind};
+  always_ff @(posedge skid_clk) begin
+    skid_fields <= granted_fields;
+  end
+
+  assign cpl_tdata = {16'd0, output_fields[110:1], 1'b0, output_fields[0]};
 
 endmodule

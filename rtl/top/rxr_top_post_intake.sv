@@ -24,7 +24,7 @@ module rxr_top_post_intake
   input  logic                   post_taken
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
   localparam int WIDTH = 2 + INDEX_BITS + LINE_BITS + GEN_BITS + HANDLE_BITS;
 
   // EDGE REGISTER
@@ -53,7 +53,7 @@ module rxr_top_post_intake
   // SKID QUEUE
   logic [WIDTH-1:0] push_data;
   logic [WIDTH-1:0] head;
-  logic [1:0]       count;
+  logic [2:0]       count;
 
   assign push_data = {edge_slice, edge_id[9:2], edge_fields[37:18], edge_fields[45:38], edge_fields[17:10]};
 
@@ -76,17 +76,14 @@ module rxr_top_post_intake
   assign {post_slice, post_index, post_length, post_gen, post_handle} = head;
 
   // READY
-  // The edge register holds one more post that the queue has not counted yet, so ready is
-  // raised only while the queue after this cycle plus that post leaves a free entry.
-  logic [2:0] count_next;
-
-  assign count_next = 3'(count) + 3'(edge_valid) - 3'(post_taken);
-
+  // Ready counts the queue, the post in the edge register and one more that may be offered while
+  // ready is high. It leaves out this cycle's pop to keep the hub's dispatch off its path, which
+  // costs the fourth entry.
   always_ff @(posedge clk) begin
     if (reset) begin
       msg_ready <= 1'b0;
     end else begin
-      msg_ready <= system_ready && (count_next + 3'(msg_ready) < 3'(DEPTH));
+      msg_ready <= system_ready && (4'(count) + 4'(edge_valid) + 4'(msg_ready) < 4'(DEPTH));
     end
   end
 
