@@ -194,7 +194,7 @@ module rxr_top_completion
 
   rxr_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load && (skid_valid || take)),
     .test_enable (scan_en),
     .reset       (1'b0),
     .gated_clk   (output_clk)
