@@ -1,0 +1,1045 @@
+`timescale 1ns/1ps
+module tb;
+  import rxr_tb_pkg::*;
+
+  // CLOCK
+  real period_ns = 0.952;
+  logic clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DUT
+  logic         rst_n = 1'b0;
+  logic [511:0] rx_tdata = '0;
+  logic [127:0] rx_tuser = '0;
+  logic         rx_tlast = 1'b0;
+  logic         rx_tvalid = 1'b0;
+  logic         rx_tready;
+  logic [127:0] msg_data = '0;
+  logic         msg_valid = 1'b0;
+  logic         msg_ready;
+  logic [63:0]  hw_awaddr;
+  logic [7:0]   hw_awlen;
+  logic         hw_awvalid;
+  logic         hw_awready = 1'b0;
+  logic [511:0] hw_wdata;
+  logic [63:0]  hw_wstrb;
+  logic         hw_wlast;
+  logic         hw_wvalid;
+  logic         hw_wready = 1'b0;
+  logic [1:0]   hw_bresp = 2'd0;
+  logic         hw_bvalid = 1'b0;
+  logic         hw_bready;
+  logic [127:0] cpl_tdata;
+  logic         cpl_tvalid;
+  logic         cpl_tready = 1'b0;
+  logic [7:0]   scan_out;
+
+  rxr_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rx_tdata   (rx_tdata),
+    .rx_tuser   (rx_tuser),
+    .rx_tlast   (rx_tlast),
+    .rx_tvalid  (rx_tvalid),
+    .rx_tready  (rx_tready),
+    .msg_data   (msg_data),
+    .msg_valid  (msg_valid),
+    .msg_ready  (msg_ready),
+    .hw_awaddr  (hw_awaddr),
+    .hw_awlen   (hw_awlen),
+    .hw_awvalid (hw_awvalid),
+    .hw_awready (hw_awready),
+    .hw_wdata   (hw_wdata),
+    .hw_wstrb   (hw_wstrb),
+    .hw_wlast   (hw_wlast),
+    .hw_wvalid  (hw_wvalid),
+    .hw_wready  (hw_wready),
+    .hw_bresp   (hw_bresp),
+    .hw_bvalid  (hw_bvalid),
+    .hw_bready  (hw_bready),
+    .cpl_tdata  (cpl_tdata),
+    .cpl_tvalid (cpl_tvalid),
+    .cpl_tready (cpl_tready),
+    .scan_en    (1'b0),
+    .scan_in    (8'd0),
+    .scan_out   (scan_out)
+  );
+
+  // BENCH OBJECTS
+  string test_name = "workload";
+  int seed = 1;
+  longint seed_value = 1;
+  longint cycle_limit = 60000;
+  prng random;
+  rxr_model model;
+  host_bridge bridge;
+  mac_driver mac;
+  message_poster poster;
+  completion_sink sink;
+  traffic_engine traffic;
+
+  // RESET SEQUENCING AND PORT RULES
+  int reset_request = 0;
+  bit reset_resume = 1'b0;
+  int reset_left = 20;
+  int resets = 0;
+  int low_cycles = 0;
+  int high_cycles = 0;
+  bit rx_ready_seen = 1'b0;
+  bit msg_ready_seen = 1'b0;
+  bit ports_ready = 1'b0;
+  longint first_rx_ready = 0;
+  longint first_msg_ready = 0;
+  bit previous_live = 1'b0;
+  logic [63:0] previous_awaddr = '0;
+  logic [7:0] previous_awlen = '0;
+  bit previous_aw_stall = 1'b0;
+  logic [512+64:0] previous_w = '0;
+  bit previous_w_stall = 1'b0;
+  logic [127:0] previous_cpl = '0;
+  bit previous_cpl_stall = 1'b0;
+  longint last_progress = 0;
+
+  function automatic void check_reset_rules();
+    if (!rst_n) begin
+      low_cycles++;
+      high_cycles = 0;
+      rx_ready_seen = 0;
+      msg_ready_seen = 0;
+      ports_ready = 0;
+      if (low_cycles >= RESET_ACTED) begin
+        if (rx_tready !== 1'b0 || msg_ready !== 1'b0)
+          bench_error($sformatf("ready in reset: rx_tready %b msg_ready %b", rx_tready, msg_ready));
+        if (hw_bready !== 1'b0 || cpl_tvalid !== 1'b0 || hw_awvalid !== 1'b0 || hw_wvalid !== 1'b0)
+          bench_error($sformatf("host or completion port active in reset: bready %b cpl_tvalid %b awvalid %b wvalid %b",
+                                hw_bready, cpl_tvalid, hw_awvalid, hw_wvalid));
+      end
+      return;
+    end
+    low_cycles = 0;
+    high_cycles++;
+    if ($isunknown({rx_tready, msg_ready, hw_awvalid, hw_wvalid, hw_bready, cpl_tvalid}))
+      bench_error("control output unknown after reset");
+    if (high_cycles > RESET_ACTED && hw_bready !== 1'b1)
+      bench_error("hw_bready low after reset");
+    if (rx_tready === 1'b1 && !rx_ready_seen) begin
+      rx_ready_seen = 1;
+      first_rx_ready = cycle;
+    end
+    if (msg_ready === 1'b1 && !msg_ready_seen) begin
+      msg_ready_seen = 1;
+      first_msg_ready = cycle;
+    end
+    if (!ports_ready && rx_ready_seen && msg_ready_seen) begin
+      ports_ready = 1;
+      $display("cycle %0d: ready %0d cycles after reset", cycle, high_cycles);
+    end
+    if (!ports_ready && high_cycles == READY_LIMIT + 1)
+      bench_error($sformatf("not ready %0d cycles after reset: rx_tready seen %0d msg_ready seen %0d",
+                            READY_LIMIT, rx_ready_seen, msg_ready_seen));
+  endfunction
+
+  // Valid is held and its payload kept until the handshake.
+  function automatic void check_handshake_rules();
+    bit live;
+    live = rst_n && high_cycles > RESET_ACTED;
+    if (live && previous_live) begin
+      if (previous_aw_stall && (hw_awvalid !== 1'b1 || hw_awaddr !== previous_awaddr || hw_awlen !== previous_awlen))
+        bench_error("write address changed or dropped before awready");
+      if (previous_w_stall && (hw_wvalid !== 1'b1 || {hw_wdata, hw_wstrb, hw_wlast} !== previous_w))
+        bench_error("write data changed or dropped before wready");
+      if (previous_cpl_stall && (cpl_tvalid !== 1'b1 || cpl_tdata !== previous_cpl))
+        bench_error("completion record changed or dropped before cpl_tready");
+      if (hw_awvalid && $isunknown({hw_awaddr, hw_awlen}))
+        bench_error("write address unknown while valid");
+      if (hw_wvalid && $isunknown({hw_wstrb, hw_wlast}))
+        bench_error("write strobes unknown while valid");
+      if (cpl_tvalid && $isunknown(cpl_tdata))
+        bench_error("completion record unknown while valid");
+    end
+    previous_live = live;
+    previous_aw_stall = hw_awvalid === 1'b1 && hw_awready !== 1'b1;
+    previous_awaddr = hw_awaddr;
+    previous_awlen = hw_awlen;
+    previous_w_stall = hw_wvalid === 1'b1 && hw_wready !== 1'b1;
+    previous_w = {hw_wdata, hw_wstrb, hw_wlast};
+    previous_cpl_stall = cpl_tvalid === 1'b1 && cpl_tready !== 1'b1;
+    previous_cpl = cpl_tdata;
+  endfunction
+
+  // CYCLE
+  always @(posedge clk) begin
+    bit rx_handshake;
+    bit msg_handshake;
+    bit b_handshake;
+    bit driving;
+
+    cycle++;
+    rx_handshake = rst_n && rx_tvalid && rx_tready === 1'b1;
+    msg_handshake = rst_n && msg_valid && msg_ready === 1'b1;
+    b_handshake = rst_n && hw_bvalid && hw_bready === 1'b1;
+
+    // handshakes of the edge
+    if (rst_n) begin
+      if (cpl_tvalid === 1'b1 && cpl_tready) begin
+        void'(model.take_record(cpl_tdata));
+        last_progress = cycle;
+      end
+      if (b_handshake) begin
+        bridge.take_response();
+        bridge.bvalid = 0;
+        last_progress = cycle;
+      end
+      if (hw_awvalid === 1'b1 && hw_awready) begin
+        bridge.take_address(hw_awaddr, hw_awlen);
+        last_progress = cycle;
+      end
+      if (hw_wvalid === 1'b1 && hw_wready) begin
+        bridge.take_data(hw_wdata, hw_wstrb, hw_wlast);
+        last_progress = cycle;
+      end
+      bridge.match();
+      if (rx_handshake) begin
+        model.rx_beat(rx_tdata, rx_tuser, rx_tlast);
+        mac.accepted();
+        last_progress = cycle;
+      end
+      if (msg_handshake) begin
+        model.post(msg_data);
+        poster.accepted();
+        last_progress = cycle;
+      end
+    end
+
+    check_reset_rules();
+    check_handshake_rules();
+
+    // reset pin
+    driving = rst_n;
+    if (rst_n && reset_request > 0) begin
+      rst_n <= 1'b0;
+      reset_left = reset_request;
+      reset_request = 0;
+      resets++;
+      $display("cycle %0d: reset for %0d cycles%s", cycle, reset_left, reset_resume ? ", the MAC resumes in mid-packet" : "");
+      model.flush();
+      mac.flush(reset_resume);
+      poster.flush();
+      bridge.flush();
+      traffic.abandon();
+      driving = 0;
+    end else if (!rst_n) begin
+      reset_left--;
+      if (reset_left <= 0) begin
+        rst_n <= 1'b1;
+        driving = 1;
+      end
+    end
+
+    // next values of the bench's outputs
+    if (driving) begin
+      traffic.step();
+      mac.drive(rx_handshake);
+      if (!mac.valid)
+        mac.idle_cycles++;
+      poster.drive(msg_handshake);
+      bridge.drive();
+      sink.drive();
+    end
+    rx_tvalid <= driving && mac.valid;
+    rx_tdata <= mac.data;
+    rx_tuser <= mac.user;
+    rx_tlast <= mac.last;
+    msg_valid <= driving && poster.valid;
+    msg_data <= poster.data;
+    hw_awready <= driving && bridge.awready;
+    hw_wready <= driving && bridge.wready;
+    hw_bvalid <= driving && bridge.bvalid;
+    hw_bresp <= bridge.bresp;
+    cpl_tready <= driving && sink.ready;
+
+    if (cycle >= cycle_limit) begin
+      bench_error($sformatf("watchdog: run still going at cycle %0d", cycle));
+      finish_run();
+    end
+  end
+
+  // SCENARIO HELPERS
+  int next_tag = 0;
+
+  function automatic longint unsigned region(int handle);
+    return 64'h0000_0100_0000_0000 + (longint'(handle) << 24);
+  endfunction
+
+  function automatic void configure(int handle, longint unsigned base, int size, bit valid);
+    rx_packet packet;
+    packet = make_packet(config_header(COMMAND_TABLE_WRITE, next_tag, handle, base, size, valid), 1, traffic.new_key());
+    next_tag++;
+    mac.queue.push_back(packet);
+  endfunction
+
+  function automatic void command(int code);
+    rx_packet packet;
+    packet = make_packet(config_header(code, next_tag, random.range(0, 255), random.next64(), random.range(0, 1000), random.chance(50)),
+                 1, traffic.new_key());
+    next_tag++;
+    mac.queue.push_back(packet);
+  endfunction
+
+  // Buffers lie 16 MB apart, so no host line is shared between handles.
+  function automatic void set_up_table(int first, int count, bit misaligned);
+    for (int h = first; h < first + count; h++)
+      configure(h, region(h) + (misaligned ? longint'((h * 13 + 5) % 64) : 0), (1 << 18) - 1, 1'b1);
+  endfunction
+
+  function automatic post_item post(int id, int handle, int length, int generation);
+    post_item item;
+    item = make_post(post_descriptor(id, handle, length, generation));
+    poster.queue.push_back(item);
+    return item;
+  endfunction
+
+  function automatic rx_packet send(int id, int offset, int lines, int generation, post_item after);
+    rx_packet packet;
+    packet = make_packet(data_header(id, offset, lines, generation), lines, traffic.new_key());
+    packet.post = after;
+    mac.queue.push_back(packet);
+    return packet;
+  endfunction
+
+  function automatic rx_packet send_raw(logic [127:0] header, int beats, bit tlast_at_end);
+    rx_packet packet;
+    packet = make_packet(header, beats, traffic.new_key());
+    packet.tlast_at_end = tlast_at_end;
+    mac.queue.push_back(packet);
+    return packet;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ready();
+    @(negedge clk);
+    while (!(rst_n && ports_ready))
+      @(negedge clk);
+  endtask
+
+  task automatic reset_block(int length, bit resume);
+    reset_resume = resume;
+    reset_request = length;
+    @(negedge clk);
+    while (!rst_n || reset_request > 0)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_sent();
+    while (mac.busy() || poster.busy())
+      @(negedge clk);
+  endtask
+
+  function automatic bit pending();
+    return mac.busy() || poster.busy() || traffic.busy() || bridge.busy() || model.pending_records() > 0
+           || model.configs.size() > 0 || model.lines.num() > 0;
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    longint start;
+    start = cycle;
+    @(negedge clk);
+    while (pending() && cycle - start < limit && cycle - last_progress < 3000)
+      @(negedge clk);
+    if (pending()) begin
+      bench_error($sformatf("not quiet after %0d cycles: mac %0d poster %0d messages %0d bursts %0d records %0d responses %0d host lines %0d",
+                            cycle - start, mac.busy(), poster.busy(), traffic.live.size(), bridge.busy(),
+                            model.pending_records(), model.configs.size(), model.lines.num()));
+      for (int id = 0; id < MESSAGE_IDS; id++)
+        if (model.records[id].size() > 0)
+          $display("  completion still due for message %0d", id);
+      finish_run();
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic check_counters();
+    command(COMMAND_READ_COUNTERS);
+    wait_quiet(5000);
+  endtask
+
+  function automatic void figure(string name, longint count, longint cycles);
+    $display("FIGURE %s %0d", name, cycles > 0 ? count * 1000 / cycles : 0);
+  endfunction
+
+  function automatic void finish_run();
+    $display("run %s seed %0d: %0d cycles, %0d resets, %0d rx beats, %0d host bursts, %0d host beats, %0d posts",
+             test_name, seed, cycle, resets, model.rx_beats, bridge.bursts, bridge.beats, model.next_serial);
+    $display("verdicts: accept %0d duplicate %0d overflow %0d idle %0d range %0d malformed %0d translation %0d, %0d configuration responses",
+             model.verdicts[0], model.verdicts[1], model.verdicts[2], model.verdicts[3], model.verdicts[4],
+             model.verdicts[5], model.verdicts[6], model.config_responses);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+      return;
+    end
+    $display("BENCH FAIL (%0d errors)", error_count);
+    $fatal(1, "bench failed");
+  endfunction
+
+  // Sends a message in order and returns its last packet.
+  function automatic rx_packet send_message(int id, int length, int generation, int packet_lines, post_item after);
+    rx_packet packet;
+    for (int offset = 0; offset < length; offset += packet_lines)
+      packet = send(id, offset, length - offset < packet_lines ? length - offset : packet_lines, generation, after);
+    return packet;
+  endfunction
+
+  // TESTS
+  bit moved[HANDLES];
+
+  function automatic longint unsigned home(int handle, bit misaligned);
+    return region(handle) + (moved[handle] ? 64'h80_0000 : 0) + (misaligned ? longint'((handle * 13 + 5) % 64) : 0);
+  endfunction
+
+  task automatic start_reset(int length, bit resume);
+    reset_resume = resume;
+    reset_request = length;
+    @(negedge clk);
+    while (rst_n)
+      @(negedge clk);
+    foreach (moved[h])
+      moved[h] = 0;
+  endtask
+
+  // The accesses offered from release on must be taken at the first ready cycle.
+  task automatic check_first_access(rx_packet packet, post_item item, bit resumed);
+    wait_ready();
+    while (!packet.done || !item.accepted)
+      @(negedge clk);
+    if (!resumed && packet.done_cycle != first_rx_ready)
+      bench_error($sformatf("first packet after reset taken at cycle %0d, rx_tready first high at %0d",
+                            packet.done_cycle, first_rx_ready));
+    if (item.accept_cycle != first_msg_ready)
+      bench_error($sformatf("first post after reset taken at cycle %0d, msg_ready first high at %0d",
+                            item.accept_cycle, first_msg_ready));
+  endtask
+
+  task automatic wait_done(rx_packet packet);
+    while (!packet.done)
+      @(negedge clk);
+  endtask
+
+  task automatic test_workload();
+    longint beats_before;
+    longint idle_before;
+    longint start;
+    rx_packet first;
+    rx_packet final_packet;
+    post_item item;
+    post_item items[$];
+    int id;
+
+    wait_ready();
+    set_up_table(0, 128, 0);
+
+    // mixed lengths and messages
+    traffic.use_ids(4'b1111, 0);
+    traffic.use_handles(0, 64);
+    traffic.length_min = 8;
+    traffic.length_max = 320;
+    traffic.live_limit = 24;
+    traffic.mac_depth = 3;
+    traffic.messages_left = 1000000;
+    wait_cycles(1000);
+    beats_before = model.rx_beats;
+    idle_before = mac.idle_cycles;
+    start = cycle;
+    wait_cycles(10240);
+    figure("rx_beats_per_kcycle", model.rx_beats - beats_before, cycle - start);
+    $display("workload: the MAC had nothing to offer in %0d of %0d cycles", mac.idle_cycles - idle_before, cycle - start);
+    traffic.messages_left = 0;
+    wait_quiet(20000);
+
+    // one-beat packets in an unbroken run to one message
+    item = post(5, 0, 2048, 7);
+    first = send(5, 0, 1, 7, item);
+    for (int offset = 1; offset < 2048; offset++)
+      final_packet = send(5, offset, 1, 7, item);
+    wait_done(final_packet);
+    figure("same_message_headers_per_kcycle", 2047, final_packet.done_cycle - first.done_cycle);
+    wait_quiet(5000);
+
+    // one-beat packets to distinct messages, alternating between slices 0 and 1
+    for (int i = 0; i < 64; i++) begin
+      items.push_back(post(id_in_slice(i, 0), i, 8, i));
+      items.push_back(post(id_in_slice(i, 1), 64 + i, 8, i));
+    end
+    wait_sent();
+    wait_cycles(POST_MARGIN);
+    for (int line = 0; line < 8; line++)
+      for (int i = 0; i < 64; i++) begin
+        final_packet = send(id_in_slice(i, 0), line, 1, i, null);
+        if (line == 0 && i == 0)
+          first = final_packet;
+        final_packet = send(id_in_slice(i, 1), line, 1, i, null);
+      end
+    wait_done(final_packet);
+    figure("distinct_headers_per_kcycle", 1023, final_packet.done_cycle - first.done_cycle);
+    wait_quiet(5000);
+    check_counters();
+  endtask
+
+  task automatic test_drops();
+    post_item item;
+    post_item widest;
+    post_item sparse;
+    post_item malformed;
+    post_item clipped;
+    bit have[200];
+
+    wait_ready();
+    set_up_table(0, 16, 0);
+    configure(2, 64'h0000_0200_0000_0000, 20'hFFFFF, 1'b1);
+    configure(15, region(15), 32, 1'b1);
+    command(COMMAND_CLEAR_COUNTERS);
+
+    // packets for idle messages
+    void'(send(700, 0, 1, 0, null));
+    void'(send(701, 10, 4, 0, null));
+    void'(send(702, 0, 64, 0, null));
+    check_counters();
+
+    item = post(1, 1, 100, 11);
+    widest = post(2, 2, 20'hFFFFF, 22);
+    malformed = post(3, 3, 64, 33);
+    sparse = post(4, 4, 200, 44);
+    clipped = post(5, 15, 64, 55);
+
+    // duplicates and out of range
+    void'(send(1, 0, 10, 11, item));
+    void'(send(1, 5, 3, 11, item));
+    void'(send(1, 8, 4, 11, item));
+    void'(send(1, 0, 10, 11, item));
+    void'(send(1, 10, 10, 11, item));
+    void'(send(1, 95, 6, 11, item));
+    void'(send(1, 100, 1, 11, item));
+    void'(send(1, 120, 64, 11, item));
+    command(COMMAND_READ_COUNTERS);
+    void'(send(1, 20, 64, 11, item));
+    void'(send(1, 60, 41, 11, item));
+    void'(send(1, 84, 16, 11, item));
+
+    // range at the 20-bit limit, where offset plus length carries out
+    void'(send(2, 20'hFFFF0, 64, 22, widest));
+    void'(send(2, 20'hFFFC1, 63, 22, widest));
+    void'(send(2, 20'hFFFC0, 63, 22, widest));
+    item = post(2, 2, 0, 23);
+    void'(send(2, 0, 1, 22, item));
+
+    // a full extent set, overflow and coalescing
+    foreach (have[i])
+      have[i] = 0;
+    for (int k = 0; k < 16; k++) begin
+      void'(send(4, 2 * k, 1, 44, sparse));
+      have[2 * k] = 1;
+    end
+    void'(send(4, 40, 1, 44, sparse));
+    void'(send(4, 32, 1, 44, sparse));
+    void'(send(4, 0, 2, 44, sparse));
+    void'(send(4, 1, 1, 44, sparse));
+    void'(send(4, 31, 1, 44, sparse));
+    void'(send(4, 40, 1, 44, sparse));
+    void'(send(4, 50, 1, 44, sparse));
+    void'(send(4, 32, 1, 44, sparse));
+    void'(send(4, 41, 1, 44, sparse));
+    void'(send(4, 39, 1, 44, sparse));
+    command(COMMAND_READ_COUNTERS);
+    have[1] = 1;
+    have[31] = 1;
+    have[40] = 1;
+    have[32] = 1;
+    have[41] = 1;
+    have[39] = 1;
+    for (int line = 0; line < 200; ) begin
+      int count;
+      if (have[line]) begin
+        line++;
+        continue;
+      end
+      count = 0;
+      while (line + count < 200 && !have[line + count] && count < 64)
+        count++;
+      void'(send(4, line, count, 44, sparse));
+      line += count;
+    end
+
+    // translation beyond a 32-line buffer
+    void'(send(5, 0, 32, 55, clipped));
+    void'(send(5, 32, 32, 55, clipped));
+
+    // malformed packets, then the message with another generation in its headers
+    for (int opcode = 2; opcode < 8; opcode++) begin
+      logic [127:0] header;
+      header = data_header(3, 0, 1, 33);
+      header[3:1] = opcode[2:0];
+      void'(send_raw(header, 1, 1));
+    end
+    void'(send_raw(data_header(3, 0, 0, 33), 1, 1));
+    void'(send_raw(data_header(3, 0, 65, 33), 65, 1));
+    void'(send_raw(data_header(3, 0, 127, 33), 3, 1));
+    void'(send_raw(data_header(3, 0, 8, 33), 5, 1));
+    void'(send_raw(data_header(3, 8, 4, 33), 6, 1));
+    void'(send_raw(config_header(COMMAND_TABLE_WRITE, 200, 3, region(9), 100, 1'b1), 2, 1));
+    void'(send_raw(config_header(COMMAND_CLEAR_COUNTERS, 201, 0, 0, 0, 1'b0), 3, 1));
+    void'(send_raw(data_header(3, 16, 8, 33), 3, 0));
+    void'(send(3, 16, 8, 33, malformed));
+    void'(send(3, 0, 16, 99, malformed));
+    void'(send(3, 24, 40, 200, malformed));
+
+    // unknown commands and a post of length zero
+    command(3);
+    command(7);
+    command(8);
+    command(15);
+    void'(post(6, 6, 0, 66));
+    check_counters();
+    command(COMMAND_CLEAR_COUNTERS);
+    check_counters();
+  endtask
+
+  task automatic test_config();
+    int handle;
+    int shrunk[$];
+
+    wait_ready();
+    foreach (moved[h])
+      moved[h] = 0;
+    set_up_table(0, 32, 0);
+    traffic.use_ids(4'b1111, 0);
+    traffic.use_handles(0, 32);
+    traffic.length_min = 16;
+    traffic.length_max = 160;
+    traffic.live_limit = 10;
+    traffic.messages_left = 50;
+    while (traffic.busy()) begin
+      wait_cycles(random.range(40, 160));
+      handle = random.range(0, 31);
+      case (random.range(0, 7))
+        0, 1, 2: begin
+          moved[handle] = !moved[handle];
+          configure(handle, home(handle, 0), (1 << 18) - 1, 1'b1);
+        end
+        3: begin
+          configure(handle, home(handle, 0), random.range(8, 64), 1'b1);
+          shrunk.push_back(handle);
+        end
+        4: begin
+          configure(handle, home(handle, 0), (1 << 18) - 1, 1'b0);
+          shrunk.push_back(handle);
+        end
+        5: begin
+          if (shrunk.size() > 0) begin
+            handle = shrunk.pop_front();
+            configure(handle, home(handle, 0), (1 << 18) - 1, 1'b1);
+          end
+        end
+        6: command(COMMAND_READ_COUNTERS);
+        default: command(random.range(3, 15));
+      endcase
+    end
+    wait_quiet(10000);
+    check_counters();
+  endtask
+
+  task automatic test_backpressure();
+    wait_ready();
+    set_up_table(0, 64, 0);
+    bridge.aw_ready_percent = 60;
+    bridge.w_ready_percent = 70;
+    bridge.b_valid_percent = 60;
+    bridge.b_delay_min = 1;
+    bridge.b_delay_max = 40;
+    sink.ready_percent = 60;
+    mac.bubble_percent = 10;
+    traffic.use_ids(4'b1111, 0);
+    traffic.use_handles(0, 64);
+    traffic.length_min = 4;
+    traffic.length_max = 200;
+    traffic.live_limit = 16;
+    traffic.messages_left = 50;
+    wait_cycles(1500);
+    sink.hold_from = cycle;
+    sink.hold_until = cycle + 1500;
+    wait_cycles(1500);
+    wait_quiet(20000);
+
+    // one-line messages against a stopped completion stream
+    sink.ready_percent = 100;
+    traffic.length_min = 1;
+    traffic.length_max = 1;
+    traffic.live_limit = 64;
+    traffic.messages_left = 300;
+    wait_cycles(200);
+    sink.hold_from = cycle;
+    sink.hold_until = cycle + 1200;
+    wait_cycles(1200);
+    wait_quiet(10000);
+    check_counters();
+  endtask
+
+  task automatic test_axi();
+    wait_ready();
+    set_up_table(0, 32, 1);
+    for (int h = 32; h < 40; h++)
+      configure(h, region(h) + 4096 * (h - 31) - 64 * (h - 32) - (h - 32) * 7, (1 << 18) - 1, 1'b1);
+    bridge.aw_ready_percent = 80;
+    bridge.w_ready_percent = 80;
+    bridge.b_valid_percent = 80;
+    bridge.b_delay_max = 20;
+    bridge.exokay_percent = 30;
+    traffic.use_ids(4'b1111, 0);
+    traffic.use_handles(0, 40);
+    traffic.one_line_percent = 5;
+    traffic.length_min = 64;
+    traffic.length_max = 400;
+    traffic.live_limit = 8;
+    traffic.messages_left = 40;
+    wait_quiet(30000);
+    check_counters();
+  endtask
+
+  task automatic test_retransmit();
+    post_item item;
+    rx_packet packet;
+
+    wait_ready();
+    set_up_table(0, 32, 0);
+
+    // directed: early end, late end, cut by sop, each followed by the good packet
+    item = post(900, 31, 24, 3);
+    packet = send_raw(data_header(900, 0, 8, 3), 5, 1);
+    packet.post = item;
+    void'(send(900, 0, 8, 3, item));
+    void'(send_raw(data_header(900, 8, 8, 3), 10, 1));
+    void'(send(900, 8, 8, 3, item));
+    void'(send_raw(data_header(900, 16, 8, 3), 4, 0));
+    void'(send(900, 16, 8, 3, item));
+    wait_quiet(5000);
+
+    traffic.use_ids(4'b1111, 0);
+    traffic.use_handles(0, 31);
+    traffic.length_min = 8;
+    traffic.length_max = 200;
+    traffic.malformed_percent = 40;
+    traffic.duplicate_percent = 10;
+    traffic.live_limit = 8;
+    traffic.messages_left = 40;
+    wait_quiet(30000);
+    check_counters();
+  endtask
+
+  task automatic test_errors();
+    post_item item;
+    rx_packet packet;
+
+    wait_ready();
+    set_up_table(0, 16, 0);
+    configure(1, region(1), 20, 1'b1);
+
+    // translation beyond the buffer
+    item = post(101, 1, 40, 1);
+    void'(send_message(101, 40, 1, 10, item));
+
+    // an invalid entry in mid-message
+    item = post(102, 2, 64, 2);
+    void'(send(102, 0, 16, 2, item));
+    void'(send(102, 16, 16, 2, item));
+    configure(2, region(2), (1 << 18) - 1, 1'b0);
+    void'(send(102, 32, 16, 2, item));
+    configure(2, region(2), (1 << 18) - 1, 1'b1);
+    void'(send(102, 48, 16, 2, item));
+
+    // error responses, one in mid-message and one on the completing packet
+    bridge.failing_bursts[103] = 1;
+    item = post(103, 3, 64, 3);
+    void'(send_message(103, 64, 3, 16, item));
+    bridge.failing_bursts[104] = 100;
+    item = post(104, 4, 8, 4);
+    void'(send_message(104, 8, 4, 8, item));
+    wait_quiet(5000);
+
+    // the error bits were cleared by the tokens
+    configure(1, region(1), (1 << 18) - 1, 1'b1);
+    item = post(105, 1, 40, 5);
+    void'(send_message(105, 40, 5, 10, item));
+    item = post(106, 3, 64, 6);
+    void'(send_message(106, 64, 6, 16, item));
+
+    // a post to an active message with its packets in flight
+    item = post(107, 7, 64, 7);
+    void'(send(107, 0, 16, 7, item));
+    void'(send(107, 16, 16, 7, item));
+    packet = send(107, 32, 16, 7, item);
+    while (!item.accepted || cycle < item.accept_cycle + POST_MARGIN)
+      @(negedge clk);
+    item = post(107, 9, 32, 77);
+    void'(send(107, 48, 16, 7, item));
+
+    void'(post(108, 8, 0, 8));
+    wait_quiet(5000);
+    check_counters();
+  endtask
+
+  task automatic traffic_after_reset(int first_handle);
+    set_up_table(first_handle, 32 - first_handle, 0);
+    traffic.use_handles(first_handle, 32 - first_handle);
+    traffic.messages_left = 1000000;
+  endtask
+
+  task automatic test_reset_traffic();
+    post_item item;
+    rx_packet packet;
+
+    // accesses from the first cycle after the power-up reset
+    configure(0, region(0), (1 << 18) - 1, 1'b1);
+    packet = mac.queue[0];
+    item = post(200, 0, 16, 9);
+    void'(send_message(200, 16, 9, 8, item));
+    check_first_access(packet, item, 0);
+    traffic.use_ids(4'b1111, 0);
+    traffic.length_min = 4;
+    traffic.length_max = 120;
+    traffic.live_limit = 12;
+    traffic_after_reset(1);
+
+    // in mid-packet, the MAC resuming where it stopped
+    wait_cycles(1500);
+    while (!(mac.current != null && mac.beat >= 2 && mac.current.beats > 4))
+      @(negedge clk);
+    start_reset(16, 1);
+    configure(0, region(0), (1 << 18) - 1, 1'b1);
+    packet = mac.queue[0];
+    item = post(201, 0, 16, 9);
+    void'(send_message(201, 16, 9, 16, item));
+    check_first_access(packet, item, 1);
+    traffic_after_reset(1);
+
+    // in mid-burst on the host port
+    wait_cycles(1500);
+    while (!(hw_wvalid && !hw_wlast))
+      @(negedge clk);
+    start_reset(20, 0);
+    item = post(202, 0, 16, 9);
+    configure(0, region(0), (1 << 18) - 1, 1'b1);
+    packet = mac.queue[0];
+    void'(send_message(202, 16, 9, 4, item));
+    check_first_access(packet, item, 0);
+    traffic_after_reset(1);
+
+    // between packets: the first packet after reset counts
+    wait_cycles(1500);
+    while (!(rx_tvalid && rx_tlast && rx_tready))
+      @(negedge clk);
+    start_reset(16, 0);
+    configure(0, region(0), (1 << 18) - 1, 1'b1);
+    packet = mac.queue[0];
+    item = post(203, 0, 16, 9);
+    void'(send_message(203, 16, 9, 16, item));
+    check_first_access(packet, item, 0);
+    traffic_after_reset(1);
+    wait_cycles(1500);
+    traffic.messages_left = 0;
+    wait_quiet(10000);
+    check_counters();
+  endtask
+
+  task automatic test_reset_random();
+    post_item item;
+    post_item items[$];
+    rx_packet packet;
+    int ids[$];
+
+    // a packet for an idle message and a post from the first cycle
+    packet = send(301, 0, 1, 0, null);
+    item = post(300, 0, 8, 1);
+    check_first_access(packet, item, 0);
+    configure(0, region(0), (1 << 18) - 1, 1'b1);
+    void'(send_message(300, 8, 1, 4, item));
+    check_counters();
+
+    traffic.use_ids(4'b1111, 0);
+    traffic.use_handles(1, 31);
+    set_up_table(1, 31, 0);
+    traffic.length_min = 1;
+    traffic.length_max = 64;
+    traffic.live_limit = 12;
+    traffic.messages_left = 30;
+    wait_quiet(10000);
+
+    // reset with one-beat packets to distinct messages of one slice in flight
+    set_up_table(32, 24, 0);
+    for (int i = 0; i < 24; i++) begin
+      ids.push_back(id_in_slice(i, 2));
+      items.push_back(post(ids[i], 32 + i, 4, i));
+    end
+    wait_sent();
+    wait_cycles(POST_MARGIN);
+    for (int line = 0; line < 3; line++)
+      foreach (ids[i])
+        void'(send(ids[i], line, 1, i, null));
+    wait_cycles(40);
+    start_reset(16, 0);
+    wait_ready();
+
+    // those messages are idle now, then they take fresh posts
+    set_up_table(32, 24, 0);
+    foreach (ids[i])
+      void'(send(ids[i], 0, 1, i, null));
+    check_counters();
+    items.delete();
+    foreach (ids[i])
+      items.push_back(post(ids[i], 32 + i, 4, i + 1));
+    foreach (ids[i])
+      void'(send(ids[i], 0, 4, i + 1, items[i]));
+    wait_quiet(5000);
+    check_counters();
+  endtask
+
+  task automatic test_slice();
+    post_item items[$];
+    rx_packet packet;
+    int ids[$];
+
+    wait_ready();
+    set_up_table(0, 32, 0);
+    for (int s = 0; s < 4; s++) begin
+      ids.delete();
+      items.delete();
+      for (int i = 0; i < 32; i++) begin
+        ids.push_back(id_in_slice(32 * s + i, s));
+        items.push_back(post(ids[i], i, 8, s));
+      end
+      wait_sent();
+      wait_cycles(POST_MARGIN);
+
+      // bursts to distinct messages
+      for (int line = 0; line < 2; line++)
+        foreach (ids[i])
+          void'(send(ids[i], line, 1, s, null));
+
+      // same-message pairs with 0 to 5 idle cycles between them
+      foreach (ids[i]) begin
+        void'(send(ids[i], 2, 1, s, null));
+        packet = send(ids[i], 3, 1, s, null);
+        packet.gap = i % 6;
+      end
+
+      // same-message pairs with one or two other headers between them
+      foreach (ids[i]) begin
+        void'(send(ids[i], 4, 1, s, null));
+        void'(send(ids[(i + 1) % 32], 5 + (i % 2), 1, s, null));
+      end
+      foreach (ids[i])
+        void'(send(ids[i], i % 2 == 0 ? 5 : 6, 1, s, null));
+      foreach (ids[i])
+        void'(send(ids[i], 7, 1, s, null));
+      wait_quiet(5000);
+    end
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    bit misaligned;
+
+    wait_ready();
+    foreach (moved[h])
+      moved[h] = 0;
+    misaligned = random.chance(50);
+    set_up_table(0, 48, misaligned);
+    mac.bubble_percent = random.range(0, 20);
+    bridge.aw_ready_percent = random.range(50, 100);
+    bridge.w_ready_percent = random.range(50, 100);
+    bridge.b_valid_percent = random.range(50, 100);
+    bridge.b_delay_max = random.range(1, 30);
+    bridge.exokay_percent = random.range(0, 20);
+    sink.ready_percent = random.range(50, 100);
+    traffic.use_ids(4'b1111, 8);
+    traffic.use_handles(0, 48);
+    traffic.length_min = 1;
+    traffic.length_max = random.range(16, 300);
+    traffic.duplicate_percent = random.range(0, 15);
+    traffic.malformed_percent = random.range(0, 15);
+    traffic.idle_percent = random.range(0, 5);
+    traffic.reorder_percent = random.range(0, 40);
+    traffic.live_limit = random.range(4, 32);
+    traffic.messages_left = 60;
+    $display("random: misaligned %0d bubbles %0d aw %0d w %0d b %0d/%0d sink %0d length up to %0d dup %0d bad %0d idle %0d reorder %0d live %0d",
+             misaligned, mac.bubble_percent, bridge.aw_ready_percent, bridge.w_ready_percent, bridge.b_valid_percent,
+             bridge.b_delay_max, sink.ready_percent, traffic.length_max, traffic.duplicate_percent,
+             traffic.malformed_percent, traffic.idle_percent, traffic.reorder_percent, traffic.live_limit);
+    while (traffic.busy()) begin
+      int handle;
+      wait_cycles(random.range(200, 1200));
+      handle = random.range(0, 47);
+      case (random.range(0, 9))
+        0: command(COMMAND_READ_COUNTERS);
+        1: command(random.range(3, 15));
+        2, 3: begin
+          moved[handle] = !moved[handle];
+          configure(handle, home(handle, misaligned), (1 << 18) - 1, 1'b1);
+        end
+        4: begin
+          sink.hold_from = cycle;
+          sink.hold_until = cycle + random.range(50, 400);
+        end
+        5: begin
+          start_reset(random.range(16, 24), random.chance(50));
+          set_up_table(0, 48, misaligned);
+          traffic.use_handles(0, 48);
+          wait_ready();
+        end
+        default: ;
+      endcase
+    end
+    wait_quiet(20000);
+    check_counters();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_value = longint'(seed) * 1000 + longint'(test_name.len());
+    random = new(seed_value);
+    model = new;
+    bridge = new(random, model);
+    mac = new(random);
+    poster = new;
+    sink = new(random);
+    traffic = new(random, model, mac, poster);
+    if (test_name == "reset_traffic" || test_name == "reset_random")
+      reset_left = 16;
+    if (test_name == "workload")
+      cycle_limit = 40000;
+
+    case (test_name)
+      "workload":      test_workload();
+      "drops":         test_drops();
+      "config":        test_config();
+      "backpressure":  test_backpressure();
+      "axi":           test_axi();
+      "retransmit":    test_retransmit();
+      "errors":        test_errors();
+      "reset_traffic": test_reset_traffic();
+      "reset_random":  test_reset_random();
+      "slice":         test_slice();
+      "random":        test_random();
+      default:         bench_error($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
