@@ -71,7 +71,6 @@ module rxr_slice_schedule
   // LOWEST VICTIM AND CANDIDATE
   // The write choice depends on registers only, so the write word is selected
   // while the issue is still being decided.
-
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
       allocate[k]     = victim[k];
@@ -130,8 +129,8 @@ module rxr_slice_schedule
     end
   end
 
-  assign memory_enable  = ~init_done | issue_read | (|write_entry);
-  assign memory_write   = ~init_done | ~issue_read;
+  assign memory_enable = ~init_done | issue_read | (|write_entry);
+  assign memory_write  = ~init_done | ~issue_read;
 
   always_comb begin
     if (!init_done) begin
