@@ -20,7 +20,9 @@ set corner [env_or CORNER slow]
 source $flow_dir/floorplan_settings.tcl
 source $flow_dir/settings/$level.tcl
 
-set_thread_count [env_or THREADS 8]
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
 
 # LIBRARIES
 set lef_files [list \
@@ -45,7 +47,6 @@ foreach vt {L R SL} {
     lappend lib_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt_name $corner_tag]
   }
 }
-# The SRAM views are typical only; their derate is in the level's timing settings.
 foreach macro [dict keys $macro_slots] {
   lappend lib_files $platform_dir/lib/NLDM/$macro.lib
 }
@@ -78,11 +79,5 @@ proc save_checkpoint {path} {
 proc read_timing {} {
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
-  set_timing_derate -early [expr {1.0 - $::ocv_derate}]
-  set_timing_derate -late [expr {1.0 + $::ocv_derate}]
-  foreach macro [dict keys $::macro_slots] {
-    set_timing_derate -cell_delay -late [expr {(1.0 + $::ocv_derate) * (1.0 + $::sram_derate)}] \
-      [get_lib_cells */$macro]
-  }
   set_dont_use $::dont_use_cells
 }

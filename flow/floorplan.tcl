@@ -58,11 +58,18 @@ foreach entry $partitions {
 }
 
 # KEEP-OUT
-# Rows are trimmed off the keep-out so that no cell can be legalized into it.
+# Rows are trimmed off the keep-out so that no cell can be legalized into it, and
+# every routing layer is obstructed there, which keeps the grid out as well.
 if {$level eq "rxr_top"} {
   lassign $keepout_box kx0 ky0 kx1 ky1
   create_blockage -region $keepout_box
   set dbu [$block getDbUnitsPerMicron]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > 0} {
+      odb::dbObstruction_create $block $layer [expr {int($kx0 * $dbu)}] [expr {int($ky0 * $dbu)}] \
+        [expr {int($kx1 * $dbu)}] [expr {int($ky1 * $dbu)}]
+    }
+  }
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $ky0 * $dbu || [$box xMax] <= $kx0 * $dbu} {

@@ -2,10 +2,11 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Run by openroad, which draws; the picture is taken from the DEF.
 set stage [env_or STAGE place]
+set checkpoint [dict get {floorplan floorplan pdn pdn scan_swap scan_swap stitch stitch place placed} $stage]
 foreach lef $lef_files {
   read_lef $lef
 }
-read_def $build_dir/$stage/$stage.def
+read_def $build_dir/$stage/$checkpoint.def
 
 save_image -resolution [env_or IMAGE_RESOLUTION 0.25] -display_option {Nets/Signal false} \
   $build_dir/$stage/layout.png

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint $build_dir/floorplan/scan.odb
+load_checkpoint $build_dir/floorplan/floorplan.odb
 
 # TAPS
 # Short rows beside macros would get no tap, so they are dropped.
@@ -24,7 +24,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach strap $pdn_straps {
   lassign $strap layer width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
-    -offset $offset -extend_to_core_ring
+    -offset $offset
 }
 foreach connect $pdn_connects {
   lassign $connect lower upper cut_pitch
@@ -38,18 +38,19 @@ foreach connect $pdn_connects {
 # MACRO GRIDS
 # SRAMs have their rails on M4, partitions their supply pins on M6.
 foreach {name cells straps connects} $pdn_macro_grids {
-  set insts {}
+  set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
     foreach pattern $cells {
-      if {[string match $pattern [[$inst getMaster] getName]]} {
-        lappend insts [$inst getName]
+      if {[string match $pattern $master] && $master ni $masters} {
+        lappend masters $master
       }
     }
   }
-  if {[llength $insts] == 0} {
+  if {[llength $masters] == 0} {
     continue
   }
-  define_pdn_grid -name $name -macro -instances $insts -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  define_pdn_grid -name $name -macro -cells $masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
   foreach strap $straps {
     lassign $strap layer width spacing pitch offset
     add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
@@ -65,7 +66,30 @@ foreach {name cells straps connects} $pdn_macro_grids {
 }
 
 pdngen
+
+# SUPPLY PINS
+# Rails and straps that reach the die edge become pins as well; only the pin layer
+# keeps them.
+foreach net {VDD VSS} {
+  foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $pdn_pin_layer} {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $bpin
+      foreach shape $kept {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin {*}$shape
+        $pin setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-save_checkpoint $build_dir/floorplan/pdn.odb
+save_checkpoint $build_dir/pdn/pdn.odb

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint $build_dir/place/stitch.odb
+load_checkpoint $build_dir/stitch/stitch.odb
 read_timing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -14,7 +14,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-save_checkpoint $build_dir/place/place.odb
+save_checkpoint $build_dir/place/placed.odb
 
 # REPORTS
 # Utilization counts standard cells over the core less macros and their halos.

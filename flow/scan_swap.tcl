@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint $build_dir/floorplan/floorplan.odb
+load_checkpoint $build_dir/pdn/pdn.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -67,4 +67,5 @@ if {[llength $refused] > 0} {
   error "registers without a scan twin: [join [lrange $refused 0 19] {, }]"
 }
 
-save_checkpoint $build_dir/floorplan/scan.odb
+global_connect
+save_checkpoint $build_dir/scan_swap/scan_swap.odb

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint $build_dir/floorplan/pdn.odb
+load_checkpoint $build_dir/scan_swap/scan_swap.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,13 +35,25 @@ set order [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] 
 # A first stage goes just ahead of its second stage, so that no chain ends on it
 # and its only loads stay the second stage.
 proc flop_after {block name} {
-  set net [[[$block findInst $name] findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      return [[$iterm getInst] getName]
+  set nets [list [[[$block findInst $name] findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* $master]} {
+        return [$inst getName]
+      }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
     }
   }
   return ""
@@ -75,47 +87,76 @@ for {set k 0} {$k < $scan_chains - 1} {incr k} {
 }
 
 # SCAN OUTPUT TIES
-# The RTL ties each scan output low. Where it is driven by other logic instead
-# (the top's partitions), that net becomes the head of the chain.
+# The RTL ties each scan output low, through output buffers after synthesis. Where
+# it is driven by other logic instead (the top's partitions), that net becomes the
+# head of the chain.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc tie_path {net} {
+  set path {}
+  while {[set out [driver $net]] ne ""} {
+    set inst [$out getInst]
+    set master [[$inst getMaster] getName]
+    lappend path $inst
+    if {[string match TIE* $master]} {
+      return $path
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+      return {}
+    }
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+proc remove_unloaded {path} {
+  foreach inst $path {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+          return
+        }
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
 proc chain_head {block k} {
   set out_term [$block findBTerm "scan_out\[$k\]"]
   set in_term [$block findBTerm "scan_in\[$k\]"]
   set old [$out_term getNet]
   set head ""
   if {$old ne "NULL"} {
+    set path [tie_path $old]
     $out_term disconnect
-    set ties {}
-    set others 0
-    foreach iterm [$old getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      } else {
-        incr others
-      }
-    }
-    if {$others == 0 && [llength [$old getBTerms]] == 0} {
-      foreach tie $ties {
-        set used 0
-        foreach iterm [$tie getITerms] {
-          if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $old && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            set used 1
-          }
-        }
-        if {!$used} {
-          odb::dbInst_destroy $tie
-        }
-      }
-      odb::dbNet_destroy $old
-    } elseif {[llength $ties] == 0} {
-      set head $old
+    if {[llength $path] > 0} {
+      remove_unloaded $path
     } else {
-      foreach tie $ties {
-        foreach iterm [$tie getITerms] {
-          if {[$iterm getNet] eq $old} {
-            $iterm disconnect
-          }
-        }
-      }
+      set head $old
     }
   }
   if {$head eq ""} {
@@ -133,8 +174,8 @@ proc chain_head {block k} {
 # STITCHING
 # Every scan flop drives SI from QN, so a chain inverts once a flop. An odd chain
 # gets an inverter at its end, so that each level passes its chains on unchanged.
-file mkdir $build_dir/place
-set report [open $build_dir/place/scan_chains.txt w]
+file mkdir $build_dir/stitch
+set report [open $build_dir/stitch/scan_chains.txt w]
 for {set k 0} {$k < $scan_chains} {incr k} {
   lassign [chain_head $block $k] previous tail
   foreach name [lindex $chains $k] {
@@ -162,4 +203,4 @@ close $report
 puts "scan chains: [llength $order] flops in $scan_chains chains of at most $length"
 
 global_connect
-save_checkpoint $build_dir/place/stitch.odb
+save_checkpoint $build_dir/stitch/stitch.odb

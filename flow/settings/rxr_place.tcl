@@ -5,16 +5,16 @@
 set hard_blocks {}
 set macro_slots {
   fakeram7_64x256 {
-    {0.000 188.46 MY} {54.864 188.46 R0} {0.000 141.48 MY} {54.864 141.48 R0}
+    {0.000 169.02 MY} {60.048 169.02 R0} {0.000 122.04 MY} {60.048 122.04 R0}
   }
   fakeram_256x64 {
-    {16.524 99.36 MY} {54.864 99.36 R0}
+    {16.524 79.92 MY} {60.048 79.92 R0}
   }
 }
 set pin_copies {}
 set pin_regions {
-  {left 1 139 rx_*}
-  {bottom 1 87 aw_* w_* clk}
+  {left 1 120 rx_*}
+  {bottom 1 92 aw_* w_* clk}
   {right 0 80 *}
 }
 set pin_layers_horizontal {M4 M6}
@@ -49,8 +49,4 @@ set sync_first_stages {}
 set min_routing_layer M2
 set max_routing_layer M6
 set place_density 0.68
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7_75t_R}
-
-# TIMING
-set ocv_derate 0.05
-set sram_derate 0.10
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}

@@ -4,10 +4,10 @@
 set hard_blocks {}
 set macro_slots {
   fakeram_256x128 {
-    {0.000 15.12 MY} {18.900 15.12 MY} {37.800 15.12 MY} {56.700 15.12 MY} {75.600 15.12 MY}
+    {0.000 9.72 MY} {18.900 9.72 MY} {37.800 9.72 MY} {56.700 9.72 MY} {75.600 9.72 MY}
   }
   fakeram_256x64 {
-    {94.500 36.18 MY}
+    {94.500 30.78 MY}
   }
 }
 set pin_copies {}
@@ -46,8 +46,4 @@ set sync_first_stages {}
 set min_routing_layer M2
 set max_routing_layer M6
 set place_density 0.68
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7_75t_R}
-
-# TIMING
-set ocv_derate 0.05
-set sram_derate 0.10
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
