@@ -68,15 +68,21 @@ module rxr_place_burst
   assign address_room = credits != 3'd0 | credit_registered;
 
   // BURSTS
-  logic second_phase;
-  logic act;
+  // A packet that crosses a 4 KB boundary waits one cycle between its bursts, while the
+  // next page number is counted from the first burst's address register.
+  logic        second_phase;
+  logic        page_wait;
+  logic [51:0] page_next;
+  logic [51:0] next_page;
+  logic [6:0]  second_length;  // beats of the second burst, less one
+  logic        act;
   logic send_first;
   logic send_second;
   logic send;
 
   assign act = head_valid & (job_count < 4'(JOB_DEPTH));
   assign send_first = act & ~job_skip & ~second_phase & address_room;
-  assign send_second = act & second_phase & address_room;
+  assign send_second = act & second_phase & ~page_wait & address_room;
   assign send = send_first | send_second;
   assign packet_taken = (act & job_skip) | (send_first & ~head_second_burst) | send_second;
   assign job_push = packet_taken;
@@ -86,11 +92,13 @@ module rxr_place_burst
       credit_registered <= 1'b0;
       credits           <= 3'(TOP_AW_DEPTH);
       second_phase      <= 1'b0;
+      page_wait         <= 1'b0;
       aw_valid          <= 1'b0;
     end else begin
       credit_registered <= aw_credit;
       credits           <= credits + {2'd0, credit_registered} - {2'd0, send};
       second_phase      <= second_phase ? ~send_second : (send_first & head_second_burst);
+      page_wait         <= send_first & head_second_burst;
       aw_valid          <= send;
     end
   end
@@ -106,11 +114,39 @@ module rxr_place_burst
     .gated_clk   (output_clk)
   );
 
-  // The second burst starts on the next 4 KB page, counted from the first burst's address
-  // register so that the increment does not follow the queue's read multiplexer.
+  logic page_clk;
+
+  rxr_clock_gate u_page_gate (
+    .clk         (clk),
+    .enable      (page_wait),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (page_clk)
+  );
+
+  rxr_place_increment #(
+    .WIDTH (52),
+    .CHUNK (13)
+  ) u_page_increment (
+    .value (aw_addr[63:12]),
+    .next  (page_next)
+  );
+
+  always_ff @(posedge page_clk) begin
+    next_page     <= page_next;
+    second_length <= job_beats - job_first_burst - 7'd1;
+  end
+
   always_ff @(posedge output_clk) begin
-    aw_addr <= second_phase ? {aw_addr[63:12] + 52'd1, 12'd0} : {head_line_address, 6'd0};
-    aw_len  <= second_phase ? {1'b0, job_beats - job_first_burst - 7'd1} : {1'b0, job_first_burst - 7'd1};
+    aw_addr <= second_phase ? {next_page, 12'd0} : {head_line_address, 6'd0};
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (reset) begin
+      aw_len <= '0;
+    end else begin
+      aw_len <= second_phase ? {1'b0, second_length} : {1'b0, job_first_burst - 7'd1};
+    end
   end
 
   // CHECKS

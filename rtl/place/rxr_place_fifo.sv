@@ -16,8 +16,9 @@ module rxr_place_fifo #(
 
   localparam int DEPTH = 1 << POINTER_BITS;
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  // The pointers carry a wrap bit, so the count is their difference.
+  logic [POINTER_BITS:0]   write_pointer;
+  logic [POINTER_BITS:0]   read_pointer;
   logic [WIDTH-1:0]        entry [DEPTH];
 
   // POINTERS
@@ -25,11 +26,9 @@ module rxr_place_fifo #(
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(push);
-      read_pointer  <= read_pointer + POINTER_BITS'(pop);
-      count         <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+      write_pointer <= write_pointer + (POINTER_BITS + 1)'(push);
+      read_pointer  <= read_pointer + (POINTER_BITS + 1)'(pop);
     end
   end
 
@@ -40,7 +39,7 @@ module rxr_place_fifo #(
 
     rxr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == POINTER_BITS'(i)),
+      .enable      (push && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i)),
       .test_enable (scan_en),
       .reset       (reset),
       .gated_clk   (entry_clk)
@@ -53,8 +52,9 @@ module rxr_place_fifo #(
     assign entry[i] = stored;
   end
 
-  assign head_data = entry[read_pointer];
-  assign not_empty = count != '0;
+  assign head_data = entry[read_pointer[POINTER_BITS-1:0]];
+  assign count = write_pointer - read_pointer;
+  assign not_empty = write_pointer != read_pointer;
 
   // CHECKS
   no_overflow : assert property (@(posedge clk) disable iff (reset) push && !pop |-> count != (POINTER_BITS + 1)'(DEPTH));

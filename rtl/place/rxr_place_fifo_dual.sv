@@ -18,13 +18,14 @@ module rxr_place_fifo_dual #(
 
   localparam int DEPTH = 1 << POINTER_BITS;
 
-  logic [POINTER_BITS-1:0] write_pointer;
+  // The pointers carry a wrap bit, so the count is their difference.
+  logic [POINTER_BITS:0]   write_pointer;
   logic [POINTER_BITS-1:0] second_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   read_pointer;
   logic [WIDTH-1:0]        entry [DEPTH];
   logic [POINTER_BITS:0]   pushes;
 
-  assign second_pointer = write_pointer + POINTER_BITS'(push_first);
+  assign second_pointer = write_pointer[POINTER_BITS-1:0] + POINTER_BITS'(push_first);
   assign pushes = (POINTER_BITS + 1)'(push_first) + (POINTER_BITS + 1)'(push_second);
 
   // POINTERS
@@ -32,11 +33,9 @@ module rxr_place_fifo_dual #(
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
     end else begin
-      write_pointer <= write_pointer + pushes[POINTER_BITS-1:0];
-      read_pointer  <= read_pointer + POINTER_BITS'(pop);
-      count         <= count + pushes - (POINTER_BITS + 1)'(pop);
+      write_pointer <= write_pointer + pushes;
+      read_pointer  <= read_pointer + (POINTER_BITS + 1)'(pop);
     end
   end
 
@@ -47,7 +46,7 @@ module rxr_place_fifo_dual #(
     logic             take_second;
     logic [WIDTH-1:0] stored;
 
-    assign take_first = push_first && write_pointer == POINTER_BITS'(i);
+    assign take_first = push_first && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i);
     assign take_second = push_second && second_pointer == POINTER_BITS'(i);
 
     rxr_clock_gate u_gate (
@@ -65,8 +64,9 @@ module rxr_place_fifo_dual #(
     assign entry[i] = stored;
   end
 
-  assign head_data = entry[read_pointer];
-  assign not_empty = count != '0;
+  assign head_data = entry[read_pointer[POINTER_BITS-1:0]];
+  assign count = write_pointer - read_pointer;
+  assign not_empty = write_pointer != read_pointer;
 
   // CHECKS
   no_overflow : assert property (@(posedge clk) disable iff (reset) count + pushes - (POINTER_BITS + 1)'(pop) <= (POINTER_BITS + 1)'(DEPTH));

@@ -263,7 +263,14 @@ module rxr_place_intake
   );
 
   always_ff @(posedge output_clk) begin
-    hh_kind   <= header_head[HEADER_BITS+1:HEADER_BITS];
+    if (reset) begin
+      hh_kind <= KIND_DATA;
+    end else begin
+      hh_kind <= header_head[HEADER_BITS+1:HEADER_BITS];
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
     hh_header <= header_head[HEADER_BITS-1:0];
   end
 

@@ -24,9 +24,13 @@ module rxr_place_retire (
 );
 
   localparam int PACKET_BITS = 14;
-  localparam int RESPONSE_DEPTH = 64;  // every burst of a full retire queue
+  localparam int RESPONSE_DEPTH = 128;  // every burst of a full retire queue
 
   // RETIRE QUEUE
+  logic                   queue_valid;
+  logic                   queue_pop;
+  logic [PACKET_BITS-1:0] queue_head;
+  logic [6:0]             queue_count;
   logic                   head_valid;
   logic [PACKET_BITS-1:0] head;
   logic [7:0]             head_handle;
@@ -34,22 +38,40 @@ module rxr_place_retire (
   logic [1:0]             head_slice;
   logic [1:0]             head_bursts;
   logic                   head_error;
-  logic [5:0]             queue_count;
 
   rxr_place_fifo #(
     .WIDTH        (PACKET_BITS),
-    .POINTER_BITS (5)
+    .POINTER_BITS (6)
   ) u_retire_queue (
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
     .push      (packet_push),
     .push_data ({packet_handle, packet_last, packet_slice, packet_bursts, packet_error}),
-    .pop       (packet_retired),
-    .head_data (head),
-    .not_empty (head_valid),
+    .pop       (queue_pop),
+    .head_data (queue_head),
+    .not_empty (queue_valid),
     .count     (queue_count)
   );
+
+  // HEAD REGISTER
+  // The oldest packet waits in a register of its own, which keeps the queue's read
+  // multiplexer out of the sticky bit and token paths.
+  assign queue_pop = queue_valid & (~head_valid | packet_retired);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (!head_valid || packet_retired) begin
+      head_valid <= queue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      head <= queue_head;
+    end
+  end
 
   assign {head_handle, head_last, head_slice, head_bursts, head_error} = head;
 
@@ -58,9 +80,9 @@ module rxr_place_retire (
   logic                      response_valid;
   logic                      response_error;
   logic [RESPONSE_DEPTH-1:0] response_bits;
-  logic [6:0]                response_write;
-  logic [6:0]                response_read;
-  logic [6:0]                response_count;
+  logic [7:0]                response_write;
+  logic [7:0]                response_read;
+  logic [7:0]                response_count;
   logic                      response_take;
 
   always_ff @(posedge clk) begin
@@ -81,14 +103,14 @@ module rxr_place_retire (
       response_write <= '0;
       response_read  <= '0;
     end else begin
-      response_write <= response_write + {6'd0, response_valid};
-      response_read  <= response_read + {6'd0, response_take};
+      response_write <= response_write + {7'd0, response_valid};
+      response_read  <= response_read + {7'd0, response_take};
     end
   end
 
   always_ff @(posedge clk) begin
     if (response_valid) begin
-      response_bits[response_write[5:0]] <= response_error;
+      response_bits[response_write[6:0]] <= response_error;
     end
   end
 
@@ -109,7 +131,7 @@ module rxr_place_retire (
   assign response_ready = response_write != response_read;
   assign response_take = head_valid & (need_one | need_two) & response_ready;
   assign packet_retired = head_valid & (need_none | (need_one & response_ready));
-  assign error_now = head_error | gathered_error | (response_take & response_bits[response_read[5:0]]);
+  assign error_now = head_error | gathered_error | (response_take & response_bits[response_read[6:0]]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -130,11 +152,14 @@ module rxr_place_retire (
 
   assign handle_error = sticky[head_handle] | error_now;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      sticky <= '0;
-    end else if (packet_retired) begin
-      sticky[head_handle] <= handle_error & ~head_last;
+  // Each bit updates from its own value, so the handle multiplexer only feeds the token.
+  for (genvar handle = 0; handle < 256; handle++) begin : g_sticky
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        sticky[handle] <= 1'b0;
+      end else if (packet_retired && head_handle == 8'(handle)) begin
+        sticky[handle] <= (sticky[handle] | error_now) & ~head_last;
+      end
     end
   end
 
@@ -152,8 +177,8 @@ module rxr_place_retire (
   end
 
   // CHECKS
-  response_room : assert property (@(posedge clk) disable iff (reset) response_valid |-> response_count < 7'(RESPONSE_DEPTH) || response_take);
-  responses_bounded : assert property (@(posedge clk) disable iff (reset) response_count <= {queue_count, 1'b0});
+  response_room : assert property (@(posedge clk) disable iff (reset) response_valid |-> response_count < 8'(RESPONSE_DEPTH) || response_take);
+  responses_bounded : assert property (@(posedge clk) disable iff (reset) response_count <= {queue_count + {6'd0, head_valid}, 1'b0});
   response_owed : assert property (@(posedge clk) disable iff (reset) response_valid |-> head_valid);
 
 endmodule

@@ -46,7 +46,7 @@ module rxr_place_translate
 );
 
   localparam int JOB_DEPTH    = 8;
-  localparam int RETIRE_DEPTH = 32;
+  localparam int RETIRE_DEPTH = 64;
 
   // TABLE WALK
   logic       walk_active;
@@ -72,24 +72,32 @@ module rxr_place_translate
   logic       table_write;
   logic       go;
   logic [3:0] jobs_reserved;
-  logic [5:0] packets_reserved;
+  logic [6:0] packets_reserved;
+  logic       taken_registered;
+  logic       retired_registered;
 
   assign accept = verdict_kind == KIND_DATA && verdict_reason == REASON_ACCEPT;
   assign skip = ~accept & (descriptor_beats != 7'd0);
   assign table_write = verdict_kind == KIND_CONFIG && verdict_table_write;
   assign go = verdict_valid & init_done
             & (~(accept | skip) | (jobs_reserved < 4'(JOB_DEPTH)))
-            & (~accept | (packets_reserved < 6'(RETIRE_DEPTH)));
+            & (~accept | (packets_reserved < 7'(RETIRE_DEPTH)));
   assign verdict_pop = go;
   assign descriptor_pop = go;
 
+  // Returns are registered first, which frees the room a cycle late but keeps the queue
+  // heads of the later units out of this path.
   always_ff @(posedge clk) begin
     if (reset) begin
-      jobs_reserved    <= '0;
-      packets_reserved <= '0;
+      taken_registered   <= 1'b0;
+      retired_registered <= 1'b0;
+      jobs_reserved      <= '0;
+      packets_reserved   <= '0;
     end else begin
-      jobs_reserved    <= jobs_reserved + {3'd0, go & (accept | skip)} - {3'd0, job_taken};
-      packets_reserved <= packets_reserved + {5'd0, go & accept} - {5'd0, packet_retired};
+      taken_registered   <= job_taken;
+      retired_registered <= packet_retired;
+      jobs_reserved      <= jobs_reserved + {3'd0, go & (accept | skip)} - {3'd0, taken_registered};
+      packets_reserved   <= packets_reserved + {6'd0, go & accept} - {6'd0, retired_registered};
     end
   end
 
@@ -210,6 +218,51 @@ module rxr_place_translate
   assign entry_valid = entry_upper[20];
   assign fits = entry_valid && {1'b0, lookup_offset} + {14'd0, lookup_beats} <= {1'b0, entry_size};
 
+  // SUM STAGE
+  // The table's read data goes straight into a register, and the sum takes the next cycle.
+  logic        sum_valid;
+  logic        sum_accept;
+  logic        sum_skip;
+  logic        sum_drop;
+  logic [6:0]  sum_beats;
+  logic [19:0] sum_offset;
+  logic [7:0]  sum_handle;
+  logic        sum_last;
+  logic [1:0]  sum_slice;
+  logic        sum_clk;
+  logic [63:0] sum_base;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_accept <= lookup_accept;
+    sum_skip   <= lookup_skip | (lookup_accept & ~fits);
+    sum_drop   <= lookup_accept & ~fits;
+    sum_beats  <= lookup_beats;
+    sum_offset <= lookup_offset;
+    sum_handle <= lookup_handle;
+    sum_last   <= lookup_last;
+    sum_slice  <= lookup_slice;
+  end
+
+  rxr_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (lookup_valid & lookup_accept),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_base <= entry_address;
+  end
+
   // SPLIT STAGE
   logic        split_valid;
   logic        split_accept;
@@ -220,45 +273,51 @@ module rxr_place_translate
   logic        split_last;
   logic [1:0]  split_slice;
   logic        split_clk;
-  logic [25:0] split_low;      // buffer base plus offset, up to bit 25
-  logic        split_carry;
-  logic [37:0] split_base_high;
   logic [63:0] split_address;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       split_valid <= 1'b0;
     end else begin
-      split_valid <= lookup_valid;
+      split_valid <= sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    split_accept <= lookup_accept;
-    split_skip   <= lookup_skip | (lookup_accept & ~fits);
-    split_drop   <= lookup_accept & ~fits;
-    split_beats  <= lookup_beats;
-    split_handle <= lookup_handle;
-    split_last   <= lookup_last;
-    split_slice  <= lookup_slice;
+    split_accept <= sum_accept;
+    split_skip   <= sum_skip;
+    split_drop   <= sum_drop;
+    split_beats  <= sum_beats;
+    split_handle <= sum_handle;
+    split_last   <= sum_last;
+    split_slice  <= sum_slice;
   end
+
+  // The upper bits take the carry out of the low sum by selecting a precounted increment.
+  logic [26:0] sum_low;
+  logic [37:0] sum_high_next;
+
+  assign sum_low = {1'b0, sum_base[25:0]} + {1'b0, sum_offset, 6'd0};
+
+  rxr_place_increment #(
+    .WIDTH (38),
+    .CHUNK (13)
+  ) u_high_increment (
+    .value (sum_base[63:26]),
+    .next  (sum_high_next)
+  );
 
   rxr_clock_gate u_split_gate (
     .clk         (clk),
-    .enable      (lookup_valid & lookup_accept),
+    .enable      (sum_valid & sum_accept),
     .test_enable (scan_en),
     .reset       (reset),
     .gated_clk   (split_clk)
   );
 
-  // The sum is cut at bit 26, so the carry into the upper bits is added a cycle later,
-  // away from the table's read data.
   always_ff @(posedge split_clk) begin
-    {split_carry, split_low} <= {1'b0, entry_address[25:0]} + {1'b0, lookup_offset, 6'd0};
-    split_base_high          <= entry_address[63:26];
+    split_address <= {sum_low[26] ? sum_high_next : sum_base[63:26], sum_low[25:0]};
   end
-
-  assign split_address = {split_base_high + {37'd0, split_carry}, split_low};
 
   // A misaligned buffer takes one more host beat than the packet has lines.
   logic [6:0] host_beats;
@@ -290,6 +349,6 @@ module rxr_place_translate
   configuration_has_no_payload : assert property (@(posedge clk) disable iff (reset) verdict_valid && verdict_kind == KIND_CONFIG |-> descriptor_beats == 7'd0);
   accepted_has_payload : assert property (@(posedge clk) disable iff (reset) verdict_valid && accept |-> descriptor_beats != 7'd0);
   job_reservation : assert property (@(posedge clk) disable iff (reset) jobs_reserved <= 4'(JOB_DEPTH));
-  packet_reservation : assert property (@(posedge clk) disable iff (reset) packets_reserved <= 6'(RETIRE_DEPTH));
+  packet_reservation : assert property (@(posedge clk) disable iff (reset) packets_reserved <= 7'(RETIRE_DEPTH));
 
 endmodule

@@ -81,18 +81,19 @@ module rxr_place_verdict
 
   // CREDIT RETURN
   // The queue's whole depth is owed from reset and paid out once the table walk is over.
+  // A pop returns its credit at once, and the owed ones go out in cycles without a pop.
   logic [3:0] credits_owed;
-  logic       credit_out;
+  logic       owed_out;
 
-  assign credit_out = init_done & (credits_owed != 4'd0);
+  assign owed_out = init_done & (credits_owed != 4'd0) & ~verdict_pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits_owed <= 4'(PLACE_VERDICT_DEPTH);
       pv_credit    <= 1'b0;
     end else begin
-      credits_owed <= credits_owed + {3'd0, verdict_pop} - {3'd0, credit_out};
-      pv_credit    <= credit_out;
+      credits_owed <= credits_owed - {3'd0, owed_out};
+      pv_credit    <= verdict_pop | owed_out;
     end
   end
 

@@ -72,8 +72,16 @@ module rxr_place_wout
   );
 
   always_ff @(posedge output_clk) begin
-    w_last <= queue_head[576];
-    w_strb <= queue_head[575:512];
+    if (reset) begin
+      w_last <= 1'b0;
+      w_strb <= '0;
+    end else begin
+      w_last <= queue_head[576];
+      w_strb <= queue_head[575:512];
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
     w_data <= queue_head[511:0];
   end
 
