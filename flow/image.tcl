@@ -10,3 +10,12 @@ read_def $build_dir/$stage/$checkpoint.def
 
 save_image -resolution [env_or IMAGE_RESOLUTION 0.25] -display_option {Nets/Signal false} \
   $build_dir/$stage/layout.png
+
+# CONGESTION
+# The router's own estimate in this session only serves the picture.
+if {[env_or CONGESTION 0]} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  global_route -allow_congestion
+  save_image -resolution [env_or IMAGE_RESOLUTION 0.25] \
+    -display_option {{Heat Maps/Routing Congestion} true} $build_dir/$stage/congestion.png
+}
