@@ -103,6 +103,10 @@ module tb;
   logic [127:0] previous_cpl = '0;
   bit previous_cpl_stall = 1'b0;
   longint last_progress = 0;
+  longint rx_stalls = 0;
+  longint host_stalls = 0;
+  int record_wait = 0;
+  int record_wait_longest = 0;
 
   function automatic void check_reset_rules();
     if (!rst_n) begin
@@ -177,6 +181,7 @@ module tb;
     bit msg_handshake;
     bit b_handshake;
     bit driving;
+    string mac_state;
 
     cycle++;
     rx_handshake = rst_n && rx_tvalid && rx_tready === 1'b1;
@@ -218,6 +223,18 @@ module tb;
     check_reset_rules();
     check_handshake_rules();
 
+    // back-pressure seen
+    if (ports_ready && rx_tvalid && rx_tready !== 1'b1)
+      rx_stalls++;
+    if (rst_n && (hw_awvalid === 1'b1 && !hw_awready || hw_wvalid === 1'b1 && !hw_wready))
+      host_stalls++;
+    if (rst_n && cpl_tvalid === 1'b1 && !cpl_tready)
+      record_wait++;
+    else
+      record_wait = 0;
+    if (record_wait > record_wait_longest)
+      record_wait_longest = record_wait;
+
     // reset pin
     driving = rst_n;
     if (rst_n && reset_request > 0) begin
@@ -225,7 +242,11 @@ module tb;
       reset_left = reset_request;
       reset_request = 0;
       resets++;
-      $display("cycle %0d: reset for %0d cycles%s", cycle, reset_left, reset_resume ? ", the MAC resumes in mid-packet" : "");
+      mac_state = "is between packets";
+      if (mac.current != null)
+        mac_state = reset_resume ? "resumes in mid-packet" : "abandons its packet";
+      $display("cycle %0d: reset for %0d cycles, the MAC %s, %0d host bursts open or unanswered", cycle, reset_left,
+               mac_state, bridge.address_queue.size() + bridge.response_queue.size());
       model.flush();
       mac.flush(reset_resume);
       poster.flush();
@@ -380,6 +401,8 @@ module tb;
     $display("verdicts: accept %0d duplicate %0d overflow %0d idle %0d range %0d malformed %0d translation %0d, %0d configuration responses",
              model.verdicts[0], model.verdicts[1], model.verdicts[2], model.verdicts[3], model.verdicts[4],
              model.verdicts[5], model.verdicts[6], model.config_responses);
+    $display("back-pressure: rx stalled %0d cycles, host stalled %0d cycles, longest wait of a completion record %0d cycles",
+             rx_stalls, host_stalls, record_wait_longest);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
