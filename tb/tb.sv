@@ -972,6 +972,57 @@ module tb;
         void'(send(ids[i], 7, 1, s, null));
       wait_quiet(5000);
     end
+
+    // six messages of one slice in random interleaving, with repeats
+    for (int s = 0; s < 4; s++) begin
+      int next_line[6];
+      int left;
+      ids.delete();
+      for (int j = 0; j < 6; j++) begin
+        ids.push_back(id_in_slice(150 + 6 * s + j, s));
+        void'(post(ids[j], 8 + j, 64, j));
+        next_line[j] = 0;
+      end
+      wait_sent();
+      wait_cycles(POST_MARGIN);
+      left = 6 * 64;
+      while (left > 0) begin
+        int j;
+        j = random.range(0, 5);
+        if (next_line[j] == 64)
+          continue;
+        packet = send(ids[j], next_line[j], 1, j, null);
+        if (random.chance(10))
+          packet.gap = random.range(1, 3);
+        if (next_line[j] > 0 && random.chance(10))
+          void'(send(ids[j], next_line[j] - 1, 1, j, null));
+        next_line[j]++;
+        left--;
+      end
+      wait_quiet(5000);
+    end
+
+    // random extents with overlaps, coalescing and overflow, then an in-order sweep
+    ids.delete();
+    for (int i = 0; i < 8; i++) begin
+      ids.push_back(id_in_slice(200 + i, i % 4));
+      void'(post(ids[i], i, 96, 9));
+    end
+    wait_sent();
+    wait_cycles(POST_MARGIN);
+    for (int k = 0; k < 8 * 48; k++) begin
+      int i;
+      int lines;
+      i = random.range(0, 7);
+      lines = random.range(1, 3);
+      packet = send(ids[i], random.range(0, 96 - lines), lines, 9, null);
+      if (random.chance(20))
+        packet.gap = random.range(1, 3);
+    end
+    for (int line = 0; line < 96; line++)
+      foreach (ids[i])
+        void'(send(ids[i], line, 1, 9, null));
+    wait_quiet(5000);
     check_counters();
   endtask
 
