@@ -112,6 +112,7 @@ module rxr_place (
   rxr_place_intake u_intake (
     .clk               (clk),
     .reset             (reset_intake),
+    .rst_n             (rst_n),
     .scan_en           (scan_en),
     .init_done         (init_done),
     .rx_tdata          (rx_tdata),
@@ -142,6 +143,7 @@ module rxr_place (
   rxr_place_staging u_staging (
     .clk          (clk),
     .reset        (reset_staging),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_cycle   (read_cycle),
     .store_valid  (store_valid),
@@ -166,6 +168,7 @@ module rxr_place (
   rxr_place_verdict u_verdict (
     .clk                 (clk),
     .reset               (reset_verdict),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .init_done           (init_done),
     .pv_valid            (pv_valid),
@@ -209,6 +212,7 @@ module rxr_place (
   rxr_place_translate u_translate (
     .clk                 (clk),
     .reset               (reset_translate),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .init_done           (init_done),
     .verdict_valid       (verdict_valid),
@@ -254,6 +258,7 @@ module rxr_place (
   rxr_place_burst u_burst (
     .clk                 (clk),
     .reset               (reset_burst),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .packet_push         (translated_push),
     .packet_skip         (translated_skip),
@@ -295,6 +300,7 @@ module rxr_place (
   rxr_place_reader u_reader (
     .clk             (clk),
     .reset           (reset_reader),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .read_cycle      (read_cycle),
     .job_push        (job_push),
@@ -356,6 +362,7 @@ module rxr_place (
   rxr_place_wout u_wout (
     .clk         (clk),
     .reset       (reset_output),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .beat_valid  (beat_valid),
     .beat_data   (beat_data),
@@ -373,6 +380,7 @@ module rxr_place (
   rxr_place_retire u_retire (
     .clk            (clk),
     .reset          (reset_retire),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .packet_push    (packet_push),
     .packet_handle  (packet_handle),

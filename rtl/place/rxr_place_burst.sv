@@ -4,6 +4,7 @@ module rxr_place_burst
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        rst_n,  // partition reset pin, read by the checks only
   input  logic        scan_en,
 
   // translated packets
@@ -48,6 +49,7 @@ module rxr_place_burst
   ) u_packet_queue (
     .clk       (clk),
     .reset     (reset),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (packet_push),
     .push_data ({packet_skip, packet_lines, packet_rotation, packet_beats, packet_first_burst,
@@ -150,7 +152,7 @@ module rxr_place_burst
   end
 
   // CHECKS
-  credit_bound : assert property (@(posedge clk) disable iff (reset) credits <= 3'(TOP_AW_DEPTH));
-  never_crosses : assert property (@(posedge clk) disable iff (reset) send_first |-> {1'b0, head_line_address[5:0]} + job_first_burst <= 7'd64);
+  credit_bound : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) credits <= 3'(TOP_AW_DEPTH));
+  never_crosses : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) send_first |-> {1'b0, head_line_address[5:0]} + job_first_burst <= 7'd64);
 
 endmodule

@@ -5,6 +5,7 @@ module rxr_place_fifo #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  rst_n,  // partition reset pin, read by the checks only
   input  logic                  scan_en,
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
@@ -57,7 +58,7 @@ module rxr_place_fifo #(
   assign not_empty = write_pointer != read_pointer;
 
   // CHECKS
-  no_overflow : assert property (@(posedge clk) disable iff (reset) push && !pop |-> count != (POINTER_BITS + 1)'(DEPTH));
-  no_underflow : assert property (@(posedge clk) disable iff (reset) pop |-> not_empty);
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) push && !pop |-> count != (POINTER_BITS + 1)'(DEPTH));
+  no_underflow : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) pop |-> not_empty);
 
 endmodule

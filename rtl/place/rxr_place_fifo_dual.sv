@@ -5,10 +5,11 @@ module rxr_place_fifo_dual #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  rst_n,  // partition reset pin, read by the checks only
   input  logic                  scan_en,
   input  logic                  push_first,
   input  logic [WIDTH-1:0]      first_data,
-  input  logic                  push_second,  // goes in behind the first when both push
+  input  logic                  push_second,  // only together with the first, and behind it
   input  logic [WIDTH-1:0]      second_data,
   input  logic                  pop,
   output logic [WIDTH-1:0]      head_data,
@@ -58,7 +59,7 @@ module rxr_place_fifo_dual #(
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= take_first ? first_data : second_data;
+      stored <= (write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i)) ? first_data : second_data;
     end
 
     assign entry[i] = stored;
@@ -69,7 +70,8 @@ module rxr_place_fifo_dual #(
   assign not_empty = write_pointer != read_pointer;
 
   // CHECKS
-  no_overflow : assert property (@(posedge clk) disable iff (reset) count + pushes - (POINTER_BITS + 1)'(pop) <= (POINTER_BITS + 1)'(DEPTH));
-  no_underflow : assert property (@(posedge clk) disable iff (reset) pop |-> not_empty);
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) count + pushes - (POINTER_BITS + 1)'(pop) <= (POINTER_BITS + 1)'(DEPTH));
+  second_with_first : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) push_second |-> push_first);
+  no_underflow : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) pop |-> not_empty);
 
 endmodule

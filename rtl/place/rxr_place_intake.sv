@@ -4,6 +4,7 @@ module rxr_place_intake
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         rst_n,  // partition reset pin, read by the checks only
   input  logic         scan_en,
   input  logic         init_done,
 
@@ -192,10 +193,21 @@ module rxr_place_intake
   end
 
   // HEADER QUEUE
+  // A lone header always takes the first port, so each queue entry picks its port by the
+  // write pointer alone.
+  logic                   push_one;
+  logic                   push_two;
+  logic [HEADER_BITS+1:0] open_entry;
+  logic [HEADER_BITS+1:0] start_entry;
   logic                   header_send;
   logic                   header_waiting;
   logic [HEADER_BITS+1:0] header_head;
   logic [3:0]             header_count;
+
+  assign push_one = close_open | close_start;
+  assign push_two = close_open & close_start;
+  assign open_entry = {open_kind, packet_header};
+  assign start_entry = {start_kind, beat_user[127:1]};
 
   rxr_place_fifo_dual #(
     .WIDTH        (HEADER_BITS + 2),
@@ -203,11 +215,12 @@ module rxr_place_intake
   ) u_header_queue (
     .clk         (clk),
     .reset       (reset),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .push_first  (close_open),
-    .first_data  ({open_kind, packet_header}),
-    .push_second (close_start),
-    .second_data ({start_kind, beat_user[127:1]}),
+    .push_first  (push_one),
+    .first_data  (close_open ? open_entry : start_entry),
+    .push_second (push_two),
+    .second_data (start_entry),
     .pop         (header_send),
     .head_data   (header_head),
     .not_empty   (header_waiting),
@@ -217,6 +230,11 @@ module rxr_place_intake
   // DESCRIPTOR QUEUE
   logic [DESCRIPTOR_BITS-1:0] descriptor_head;
   logic [5:0]                 descriptor_count;
+  logic [DESCRIPTOR_BITS-1:0] open_descriptor;
+  logic [DESCRIPTOR_BITS-1:0] start_descriptor;
+
+  assign open_descriptor = {stored_now, packet_offset};
+  assign start_descriptor = {6'd0, start_store, beat_offset};
 
   rxr_place_fifo_dual #(
     .WIDTH        (DESCRIPTOR_BITS),
@@ -224,11 +242,12 @@ module rxr_place_intake
   ) u_descriptor_queue (
     .clk         (clk),
     .reset       (reset),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .push_first  (close_open),
-    .first_data  ({stored_now, packet_offset}),
-    .push_second (close_start),
-    .second_data ({6'd0, start_store, beat_offset}),
+    .push_first  (push_one),
+    .first_data  (close_open ? open_descriptor : start_descriptor),
+    .push_second (push_two),
+    .second_data (start_descriptor),
     .pop         (descriptor_pop),
     .head_data   (descriptor_head),
     .not_empty   (descriptor_valid),
@@ -301,7 +320,7 @@ module rxr_place_intake
   end
 
   // CHECKS
-  ring_bound : assert property (@(posedge clk) disable iff (reset) occupancy <= 8'(RING_BEATS));
-  credit_bound : assert property (@(posedge clk) disable iff (reset) header_credits <= 3'(HUB_HEADER_DEPTH));
+  ring_bound : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) occupancy <= 8'(RING_BEATS));
+  credit_bound : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) header_credits <= 3'(HUB_HEADER_DEPTH));
 
 endmodule

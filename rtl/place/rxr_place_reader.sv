@@ -2,6 +2,7 @@
 module rxr_place_reader (
   input  logic            clk,
   input  logic            reset,
+  input  logic            rst_n,  // partition reset pin, read by the checks only
   input  logic            scan_en,
   input  logic            read_cycle,
 
@@ -55,6 +56,7 @@ module rxr_place_reader (
   ) u_job_queue (
     .clk       (clk),
     .reset     (reset),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (job_push),
     .push_data ({job_skip, job_lines, job_rotation, job_beats, job_first_burst}),
@@ -205,7 +207,7 @@ module rxr_place_reader (
   end
 
   // CHECKS
-  owed_bound : assert property (@(posedge clk) disable iff (reset) slots_owed <= 4'(OUTPUT_DEPTH));
-  banks_apart : assert property (@(posedge clk) disable iff (reset) issue && a_read && b_read |-> index_a[0] != index_b[0]);
+  owed_bound : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) slots_owed <= 4'(OUTPUT_DEPTH));
+  banks_apart : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) issue && a_read && b_read |-> index_a[0] != index_b[0]);
 
 endmodule

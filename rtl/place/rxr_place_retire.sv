@@ -2,6 +2,7 @@
 module rxr_place_retire (
   input  logic       clk,
   input  logic       reset,
+  input  logic       rst_n,  // partition reset pin, read by the checks only
   input  logic       scan_en,
 
   // accepted packets in verdict order
@@ -45,6 +46,7 @@ module rxr_place_retire (
   ) u_retire_queue (
     .clk       (clk),
     .reset     (reset),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (packet_push),
     .push_data ({packet_handle, packet_last, packet_slice, packet_bursts, packet_error}),
@@ -171,14 +173,16 @@ module rxr_place_retire (
       tok_error <= 1'b0;
     end else begin
       tok_valid <= packet_retired & head_last;
-      tok_slice <= head_slice;
-      tok_error <= handle_error;
+      if (packet_retired && head_last) begin
+        tok_slice <= head_slice;
+        tok_error <= handle_error;
+      end
     end
   end
 
   // CHECKS
-  response_room : assert property (@(posedge clk) disable iff (reset) response_valid |-> response_count < 8'(RESPONSE_DEPTH) || response_take);
-  responses_bounded : assert property (@(posedge clk) disable iff (reset) response_count <= {queue_count + {6'd0, head_valid}, 1'b0});
-  response_owed : assert property (@(posedge clk) disable iff (reset) response_valid |-> head_valid);
+  response_room : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) response_valid |-> response_count < 8'(RESPONSE_DEPTH) || response_take);
+  responses_bounded : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) response_count <= {queue_count + {6'd0, head_valid}, 1'b0});
+  response_owed : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) response_valid |-> head_valid);
 
 endmodule

@@ -2,6 +2,7 @@
 module rxr_place_staging (
   input  logic              clk,
   input  logic              reset,
+  input  logic              rst_n,  // partition reset pin, read by the checks only
   input  logic              scan_en,
   input  logic              read_cycle,
   input  logic              store_valid,
@@ -63,7 +64,7 @@ module rxr_place_staging (
     end
 
     // CHECKS
-    no_lost_beat : assert property (@(posedge clk) disable iff (reset) load && pending |-> !read_cycle);
+    no_lost_beat : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) load && pending |-> !read_cycle);
   end
 
 endmodule

@@ -4,6 +4,7 @@ module rxr_place_translate
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        rst_n,  // partition reset pin, read by the checks only
   input  logic        scan_en,
   output logic        init_done,
 
@@ -273,6 +274,10 @@ module rxr_place_translate
   logic        split_last;
   logic [1:0]  split_slice;
   logic        split_clk;
+  logic        split_carry;
+  logic [25:0] split_low;
+  logic [37:0] split_high;
+  logic [37:0] split_high_next;
   logic [63:0] split_address;
 
   always_ff @(posedge clk) begin
@@ -293,7 +298,8 @@ module rxr_place_translate
     split_slice  <= sum_slice;
   end
 
-  // The upper bits take the carry out of the low sum by selecting a precounted increment.
+  // The upper bits take the carry out of the low sum a cycle later, by selecting a
+  // precounted increment.
   logic [26:0] sum_low;
   logic [37:0] sum_high_next;
 
@@ -316,8 +322,13 @@ module rxr_place_translate
   );
 
   always_ff @(posedge split_clk) begin
-    split_address <= {sum_low[26] ? sum_high_next : sum_base[63:26], sum_low[25:0]};
+    split_carry     <= sum_low[26];
+    split_low       <= sum_low[25:0];
+    split_high      <= sum_base[63:26];
+    split_high_next <= sum_high_next;
   end
+
+  assign split_address = {split_carry ? split_high_next : split_high, split_low};
 
   // A misaligned buffer takes one more host beat than the packet has lines.
   logic [6:0] host_beats;
@@ -345,10 +356,10 @@ module rxr_place_translate
   assign packet_error = split_drop;
 
   // CHECKS
-  descriptor_in_order : assert property (@(posedge clk) disable iff (reset) verdict_valid |-> descriptor_valid);
-  configuration_has_no_payload : assert property (@(posedge clk) disable iff (reset) verdict_valid && verdict_kind == KIND_CONFIG |-> descriptor_beats == 7'd0);
-  accepted_has_payload : assert property (@(posedge clk) disable iff (reset) verdict_valid && accept |-> descriptor_beats != 7'd0);
-  job_reservation : assert property (@(posedge clk) disable iff (reset) jobs_reserved <= 4'(JOB_DEPTH));
-  packet_reservation : assert property (@(posedge clk) disable iff (reset) packets_reserved <= 7'(RETIRE_DEPTH));
+  descriptor_in_order : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) verdict_valid |-> descriptor_valid);
+  configuration_has_no_payload : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) verdict_valid && verdict_kind == KIND_CONFIG |-> descriptor_beats == 7'd0);
+  accepted_has_payload : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) verdict_valid && accept |-> descriptor_beats != 7'd0);
+  job_reservation : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) jobs_reserved <= 4'(JOB_DEPTH));
+  packet_reservation : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) packets_reserved <= 7'(RETIRE_DEPTH));
 
 endmodule

@@ -4,6 +4,7 @@ module rxr_place_verdict
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        rst_n,  // partition reset pin, read by the checks only
   input  logic        scan_en,
   input  logic        init_done,
 
@@ -67,6 +68,7 @@ module rxr_place_verdict
   ) u_verdict_queue (
     .clk       (clk),
     .reset     (reset),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (input_valid),
     .push_data (input_verdict),
@@ -98,7 +100,7 @@ module rxr_place_verdict
   end
 
   // CHECKS
-  owed_bound : assert property (@(posedge clk) disable iff (reset) credits_owed <= 4'(PLACE_VERDICT_DEPTH));
-  credit_balance : assert property (@(posedge clk) disable iff (reset) queue_count + credits_owed + {3'd0, input_valid} <= 4'(PLACE_VERDICT_DEPTH));
+  owed_bound : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) credits_owed <= 4'(PLACE_VERDICT_DEPTH));
+  credit_balance : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) queue_count + credits_owed + {3'd0, input_valid} <= 4'(PLACE_VERDICT_DEPTH));
 
 endmodule

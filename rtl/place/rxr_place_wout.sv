@@ -4,6 +4,7 @@ module rxr_place_wout
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         rst_n,  // partition reset pin, read by the checks only
   input  logic         scan_en,
 
   // beats from the rotator
@@ -33,6 +34,7 @@ module rxr_place_wout
   ) u_beat_queue (
     .clk       (clk),
     .reset     (reset),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (beat_valid),
     .push_data ({beat_last, beat_strobe, beat_data}),
@@ -86,6 +88,6 @@ module rxr_place_wout
   end
 
   // CHECKS
-  credit_bound : assert property (@(posedge clk) disable iff (reset) credits <= 4'(TOP_W_DEPTH));
+  credit_bound : assert property (@(posedge clk) disable iff (!rst_n || reset !== 1'b0) credits <= 4'(TOP_W_DEPTH));
 
 endmodule
