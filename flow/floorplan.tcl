@@ -12,7 +12,10 @@ if {$level eq "rxr_top"} {
   lassign $partition_size($level) width height
   set die [list 0 0 $width $height]
 }
-initialize_floorplan -die_area $die -core_area $die -site asap7sc7p5t
+lassign $die x0 y0 x1 y1
+lassign $core_margin bottom top
+set core [list $x0 [expr {$y0 + $bottom}] $x1 [expr {$y1 - $top}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 
 # TRACKS
 # layer, pitch, offset from the die corner (both directions)

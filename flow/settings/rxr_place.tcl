@@ -1,16 +1,22 @@
 # FLOORPLAN
+# One row pair stays free at the die's bottom and top edges, so that the outer
+# rails get their vias inside the die.
+set core_margin {0.54 0.54} ;# bottom, top
+
+set hard_blocks {}
+
 # Four staging macros in a 2 x 2 cluster around a vertical spine, the west pair
 # mirrored, so that every pin edge faces the spine. The two table macros stand
 # side by side below the cluster and face the same spine.
-set hard_blocks {}
 set macro_slots {
   fakeram7_64x256 {
-    {0.000 169.02 MY} {60.048 169.02 R0} {0.000 122.04 MY} {60.048 122.04 R0}
+    {0.000 168.48 MY} {60.048 168.48 R0} {0.000 121.50 MY} {60.048 121.50 R0}
   }
   fakeram_256x64 {
-    {16.524 79.92 MY} {60.048 79.92 R0}
+    {16.524 79.38 MY} {60.048 79.38 R0}
   }
 }
+
 set pin_copies {}
 set pin_regions {
   {left 1 120 rx_*}
@@ -19,6 +25,7 @@ set pin_regions {
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M3 M5}
+
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set row_min_width 14

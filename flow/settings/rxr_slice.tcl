@@ -1,7 +1,12 @@
 # FLOORPLAN
+# One row pair stays free at the die's bottom and top edges, so that the outer
+# rails get their vias inside the die.
+set core_margin {0.54 0.54} ;# bottom, top
+
+set hard_blocks {}
+
 # Six macros in one row at the west end of the master, all mirrored so that their
 # pin edges face the logic to the east. The context macro stands nearest the logic.
-set hard_blocks {}
 set macro_slots {
   fakeram_256x128 {
     {0.000 9.72 MY} {18.900 9.72 MY} {37.800 9.72 MY} {56.700 9.72 MY} {75.600 9.72 MY}
@@ -10,12 +15,14 @@ set macro_slots {
     {94.500 30.78 MY}
   }
 }
+
 set pin_copies {}
 set pin_regions {
   {right 0 45 *}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
+
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set row_min_width 14

@@ -1,8 +1,13 @@
 # FLOORPLAN
+# One row pair stays free at the die's bottom edge, so that the outer rail gets
+# its vias inside the die. The top edge lies under the partitions and the keep-out.
+set core_margin {0.54 0} ;# bottom, top
+
 # The partitions stand where the outline settings put them. The top keeps the
 # corridor along the south edge and the east region below the keep-out.
 set hard_blocks {rxr_place rxr_slice}
 set macro_slots {}
+
 set pin_copies {rx_* u_place}
 set pin_regions {
   {left 34.56 250.56 rx_*}
@@ -12,6 +17,7 @@ set pin_regions {
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set row_min_width 14
