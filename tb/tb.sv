@@ -1094,6 +1094,8 @@ module tb;
     poster = new;
     sink = new(random);
     traffic = new(random, model, mac, poster);
+    foreach (moved[h])
+      moved[h] = 0;
     if (test_name == "reset_traffic" || test_name == "reset_random")
       reset_left = 16;
     if (test_name == "workload")
