@@ -100,6 +100,7 @@ module rxr_place (
   end
 
   // INTAKE
+  logic         walk_done;
   logic         store_valid;
   logic [6:0]   store_index;
   logic [511:0] store_data;
@@ -114,7 +115,7 @@ module rxr_place (
     .reset             (reset_intake),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .init_done         (init_done),
+    .init_done         (walk_done),
     .rx_tdata          (rx_tdata),
     .rx_tuser          (rx_tuser),
     .rx_tlast          (rx_tlast),
@@ -170,7 +171,7 @@ module rxr_place (
     .reset               (reset_verdict),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
-    .init_done           (init_done),
+    .init_done           (walk_done),
     .pv_valid            (pv_valid),
     .pv_kind             (pv_kind),
     .pv_reason           (pv_reason),
@@ -215,6 +216,7 @@ module rxr_place (
     .rst_n               (rst_n),
     .scan_en             (scan_en),
     .init_done           (init_done),
+    .walk_done           (walk_done),
     .verdict_valid       (verdict_valid),
     .verdict_kind        (verdict_kind),
     .verdict_reason      (verdict_reason),

@@ -71,9 +71,11 @@ module rxr_place_burst
 
   // BURSTS
   // A packet that crosses a 4 KB boundary waits one cycle between its bursts, while the
-  // next page number is counted from the first burst's address register.
+  // next page number is counted from a copy of the first burst's page, which keeps the
+  // aw_addr flops for the port alone.
   logic        second_phase;
   logic        page_wait;
+  logic [51:0] first_page;
   logic [51:0] page_next;
   logic [51:0] next_page;
   logic [6:0]  second_length;  // beats of the second burst, less one
@@ -130,7 +132,7 @@ module rxr_place_burst
     .WIDTH (52),
     .CHUNK (13)
   ) u_page_increment (
-    .value (aw_addr[63:12]),
+    .value (first_page),
     .next  (page_next)
   );
 
@@ -141,6 +143,10 @@ module rxr_place_burst
 
   always_ff @(posedge output_clk) begin
     aw_addr <= second_phase ? {next_page, 12'd0} : {head_line_address, 6'd0};
+  end
+
+  always_ff @(posedge output_clk) begin
+    first_page <= head_line_address[57:6];
   end
 
   always_ff @(posedge output_clk) begin

@@ -17,7 +17,6 @@ module rxr_place_fifo #(
 
   localparam int DEPTH = 1 << POINTER_BITS;
 
-  // The pointers carry a wrap bit, so the count is their difference.
   logic [POINTER_BITS:0]   write_pointer;
   logic [POINTER_BITS:0]   read_pointer;
   logic [WIDTH-1:0]        entry [DEPTH];

@@ -19,7 +19,6 @@ module rxr_place_fifo_dual #(
 
   localparam int DEPTH = 1 << POINTER_BITS;
 
-  // The pointers carry a wrap bit, so the count is their difference.
   logic [POINTER_BITS:0]   write_pointer;
   logic [POINTER_BITS-1:0] second_pointer;
   logic [POINTER_BITS:0]   read_pointer;

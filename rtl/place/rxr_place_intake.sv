@@ -48,6 +48,7 @@ module rxr_place_intake
   logic         enable_registered;
   logic         credit_registered;
   logic         beat_valid;
+  logic         beat_counted;       // beat_valid's own copy for the ready logic
   logic         beat_clk;
   logic [511:0] beat_data;
   logic [127:0] beat_user;
@@ -60,10 +61,12 @@ module rxr_place_intake
       enable_registered <= 1'b0;
       credit_registered <= 1'b0;
       beat_valid        <= 1'b0;
+      beat_counted      <= 1'b0;
     end else begin
       enable_registered <= rx_enable;
       credit_registered <= hh_credit;
       beat_valid        <= accept;
+      beat_counted      <= accept;
     end
   end
 
@@ -295,18 +298,16 @@ module rxr_place_intake
 
   // READY
   // Ready leaves a flop, so it covers the beat in the edge register, the beat that may arrive
-  // now and the one after it. A beat can close two packets, so it counts twice in the queues.
-  logic [1:0] pushes;
+  // now and the one after it. Each is taken as stored and as closing two packets, which
+  // keeps the parser's decode out of this path.
   logic [8:0] ring_need;
   logic [4:0] header_need;
   logic [6:0] descriptor_need;
-
-  assign pushes = {1'b0, close_open} + {1'b0, close_start};
   logic       room;
 
-  assign ring_need = {1'b0, occupancy} + {8'd0, store_valid} + {8'd0, ready} + 9'd1;
-  assign header_need = {1'b0, header_count} + {3'd0, pushes} + {3'd0, ready, 1'b0} + 5'd2;
-  assign descriptor_need = {1'b0, descriptor_count} + {5'd0, pushes} + {5'd0, ready, 1'b0} + 7'd2;
+  assign ring_need = {1'b0, occupancy} + {8'd0, beat_counted} + {8'd0, ready} + 9'd1;
+  assign header_need = {1'b0, header_count} + {3'd0, beat_counted, 1'b0} + {3'd0, ready, 1'b0} + 5'd2;
+  assign descriptor_need = {1'b0, descriptor_count} + {5'd0, beat_counted, 1'b0} + {5'd0, ready, 1'b0} + 7'd2;
   assign room = init_done & enable_registered & (ring_need <= 9'(RING_BEATS)) & (header_need <= 5'(HEADER_DEPTH)) & (descriptor_need <= 7'(DESCRIPTOR_DEPTH));
 
   always_ff @(posedge clk) begin

@@ -78,7 +78,7 @@ module rxr_place_retire (
   assign {head_handle, head_last, head_slice, head_bursts, head_error} = head;
 
   // RESPONSE QUEUE
-  // One error bit per write response, taken in burst order. The pointers carry a wrap bit.
+  // One error bit per write response, taken in burst order.
   logic                      response_valid;
   logic                      response_error;
   logic [RESPONSE_DEPTH-1:0] response_bits;

@@ -7,6 +7,7 @@ module rxr_place_translate
   input  logic        rst_n,  // partition reset pin, read by the checks only
   input  logic        scan_en,
   output logic        init_done,
+  output logic        walk_done,   // init_done's own copy for the logic inside the partition
 
   // verdict queue head
   input  logic        verdict_valid,
@@ -58,10 +59,12 @@ module rxr_place_translate
       walk_active <= 1'b1;
       walk_index  <= '0;
       init_done   <= 1'b0;
+      walk_done   <= 1'b0;
     end else if (walk_active) begin
       walk_index  <= walk_index + 8'd1;
       walk_active <= walk_index != 8'd255;
       init_done   <= walk_index == 8'd255;
+      walk_done   <= walk_index == 8'd255;
     end
   end
 
@@ -80,7 +83,7 @@ module rxr_place_translate
   assign accept = verdict_kind == KIND_DATA && verdict_reason == REASON_ACCEPT;
   assign skip = ~accept & (descriptor_beats != 7'd0);
   assign table_write = verdict_kind == KIND_CONFIG && verdict_table_write;
-  assign go = verdict_valid & init_done
+  assign go = verdict_valid & walk_done
             & (~(accept | skip) | (jobs_reserved < 4'(JOB_DEPTH)))
             & (~accept | (packets_reserved < 7'(RETIRE_DEPTH)));
   assign verdict_pop = go;
