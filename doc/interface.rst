@@ -338,12 +338,12 @@ port            in reset                  after ``rst_n`` rises
 ``msg_ready``   0                         1 within 300 cycles, once the init walks are done
 ``hw_awvalid``  0                         0 until the first accepted packet
 ``hw_wvalid``   0                         0 until the first accepted packet
-``hw_bready``   0                         1 within 7 cycles
+``hw_bready``   0                         1 within 8 cycles
 ``cpl_tvalid``  0                         0 until the first record
 ``scan_out``    chain data in mode shift  chain data in mode shift
 ==============  ========================  =================================================
 
-The outputs reach these values at most 7 cycles after ``rst_n`` falls. No port
+The outputs reach these values at most 8 cycles after ``rst_n`` falls. No port
 takes a transfer while the logic behind it is in reset or init.
 
 After a reset all contexts are idle, all buffer table entries are invalid and the

@@ -85,7 +85,7 @@ with a two-flop data synchronizer (``rxr_reset_sync``), so both edges take effec
 after two clocks and the synchronizer flops are scannable. The synchronized
 reset is registered once more in the top and drives each partition's ``rst_n``
 pin from a flop. Each partition registers its ``rst_n`` at its edge and fans it
-out through a pipelined reset tree of up to three stages. All partitions have
+out through a pipelined reset tree of two stages. All partitions have
 the same reset pipeline depth. All registers use a synchronous reset, because
 the ASAP7 scan flops have no asynchronous one. Data-path registers whose value
 is qualified by a valid bit have no reset.
@@ -108,19 +108,21 @@ step                                                        cycles
 ==========================================================  ======
 two-flop synchronizer                                       2
 top reset register                                          1
+partition reset driver in the top                           1
 partition edge register                                     1
-partition reset tree                                        3
+partition reset tree                                        2
+the register itself                                         1
 asynchronous edge sampled one cycle late                    1
-host bridge and MAC clear their state with the ports quiet  8
+host bridge and MAC clear their state with the ports quiet  7
 minimum low time at the pin                                 16
 ==========================================================  ======
 
-The first four steps bring the reset to every register within 7 cycles.
+The first six steps bring the reset to every register within 8 cycles.
 
 Each register sees the reset for as long as the pin is low, because assertion
-and release take the same path. Seven cycles after the pin falls the
+and release take the same path. Eight cycles after the pin falls the
 host-write port stage holds ``hw_awvalid``, ``hw_wvalid`` and ``hw_bready`` low
-and ``rx_tready`` and ``msg_ready`` are low. The remaining eight cycles are the
+and ``rx_tready`` and ``msg_ready`` are low. The remaining seven cycles are the
 window in which the host bridge discards any open burst and any B response it
 still owes, and the MAC abandons its packet in progress. Both must have done so
 before ``rst_n`` rises. A bridge that needs longer sets the length of the pulse.
@@ -144,12 +146,12 @@ placement partition raises ``rx_tready`` only when its table walk is done and
 =============================================  ======
 step after ``rst_n`` rises                     cycles
 =============================================  ======
-release reaches every register                 7
+release reaches every register                 8
 context and table walks (in parallel)          256
 12 credit pulses returned one a cycle          12
 credit registered at the slice and hub edges   2
 ``rx_enable``, place edge, ``rx_tready`` flop  3
-ready ports raised                             280
+ready ports raised                             281
 =============================================  ======
 
 ``rx_tready`` and ``msg_ready`` are high at most 300 cycles after ``rst_n``
