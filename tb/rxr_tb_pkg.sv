@@ -6,7 +6,7 @@ package rxr_tb_pkg;
   localparam int MESSAGE_IDS    = 1024;
   localparam int HANDLES        = 256;
   localparam int POST_MARGIN    = 32;   // cycles between a post and its message's first beat
-  localparam int RESET_ACTED    = 8;    // cycles after rst_n falls before outputs are judged
+  localparam int RESET_ACTED    = 9;    // samples of rst_n low before outputs are judged: the state after the eighth edge
   localparam int READY_LIMIT    = 300;  // cycles after rst_n rises until both readies
 
   localparam int REASON_ACCEPT      = 0;
