@@ -14,6 +14,7 @@ synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) build/$(1)/synth $(THREADS) $(2) \
 	> build/$(1)/synth/synth.log 2>&1 || { tail -n 30 build/$(1)/synth/synth.log; exit 1; }
 
 # LAYOUT
-# $(1) level, $(2) stage. The stage script reads LEVEL and writes into build/LEVEL/STAGE.
-pnr_command = LEVEL=$(1) THREADS=$(THREADS) $(PNR) flow/$(2).tcl \
-	> build/$(1)/$(2)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(2)/$(2).log; exit 1; }
+# $(1) level, $(2) stage, $(3) the corner where the stage runs once a corner. The stage script reads LEVEL and
+# CORNER and writes into build/LEVEL/STAGE.
+pnr_command = LEVEL=$(1) THREADS=$(THREADS) $(if $(3),CORNER=$(3)) $(PNR) flow/$(2).tcl \
+	> build/$(1)/$(2)/$(2)$(if $(3),_$(3)).log 2>&1 || { tail -n 30 build/$(1)/$(2)/$(2)$(if $(3),_$(3)).log; exit 1; }
