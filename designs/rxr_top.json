@@ -1,0 +1,73 @@
+{
+  "top": "rxr_top",
+  "files": [
+    "rtl/common/rxr_pkg.sv",
+    "rtl/common/rxr_clock_gate.sv",
+    "rtl/common/rxr_reset_sync.sv",
+    "rtl/common/rxr_sram_64x256.sv",
+    "rtl/common/rxr_sram_256x64.sv",
+    "rtl/common/rxr_sram_256x128.sv",
+    "rtl/place/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tb",
+    "files": [
+      "tb/rxr_tb_pkg.sv",
+      "tb/tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=drops +seed=1",
+      "+test=config +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=axi +seed=1",
+      "+test=retransmit +seed=1",
+      "+test=errors +seed=1",
+      "+test=reset_traffic +seed=1",
+      "+test=reset_random +seed=1",
+      "+test=slice +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "rxr_place",
+    "rxr_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rxr_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
