@@ -1,0 +1,138 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+LEVELS      := rxr_slice rxr_place rxr_top
+FLOW_LEVELS ?= $(filter $(basename $(notdir $(wildcard flow/settings/*.tcl))),$(LEVELS))
+STAGES      := $(basename $(notdir $(wildcard $(addprefix flow/,$(addsuffix .tcl,floorplan pdn scan_swap stitch place abstract cts route)))))
+SIGNOFF     ?= signoff
+SIGNOFF_JOBS ?= 4
+
+.DELETE_ON_ERROR:
+.PHONY: all bench model ci lock FORCE
+all: $(addprefix synth-,$(LEVELS))
+
+# RTL
+# The design files of each level are those of its sign-off design file, in its order.
+design_files = $(shell python3 -c 'import glob, json, sys; \
+	names = json.load(open(sys.argv[1]))["files"]; \
+	print(" ".join(dict.fromkeys(f for name in names for f in sorted(glob.glob(name)))))' designs/$(1).json)
+
+# CONTENT STAMPS
+# build/ outlives checkouts, and a checkout gives every file a new date. So each stage depends on a stamp that holds
+# the hash of its inputs and command, and the stamp is rewritten only when that hash changes.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1) < /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# What a stage leaves for the next one: the hash of its files, logs and reports aside.
+define write_result
+	@find $(@D) -type f ! -name '*.log' ! -name '*.rpt' ! -name '*.sha' ! -name '*.new' | sort | xargs -r sha256sum > $@
+endef
+
+FLOW_COMMON = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(wildcard flow/*.tcl))
+
+# SYNTHESIS
+define synth_rules
+RTL_$(1) := $$(call design_files,$(1))
+
+build/$(1)/synth/inputs.sha: FORCE
+	$$(call write_stamp,$$(RTL_$(1)) $(SYNTH_SCRIPT) constraints/$(1).sdc /opt/signoff/sdc.tcl,$(TOOL_VERSIONS) $$(RTL_$(1)))
+
+build/$(1)/synth/synth.v: build/$(1)/synth/inputs.sha
+	$$(call synth_command,$(1),$$(RTL_$(1)))
+	@cat build/$(1)/synth/cells.rpt
+
+synth-$(1): build/$(1)/synth/synth.v
+.PHONY: synth-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# LAYOUT
+# Timing views are written in a session a corner, since with several corners loaded every view gets the slow
+# clock-to-output. The top's floorplan waits for the partitions' views.
+VIEW_CORNERS := slow typical fast
+PARTITIONS   := rxr_slice rxr_place
+stages_of     = $(if $(filter rxr_top,$(1)),$(filter-out abstract,$(STAGES)),$(STAGES))
+views_for     = $(if $(filter rxr_top,$(1)),$(if $(filter abstract,$(STAGES)),$(PARTITIONS:%=build/%/abstract/result.sha)))
+
+# $(1) level, $(2) stage, $(3) what the stage before leaves
+define stage_rules
+build/$(1)/$(2)/inputs.sha: $(3) FORCE
+	$$(call write_stamp,$(3) flow/$(2).tcl $$(FLOW_COMMON) $$(wildcard flow/settings/$(1).tcl) constraints/$(1).sdc,$(TOOL_VERSIONS))
+
+build/$(1)/$(2)/result.sha: build/$(1)/$(2)/inputs.sha
+	@echo "$(2) $(1)"
+	$(if $(filter abstract,$(2)),$$(foreach corner,$(VIEW_CORNERS),$$(call pnr_command,$(1),$(2),$$(corner))$$(newline)),$$(call pnr_command,$(1),$(2)))
+	$$(write_result)
+
+$(2)-$(1): build/$(1)/$(2)/result.sha
+.PHONY: $(2)-$(1)
+endef
+
+define newline
+
+
+endef
+
+# $(1) level, $(2) stages left, $(3) what the stage before leaves
+define chain
+$(if $(2),$(eval $(call stage_rules,$(1),$(firstword $(2)),$(3)))$(call chain,$(1),$(wordlist 2,99,$(2)),build/$(1)/$(firstword $(2))/result.sha))
+endef
+$(foreach level,$(FLOW_LEVELS),$(call chain,$(level),$(call stages_of,$(level)),build/$(level)/synth/synth.v $(call views_for,$(level))))
+
+$(foreach level,$(LEVELS),$(eval flow-$(level): synth-$(level) $(if $(filter $(level),$(FLOW_LEVELS)),$(addsuffix -$(level),$(lastword $(call stages_of,$(level)))))))
+$(foreach level,$(LEVELS),$(eval .PHONY: flow-$(level)))
+
+# SIGN-OFF
+lock:
+	$(SIGNOFF) lock
+
+# The early run takes the placed DEF where the flow places the level, else the synthesized netlist.
+early_input = $(if $(and $(filter place,$(STAGES)),$(filter $(1),$(FLOW_LEVELS))),build/$(1)/place/placed.def,build/$(1)/synth/synth.v)
+
+early-%: flow-%
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(call early_input,$*) --out build/signoff/$*.early
+
+checks-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$*.checks
+
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+# BENCH AND MODEL
+# Sign-off builds the top's bench in Verilator and runs every run of designs/rxr_top.json.
+bench:
+	$(SIGNOFF) run signoff/rxr_top.toml -j $(SIGNOFF_JOBS) --only bench --out build/signoff/rxr_top.bench
+
+-include murphi/model.mk
+model: $(MODEL_TARGETS)
+	@test -n "$(MODEL_TARGETS)" || { echo "model: murphi/model.mk gives no models"; exit 1; }
+
+# CI
+# Every step runs, and one that fails fails the whole. A step whose name stands as a row of signoff/pending counts
+# as open.
+CI_STEPS = lock $(addprefix checks-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) $(addprefix early-,$(LEVELS)) check-floorplan
+
+check-floorplan: $(addprefix flow-,$(FLOW_LEVELS))
+	@script=$$(ls scripts/check_floorplan.* 2> /dev/null | head -n 1); \
+	test -n "$$script" || { echo "check-floorplan: scripts/check_floorplan.* is missing"; exit 1; }; \
+	case $$script in *.py) python3 $$script ;; *.tcl) openroad -no_init -exit $$script ;; *) sh $$script ;; esac
+
+ci:
+	@rm -rf build/ci && mkdir -p build/ci
+	@for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then result=passed; \
+	    elif grep -q "^$$step[[:space:]]" signoff/pending 2> /dev/null; then result=open; \
+	    else result=failed; tail -n 25 build/ci/$$step.log; fi; \
+	    echo "$$result" > build/ci/$$step.result; \
+	    echo "$$result: $$step ($$(( $$(date +%s) - start )) s)"; \
+	done
+	@passed=$$(grep -lx 'passed\|open' build/ci/*.result | wc -l); failed=$$(grep -lx failed build/ci/*.result | wc -l); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+FORCE:
