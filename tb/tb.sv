@@ -108,6 +108,15 @@ module tb;
   int record_wait = 0;
   int record_wait_longest = 0;
 
+  // DESIGN ASSERTIONS
+  // The design's assertions judge state that only a reset defines, so they are switched on
+  // once the first reset has reached every register.
+  initial begin
+    $assertoff;
+    wait (low_cycles >= RESET_ACTED);
+    $asserton;
+  end
+
   function automatic void check_reset_rules();
     if (!rst_n) begin
       low_cycles++;
