@@ -36,7 +36,8 @@ foreach connect $pdn_connects {
 }
 
 # MACRO GRIDS
-# SRAMs have their rails on M4, partitions their supply pins on M6.
+# SRAMs have their rails on M4, partitions their supply pins on M6. The core straps
+# stop closer to a macro than its rows do, so that the rails beside it get vias.
 foreach {name cells straps connects} $pdn_macro_grids {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -50,7 +51,7 @@ foreach {name cells straps connects} $pdn_macro_grids {
   if {[llength $masters] == 0} {
     continue
   }
-  define_pdn_grid -name $name -macro -cells $masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  define_pdn_grid -name $name -macro -cells $masters -halo [lrepeat 4 $pdn_macro_halo]
   foreach strap $straps {
     lassign $strap layer width spacing pitch offset
     add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset

@@ -34,12 +34,13 @@ set row_min_width 14
 # layer, width, spacing, pitch, offset
 set pdn_pin_layer M6
 set pdn_straps {
-  {M5 0.12 0.072 10.8 2.0}
-  {M6 0.288 0.096 10.8 2.0}
+  {M5 0.12 0.072 2.7 1.0}
+  {M6 0.288 0.096 5.4 2.0}
 }
 set pdn_connects {
   {M1 M2} {M2 M5} {M5 M6}
 }
+set pdn_macro_halo 0.5
 set pdn_macro_grids {
   sram fakeram* {
     {M5 0.12 0.072 5.4 1.0}
@@ -47,6 +48,13 @@ set pdn_macro_grids {
     {M4 M5} {M5 M6}
   }
 }
+
+# IR DROP
+# The top feeds the partition over the whole length of its M6 straps.
+set supply_voltage 0.7
+set macro_power {fakeram7_64x256 0.004 fakeram_256x64 0.003} ;# watts
+set ir_source_type FULL
+set ir_sources {}
 
 # SCAN
 set scan_chains 8

@@ -28,22 +28,31 @@ set row_min_width 14
 # via spacing rules.
 set pdn_pin_layer M9
 set pdn_straps {
-  {M5 0.12 0.072 10.8 2.0}
-  {M6 0.288 0.096 10.8 2.0}
-  {M7 0.544 0.256 21.6 4.0}
-  {M8 1.6 0.8 43.2 8.0}
-  {M9 1.6 0.8 43.2 8.0}
+  {M5 0.12 0.072 2.7 1.0}
+  {M6 0.288 0.096 5.4 2.0}
+  {M7 0.544 0.256 10.8 4.0}
+  {M8 1.6 1.0 21.6 8.0}
+  {M9 1.6 1.0 21.6 8.0}
 }
 set pdn_connects {
   {M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}
 }
+set pdn_macro_halo 0.5
 set pdn_macro_grids {
   partitions {rxr_place rxr_slice} {
-    {M7 0.544 0.256 21.6 4.0}
+    {M7 0.544 0.256 10.8 4.0}
   } {
     {M6 M7 0.078} {M7 M8}
   }
 }
+
+# IR DROP
+# Bumps on M9 feed the top. Each partition draws its own estimate (cells at the
+# default activity and its SRAMs) through its M6 pins.
+set supply_voltage 0.7
+set macro_power {rxr_place 0.065 rxr_slice 0.053} ;# watts
+set ir_source_type BUMPS
+set ir_sources {-bump_dx 50 -bump_dy 50 -bump_size 16 -bump_interval 1}
 
 # SCAN
 set scan_chains 8
