@@ -5,7 +5,7 @@ load_checkpoint $build_dir/floorplan/floorplan.odb
 # TAPS
 # Short rows beside macros would get no tap, so they are dropped.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+  -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width $row_min_width
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

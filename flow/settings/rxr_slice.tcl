@@ -23,6 +23,7 @@ set pin_regions {
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 
+set row_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set row_min_width 14

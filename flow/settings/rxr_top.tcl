@@ -18,6 +18,8 @@ set pin_regions {
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
+# The channels between partitions get no rows: they carry wires and the clock.
+set row_halo 4.32
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set row_min_width 14
