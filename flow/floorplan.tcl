@@ -25,13 +25,14 @@ foreach {layer pitch offset} {
 } {
   make_tracks $layer -x_pitch $pitch -y_pitch $pitch -x_offset $offset -y_offset $offset
 }
-# M2 follows the cell grid: five tracks in every 0.27 um row.
+# M2 tracks repeat with each 0.27 um row.
 foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
   make_tracks M2 -x_pitch 0.036 -x_offset 0.009 -y_pitch 0.27 -y_offset $offset
 }
 
 # MACROS
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 dict for {master slots} $macro_slots {
   set insts {}
   foreach inst [$block getInsts] {
@@ -51,13 +52,12 @@ dict for {master slots} $macro_slots {
 }
 
 # PARTITIONS
-foreach entry $partitions {
-  lassign $entry name master x y orient
-  if {[$block findInst $name] eq "NULL"} {
-    continue
+if {$level eq "rxr_top"} {
+  foreach entry $partitions {
+    lassign $entry name master x y orient
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-  [$block findInst $name] setPlacementStatus FIRM
 }
 
 # KEEP-OUT
@@ -66,7 +66,6 @@ foreach entry $partitions {
 if {$level eq "rxr_top"} {
   lassign $keepout_box kx0 ky0 kx1 ky1
   create_blockage -region $keepout_box
-  set dbu [$block getDbUnitsPerMicron]
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getRoutingLevel] > 0} {
       odb::dbObstruction_create $block $layer [expr {int($kx0 * $dbu)}] [expr {int($ky0 * $dbu)}] \
@@ -101,7 +100,6 @@ foreach {pattern source} $pin_copies {
     set iterm [$inst findITerm $name]
     set box [$iterm getBBox]
     set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    set dbu [$block getDbUnitsPerMicron]
     place_pin -pin_name $name -layer [[$shape getTechLayer] getName] \
       -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] common.tcl]
 load_checkpoint $build_dir/scan_swap/scan_swap.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 # FIRST GLOBAL PLACEMENT
 # Wire length alone: it only gives the flops their places for the chain order.
