@@ -38,6 +38,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # TEST
 # scan_en switches only in mode shift and is held at 0 by case analysis in mode func. It comes from the top's pin, whose
-# budget is 30% of the period, over one unregistered wire of about 15%, so the partition's enable tree gets the rest.
-set scan_budget [expr {0.45 * $period}]
+# budget is 30% of the period, over an unregistered wire across the die of about 25%, so the enable tree inside the
+# partition gets the rest.
+set scan_budget [expr {0.55 * $period}]
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
