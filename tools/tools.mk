@@ -18,3 +18,15 @@ synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) build/$(1)/synth $(THREADS) $(2) \
 # CORNER and writes into build/LEVEL/STAGE.
 pnr_command = LEVEL=$(1) THREADS=$(THREADS) $(if $(3),CORNER=$(3)) $(PNR) flow/$(2).tcl \
 	> build/$(1)/$(2)/$(2)$(if $(3),_$(3)).log 2>&1 || { tail -n 30 build/$(1)/$(2)/$(2)$(if $(3),_$(3)).log; exit 1; }
+
+# EQUIVALENCE
+# $(1) level, $(2) the stage whose database is written out
+netlist_command = LEVEL=$(1) STAGE=$(2) THREADS=$(THREADS) $(PNR) flow/netlist.tcl \
+	> build/$(1)/equiv/netlist.log 2>&1 || { tail -n 30 build/$(1)/equiv/netlist.log; exit 1; }
+
+# $(1) level, $(2) netlist, $(3) working folder, $(4) RTL files. Only a proof passes: a difference, a refused
+# input or no answer within EQUIV_WALL seconds fails.
+EQUIV_THREADS ?= 3
+EQUIV_WALL    ?= 600
+equiv_command = SYNTH_REF="$(firstword $(SYNTH)) ref" EQCHECK="$(EQCHECK)" \
+	python3 tools/equiv.py $(1) $(2) $(3) $(EQUIV_THREADS) $(EQUIV_WALL) $(4)
