@@ -87,6 +87,23 @@ $(foreach level,$(FLOW_LEVELS),$(call chain,$(level),$(call stages_of,$(level)),
 $(foreach level,$(LEVELS),$(eval flow-$(level): synth-$(level) $(if $(filter $(level),$(FLOW_LEVELS)),$(addsuffix -$(level),$(lastword $(call stages_of,$(level)))))))
 $(foreach level,$(LEVELS),$(eval .PHONY: flow-$(level)))
 
+# EQUIVALENCE
+# The check takes the netlist of the level's last layout stage, or the synthesized one where the flow does not lay
+# the level out. The views stage writes no netlist.
+netlist_stage = $(lastword $(filter-out abstract,$(if $(filter $(1),$(FLOW_LEVELS)),$(call stages_of,$(1)))))
+
+# $(1) level, $(2) the stage that gives its netlist. EQUIV_NETLIST and EQUIV_DIR put another netlist to the check.
+define equiv_rules
+build/$(1)/equiv/netlist.v: $(if $(2),build/$(1)/$(2)/result.sha flow/netlist.tcl,build/$(1)/synth/synth.v)
+	@mkdir -p $$(@D)
+	$(if $(2),$$(call netlist_command,$(1),$(2)),cp build/$(1)/synth/synth.v $$@)
+
+equiv-$(1): build/$(1)/synth/synth.v build/$(1)/equiv/netlist.v
+	$$(call equiv_command,$(1),$$(or $$(EQUIV_NETLIST),build/$(1)/equiv/netlist.v),$$(or $$(EQUIV_DIR),build/$(1)/equiv),$$(RTL_$(1)))
+.PHONY: equiv-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level),$(call netlist_stage,$(level)))))
+
 # SIGN-OFF
 lock:
 	$(SIGNOFF) lock
@@ -115,7 +132,8 @@ model: $(MODEL_TARGETS)
 # CI
 # Every step runs, and one that fails fails the whole. A step whose name stands as a row of signoff/pending counts
 # as open.
-CI_STEPS = lock $(addprefix checks-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) $(addprefix early-,$(LEVELS)) check-floorplan
+CI_STEPS = lock $(addprefix checks-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
+	$(addprefix early-,$(LEVELS)) check-floorplan
 
 check-floorplan: $(addprefix flow-,$(FLOW_LEVELS))
 	@script=$$(ls scripts/check_floorplan.* 2> /dev/null | head -n 1); \
