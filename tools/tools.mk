@@ -2,11 +2,14 @@
 THREADS ?= 8
 SYNTH   ?= gatesyn
 PNR     ?= laypnr -exit -no_init -threads $(THREADS)
+HOOKS   ?= tools/hooks
 SIM     ?= poppy
 EQCHECK ?= eqcheck
 
 SYNTH_SCRIPT  := tools/synth.tcl
-TOOL_VERSIONS := $(shell $(firstword $(SYNTH)) --version 2>&1; $(firstword $(PNR)) --version 2>&1)
+# The hooks count as part of the router's set-up, so that a change in one runs the stages again.
+TOOL_VERSIONS := $(shell $(firstword $(SYNTH)) --version 2>&1; $(firstword $(PNR)) --version 2>&1; \
+	cat $(sort $(wildcard $(HOOKS)/*.tcl)) < /dev/null | sha256sum)
 
 # SYNTHESIS
 # $(1) level, $(2) RTL files
@@ -15,8 +18,9 @@ synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) build/$(1)/synth $(THREADS) $(2) \
 
 # LAYOUT
 # $(1) level, $(2) stage, $(3) the corner where the stage runs once a corner. The stage script reads LEVEL and
-# CORNER and writes into build/LEVEL/STAGE.
-pnr_command = LEVEL=$(1) THREADS=$(THREADS) $(if $(3),CORNER=$(3)) $(PNR) flow/$(2).tcl \
+# CORNER and writes into build/LEVEL/STAGE. HOOKS_DIR holds the steps that the stage scripts take in laypnr's own
+# form.
+pnr_command = LEVEL=$(1) THREADS=$(THREADS) HOOKS_DIR=$(HOOKS) $(if $(3),CORNER=$(3)) $(PNR) flow/$(2).tcl \
 	> build/$(1)/$(2)/$(2)$(if $(3),_$(3)).log 2>&1 || { tail -n 30 build/$(1)/$(2)/$(2)$(if $(3),_$(3)).log; exit 1; }
 
 # EQUIVALENCE
