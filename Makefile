@@ -5,7 +5,7 @@ export FLOW_HOME
 
 LEVELS      := rxr_slice rxr_place rxr_top
 FLOW_LEVELS ?= $(filter $(basename $(notdir $(wildcard flow/settings/*.tcl))),$(LEVELS))
-STAGES      := $(basename $(notdir $(wildcard $(addprefix flow/,$(addsuffix .tcl,floorplan pdn scan_swap stitch place abstract cts route)))))
+STAGES      := $(basename $(notdir $(wildcard $(addprefix flow/,$(addsuffix .tcl,floorplan pdn scan_swap stitch place $(if $(PLACED_VIEWS),abstract cts groute route,cts groute route abstract))))))
 SIGNOFF     ?= signoff
 SIGNOFF_JOBS ?= 4
 

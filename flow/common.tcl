@@ -37,22 +37,27 @@ foreach block $hard_blocks {
   lappend lef_files $blocks_dir/$block/abstract/$block.lef
 }
 
-set corner_tag [dict get {slow SS fast FF typical TT} $corner]
-set lib_files {}
-foreach vt {L R SL} {
-  set vt_name [dict get {L LVT R RVT SL SLVT} $vt]
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                 OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib} {
-    lappend lib_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt_name $corner_tag]
+proc corner_lib_files {corner} {
+  global platform_dir macro_slots hard_blocks blocks_dir
+  set tag [dict get {slow SS fast FF typical TT} $corner]
+  set files {}
+  foreach vt {L R SL} {
+    set vt_name [dict get {L LVT R RVT SL SLVT} $vt]
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+      lappend files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt_name $tag]
+    }
   }
+  foreach macro [dict keys $macro_slots] {
+    lappend files $platform_dir/lib/NLDM/$macro.lib
+  }
+  foreach block $hard_blocks {
+    lappend files $blocks_dir/$block/abstract/${block}_$corner.lib
+  }
+  return $files
 }
-foreach macro [dict keys $macro_slots] {
-  lappend lib_files $platform_dir/lib/NLDM/$macro.lib
-}
-foreach block $hard_blocks {
-  lappend lib_files $blocks_dir/$block/abstract/${block}_$corner.lib
-}
+set lib_files [corner_lib_files $corner]
 
 proc read_libraries {} {
   foreach lib $::lib_files {
@@ -70,14 +75,99 @@ proc load_checkpoint {path} {
   read_db $path
 }
 
+# Setup and hold are repaired together, with the slow and the fast corner in one session.
+proc load_corners {path corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_lib_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $path
+}
+
 proc save_checkpoint {path} {
   file mkdir [file dirname $path]
   write_db $path
   write_def [file rootname $path].def
 }
 
+# HOOKS
+# Where the router has a better form of a step, HOOKS_DIR/STEP.tcl stands in for the plain commands.
+proc run_hook {step} {
+  set dir [env_or HOOKS_DIR ""]
+  if {$dir eq ""} {
+    return 0
+  }
+  set path [file join $::root_dir $dir $step.tcl]
+  if {![file exists $path]} {
+    return 0
+  }
+  uplevel #0 [list source $path]
+  return 1
+}
+
 proc read_timing {} {
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+}
+
+# REPORTS
+# Utilization counts standard cells over the core less macros and their halos. Fill and decap cells are left
+# out.
+proc cell_areas {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set tap_area 0.0
+  set blocked {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set box [$inst getBBox]
+      set halo [expr {int($::macro_halo * $dbu)}]
+      lappend blocked [odb::newSetFromRect [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+    } elseif {![$master isFiller] && ![string match DECAP* [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set free_set [odb::newSetFromRect [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  foreach box $blocked {
+    set free_set [odb::subtractSet $free_set $box]
+  }
+  set free_area 0.0
+  foreach rect [odb::getRectangles $free_set] {
+    set free_area [expr {$free_area + [$rect dx] * double([$rect dy]) / ($dbu * $dbu)}]
+  }
+  return [list $cell_area $tap_area $free_area]
+}
+
+# Summary and paths of a stage after the tree, at every loaded corner.
+proc report_stage {stage} {
+  set dir $::build_dir/$stage
+  lassign [cell_areas] cell_area tap_area free_area
+  set report [open $dir/$stage.rpt w]
+  foreach channel [list stdout $report] {
+    puts $channel [format "cell area %.1f um2, taps %.1f um2, utilization %.1f %%" $cell_area $tap_area \
+      [expr {100 * $cell_area / $free_area}]]
+    puts $channel [format "setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+    puts $channel [format "hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  }
+  close $report
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+      > $dir/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+      > $dir/hold_$corner.rpt
+  }
+  report_clock_skew > $dir/skew.rpt
+  report_clock_latency >> $dir/skew.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
 }

@@ -66,3 +66,17 @@ set min_routing_layer M2
 set max_routing_layer M6
 set place_density 0.68
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
+
+# CLOCK TREE
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set min_clock_routing_layer M4
+# Sign-off holds port registers to 30 ps of the mean arrival, so the tree is built to a tighter bound.
+set cts_max_skew 20 ;# ps
+set cts_max_slew 45 ;# ps at the slow corner; sign-off allows 60 at typical
+
+# TIMING REPAIR
+set setup_margin 10 ;# ps
+# The SRAMs' 50 ps hold is in their view. The margin covers the 4 to 6 ps that the top's flat timing loses
+# against the block alone. At 12 ps nearly every scan flop took a hold buffer.
+set hold_margin 6 ;# ps
