@@ -1,7 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# One corner a session: with several loaded, every view takes the slow clock-to-output.
-load_checkpoint $build_dir/place/placed.odb
+# One corner a session: with several loaded, every view takes the slow clock-to-output. PLACED_VIEWS takes the
+# views from the placement, for early work at the top; its clock latency is the ideal one.
+set routed [expr {[env_or PLACED_VIEWS ""] eq ""}]
+if {$routed} {
+  load_checkpoint $build_dir/route/final.odb
+} else {
+  load_checkpoint $build_dir/place/placed.odb
+}
 
 # MODEL CONSTRAINTS
 # The driving cells stay out, or every arc of the model counts the clock port's driver.
@@ -16,9 +22,15 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+set ::clock_tree_built $routed
 read_sdc $model_sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/route/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner $build_dir/abstract/${level}_$corner.lib

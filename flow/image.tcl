@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Run by openroad, which draws; the picture is taken from the DEF.
 set stage [env_or STAGE place]
-set checkpoint [dict get {floorplan floorplan pdn pdn scan_swap scan_swap stitch stitch place placed} $stage]
+set checkpoint [dict get {floorplan floorplan pdn pdn scan_swap scan_swap stitch stitch place placed cts cts
+  groute groute route final} $stage]
 foreach lef $lef_files {
   read_lef $lef
 }

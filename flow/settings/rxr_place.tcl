@@ -8,12 +8,14 @@ set hard_blocks {}
 # Four staging macros in a 2 x 2 cluster around a vertical spine, the west pair
 # mirrored, so that every pin edge faces the spine. The two table macros stand
 # side by side below the cluster and face the same spine.
+# Each lower edge is a multiple of 2.16 um, the common step of rows and M4 tracks, since
+# the SRAM pins are single M4 track squares that the router reaches only on a track.
 set macro_slots {
   fakeram7_64x256 {
-    {0.000 168.48 MY} {60.048 168.48 R0} {0.000 121.50 MY} {60.048 121.50 R0}
+    {0.000 168.48 MY} {60.048 168.48 R0} {0.000 120.96 MY} {60.048 120.96 R0}
   }
   fakeram_256x64 {
-    {16.524 79.38 MY} {60.048 79.38 R0}
+    {16.524 77.76 MY} {60.048 77.76 R0}
   }
 }
 
@@ -23,7 +25,9 @@ set pin_regions {
   {bottom 1 92 aw_* w_* clk}
   {right 0 80 *}
 }
-set pin_layers_horizontal {M4 M6}
+# The M6 straps run out to the east and west edges, where they become supply pins, so
+# signal pins there keep to M4.
+set pin_layers_horizontal {M4}
 set pin_layers_vertical {M3 M5}
 
 set row_halo 2.0
@@ -80,3 +84,12 @@ set setup_margin 10 ;# ps
 # The SRAMs' 50 ps hold is in their view. The margin covers the 4 to 6 ps that the top's flat timing loses
 # against the block alone. At 12 ps nearly every scan flop took a hold buffer.
 set hold_margin 6 ;# ps
+
+# ROUTING
+# The filler of a gap takes the flavour of the cells beside it, so both flavours in use are listed.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

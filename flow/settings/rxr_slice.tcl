@@ -7,12 +7,14 @@ set hard_blocks {}
 
 # Six macros in one row at the west end of the master, all mirrored so that their
 # pin edges face the logic to the east. The context macro stands nearest the logic.
+# Each lower edge is a multiple of 2.16 um, the common step of rows and M4 tracks, since
+# the SRAM pins are single M4 track squares that the router reaches only on a track.
 set macro_slots {
   fakeram_256x128 {
-    {0.000 9.72 MY} {18.900 9.72 MY} {37.800 9.72 MY} {56.700 9.72 MY} {75.600 9.72 MY}
+    {0.000 8.64 MY} {18.900 8.64 MY} {37.800 8.64 MY} {56.700 8.64 MY} {75.600 8.64 MY}
   }
   fakeram_256x64 {
-    {94.500 30.78 MY}
+    {94.500 30.24 MY}
   }
 }
 
@@ -20,7 +22,9 @@ set pin_copies {}
 set pin_regions {
   {right 0 45 *}
 }
-set pin_layers_horizontal {M4 M6}
+# The M6 straps run out to the east and west edges, where they become supply pins, so
+# signal pins there keep to M4.
+set pin_layers_horizontal {M4}
 set pin_layers_vertical {M5}
 
 set row_halo 2.0
@@ -77,3 +81,12 @@ set setup_margin 10 ;# ps
 # The SRAMs' 50 ps hold is in their view. The margin covers the 4 to 6 ps that the top's flat timing loses
 # against the block alone. At 12 ps nearly every scan flop took a hold buffer.
 set hold_margin 6 ;# ps
+
+# ROUTING
+# The filler of a gap takes the flavour of the cells beside it, so both flavours in use are listed.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
