@@ -35,7 +35,12 @@ module rxr_top_fifo #(
       if (pop) begin
         read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      // Push and pop arrive late, so they only choose between counts formed ahead of them.
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
     end
   end
 

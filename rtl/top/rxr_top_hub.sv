@@ -136,7 +136,12 @@ module rxr_top_hub
       credit_in <= req_credit;
       for (int s = 0; s < SLICES; s++) begin
         request_credits[s] <= request_credits[s] + 4'(credit_in[s]) - 4'(send[s]);
-        outstanding[s] <= outstanding[s] + 5'(send_header[s]) - 5'(verdict_pop[s]);
+        // verdict_pop comes late from the order select, so it only chooses between counts formed ahead
+        if (send_header[s] && !verdict_pop[s]) begin
+          outstanding[s] <= outstanding[s] + 1'b1;
+        end else if (verdict_pop[s] && !send_header[s]) begin
+          outstanding[s] <= outstanding[s] - 1'b1;
+        end
         credited[s] <= credited[s] || (request_credits[s] == REQUEST_CREDITS);
       end
     end
