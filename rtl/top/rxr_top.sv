@@ -43,6 +43,7 @@ module rxr_top
 );
 
   localparam int SLICES = 4;
+  localparam int RESPONSE_DEPTH = 4;   // covers the response credit loop at one configuration packet a cycle
 
   // RESET
   logic              reset_sync_n;
@@ -402,51 +403,64 @@ module rxr_top
   // CONFIGURATION DECODER
   logic         token_error;
   logic         response_valid;
-  logic [127:0] response_record;
-  logic         response_taken;
+  logic [95:0]  response_counters;
+  logic [2:0]   response_command;
+  logic         response_bad;
+  logic [7:0]   response_tag;
+  logic         response_credit;
 
-  rxr_top_config u_config (
-    .clk              (clk),
-    .reset            (reset_config),
-    .scan_en          (scan_en),
-    .push             (config_push),
-    .fields           (config_fields),
-    .full             (config_full),
-    .ready            (config_ready),
-    .table_write      (config_table_write),
-    .table_index      (config_index),
-    .table_entry      (config_entry),
-    .execute          (config_execute),
-    .pv_valid         (pv_valid),
-    .pv_reason        (pv_reason),
-    .translation_drop (token_error),
-    .response_valid   (response_valid),
-    .response_record  (response_record),
-    .response_taken   (response_taken)
+  rxr_top_config #(
+    .RESPONSE_DEPTH (RESPONSE_DEPTH)
+  ) u_config (
+    .clk               (clk),
+    .reset             (reset_config),
+    .scan_en           (scan_en),
+    .push              (config_push),
+    .fields            (config_fields),
+    .full              (config_full),
+    .ready             (config_ready),
+    .table_write       (config_table_write),
+    .table_index       (config_index),
+    .table_entry       (config_entry),
+    .execute           (config_execute),
+    .pv_valid          (pv_valid),
+    .pv_reason         (pv_reason),
+    .translation_drop  (token_error),
+    .response_valid    (response_valid),
+    .response_counters (response_counters),
+    .response_command  (response_command),
+    .response_bad      (response_bad),
+    .response_tag      (response_tag),
+    .response_credit   (response_credit)
   );
 
   // COMPLETION ARBITER
-  rxr_top_completion u_completion (
-    .clk             (clk),
-    .reset           (reset_completion),
-    .scan_en         (scan_en),
-    .cr_valid        (cr_valid),
-    .cr_index        (cr_index),
-    .cr_gen          (cr_gen),
-    .cr_length       (cr_length),
-    .cr_handle       (cr_handle),
-    .cr_status       (cr_status),
-    .cr_credit       (cr_credit),
-    .tok_valid       (tok_valid),
-    .tok_slice       (tok_slice),
-    .tok_error       (tok_error),
-    .token_error     (token_error),
-    .response_valid  (response_valid),
-    .response_record (response_record),
-    .response_taken  (response_taken),
-    .cpl_tdata       (cpl_tdata),
-    .cpl_tvalid      (cpl_tvalid),
-    .cpl_tready      (cpl_tready)
+  rxr_top_completion #(
+    .RESPONSE_DEPTH (RESPONSE_DEPTH)
+  ) u_completion (
+    .clk               (clk),
+    .reset             (reset_completion),
+    .scan_en           (scan_en),
+    .cr_valid          (cr_valid),
+    .cr_index          (cr_index),
+    .cr_gen            (cr_gen),
+    .cr_length         (cr_length),
+    .cr_handle         (cr_handle),
+    .cr_status         (cr_status),
+    .cr_credit         (cr_credit),
+    .tok_valid         (tok_valid),
+    .tok_slice         (tok_slice),
+    .tok_error         (tok_error),
+    .token_error       (token_error),
+    .response_valid    (response_valid),
+    .response_counters (response_counters),
+    .response_command  (response_command),
+    .response_bad      (response_bad),
+    .response_tag      (response_tag),
+    .response_credit   (response_credit),
+    .cpl_tdata         (cpl_tdata),
+    .cpl_tvalid        (cpl_tvalid),
+    .cpl_tready        (cpl_tready)
   );
 
   // HOST WRITE PORT

@@ -1,7 +1,9 @@
 // Completion arbiter: record and token queues per slice, round robin onto the completion stream.
 module rxr_top_completion
   import rxr_pkg::*;
-(
+#(
+  parameter int RESPONSE_DEPTH = 4
+) (
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
@@ -23,8 +25,11 @@ module rxr_top_completion
 
   // CONFIGURATION RESPONSES
   input  logic         response_valid,
-  input  logic [127:0] response_record,
-  output logic         response_taken,
+  input  logic [95:0]  response_counters,
+  input  logic [2:0]   response_command,
+  input  logic         response_bad,
+  input  logic [7:0]   response_tag,
+  output logic         response_credit,
 
   // COMPLETION STREAM
   output logic [127:0] cpl_tdata,
@@ -35,6 +40,7 @@ module rxr_top_completion
   localparam int SLICES = 4;
   localparam int SOURCES = SLICES + 1;   // the configuration responses come last
   localparam int RECORD_WIDTH = 2 + HANDLE_BITS + LINE_BITS + GEN_BITS + INDEX_BITS;
+  localparam int RESPONSE_WIDTH = 96 + 3 + 1 + 8;
 
   // TOKEN EDGE REGISTER
   logic       token_valid;
@@ -61,6 +67,9 @@ module rxr_top_completion
   logic                       take;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic                    record_edge_valid;
+    logic [RECORD_WIDTH-1:0] record_edge;
+    logic                    record_edge_clk;
     logic [RECORD_WIDTH-1:0] head;
     logic [2:0]              record_count;
     logic                    token_head;
@@ -76,6 +85,30 @@ module rxr_top_completion
     logic [1:0]             id_low;
     logic [2:0]             record_status;
 
+    // RECORD EDGE REGISTER
+    // The slices' ports face the channel between the slice columns, far from the queues at the east edge.
+    // A record is registered at the channel's south end and crosses the corridor in the next cycle. The
+    // slice's credits still bound the records between its port and the queue to the queue's depth.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        record_edge_valid <= 1'b0;
+      end else begin
+        record_edge_valid <= cr_valid[s];
+      end
+    end
+
+    rxr_clock_gate u_edge_gate (
+      .clk         (clk),
+      .enable      (cr_valid[s]),
+      .test_enable (scan_en),
+      .reset       (1'b0),
+      .gated_clk   (record_edge_clk)
+    );
+
+    always_ff @(posedge record_edge_clk) begin
+      record_edge <= {cr_status[s], cr_handle[s], cr_length[s], cr_gen[s], cr_index[s]};
+    end
+
     rxr_top_fifo #(
       .WIDTH           (RECORD_WIDTH),
       .DEPTH           (TOP_RECORD_DEPTH),
@@ -84,8 +117,8 @@ module rxr_top_completion
       .clk       (clk),
       .reset     (reset),
       .scan_en   (scan_en),
-      .push      (cr_valid[s]),
-      .push_data ({cr_status[s], cr_handle[s], cr_length[s], cr_gen[s], cr_index[s]}),
+      .push      (record_edge_valid),
+      .push_data (record_edge),
       .pop       (record_pop),
       .head      (head),
       .count     (record_count)
@@ -127,9 +160,45 @@ module rxr_top_completion
     end
   end
 
-  assign request[SLICES] = response_valid;
-  assign record[SLICES] = response_record;
-  assign response_taken = take && grant[SLICES];
+  // CONFIGURATION RESPONSE QUEUE
+  logic [RESPONSE_WIDTH-1:0]             response_head;
+  logic [$clog2(RESPONSE_DEPTH + 1)-1:0] response_count;
+  logic                                  response_pop;
+  logic [95:0]                           head_counters;
+  logic [2:0]                            head_command;
+  logic                                  head_bad;
+  logic [7:0]                            head_tag;
+  logic [2:0]                            head_status;
+
+  rxr_top_fifo #(
+    .WIDTH           (RESPONSE_WIDTH),
+    .DEPTH           (RESPONSE_DEPTH),
+    .GATE_EACH_ENTRY (1'b1)
+  ) u_response_fifo (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (response_valid),
+    .push_data ({response_counters, response_command, response_bad, response_tag}),
+    .pop       (response_pop),
+    .head      (response_head),
+    .count     (response_count)
+  );
+
+  assign {head_counters, head_command, head_bad, head_tag} = response_head;
+  assign head_status = head_bad ? STATUS_BAD_COMMAND : STATUS_OK;
+
+  assign request[SLICES] = (response_count != '0);
+  assign record[SLICES] = {16'd0, head_counters, head_command, head_status, head_tag, KIND_CONFIG};
+  assign response_pop = take && grant[SLICES];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_credit <= 1'b0;
+    end else begin
+      response_credit <= response_pop;
+    end
+  end
 
   // ROUND ROBIN
   // The source granted last has the lowest priority in the next round.

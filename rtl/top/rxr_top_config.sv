@@ -1,7 +1,9 @@
 // Configuration decoder and drop counters, executed at each packet's turn in the verdict order.
 module rxr_top_config
   import rxr_pkg::*;
-(
+#(
+  parameter int RESPONSE_DEPTH = 4   // entries of the arbiter's response queue
+) (
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
@@ -21,15 +23,17 @@ module rxr_top_config
 
   // RESPONSES TO THE COMPLETION ARBITER
   output logic         response_valid,
-  output logic [127:0] response_record,
-  input  logic         response_taken
+  output logic [95:0]  response_counters,
+  output logic [2:0]   response_command,
+  output logic         response_bad,
+  output logic [7:0]   response_tag,
+  input  logic         response_credit
 );
 
   localparam int FIELDS_LO = TU_CMD_LO;
   localparam int DEPTH = 4;
-  localparam int RESPONSE_DEPTH = 2;
   localparam int COUNTERS = 6;
-  localparam int RESPONSE_WIDTH = 16 * COUNTERS + 3 + 1 + 8;
+  localparam int CREDIT_BITS = $clog2(RESPONSE_DEPTH + 1);
 
   // PACKET QUEUE
   logic [104:0] head;
@@ -97,40 +101,42 @@ module rxr_top_config
     end
   end
 
-  // RESPONSE QUEUE
-  logic [RESPONSE_WIDTH-1:0] response_data;
-  logic [RESPONSE_WIDTH-1:0] response_head;
-  logic [1:0]                response_count;
+  // RESPONSE SEND REGISTER
+  // The arbiter stands at the east edge, so a response crosses the corridor from this register into the
+  // arbiter's own queue, and each entry freed there returns a credit. execute comes late from the hub's
+  // order select, so it only chooses between credit counts formed ahead.
+  logic [CREDIT_BITS-1:0] response_credits;
+  logic                   send_clk;
 
-  assign response_data = {read_counters ? counter_now : '0, command[2:0], bad_command, tag};
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_credits <= CREDIT_BITS'(RESPONSE_DEPTH);
+      response_valid <= 1'b0;
+    end else begin
+      if (response_credit && !execute) begin
+        response_credits <= response_credits + 1'b1;
+      end else if (execute && !response_credit) begin
+        response_credits <= response_credits - 1'b1;
+      end
+      response_valid <= execute;
+    end
+  end
 
-  rxr_top_fifo #(
-    .WIDTH           (RESPONSE_WIDTH),
-    .DEPTH           (RESPONSE_DEPTH),
-    .GATE_EACH_ENTRY (1'b1)
-  ) u_response_queue (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .push      (execute),
-    .push_data (response_data),
-    .pop       (response_taken),
-    .head      (response_head),
-    .count     (response_count)
+  assign ready = (response_credits != '0);
+
+  rxr_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (execute),
+    .test_enable (scan_en),
+    .reset       (1'b0),
+    .gated_clk   (send_clk)
   );
 
-  assign ready = (response_count != 2'(RESPONSE_DEPTH));
-  assign response_valid = (response_count != '0);
-
-  // RESPONSE RECORD
-  logic [16*COUNTERS-1:0] response_counters;
-  logic [2:0]             response_command;
-  logic                   response_bad;
-  logic [7:0]             response_tag;
-  logic [2:0]             response_status;
-
-  assign {response_counters, response_command, response_bad, response_tag} = response_head;
-  assign response_status = response_bad ? STATUS_BAD_COMMAND : STATUS_OK;
-  assign response_record = {16'd0, response_counters, response_command, response_status, response_tag, KIND_CONFIG};
+  always_ff @(posedge send_clk) begin
+    response_counters <= read_counters ? counter_now : '0;
+    response_command <= command[2:0];
+    response_bad <= bad_command;
+    response_tag <= tag;
+  end
 
 endmodule
