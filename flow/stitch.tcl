@@ -4,9 +4,101 @@ load_checkpoint $build_dir/scan_swap/scan_swap.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# UNIT REGIONS
+# Registers and clock gates keep their unit's name after synthesis, and each goes to the region that names it.
+# Logic has no such name, so a cell joins a region when every neighbour that has a region has that one, and logic
+# between two regions stays free. The swap recreates every flop, so the groups are made here and not in the
+# floorplan.
+if {[info exists unit_regions]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set region_of {}
+  foreach {name box patterns} $unit_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group($name) [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      if {[dict exists $region_of $inst_name]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern $inst_name]} {
+          dict set region_of $inst_name $name
+          break
+        }
+      }
+    }
+  }
+
+  # Neighbours over signal nets; clock and other wide nets are left out.
+  set free {}
+  set neighbours {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $region_of [$inst getName]]} {
+      continue
+    }
+    set others {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $region_net_pins} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst} {
+          lappend others [$other_inst getName]
+        }
+      }
+    }
+    lappend free [$inst getName]
+    dict set neighbours [$inst getName] $others
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set still_free {}
+    foreach inst_name $free {
+      set found {}
+      foreach other [dict get $neighbours $inst_name] {
+        if {[dict exists $region_of $other]} {
+          dict set found [dict get $region_of $other] 1
+        }
+      }
+      if {[dict size $found] == 1} {
+        dict set region_of $inst_name [lindex [dict keys $found] 0]
+        set changed 1
+      } else {
+        lappend still_free $inst_name
+      }
+    }
+    set free $still_free
+  }
+
+  dict for {inst_name name} $region_of {
+    $group($name) addInst [$block findInst $inst_name]
+  }
+  foreach {name box patterns} $unit_regions {
+    puts "region $name: [llength [$group($name) getInsts]] cells"
+  }
+  puts "free: [llength $free] cells"
+}
+
 # FIRST GLOBAL PLACEMENT
-# Wire length alone: it only gives the flops their places for the chain order.
+# Wire length alone. It gives the flops their places for the chain order, and the place stage starts from it.
 global_placement -density $place_density -skip_io
+
+# The regions only seed the placement. Left in the design they keep every cell outside a group, buffers and
+# repairs too, out of their boxes.
+foreach unit_group [$block getGroups] {
+  odb::dbGroup_destroy $unit_group
+}
+foreach unit_region [$block getRegions] {
+  odb::dbRegion_destroy $unit_region
+}
 
 # CHAIN ORDER
 # A serpentine over horizontal bands, cut into equal chains.
