@@ -9,14 +9,28 @@ set hard_blocks {rxr_place rxr_slice}
 set macro_slots {}
 
 set pin_copies {rx_* u_place}
+# scan_en stands midway between the mouths of the two channels that lead to the partitions' enable pins.
 set pin_regions {
   {left 34.56 250.56 rx_*}
   {right 2 176 hw_* cpl_*}
-  {bottom 100 300 msg_*}
-  {bottom 300 380 clk rst_n scan_*}
+  {bottom 250 370 msg_*}
+  {bottom 175 185 scan_en}
+  {bottom 150 200 scan_*}
+  {bottom 380 420 clk rst_n}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+
+# UNIT REGIONS
+# They seed the first placement. The hub and the posts stand at the south end of the channel between the slice
+# columns, the port stage and the arbiter below the keep-out, with the arbiter's inputs from the slices at the
+# channel. name, box, instance patterns; a cell joins the first region that names it.
+set unit_regions {
+  hub {225 0 375 34.56} {u_hub.* u_post_intake.* u_config.* u_completion.g_slice*.record_edge*
+    u_completion.g_slice*.u_edge_gate.* u_completion.cr_credit*}
+  east {425.088 0 501.12 180.56} {u_host_port.* u_completion.*}
+}
+set region_net_pins 32 ;# wider nets draw no logic into a region
 
 # The channels between partitions get no rows: they carry wires and the clock.
 set row_halo 4.32
@@ -65,3 +79,23 @@ set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
+
+# CLOCK TREE
+# One tree from the corridor feeds the top's registers and the five partition clock pins.
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set min_clock_routing_layer M4
+set cts_max_skew 20 ;# ps
+set cts_max_slew 45 ;# ps at the slow corner
+
+# TIMING REPAIR
+set setup_margin 10 ;# ps
+set hold_margin 6 ;# ps
+
+# ROUTING
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
