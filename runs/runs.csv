@@ -1,0 +1,13 @@
+run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
+r01,rxr_slice,4cc3e24,place,-53.2,-13086.7,,0,,4170.2,first placement; utilization 59.9%; worst path scan_en to SE pins
+r01,rxr_place,4cc3e24,place,-117.6,-104721.0,,0,,7213.8,first placement; utilization 62.5%; worst path scan_en to SE pins
+r01,rxr_top,4cc3e24,place,-84.6,-1581.5,,0,,5489.4,first placement on placed partition views; utilization 15.4%
+r02,rxr_slice,e940d62,place,53.7,0.0,,,,4088.0,scan_en budget 45% of the period; utilization 58.7%
+r02,rxr_place,e940d62,place,27.1,0.0,,,,7720.2,scan_en budget 45% of the period; utilization 66.9%
+r02,rxr_top,e940d62,place,-89.7,-377.0,,,,5502.9,worst path scan_en pin to u_place and slice scan_en pins
+r04,rxr_slice,4501ad4,cts,19.1,0.0,0.9,,,4632.4,tree skew bound 20 ps; SRAM clock pins left on the net; hold margin 6 ps
+r04,rxr_place,4501ad4,cts,-79.1,-79.1,-49.9,,,8671.1,rx_tvalid to the beat registers' clock gate; hold stopped at the buffer cap
+r05,rxr_slice,ef3d132,groute,32.4,0.0,6.0,0,,4875.8,3.9% of the die above detailed routing capacity
+r05,rxr_slice,ef3d132,route,48.7,0.0,4.1,0,0,4875.8,extracted; insertion 254.4 ps slow; port registers within 13.3 ps of the mean
+r06,rxr_place,ef3d132,groute,-67.0,-4859.0,6.0,0,,9275.3,15.7% of the die above detailed routing capacity; receive port paths
+r06,rxr_place,ef3d132,route,,,,0,28172,9275.3,detailed route stopped after 4 iterations; shorts in the staging spine
