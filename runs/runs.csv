@@ -11,3 +11,9 @@ r05,rxr_slice,ef3d132,groute,32.4,0.0,6.0,0,,4875.8,3.9% of the die above detail
 r05,rxr_slice,ef3d132,route,48.7,0.0,4.1,0,0,4875.8,extracted; insertion 254.4 ps slow; port registers within 13.3 ps of the mean
 r06,rxr_place,ef3d132,groute,-67.0,-4859.0,6.0,0,,9275.3,15.7% of the die above detailed routing capacity; receive port paths
 r06,rxr_place,ef3d132,route,,,,0,28172,9275.3,detailed route stopped after 4 iterations; shorts in the staging spine
+r10,rxr_top,4501ad4,place,-100.0,-676.8,,,,5537.3,starting point; scan_en to u_place and hw_awaddr from the address queue in mid corridor
+r11,rxr_top,4501ad4,place,-660.3,-212721.0,,,,6310.8,registers held in unit regions; slice records and configuration responses cross the corridor
+r13,rxr_top,4501ad4,place,-547.7,-290966.8,,,,5886.5,registers and logic held in regions; repair buffers kept out of them
+r13d,rxr_top,4501ad4,place,-59.5,-226.8,,,,5931.0,regions dropped after the first placement; RTL of 59e1771
+r15,rxr_top,2687734,cts,-548.1,-1821078.8,-705.7,,,6763.0,tree runs; placed views give the partition clock pins 433 and 864 fF
+r16,rxr_top,2687734,place,-5.8,-18.9,,,,5959.3,regions as seed; scan_en midway between the channel mouths; four scan ends left
