@@ -24,10 +24,12 @@ for copy in swapped unknown; do
   fi
 done
 
-# The flow's outputs are taken as they stand, so that no stage runs again.
+# The flow's outputs are taken as they stand, so that no stage runs again. In the
+# slice the swapped gate shows only after some 12,000 cycles, which took 6 to 8
+# minutes to find, so the budget is longer than in CI.
 run_check() {
   make -C "$root" --no-print-directory -o "build/$level/equiv/netlist.v" -o "build/$level/synth/synth.v" \
-    "equiv-$level" EQUIV_NETLIST="$1" EQUIV_DIR="$work/$2" > "$work/$2.log" 2>&1
+    "equiv-$level" EQUIV_NETLIST="$1" EQUIV_DIR="$work/$2" EQUIV_WALL=1800 > "$work/$2.log" 2>&1
 }
 
 result() {
