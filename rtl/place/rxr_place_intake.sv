@@ -70,9 +70,11 @@ module rxr_place_intake
     end
   end
 
+  // Ready alone opens the gate, because the gate is clocked about 200 ps ahead of its 600 registers and can't
+  // take rx_tvalid in time. A beat loaded without rx_tvalid is never used, since beat_valid marks those taken.
   rxr_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (ready),
     .test_enable (scan_en),
     .reset       (reset),
     .gated_clk   (beat_clk)
