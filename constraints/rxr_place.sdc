@@ -36,6 +36,15 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $boundary [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# RECEIVE STREAM
+# The receive ports abut the top's rx_ pins at the west edge, so their outside is the top's 380 ps external delay
+# and 10% of the period for the short top wire, 475 ps in place of the 70% boundary. rx_enable comes from the top's
+# logic and keeps the boundary.
+set receive_budget [expr {$shift ? $boundary : 380.0 + 0.1 * $period}]
+set receive_inputs [get_ports {rx_tdata* rx_tuser* rx_tlast rx_tvalid}]
+set_input_delay {*}$outside -max $receive_budget $receive_inputs
+set_output_delay {*}$outside -max $receive_budget [get_ports rx_tready]
+
 # TEST
 # scan_en switches only in mode shift and is held at 0 by case analysis in mode func. It comes from the top's pin, whose
 # budget is 30% of the period, over an unregistered wire across the die of about 25%, so the enable tree inside the

@@ -6,6 +6,14 @@ synth = "build/rxr_place/synth/synth.v"
 def = "build/rxr_place/route/final.def"
 gds = "build/rxr_place/route/final.gds"
 
+# The receive stream's ports abut the top's rx_ pins, so in mode func their outside is the top's 380 ps external
+# delay and 95 ps of top wire.
+[[timing.port]]
+name = ["rx_tdata", "rx_tuser", "rx_tlast", "rx_tvalid", "rx_tready"]
+modes = ["func"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+
 # The top keeps 70% of the period on every port path, and the partition at most 30% between its port register
 # and the pin.
 [[timing.port]]
