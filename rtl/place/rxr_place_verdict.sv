@@ -35,7 +35,6 @@ module rxr_place_verdict
 
   // INPUT REGISTER
   logic                    input_valid;
-  logic                    input_clk;
   logic [VERDICT_BITS-1:0] input_verdict;
 
   always_ff @(posedge clk) begin
@@ -46,15 +45,9 @@ module rxr_place_verdict
     end
   end
 
-  rxr_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (pv_valid),
-    .test_enable (scan_en),
-    .reset       (reset),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // The register loads every cycle and input_valid marks the verdicts. A clock gate on pv_valid took its enable
+  // straight from the port, at a gate clocked about 150 ps ahead of the registers, and missed setup.
+  always_ff @(posedge clk) begin
     input_verdict <= {pv_kind, pv_reason, pv_handle, pv_last, pv_slice, pv_tbl_we, pv_tbl_entry};
   end
 
