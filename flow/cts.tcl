@@ -15,6 +15,9 @@ if {![run_hook clock_tree]} {
   clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers
 }
 
+# SCAN ORDER
+source $flow_dir/scan_order.tcl
+
 # TIMING AFTER THE TREE
 # Port budgets count from the mean arrival at the registers once the tree is built, so the constraints are read
 # again.
