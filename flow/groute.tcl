@@ -15,7 +15,13 @@ global_route -congestion_report_file $build_dir/groute/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+  set_dont_use $hold_cells
+}
 
 global_route -start_incremental
 detailed_placement
