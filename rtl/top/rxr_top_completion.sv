@@ -69,7 +69,6 @@ module rxr_top_completion
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic                    record_edge_valid;
     logic [RECORD_WIDTH-1:0] record_edge;
-    logic                    record_edge_clk;
     logic [RECORD_WIDTH-1:0] head;
     logic [2:0]              record_count;
     logic                    token_head;
@@ -89,6 +88,8 @@ module rxr_top_completion
     // The slices' ports face the channel between the slice columns, far from the queues at the east edge.
     // A record is registered at the channel's south end and crosses the corridor in the next cycle. The
     // slice's credits still bound the records between its port and the queue to the queue's depth.
+    // The register loads every cycle: its enable would come down the channel, which has no rows for
+    // buffers, with a slew at which a clock gate's setup grows past the cycle.
     always_ff @(posedge clk) begin
       if (reset) begin
         record_edge_valid <= 1'b0;
@@ -97,15 +98,7 @@ module rxr_top_completion
       end
     end
 
-    rxr_clock_gate u_edge_gate (
-      .clk         (clk),
-      .enable      (cr_valid[s]),
-      .test_enable (scan_en),
-      .reset       (1'b0),
-      .gated_clk   (record_edge_clk)
-    );
-
-    always_ff @(posedge record_edge_clk) begin
+    always_ff @(posedge clk) begin
       record_edge <= {cr_status[s], cr_handle[s], cr_length[s], cr_gen[s], cr_index[s]};
     end
 

@@ -32,6 +32,51 @@ module rxr_top_host_port (
   output logic         hw_bready
 );
 
+  // CORRIDOR STAGE
+  // Placement's write ports stand at its south edge, 360 to 500 um from this stage's queues at the east edge,
+  // so addresses and data take a register halfway along the corridor. The credits go back without a stage,
+  // since they leave registers here and end at placement's edge registers.
+  logic         aw_stage_valid;
+  logic [71:0]  aw_stage;
+  logic         w_stage_valid;
+  logic [576:0] w_stage;
+  logic         aw_stage_clk;
+  logic         w_stage_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      aw_stage_valid <= 1'b0;
+      w_stage_valid <= 1'b0;
+    end else begin
+      aw_stage_valid <= aw_valid;
+      w_stage_valid <= w_valid;
+    end
+  end
+
+  rxr_clock_gate u_aw_stage_gate (
+    .clk         (clk),
+    .enable      (aw_valid),
+    .test_enable (scan_en),
+    .reset       (1'b0),
+    .gated_clk   (aw_stage_clk)
+  );
+
+  rxr_clock_gate u_w_stage_gate (
+    .clk         (clk),
+    .enable      (w_valid),
+    .test_enable (scan_en),
+    .reset       (1'b0),
+    .gated_clk   (w_stage_clk)
+  );
+
+  always_ff @(posedge aw_stage_clk) begin
+    aw_stage <= {aw_addr, aw_len};
+  end
+
+  always_ff @(posedge w_stage_clk) begin
+    w_stage <= {w_data, w_strb, w_last};
+  end
+
   // ADDRESS CHANNEL
   rxr_top_channel #(
     .WIDTH (64 + 8),
@@ -40,8 +85,8 @@ module rxr_top_host_port (
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .in_valid  (aw_valid),
-    .in_data   ({aw_addr, aw_len}),
+    .in_valid  (aw_stage_valid),
+    .in_data   (aw_stage),
     .credit    (aw_credit),
     .out_valid (hw_awvalid),
     .out_data  ({hw_awaddr, hw_awlen}),
@@ -56,8 +101,8 @@ module rxr_top_host_port (
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .in_valid  (w_valid),
-    .in_data   ({w_data, w_strb, w_last}),
+    .in_valid  (w_stage_valid),
+    .in_data   (w_stage),
     .credit    (w_credit),
     .out_valid (hw_wvalid),
     .out_data  ({hw_wdata, hw_wstrb, hw_wlast}),
