@@ -4,6 +4,30 @@ load_checkpoint $build_dir/scan_swap/scan_swap.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# SCAN ENABLE SPLIT
+# Where the settings name a buffer (at the top), the level's own scan flops and clock gates take scan_en through
+# it, and repair keeps it. The partitions' enable pins then stay on a net of a few loads that repair buffers as a
+# wire, instead of hanging at the leaves of a tree of some ten thousand flops.
+if {[info exists scan_en_split_buffer]} {
+  set scan_en_net [[$block findBTerm scan_en] getNet]
+  set own_loads {}
+  foreach iterm [$scan_en_net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend own_loads $iterm
+    }
+  }
+  set own_net [odb::dbNet_create $block scan_en_own]
+  foreach iterm $own_loads {
+    $iterm disconnect
+    $iterm connect $own_net
+  }
+  set split [odb::dbInst_create $block [$db findMaster $scan_en_split_buffer] scan_en_split]
+  [$split findITerm A] connect $scan_en_net
+  [$split findITerm Y] connect $own_net
+  $split setDoNotTouch 1
+  puts "scan enable split: [llength $own_loads] own loads"
+}
+
 # UNIT REGIONS
 # Registers and clock gates keep their unit's name after synthesis, and each goes to the region that names it.
 # Logic has no such name, so a cell joins a region when every neighbour that has a region has that one, and logic
