@@ -24,10 +24,12 @@ set pin_layers_vertical {M5 M7}
 # UNIT REGIONS
 # They seed the first placement. The hub and the posts stand at the south end of the channel between the slice
 # columns, the port stage and the arbiter below the keep-out, with the arbiter's inputs from the slices at the
-# channel. name, box, instance patterns; a cell joins the first region that names it.
+# channel and the write bus's register halfway along the corridor. name, box, instance patterns; a cell joins
+# the first region that names it.
 set unit_regions {
-  hub {225 0 375 34.56} {u_hub.* u_post_intake.* u_config.* u_completion.g_slice*.record_edge*
-    u_completion.g_slice*.u_edge_gate.* u_completion.cr_credit*}
+  stage {140 0 240 34.56} {u_host_port.*_stage*}
+  hub {240 0 375 34.56} {u_hub.* u_post_intake.* u_config.* u_completion.g_slice*.record_edge*
+    u_completion.cr_credit*}
   east {425.088 0 501.12 180.56} {u_host_port.* u_completion.*}
 }
 set region_net_pins 32 ;# wider nets draw no logic into a region
@@ -72,6 +74,7 @@ set ir_sources {-bump_dx 50 -bump_dy 50 -bump_size 16 -bump_interval 1}
 
 # SCAN
 set scan_chains 8
+set scan_en_split_buffer BUFx16f_ASAP7_75t_L
 set sync_first_stages {*reset_sync*stage1*}
 
 # PLACEMENT
