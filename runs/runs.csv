@@ -17,3 +17,6 @@ r13,rxr_top,4501ad4,place,-547.7,-290966.8,,,,5886.5,registers and logic held in
 r13d,rxr_top,4501ad4,place,-59.5,-226.8,,,,5931.0,regions dropped after the first placement; RTL of 59e1771
 r15,rxr_top,2687734,cts,-548.1,-1821078.8,-705.7,,,6763.0,tree runs; placed views give the partition clock pins 433 and 864 fF
 r16,rxr_top,2687734,place,-5.8,-18.9,,,,5959.3,regions as seed; scan_en midway between the channel mouths; four scan ends left
+r22,rxr_top,64614c7,place,3.5,0.0,,,,6159.0,placed partition views; scan_en split from the top's flops; corridor register on the write bus
+r22,rxr_top,64614c7,place,7.3,0.0,,,,6144.1,routed slice view with placed placement-partition view
+r22,rxr_top,64614c7,cts,-108.4,-335.6,-33.5,,,6330.9,routed slice view; placement partition clock pin 864 fF in its placed view
