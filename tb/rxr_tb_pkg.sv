@@ -6,6 +6,8 @@ package rxr_tb_pkg;
   localparam int MESSAGE_IDS    = 1024;
   localparam int HANDLES        = 256;
   localparam int POST_MARGIN    = 32;   // cycles between a post and its message's first beat
+  localparam int HEADER_PATH    = 5;    // cycles from a header's last beat to its slice's request register
+  localparam int POST_PATH      = 3;    // cycles from a post to its slice's request register
   localparam int RESET_ACTED    = 9;    // samples of rst_n low before outputs are judged: the state after the eighth edge
   localparam int READY_LIMIT    = 300;  // cycles after rst_n rises until both readies
 
@@ -231,6 +233,11 @@ package rxr_tb_pkg;
     int owner;
   endclass
 
+  class host_span;
+    longint unsigned next;
+    longint unsigned stop;
+  endclass
+
   // REFERENCE MODEL
   class rxr_model;
     // message contexts
@@ -264,6 +271,7 @@ package rxr_tb_pkg;
     config_expect configs[$];
     message_info messages[int];
     host_line lines[longint unsigned];
+    host_span write_order[$];   // host lines of accepted packets in stream order
     int next_serial;
 
     // statistics
@@ -315,6 +323,7 @@ package rxr_tb_pkg;
       configs.delete();
       messages.delete();
       lines.delete();
+      write_order.delete();
     endfunction
 
     // The sixth counter counts error tokens, not translation verdicts.
@@ -492,8 +501,13 @@ package rxr_tb_pkg;
     function void expect_writes(message_info message, longint unsigned address, int count);
       int shift;
       longint unsigned line;
+      host_span span;
       shift = int'(address[5:0]);
       line = address >> 6;
+      span = new;
+      span.next = line;
+      span.stop = line + longint'(count) + (shift != 0 ? 1 : 0);
+      write_order.push_back(span);
       for (int i = 0; i < count; i++) begin
         merge_line(line + i, beat_data[i] << (shift * 8), ~64'd0 << shift, message.serial);
         if (shift != 0)
@@ -624,6 +638,24 @@ package rxr_tb_pkg;
         messages[owner].written_bytes += $countones(strobe & entry.mask);
       if (entry.written == entry.mask)
         lines.delete(line);
+    endfunction
+
+    // Bursts must follow the stream order of their packets.
+    function void burst_in_order(longint unsigned address, int beats);
+      longint unsigned line;
+      line = address >> 6;
+      if (write_order.size() == 0) begin
+        bench_error($sformatf("write burst at %h with no accepted packet waiting", address));
+        return;
+      end
+      if (line != write_order[0].next || line + longint'(beats) > write_order[0].stop) begin
+        bench_error($sformatf("write burst at line %h of %0d beats out of stream order, next due line %h to %h",
+                              line, beats, write_order[0].next, write_order[0].stop));
+        return;
+      end
+      write_order[0].next += longint'(beats);
+      if (write_order[0].next == write_order[0].stop)
+        void'(write_order.pop_front());
     endfunction
 
     function void burst_issued(int owner);
@@ -795,6 +827,7 @@ package rxr_tb_pkg;
       if ((first >> 12) != (final_byte >> 12))
         bench_error($sformatf("write burst at %h of %0d beats crosses a 4 KB boundary", address, burst.length));
       burst.owner = model.owner_of(address);
+      model.burst_in_order(address, burst.length);
       model.burst_issued(burst.owner);
       address_queue.push_back(burst);
       bursts++;

@@ -107,6 +107,7 @@ module tb;
   longint host_stalls = 0;
   int record_wait = 0;
   int record_wait_longest = 0;
+  longint last_response = 0;
 
   // DESIGN ASSERTIONS
   // The design's assertions judge state that only a reset defines, so they are switched on
@@ -207,6 +208,7 @@ module tb;
         bridge.take_response();
         bridge.bvalid = 0;
         last_progress = cycle;
+        last_response = cycle;
       end
       if (hw_awvalid === 1'b1 && hw_awready) begin
         bridge.take_address(hw_awaddr, hw_awlen);
@@ -301,8 +303,13 @@ module tb;
   // SCENARIO HELPERS
   int next_tag = 0;
 
+  // Every handle has its own 16 MB, and the bits above and below it vary by handle so
+  // that each address bit of the table and the write path toggles.
   function automatic longint unsigned region(int handle);
-    return 64'h0000_0100_0000_0000 + (longint'(handle) << 24);
+    longint unsigned mix;
+    mix = longint'(handle + 1) * 64'h9E3779B97F4A7C15;
+    return 64'h0000_0100_0000_0000 + (longint'(handle) << 24) + ((mix >> 20) & 64'h3FF) * 4096
+           + (((mix >> 40) & 64'h3F_FFFF) << 41);
   endfunction
 
   function automatic void configure(int handle, longint unsigned base, int size, bit valid);
@@ -628,6 +635,8 @@ module tb;
     void'(send_raw(config_header(COMMAND_TABLE_WRITE, 200, 3, region(9), 100, 1'b1), 2, 1));
     void'(send_raw(config_header(COMMAND_CLEAR_COUNTERS, 201, 0, 0, 0, 1'b0), 3, 1));
     void'(send_raw(data_header(3, 16, 8, 33), 3, 0));
+    void'(send_raw(data_header(3, 0, 1, 33), 129, 1));
+    void'(send_raw(data_header(3, 0, 2, 33), 130, 1));
     void'(send(3, 16, 8, 33, malformed));
     void'(send(3, 0, 16, 99, malformed));
     void'(send(3, 24, 40, 200, malformed));
@@ -639,7 +648,43 @@ module tb;
     command(15);
     void'(post(6, 6, 0, 66));
     check_counters();
+
+    // a repeated range, then one that overlaps it
+    item = post(7, 7, 3, 77);
+    void'(send(7, 0, 2, 77, item));
+    void'(send(7, 0, 2, 77, item));
+    void'(send(7, 1, 2, 77, item));
+    void'(send(7, 2, 1, 77, item));
+    check_counters();
+
+    busy_slice_then_idle();
     command(COMMAND_CLEAR_COUNTERS);
+    check_counters();
+  endtask
+
+  // Slice 0 takes a run of distinct messages and idle packets, then slice 2 gets one header.
+  // Writes and counters must still follow the stream.
+  task automatic busy_slice_then_idle();
+    int ids[$];
+    int late;
+
+    set_up_table(20, 21, 0);
+    for (int i = 0; i < 12; i++) begin
+      ids.push_back(id_in_slice(40 + i, 0));
+      void'(post(ids[i], 20 + i, 2, i));
+    end
+    late = id_in_slice(60, 2);
+    void'(post(late, 40, 1, 60));
+    wait_sent();
+    wait_cycles(POST_MARGIN);
+    foreach (ids[i]) begin
+      void'(send(ids[i], 0, 1, i, null));
+      if (i % 3 == 0)
+        void'(send(id_in_slice(70 + i, 0), 0, 1, 0, null));
+    end
+    void'(send(late, 0, 1, 60, null));
+    foreach (ids[i])
+      void'(send(ids[i], 1, 1, i, null));
     check_counters();
   endtask
 
@@ -742,6 +787,56 @@ module tb;
     traffic.messages_left = 40;
     wait_quiet(30000);
     check_counters();
+
+    page_crossings();
+    misaligned_runs();
+  endtask
+
+  // Packets across 32 MB, 256 GB and 2 PB lines, where the page carry passes between its chunks.
+  task automatic page_crossings();
+    longint unsigned bases[6];
+    post_item item;
+    int id;
+
+    bases = '{64'h0000_0000_0200_0000 - 256, 64'h0000_0000_0400_0000 - 256 + 37,
+              64'h0000_0040_0000_0000 - 256, 64'h0000_0080_0000_0000 - 4096 - 192 + 5,
+              64'h0008_0000_0000_0000 - 256, 64'h0010_0000_0000_0000 - 128 + 63};
+    foreach (bases[k]) begin
+      configure(60 + k, bases[k], 128, 1'b1);
+      id = id_in_slice(330 + k, k % 4);
+      item = post(id, 60 + k, 80, k);
+      void'(send(id, 0, 8, k, item));
+      void'(send(id, 8, 64, k, item));
+      void'(send(id, 72, 8, k, item));
+    end
+    wait_quiet(5000);
+  endtask
+
+  // Short packets of every length to buffers of four alignments in turn, with gaps of 0 to 3 cycles.
+  task automatic misaligned_runs();
+    int shifts[4];
+    int ids[4];
+    post_item items[4];
+    rx_packet packet;
+    int offset;
+
+    shifts = '{1, 17, 33, 63};
+    for (int k = 0; k < 4; k++) begin
+      configure(44 + k, region(44 + k) + longint'(shifts[k]), (1 << 18) - 1, 1'b1);
+      ids[k] = id_in_slice(340 + k, k);
+      items[k] = post(ids[k], 44 + k, 78 * 3, k);
+    end
+    offset = 0;
+    for (int round = 0; round < 3; round++)
+      for (int lines = 1; lines <= 12; lines++) begin
+        for (int k = 0; k < 4; k++) begin
+          packet = send(ids[k], offset, lines, k, items[k]);
+          packet.gap = (lines + k + round) % 4;
+        end
+        offset += lines;
+      end
+    wait_quiet(5000);
+    check_counters();
   endtask
 
   task automatic test_retransmit();
@@ -824,6 +919,96 @@ module tb;
     void'(post(108, 8, 0, 8));
     wait_quiet(5000);
     check_counters();
+
+    held_responses();
+    rejections_first();
+    second_post_rejected();
+    error_bit_sweep();
+  endtask
+
+  // The completion leaves only after the last B response, however late.
+  task automatic held_responses();
+    post_item item;
+    rx_packet packet;
+    int id;
+
+    id = id_in_slice(120, 1);
+    bridge.b_delay_min = 200;
+    bridge.b_delay_max = 200;
+    item = post(id, 10, 3, 12);
+    packet = send_message(id, 3, 12, 1, item);
+    while (model.completions[id] == 0 && cycle < item.accept_cycle + 2000)
+      @(negedge clk);
+    if (model.completions[id] == 0)
+      bench_error("held responses: no completion");
+    else if (model.completion_cycle[id] <= last_response || model.completion_cycle[id] > last_response + 60)
+      bench_error($sformatf("held responses: completion at cycle %0d, last B response at %0d",
+                            model.completion_cycle[id], last_response));
+    if (last_response < packet.done_cycle + 200)
+      bench_error($sformatf("held responses: last B response at %0d, packet done at %0d", last_response,
+                            packet.done_cycle));
+    bridge.b_delay_min = 1;
+    bridge.b_delay_max = 3;
+    wait_quiet(5000);
+  endtask
+
+  // Rejected posts leave without a token, in slice order, while the message stays open.
+  task automatic rejections_first();
+    post_item item;
+    post_item again;
+    int zero_id;
+    int id;
+
+    zero_id = id_in_slice(121, 2);
+    id = id_in_slice(122, 2);
+    void'(post(zero_id, 11, 0, 21));
+    item = post(id, 12, 4, 22);
+    again = post(id, 13, 4, 23);
+    while (!again.accepted)
+      @(negedge clk);
+    wait_cycles(60);
+    if (model.completions[zero_id] != 1 || model.completions[id] != 1)
+      bench_error($sformatf("rejections: %0d length and %0d active records 60 cycles after the posts",
+                            model.completions[zero_id], model.completions[id]));
+    else if (model.completion_cycle[zero_id] >= model.completion_cycle[id])
+      bench_error("rejections: the active rejection left before the length rejection");
+    void'(send_message(id, 4, 22, 2, item));
+    wait_quiet(5000);
+  endtask
+
+  // A second post with other fields is rejected with those fields, and the first one's buffer gets the data.
+  task automatic second_post_rejected();
+    post_item item;
+    post_item again;
+    int id;
+
+    id = id_in_slice(123, 3);
+    item = post(id, 14, 6, 31);
+    again = post(id, 15, 9, 32);
+    while (!again.accepted || cycle < again.accept_cycle + POST_MARGIN)
+      @(negedge clk);
+    void'(send_message(id, 6, 31, 4, null));
+    wait_quiet(5000);
+    check_counters();
+  endtask
+
+  // An error in the first packet of a message on every handle, with a message on another handle
+  // completing in between. Responses to 768 bursts also pass every slot of the response queue.
+  task automatic error_bit_sweep();
+    post_item first;
+    post_item other;
+
+    set_up_table(0, HANDLES, 0);
+    for (int h = 0; h < HANDLES; h++) begin
+      first = post(512 + h, h, 2, h);
+      other = post(768 + h, (h + 128) % HANDLES, 1, h);
+      bridge.failing_bursts[512 + h] = 1;
+      void'(send(512 + h, 0, 1, h, first));
+      void'(send(768 + h, 0, 1, h, other));
+      void'(send(512 + h, 1, 1, h, first));
+    end
+    wait_quiet(20000);
+    check_counters();
   endtask
 
   task automatic traffic_after_reset(int first_handle);
@@ -887,6 +1072,27 @@ module tb;
     traffic.messages_left = 0;
     wait_quiet(10000);
     check_counters();
+
+    // with the host port stopped, so that every write queue is full
+    set_up_table(0, 8, 0);
+    bridge.aw_ready_percent = 0;
+    bridge.w_ready_percent = 0;
+    for (int i = 0; i < 8; i++) begin
+      item = post(id_in_slice(90 + i, i % 4), i, 64, 1);
+      void'(send_message(id_in_slice(90 + i, i % 4), 64, 1, 8, item));
+    end
+    wait_cycles(600);
+    start_reset(16, 0);
+    bridge.aw_ready_percent = 100;
+    bridge.w_ready_percent = 100;
+    wait_ready();
+    set_up_table(0, 8, 0);
+    for (int i = 0; i < 8; i++) begin
+      item = post(id_in_slice(90 + i, i % 4), i, 64, 2);
+      void'(send_message(id_in_slice(90 + i, i % 4), 64, 2, 8, item));
+    end
+    wait_quiet(10000);
+    check_counters();
   endtask
 
   task automatic test_reset_random();
@@ -937,6 +1143,17 @@ module tb;
       items.push_back(post(ids[i], 32 + i, 4, i + 1));
     foreach (ids[i])
       void'(send(ids[i], 0, 4, i + 1, items[i]));
+    wait_quiet(5000);
+    check_counters();
+
+    // after another reset no table entry is valid, so every packet is a translation drop
+    start_reset(16, 0);
+    wait_ready();
+    items.delete();
+    foreach (ids[i])
+      items.push_back(post(ids[i], 32 + i, 2, i + 2));
+    foreach (ids[i])
+      void'(send_message(ids[i], 2, i + 2, 1, items[i]));
     wait_quiet(5000);
     check_counters();
   endtask
@@ -1033,6 +1250,207 @@ module tb;
         void'(send(ids[i], line, 1, 9, null));
     wait_quiet(5000);
     check_counters();
+
+    repost_race();
+    back_to_back();
+    gap_sweep();
+    records_held();
+    distinct_rate();
+    long_messages();
+    sets_through_memory();
+    longest_message();
+    check_counters();
+  endtask
+
+  // The header that completes a message and a new post of its ID reach the slice in the same
+  // cycle. The header goes first, so the post opens a new message.
+  task automatic repost_race();
+    post_item item;
+    post_item again;
+    rx_packet packet;
+    int id;
+
+    id = id_in_slice(230, 1);
+    item = post(id, 16, 2, 1);
+    void'(send(id, 0, 1, 1, item));
+    wait_quiet(2000);
+    packet = send(id, 1, 1, 1, null);
+    wait_cycles(HEADER_PATH - POST_PATH);
+    again = post(id, 17, 2, 2);
+    while (!packet.done || !again.accepted)
+      @(negedge clk);
+    if (again.accept_cycle - packet.done_cycle != HEADER_PATH - POST_PATH)
+      bench_error($sformatf("repost race: header at cycle %0d and post at %0d", packet.done_cycle, again.accept_cycle));
+    void'(send(id, 0, 2, 2, again));
+    wait_quiet(2000);
+  endtask
+
+  // Eight distinct messages of one slice back to back, twice, at one header every two cycles.
+  task automatic back_to_back();
+    rx_packet first;
+    rx_packet packet;
+    int span;
+
+    for (int i = 0; i < 8; i++)
+      void'(post(id_in_slice(128 + i, 1), i, 2, i));
+    wait_sent();
+    wait_cycles(POST_MARGIN);
+    for (int line = 0; line < 2; line++)
+      for (int i = 0; i < 8; i++) begin
+        packet = send(id_in_slice(128 + i, 1), line, 1, i, null);
+        if (line == 0 && i == 0)
+          first = packet;
+      end
+    wait_done(packet);
+    span = int'(packet.done_cycle - first.done_cycle);
+    if (span > 2 * 15 + 2)
+      bench_error($sformatf("back to back: 16 distinct headers of one slice took %0d cycles", span));
+    wait_quiet(2000);
+  endtask
+
+  // Three headers to one message, 1 to 8 cycles apart, in every slice. The last one closes
+  // the gap between the other two, so it must see both.
+  task automatic gap_sweep();
+    rx_packet packet;
+    int id;
+
+    for (int s = 0; s < 4; s++)
+      for (int first_gap = 0; first_gap < 8; first_gap++) begin
+        for (int second_gap = 0; second_gap < 8; second_gap++)
+          void'(post(id_in_slice(136 + second_gap, s), second_gap, 3, first_gap));
+        wait_sent();
+        wait_cycles(POST_MARGIN);
+        for (int second_gap = 0; second_gap < 8; second_gap++) begin
+          id = id_in_slice(136 + second_gap, s);
+          packet = send(id, 0, 1, first_gap, null);
+          packet.gap = 24;
+          packet = send(id, 2, 1, first_gap, null);
+          packet.gap = first_gap;
+          packet = send(id, 1, 1, first_gap, null);
+          packet.gap = second_gap;
+        end
+        wait_quiet(2000);
+      end
+  endtask
+
+  // Completions of one slice pile up behind a stopped completion stream while its headers
+  // keep arriving. None is lost.
+  task automatic records_held();
+    int ids[$];
+
+    sink.hold_from = cycle;
+    sink.hold_until = cycle + 800;
+    for (int i = 0; i < 24; i++) begin
+      ids.push_back(id_in_slice(174 + i, 2));
+      void'(post(ids[i], i, i < 16 ? 1 : 3, i));
+    end
+    wait_sent();
+    wait_cycles(POST_MARGIN);
+    foreach (ids[i])
+      void'(send(ids[i], 0, 1, i, null));
+    for (int i = 16; i < 24; i++)
+      void'(send(ids[i], 1, 2, i, null));
+    wait_cycles(600);
+    if (model.pending_records() == 0)
+      bench_error("records held: no record waiting behind the stopped stream");
+    wait_quiet(5000);
+  endtask
+
+  // One-beat packets to 250 distinct messages of one slice, offered one every two cycles.
+  task automatic distinct_rate();
+    rx_packet first;
+    rx_packet packet;
+
+    set_up_table(0, HANDLES, 0);
+    for (int i = 0; i < 250; i++)
+      void'(post(id_in_slice(i, 1), i, 2, i));
+    wait_sent();
+    wait_cycles(POST_MARGIN);
+    for (int line = 0; line < 2; line++)
+      for (int i = 0; i < 250; i++) begin
+        packet = send(id_in_slice(i, 1), line, 1, i, null);
+        packet.gap = 1;
+        if (line == 0 && i == 0)
+          first = packet;
+      end
+    wait_done(packet);
+    figure("distinct_one_slice_headers_per_kcycle", 499, packet.done_cycle - first.done_cycle);
+    wait_quiet(5000);
+  endtask
+
+  // Messages longer than 2^k lines for k = 8 to 19 must not complete at the length's low bits.
+  task automatic long_messages();
+    post_item item;
+    int id;
+    int low;
+
+    configure(255, region(255), (1 << 18) - 1, 1'b1);
+    for (int k = 8; k < 20; k++) begin
+      id = id_in_slice(232 + k, k % 4);
+      low = 2 + k % 5;
+      item = post(id, 255, (1 << k) + low, k);
+      void'(send(id, 16 * k, 1, k, item));
+      void'(send(id, 16 * k + 1, low - 1, k, item));
+    end
+    wait_quiet(5000);
+  endtask
+
+  // Extent sets of up to 16 extents anywhere in 2^20 lines, eight messages a slice in turn,
+  // so that each header finds its set evicted and reads it from the memory. Probes next to
+  // and over the extents held exercise coalescing, duplicates and overflow.
+  task automatic sets_through_memory();
+    int ids[32];
+
+    for (int m = 0; m < 32; m++) begin
+      ids[m] = id_in_slice(200 + m / 4, m % 4);
+      configure(200 + m, 64'h0000_0002_0000_0000 + (longint'(m) << 28), 20'hFFFFF, 1'b1);
+      void'(post(ids[m], 200 + m, 20'hFFFFF, m));
+    end
+    wait_sent();
+    wait_cycles(POST_MARGIN);
+    for (int round = 0; round < 64; round++)
+      foreach (ids[m]) begin
+        int count;
+        int offset;
+        int lines;
+        int pick;
+        count = model.extent_start[ids[m]].size();
+        lines = random.range(1, 4);
+        offset = random.range(0, 20'hFFFFF - 65);
+        if (count > 0 && random.chance(60)) begin
+          pick = random.range(0, count - 1);
+          case (random.range(0, 4))
+            0: begin
+              offset = model.extent_start[ids[m]][pick];
+              lines = model.extent_end[ids[m]][pick] - offset;
+            end
+            1: offset = model.extent_start[ids[m]][pick] - lines;
+            2: offset = model.extent_end[ids[m]][pick];
+            3: offset = model.extent_end[ids[m]][pick] - 1;
+            default: if (pick + 1 < count) begin
+              offset = model.extent_end[ids[m]][pick];
+              lines = model.extent_start[ids[m]][pick + 1] - offset;
+            end
+          endcase
+          if (offset < 0 || lines < 1 || lines > 64 || offset + lines > 20'hFFFFF) begin
+            offset = model.extent_end[ids[m]][pick];
+            lines = 1;
+          end
+        end
+        void'(send(ids[m], offset, lines, m, null));
+      end
+    wait_quiet(5000);
+  endtask
+
+  // A message of 2^16 + 64 lines, so that the lines received pass bit 16 before it completes.
+  task automatic longest_message();
+    post_item item;
+    int id;
+
+    id = id_in_slice(231, 2);
+    item = post(id, 254, (1 << 16) + 64, 5);
+    void'(send_message(id, (1 << 16) + 64, 5, 64, item));
+    wait_quiet(80000);
   endtask
 
   task automatic test_random();
@@ -1109,6 +1527,8 @@ module tb;
       reset_left = 16;
     if (test_name == "workload")
       cycle_limit = 40000;
+    if (test_name == "slice")
+      cycle_limit = 150000;
 
     case (test_name)
       "workload":      test_workload();
