@@ -20,7 +20,38 @@ if {[info exists hold_cells]} {
 }
 repair_timing -hold -hold_margin $hold_margin
 if {[info exists hold_cells]} {
+  # The delay cells drive weakly, and a long wire behind one can break the slew limit. Repair that, then hold again.
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
+}
+
+# PORT BUFFERS
+# Added after the last repair, which could take them out again. An input passes when it meets buffers and
+# inverters alone, an output when one of them drives it.
+if {[info exists port_buffer]} {
+  set block [ord::get_db_block]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+      continue
+    }
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set repeater [expr {![$master isBlock] && [regexp {^(BUF|INV|HB)} [$master getName]]}]
+      if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+        set buffered [expr {$buffered && $repeater}]
+      }
+    }
+    if {!$buffered} {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer \
+        -net_name port_net
+      incr port_buffers
+    }
+  }
+  puts "port buffers: $port_buffers"
 }
 
 global_route -start_incremental

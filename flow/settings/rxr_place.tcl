@@ -84,6 +84,7 @@ set setup_margin 10 ;# ps
 # The SRAMs' 50 ps hold is in their view. The margin covers the 4 to 6 ps that the top's flat timing loses
 # against the block alone. At 12 ps nearly every scan flop took a hold buffer.
 set hold_margin 6 ;# ps
+set port_buffer BUFx2_ASAP7_75t_L
 # Hold repair alone may use the delay cells, which the weak-drive pattern above bars. One of them stands for three
 # or four buffers on the receive inputs and the SRAM data pins.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

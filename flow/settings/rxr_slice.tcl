@@ -81,6 +81,7 @@ set setup_margin 10 ;# ps
 # The SRAMs' 50 ps hold is in their view. The margin covers the 4 to 6 ps that the top's flat timing loses
 # against the block alone. At 12 ps nearly every scan flop took a hold buffer.
 set hold_margin 6 ;# ps
+set port_buffer BUFx2_ASAP7_75t_L
 
 # ROUTING
 # The filler of a gap takes the flavour of the cells beside it, so both flavours in use are listed.
