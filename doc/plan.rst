@@ -400,6 +400,15 @@ buffer before its first beat can be read. For a 64-line packet that is 75 of
 the 128 beats. The remaining 53 beats absorb host-write stalls and slice
 contention before ``rx_tready`` must fall.
 
+As built, an uncontended header is back at the placement partition 10
+cycles after it leaves, one under the budget, and an assertion in the hub
+checks the 11-cycle bound. Two registers were added at the top outside this
+path: slice completion records are registered at the south end of the
+channel before they cross the corridor, and the host-write bus has one
+register halfway along the corridor, which adds a cycle to host writes.
+Configuration responses reach the completion arbiter through a register and a
+four-entry queue with credits.
+
 A post reaches its slice's request register 3 cycles after its handshake on
 ``msg_`` (edge register, queue, request register) when the slice has a
 credit. This is the post path latency of the interface specification
@@ -494,11 +503,32 @@ read every two cycles four entries are held at once. The scheduler counts the
 release from a register, which adds one cycle, so five entries are the minimum
 for this schedule.
 
-.. The final entry count from the slice RTL replaces the planned figure below.
+**Write-back buffer: 5 entries (as built).** The slice releases an entry
+sooner than the table above. An entry keeps its tag after its write-back and
+keeps serving forwarding hits until a read takes it over, reads go ahead of
+write-backs, and a write-back is issued only for a dirty entry with no request
+of its index in S, R, M or W. A header read in A at cycle t lands in its entry
+at the end of t + 4, its write-back can pass A at t + 5, and the entry can take
+a new read at t + 6. At one read every two cycles (header k read at 2k and
+written at 2k + 5) three entries carry the stream, and each message with a run
+in progress holds one more. Measured in the slice on its own:
 
-**Write-back buffer: 6 entries (planned).** We plan one entry above the
-minimum, so that a write-back which loses one port slot does not cost a read.
-The slice design fixes the final count, which is at least five.
+===========================================  =====  =====  =====  =====
+traffic                                      2      3      4      5
+===========================================  =====  =====  =====  =====
+1,000 distinct headers (cycles)              3,003  2,005  1,994  1,983
+300 headers, one run among distinct ones     902    454    306    306
+300 headers, two runs among distinct ones    n/a    605    455    306
+===========================================  =====  =====  =====  =====
+
+Five entries carry two runs beside distinct traffic at full rate. The slice
+pipeline model (see the model checking note) checks the plan's more cautious
+release rule, which needs 6 entries for the same rate. A model of the release
+rule as built has not yet finished within the five-minute limit, so the built
+rule rests on the slice's assertions and the bench, and is listed as open.
+In the whole block the bench measures fewer distinct headers in one slice
+(``distinct_one_slice_headers_per_kcycle``, 420), because the hub's request
+path and credits sit in the loop. This is listed as an open item.
 
 Throughput runs
 ---------------
@@ -527,6 +557,12 @@ count is fixed. N therefore stays within 13 to 16, and the extent count field
 of the context (5 bits) holds 16. N is set at the first synthesis to bring the
 slice nearest 45,000 cells. Fewer extents tolerate less path reordering but
 keep the rate.
+
+At N = 16, the top of the range, the slice synthesized to about 20,000 cells,
+so no value in range comes near the estimate. N stays at 16, and the planned
+sizes are corrected to about 20,000 cells a slice, 36,000 for the placement
+partition and 23,000 of the top's own, about 140,000 in all in place of
+265,000.
 
 Floorplan
 =========
@@ -558,9 +594,46 @@ cells.
 Derived from the first synthesis
 --------------------------------
 
-The table above holds the estimate. It is replaced by the cell counts and
-areas of the first synthesis of each level, and the outline and partition
-sizes below are derived again from them before RTL freeze.
+The first synthesis gave far fewer cells than the estimate, because the macros
+and not the logic set most of the area.
+
+==========  ==================  ========  =================  ==========
+level       first synthesis     estimate  placed cell area   target
+==========  ==================  ========  =================  ==========
+slice       20,049 cells        45,000    4,292 um2          60%
+place       33,012 cells        55,000    7,372 um2          64%
+top (own)   22,618 cells        30,000    5,500 um2          none
+==========  ==================  ========  =================  ==========
+
+Partition corners sit on an 8.64 um grid in y and a 1.728 um grid in x, the
+least common multiples of the rows, the sites and the M2 to M7 tracks, so that
+the mirrored copies stay on track. The SRAMs stand on multiples of 2.16 um in
+y so that their M4 pins are on track.
+
+* **Slice.** The free area needed is 4,292 / 0.60 = 7,153 um2, and the macros
+  with 2 um halos block 9,170 um2. The macro row is 88 um tall with its halos,
+  which with rows above and below gives a height of 103.68 um. The width is
+  (9,170 + 7,153) / 103.68 on the grid, 157.248 um.
+* **Die.** The corridor (34.56 um), two slice rows and an 8.64 um channel give
+  a height of 250.56 um, so the 2:1 die is 501.12 x 250.56 um.
+* **Placement partition.** Its height is 250.56 - 34.56 = 216.0 um and its
+  width (8,510 um2 blocked + 7,372 / 0.64) / 216 on the grid, 93.312 um.
+* **Width check.** 93.312 + 8.64 + 157.248 + 8.64 + 157.248 = 425.088 um,
+  which leaves 6 um before the keep-out at x = 431.12.
+
+==========  ===================  =========
+instance    lower left (um)      placement
+==========  ===================  =========
+u_place     (0, 34.56)           R0
+u_slice0    (101.952, 146.88)    R0
+u_slice1    (267.84, 146.88)     MY
+u_slice2    (101.952, 34.56)     R0
+u_slice3    (267.84, 34.56)      MY
+==========  ===================  =========
+
+Every channel is 8.64 um. The keep-out is x 431.12 to 501.12, y 180.56 to
+250.56, and the east region x 425.088 to 501.12, y 34.56 to 180.56. The
+coordinates in the figure below are those of the first estimate.
 
 Placement
 ---------
