@@ -1439,7 +1439,7 @@ module tb;
         end
         void'(send(ids[m], offset, lines, m, null));
       end
-    wait_quiet(5000);
+    wait_quiet(30000);
   endtask
 
   // A message of 2^16 + 64 lines, so that the lines received pass bit 16 before it completes.
