@@ -4,6 +4,7 @@ SYNTH   ?= gatesyn
 PNR     ?= laypnr -exit -no_init -threads $(THREADS)
 HOOKS   ?= tools/hooks
 SIM     ?= poppy
+XCHECK  ?= sh tools/xcheck.sh
 EQCHECK ?= eqcheck
 
 SYNTH_SCRIPT  := tools/synth.tcl
