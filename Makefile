@@ -115,7 +115,7 @@ early-%: flow-%
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(call early_input,$*) --out build/signoff/$*.early
 
 checks-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$*.checks
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.checks
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
@@ -125,6 +125,11 @@ signoff-%:
 bench:
 	$(SIGNOFF) run signoff/rxr_top.toml -j $(SIGNOFF_JOBS) --only bench --out build/signoff/rxr_top.bench
 
+# The reset tests in four states, where a control output left out of reset stays unknown.
+xcheck:
+	$(XCHECK)
+.PHONY: xcheck
+
 -include murphi/model.mk
 model: $(MODEL_TARGETS)
 	@test -n "$(MODEL_TARGETS)" || { echo "model: murphi/model.mk gives no models"; exit 1; }
@@ -132,7 +137,7 @@ model: $(MODEL_TARGETS)
 # CI
 # Every step runs, and one that fails fails the whole. A step whose name stands as a row of signoff/pending counts
 # as open.
-CI_STEPS = lock $(addprefix checks-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
+CI_STEPS = lock $(addprefix checks-,$(LEVELS)) xcheck $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
 	$(addprefix early-,$(LEVELS)) check-floorplan
 
 check-floorplan: $(addprefix flow-,$(FLOW_LEVELS))
