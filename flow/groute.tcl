@@ -21,7 +21,7 @@ if {[info exists hold_cells]} {
 repair_timing -hold -hold_margin $hold_margin
 if {[info exists hold_cells]} {
   # The delay cells drive weakly, and a long wire behind one can break the slew limit. Repair that, then hold again.
-  repair_design
+  repair_design -slew_margin 15
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
 }
