@@ -10,7 +10,7 @@ SIGNOFF     ?= signoff
 SIGNOFF_JOBS ?= 4
 
 .DELETE_ON_ERROR:
-.PHONY: all bench model ci lock FORCE
+.PHONY: all bench model ci lock check-kept-registers check-floorplan FORCE
 all: $(addprefix synth-,$(LEVELS))
 
 # RTL
@@ -90,7 +90,10 @@ $(foreach level,$(LEVELS),$(eval .PHONY: flow-$(level)))
 # EQUIVALENCE
 # The check takes the netlist of the level's last layout stage, or the synthesized one where the flow does not lay
 # the level out. The views stage writes no netlist.
-netlist_stage = $(lastword $(filter-out abstract,$(if $(filter $(1),$(FLOW_LEVELS)),$(call stages_of,$(1)))))
+# CI makes each check in a make of its own after the flow, so the stage is the last one that the flow reached.
+layout_stages = $(filter-out abstract,$(if $(filter $(1),$(FLOW_LEVELS)),$(call stages_of,$(1))))
+reached_stage = $(lastword $(foreach stage,$(call layout_stages,$(1)),$(if $(wildcard build/$(1)/$(stage)/result.sha),$(stage))))
+netlist_stage = $(or $(call reached_stage,$(1)),$(lastword $(call layout_stages,$(1))))
 
 # $(1) level, $(2) the stage that gives its netlist. EQUIV_NETLIST and EQUIV_DIR put another netlist to the check.
 define equiv_rules
@@ -111,11 +114,21 @@ lock:
 # The early run takes the placed DEF where the flow places the level, else the synthesized netlist.
 early_input = $(if $(and $(filter place,$(STAGES)),$(filter $(1),$(FLOW_LEVELS))),build/$(1)/place/placed.def,build/$(1)/synth/synth.v)
 
-early-%: flow-%
+# The early run and the floorplan check read the placed layout, so a later stage that fails does not stop them.
+placed = $(if $(and $(filter place,$(STAGES)),$(filter $(1),$(FLOW_LEVELS))),place-$(1),synth-$(1))
+
+$(foreach level,$(LEVELS),$(eval early-$(level): $(call placed,$(level))))
+early-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(call early_input,$*) --out build/signoff/$*.early
 
 checks-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.checks
+
+# The slice must keep the header generation registers that the stale-packet change compares.
+check-kept-registers: build/rxr_slice/equiv/netlist.v
+	python3 scripts/check_kept_registers.py build/rxr_slice/synth/synth.v
+	python3 scripts/check_kept_registers.py build/rxr_slice/equiv/netlist.v
+	sh tests/check_kept_registers.sh
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
@@ -138,9 +151,9 @@ model: $(MODEL_TARGETS)
 # Every step runs, and one that fails fails the whole. A step whose name stands as a row of signoff/pending counts
 # as open.
 CI_STEPS = lock $(addprefix checks-,$(LEVELS)) xcheck $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
-	$(addprefix early-,$(LEVELS)) check-floorplan
+	$(addprefix early-,$(LEVELS)) check-floorplan check-kept-registers
 
-check-floorplan: $(addprefix flow-,$(FLOW_LEVELS))
+check-floorplan: $(foreach level,$(FLOW_LEVELS),$(call placed,$(level)))
 	@script=$$(ls scripts/check_floorplan.* 2> /dev/null | head -n 1); \
 	test -n "$$script" || { echo "check-floorplan: scripts/check_floorplan.* is missing"; exit 1; }; \
 	case $$script in *.py) python3 $$script ;; *.tcl) openroad -no_init -exit $$script ;; *) sh $$script ;; esac
