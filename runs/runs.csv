@@ -20,3 +20,8 @@ r16,rxr_top,2687734,place,-5.8,-18.9,,,,5959.3,regions as seed; scan_en midway b
 r22,rxr_top,64614c7,place,3.5,0.0,,,,6159.0,placed partition views; scan_en split from the top's flops; corridor register on the write bus
 r22,rxr_top,64614c7,place,7.3,0.0,,,,6144.1,routed slice view with placed placement-partition view
 r22,rxr_top,64614c7,cts,-108.4,-335.6,-33.5,,,6330.9,routed slice view; placement partition clock pin 864 fF in its placed view
+r03,rxr_slice,671cfd7,place,6.7,0.0,,,,4110.9,scan_en budget 55% of the period; utilization 59.0%
+r03,rxr_place,671cfd7,place,29.4,0.0,,,,7759.0,scan_en budget 55% of the period; utilization 67.7%
+r30,rxr_place,882cba4,route,30.9,0.0,7.8,0,0,8337.8,clean clone; chains ordered by clock leaf; receive ports at 475 ps; utilization 72.8%
+r31,rxr_slice,8e9a455,route,40.3,0.0,3.3,0,0,4467.6,port buffers after the last repair; utilization 64.2%
+r31,rxr_place,8e9a455,route,30.8,0.0,8.0,0,0,8359.7,port buffers after the last repair; utilization 72.9%
