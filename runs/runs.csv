@@ -25,3 +25,7 @@ r03,rxr_place,671cfd7,place,29.4,0.0,,,,7759.0,scan_en budget 55% of the period;
 r30,rxr_place,882cba4,route,30.9,0.0,7.8,0,0,8337.8,clean clone; chains ordered by clock leaf; receive ports at 475 ps; utilization 72.8%
 r31,rxr_slice,8e9a455,route,40.3,0.0,3.3,0,0,4467.6,port buffers after the last repair; utilization 64.2%
 r31,rxr_place,8e9a455,route,30.8,0.0,8.0,0,0,8359.7,port buffers after the last repair; utilization 72.9%
+r20,rxr_place,97e5f99,groute,-28.4,-37.1,8.1,0,,8544.0,receive ports at 475 ps; beat gate on ready; chains ordered by clock leaf; pv_valid to the verdict input gate; utilization 74.6%
+r21,rxr_place,8e9a455,groute,-3.8,-3.8,3.3,0,,8359.7,verdict input register ungated; delay cells for hold; 15% of the die above detailed routing capacity; utilization 72.9%
+r21,rxr_place,8e9a455,route,29.0,0.0,7.9,0,0,8359.7,0 router violations after 5 iterations in 87 s; 4874 hold cells
+r21,rxr_slice,8e9a455,route,40.3,0.0,3.3,0,0,4467.6,chains ordered by clock leaf; 2 port buffers; 2716 hold buffers; utilization 64.2%
