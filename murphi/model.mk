@@ -11,30 +11,38 @@ ECO_BUDGET          ?= 7
 PROTOCOL_FAULT      ?= 0
 DUPLICATE_POST_RACE ?= 0
 STALE_PACKETS       ?= 0
-WB_ENTRIES          ?= 6
+WB_ENTRIES          ?= 5
 PIPELINE_FAULT      ?= 0
 
-MODEL_RUNS := protocol protocol-eco pipeline pipeline-one-entry schedule-distinct schedule-same
+MODEL_RUNS := protocol protocol-eco pipeline pipeline-two-entries pipeline-one-entry \
+	schedule-distinct schedule-mixed schedule-same
 MODEL_TARGETS := $(addprefix model-,$(MODEL_RUNS))
 
 protocol_source           := message_protocol
 protocol-eco_source       := message_protocol
 pipeline_source           := slice_pipeline
+pipeline-two-entries_source := slice_pipeline
 pipeline-one-entry_source := slice_pipeline
 schedule-distinct_source  := slice_pipeline
+schedule-mixed_source     := slice_pipeline
 schedule-same_source      := slice_pipeline
 
 protocol_settings := BUDGET=$(PROTOCOL_BUDGET) FAULT=$(PROTOCOL_FAULT) \
 	DUPLICATE_POST_RACE=$(DUPLICATE_POST_RACE) STALE_PACKETS=$(STALE_PACKETS)
 protocol-eco_settings := BUDGET=$(ECO_BUDGET) FAULT=$(PROTOCOL_FAULT) STALE_PACKETS=1 GENERATION_CHECK=1
-pipeline_settings := WB_ENTRIES=$(WB_ENTRIES) FAULT=$(PIPELINE_FAULT)
-pipeline-one-entry_settings := WB_ENTRIES=1 FAULT=$(PIPELINE_FAULT)
+# Three indices at five entries let a read take over a clean entry of another index.
+pipeline_settings := WB_ENTRIES=$(WB_ENTRIES) FAULT=$(PIPELINE_FAULT) INDICES=3 RECORDS=0
+pipeline-two-entries_settings := WB_ENTRIES=2 FAULT=$(PIPELINE_FAULT) INDICES=3 RECORDS=0
+pipeline-one-entry_settings := WB_ENTRIES=1 FAULT=$(PIPELINE_FAULT) INDICES=2 RECORDS=1
 
-# One request every two cycles, each to a new index, must never wait in I.
-schedule-distinct_settings := WB_ENTRIES=$(WB_ENTRIES) FAULT=$(PIPELINE_FAULT) SCHEDULE=2 INDICES=8 RUN_CYCLES=60
+# A new index every two cycles must never wait at the head.
+schedule-distinct_settings := WB_ENTRIES=$(WB_ENTRIES) FAULT=$(PIPELINE_FAULT) SCHEDULE=2 INDICES=7 VALUES=1 RECORDS=0
 
-# One request every cycle to one index must never wait either.
-schedule-same_settings := WB_ENTRIES=$(WB_ENTRIES) FAULT=$(PIPELINE_FAULT) SCHEDULE=1 INDICES=1 RUN_CYCLES=60
+# The same, with the last index repeated in any cycle between new ones.
+schedule-mixed_settings := WB_ENTRIES=$(WB_ENTRIES) FAULT=$(PIPELINE_FAULT) SCHEDULE=2 REPEATS=1 INDICES=7 VALUES=1 RECORDS=0
+
+# One index, repeated in any cycle.
+schedule-same_settings := WB_ENTRIES=$(WB_ENTRIES) FAULT=$(PIPELINE_FAULT) SCHEDULE=1 REPEATS=1 INDICES=1 VALUES=1 RECORDS=0
 
 .PHONY: model $(MODEL_TARGETS)
 model: $(MODEL_TARGETS)

@@ -1,343 +1,363 @@
 const
-  INDICES: 2;
+  INDICES: 3;
   VALUES: 2;              -- context contents, counted modulo this
-  WB_ENTRIES: 6;
+  WB_ENTRIES: 5;
+  RECORDS: 1;             -- 0 leaves out the completion queue, whose stalls add no new order of requests
   CQ_DEPTH: 5;
-  STALL_LIMIT: 8;         -- cycles a request may wait in I for the buffer before we call it a deadlock
+  STALL_LIMIT: 8;         -- cycles a request may wait at the head with a slot free before we call it a deadlock
 
-  SCHEDULE: 0;            -- 0 any arrivals, else one request every SCHEDULE cycles to a new index
-  RUN_CYCLES: 60;         -- length of a scheduled run
+  SCHEDULE: 0;            -- 0 any arrivals, else a new index every SCHEDULE cycles
+  REPEATS: 0;             -- 1 spaces new indices at least SCHEDULE cycles apart and repeats the last one in between
 
   FAULT: 0;
-  FAULT_NO_RESERVATION: 1;
-  FAULT_NO_DIRTY: 2;
-  FAULT_EARLY_RELEASE: 3;
+  FAULT_VICTIM_BUSY: 1;
+  FAULT_VICTIM_DIRTY: 2;
+  FAULT_NO_RESULT_FORWARD: 3;
   FAULT_NO_OWN_FORWARD: 4;
   FAULT_NO_CQ_RESERVATION: 5;
 
 type
-  index_t: 0..INDICES-1;
+  index_t: scalarset(INDICES);
   value_t: 0..VALUES-1;
   entry_t: 0..WB_ENTRIES-1;
-  kind_t: enum { NONE, READ, WRITE };
+  choice_t: 0..WB_ENTRIES;   -- WB_ENTRIES for none
+  memory_kind_t: enum { IDLE, READ, WRITE };
 
-  operation_t: record
-    kind: kind_t;
+  request_t: record
+    valid: boolean;
+    read: boolean;        -- missed at A and reads the memory
+    entry: entry_t;
     index: index_t;
-    value: value_t;       -- write data, or the value a read must see (from the reference)
-    data: value_t;        -- read data, from stage R on
+    expected: value_t;    -- what the request must find, from the reference at arrival
+    changes: boolean;     -- the merge changes the word (false for a duplicate or a drop)
     reports: boolean;     -- the request queues a completion record
+    data: value_t;        -- read data in R, operand in M, result in W
+  end;
+
+  memory_t: record
+    kind: memory_kind_t;
+    index: index_t;
+    data: value_t;
   end;
 
   wb_entry_t: record
-    valid: boolean;
-    index: index_t;
-    value: value_t;
-    dirty: boolean;       -- contents newer than the last write issued
-    written: boolean;     -- a write has been issued
-    hold: 0..2;           -- cycles until the last write and the reads issued before it are done
+    in_use: boolean;      -- holds a tag, kept after the write-back until a read takes the entry
+    tag: index_t;
+    dirty: boolean;
+    data: value_t;
   end;
 
 var
   -- PIPELINE
-  stage_i: operation_t;
-  stage_a: operation_t;
-  stage_s: operation_t;
-  stage_r: operation_t;
-  stage_m: operation_t;
-  result_valid: boolean;
-  result_index: index_t;
-  result_value: value_t;
+  head: request_t;
+  stage_s: request_t;
+  stage_r: request_t;
+  stage_m: request_t;
+  stage_w: request_t;
+  memory: memory_t;       -- operation in the registers beside the macros
 
   -- TABLES
   sram: array [index_t] of value_t;
   wb: array [entry_t] of wb_entry_t;
-  cq_count: 0..CQ_DEPTH;
+  cq_fill: 0..CQ_DEPTH;
 
   -- CHECKING
   reference: array [index_t] of value_t;
   stall: 0..STALL_LIMIT;
-  cycle: 0..RUN_CYCLES;
-  next_index: index_t;
+
+  -- SCHEDULE
+  since_new: 1..SCHEDULE+1;   -- cycles since the last new index, saturating
+  last_index: index_t;
 
 -- HELPERS
 
-function holds(o: operation_t; x: index_t): boolean;
+procedure empty(var o: request_t);
 begin
-  return o.kind = READ & o.index = x;
+  undefine o;
+  o.valid := false;
 end;
 
-function in_flight(x: index_t): boolean;
+function busy(e: entry_t): boolean;
 begin
-  return holds(stage_a, x) | holds(stage_s, x) | holds(stage_r, x) | holds(stage_m, x)
-         | (result_valid & result_index = x);
+  return (stage_s.valid & stage_s.entry = e) | (stage_r.valid & stage_r.entry = e)
+         | (stage_m.valid & stage_m.entry = e) | (stage_w.valid & stage_w.entry = e);
 end;
 
-function buffered(x: index_t): boolean;
-begin
-  return exists e: entry_t do wb[e].valid & wb[e].index = x end;
-end;
-
--- An index holds one entry from the read that reserves it until the entry leaves.
-function reserved_with(x: index_t): 0..INDICES;
-var total: 0..INDICES;
-begin
-  total := 0;
-  for y: index_t do
-    if y = x | in_flight(y) | buffered(y) then
-      total := total + 1;
-    end;
-  end;
-  return total;
-end;
-
--- Every read may end in a record, so each one holds a slot until it leaves M.
-function reads_in_flight(): 0..4;
+function in_flight(): 0..4;
 var total: 0..4;
 begin
   total := 0;
-  if stage_a.kind = READ then total := total + 1; end;
-  if stage_s.kind = READ then total := total + 1; end;
-  if stage_r.kind = READ then total := total + 1; end;
-  if stage_m.kind = READ then total := total + 1; end;
+  if stage_s.valid then total := total + 1; end;
+  if stage_r.valid then total := total + 1; end;
+  if stage_m.valid then total := total + 1; end;
+  if stage_w.valid then total := total + 1; end;
   return total;
 end;
 
-function read_can_issue(): boolean;
+function hit_entry(x: index_t): choice_t;
+var found: choice_t;
 begin
-  if stage_i.kind != READ then
-    return false;
+  found := WB_ENTRIES;
+  for e: entry_t do
+    if found = WB_ENTRIES & wb[e].in_use then
+      if wb[e].tag = x then
+        found := e;
+      end;
+    end;
   end;
-  if FAULT != FAULT_NO_CQ_RESERVATION & cq_count + reads_in_flight() + 1 > CQ_DEPTH then
-    return false;
-  end;
-  if FAULT != FAULT_NO_RESERVATION & reserved_with(stage_i.index) > WB_ENTRIES then
-    return false;
-  end;
-  return true;
+  return found;
 end;
 
--- A write issued now reaches the SRAM in two cycles. A read now in A reads the old contents and
--- leaves M one cycle after that, so the entry stays one cycle longer.
-function write_hold(): 0..2;
+function victim(e: entry_t): boolean;
 begin
-  if stage_a.kind = READ & FAULT != FAULT_EARLY_RELEASE then
-    return 2;
+  if !wb[e].in_use then
+    return true;
   end;
-  return 1;
+  return (!wb[e].dirty | FAULT = FAULT_VICTIM_DIRTY) & (!busy(e) | FAULT = FAULT_VICTIM_BUSY);
 end;
 
-procedure empty(var o: operation_t);
+function lowest_victim(): choice_t;
+var found: choice_t;
 begin
-  o.kind := NONE;
-  undefine o.index;
-  undefine o.value;
-  undefine o.data;
-  undefine o.reports;
+  found := WB_ENTRIES;
+  for e: entry_t do
+    if found = WB_ENTRIES & victim(e) then
+      found := e;
+    end;
+  end;
+  return found;
+end;
+
+function write_candidate(): choice_t;
+var found: choice_t;
+begin
+  found := WB_ENTRIES;
+  for e: entry_t do
+    if found = WB_ENTRIES & wb[e].in_use then
+      if wb[e].dirty & !busy(e) then
+        found := e;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+-- Every request in S to W holds a completion queue slot until it leaves W.
+function slot_free(): boolean;
+begin
+  return FAULT = FAULT_NO_CQ_RESERVATION | cq_fill + in_flight() < CQ_DEPTH;
+end;
+
+function can_issue(): boolean;
+begin
+  return head.valid & slot_free() & (hit_entry(head.index) < WB_ENTRIES | lowest_victim() < WB_ENTRIES);
 end;
 
 -- CLOCK
 
-procedure clock(arrival: boolean; index: index_t; reports: boolean; credit: boolean);
-var next_a: operation_t;
-var input: value_t;
-var merged: boolean;
-var write_entry: 0..WB_ENTRIES;
+procedure clock(arrival: boolean; x: index_t; changes: boolean; reports: boolean; credit: boolean);
+var issue: boolean;
 var issue_read: boolean;
-var new_wb: array [entry_t] of wb_entry_t;
-var found: boolean;
-var releasable: boolean;
-var cq_full: boolean;
+var issue_entry: choice_t;
+var write_entry: choice_t;
+var operand: value_t;
+var own_next: boolean;
+var from_result: boolean;
+var next_wb: array [entry_t] of wb_entry_t;
+var next_memory: memory_t;
+var next_s: request_t;
+var next_r: request_t;
+var next_m: request_t;
+var next_w: request_t;
+var free: boolean;
 begin
-  new_wb := wb;
-  cq_full := cq_count + reads_in_flight() + 1 > CQ_DEPTH;
+  next_wb := wb;
+  free := slot_free();
 
-  -- stage A choice
-  empty(next_a);
-  issue_read := read_can_issue();
+  -- STAGE A
+  issue := can_issue();
+  issue_read := false;
+  issue_entry := WB_ENTRIES;
+  if issue then
+    issue_entry := hit_entry(head.index);
+    if issue_entry = WB_ENTRIES then
+      issue_read := true;
+      issue_entry := lowest_victim();
+    end;
+  end;
+
   write_entry := WB_ENTRIES;
+  if !issue_read then
+    write_entry := write_candidate();
+  end;
+
+  undefine next_memory;
+  next_memory.kind := IDLE;
   if issue_read then
-    next_a := stage_i;
-  else
-    for f: entry_t do
-      if write_entry = WB_ENTRIES & wb[f].valid & wb[f].dirty then
-        write_entry := f;
-      end;
-    end;
-    if write_entry < WB_ENTRIES then
-      next_a.kind := WRITE;
-      next_a.index := wb[write_entry].index;
-      next_a.value := wb[write_entry].value;
-      next_a.reports := false;
-      new_wb[write_entry].dirty := false;
-      new_wb[write_entry].written := true;
-      new_wb[write_entry].hold := write_hold();
-    end;
+    next_memory.kind := READ;
+    next_memory.index := head.index;
+    next_wb[issue_entry].in_use := true;
+    next_wb[issue_entry].tag := head.index;
+    next_wb[issue_entry].dirty := false;
+    undefine next_wb[issue_entry].data;
+  elsif write_entry < WB_ENTRIES then
+    next_memory.kind := WRITE;
+    next_memory.index := wb[write_entry].tag;
+    next_memory.data := wb[write_entry].data;
+    next_wb[write_entry].dirty := false;
   end;
 
-  -- stage M merge
-  if stage_m.kind = READ then
-    if FAULT != FAULT_NO_OWN_FORWARD & result_valid & result_index = stage_m.index then
-      input := result_value;
-    else
-      found := false;
-      for f: entry_t do
-        if !found & wb[f].valid & wb[f].index = stage_m.index then
-          input := wb[f].value;
-          found := true;
-        end;
-      end;
-      if !found then
-        input := stage_m.data;
-      end;
-    end;
-    assert input = stage_m.value "request does not see an earlier request to its index";
-    if stage_m.reports then
-      assert cq_count < CQ_DEPTH "completion queue overflow";
-      cq_count := cq_count + 1;
-    end;
+  empty(next_s);
+  if issue then
+    next_s := head;
+    next_s.read := issue_read;
+    next_s.entry := issue_entry;
   end;
 
-  -- write-back from the result register
-  if result_valid then
-    merged := false;
-    for f: entry_t do
-      if !merged & new_wb[f].valid & new_wb[f].index = result_index then
-        new_wb[f].value := result_value;
-        new_wb[f].dirty := true;
-        merged := true;
-      end;
-    end;
-    for f: entry_t do
-      if !merged & !wb[f].valid then
-        new_wb[f].valid := true;
-        new_wb[f].index := result_index;
-        new_wb[f].value := result_value;
-        new_wb[f].dirty := true;
-        new_wb[f].written := false;
-        new_wb[f].hold := 0;
-        merged := true;
-      end;
-    end;
-    assert merged "write-back buffer overflow, merge result lost";
+  -- STAGE S, THE MEMORY ACCESS
+  next_r := stage_s;
+  if memory.kind = WRITE then
+    sram[memory.index] := memory.data;
+  elsif memory.kind = READ then
+    assert stage_s.valid & stage_s.read & stage_s.index = memory.index "read without its request";
+    next_r.data := sram[memory.index];
   end;
 
-  -- entry release
-  for f: entry_t do
-    if wb[f].valid & write_entry != f then
-      if FAULT = FAULT_NO_DIRTY then
-        releasable := wb[f].written & wb[f].hold = 0;
+  -- STAGE R, FORWARDING
+  next_m := stage_r;
+  if stage_r.valid then
+    own_next := FAULT != FAULT_NO_OWN_FORWARD & stage_m.valid & stage_m.entry = stage_r.entry;
+    from_result := FAULT != FAULT_NO_RESULT_FORWARD & !own_next & stage_w.valid & stage_w.entry = stage_r.entry;
+    if stage_r.read then
+      assert !(stage_m.valid & stage_m.entry = stage_r.entry)
+             & !(stage_w.valid & stage_w.entry = stage_r.entry) "read with an older request of its entry in flight";
+      operand := stage_r.data;
+    elsif own_next then
+      if stage_m.changes then
+        operand := (stage_m.data + 1) % VALUES;
       else
-        releasable := !new_wb[f].dirty & wb[f].hold = 0;
+        operand := stage_m.data;
       end;
-      if releasable then
-        undefine new_wb[f];
-        new_wb[f].valid := false;
-      elsif wb[f].hold > 0 then
-        new_wb[f].hold := wb[f].hold - 1;
-      end;
+    elsif from_result then
+      operand := stage_w.data;
+    else
+      operand := wb[stage_r.entry].data;
+    end;
+    next_m.data := operand;
+  end;
+
+  -- STAGE M, MERGE
+  next_w := stage_m;
+  if stage_m.valid then
+    assert stage_m.data = stage_m.expected "request does not see an earlier request to its index";
+    if stage_m.changes then
+      next_w.data := (stage_m.data + 1) % VALUES;
     end;
   end;
 
-  -- result register
-  if stage_m.kind = READ then
-    result_valid := true;
-    result_index := stage_m.index;
-    result_value := (input + 1) % VALUES;
-  else
-    result_valid := false;
-    undefine result_index;
-    undefine result_value;
+  -- STAGE W, LANDING AND RECORD
+  if credit & cq_fill > 0 then
+    cq_fill := cq_fill - 1;
+  end;
+  if stage_w.valid then
+    assert wb[stage_w.entry].in_use & wb[stage_w.entry].tag = stage_w.index "result lands in an entry of another index";
+    next_wb[stage_w.entry].data := stage_w.data;
+    if stage_w.changes then
+      next_wb[stage_w.entry].dirty := true;
+    end;
+    if stage_w.reports then
+      assert cq_fill < CQ_DEPTH "completion queue overflow";
+      cq_fill := cq_fill + 1;
+    end;
   end;
 
-  -- stages S to M
-  stage_m := stage_r;
-  stage_r := stage_s;
-  if stage_r.kind = WRITE then
-    sram[stage_r.index] := stage_r.value;
-  elsif stage_r.kind = READ then
-    stage_r.data := sram[stage_r.index];
-  end;
-  stage_s := stage_a;
-  stage_a := next_a;
-  wb := new_wb;
+  -- REGISTERS
+  stage_s := next_s;
+  stage_r := next_r;
+  stage_m := next_m;
+  stage_w := next_w;
+  memory := next_memory;
+  wb := next_wb;
 
-  if credit & cq_count > 0 then
-    cq_count := cq_count - 1;
-  end;
-
-  -- stage I intake
-  if issue_read then
-    empty(stage_i);
+  -- HEAD OF THE QUEUE
+  if issue then
+    empty(head);
     stall := 0;
-  elsif stage_i.kind = READ & !cq_full then
-    assert stall < STALL_LIMIT "request waits in stage I without end";
+  elsif head.valid & free then
+    assert stall < STALL_LIMIT "request waits at the head without end";
     stall := stall + 1;
   end;
-  if stage_i.kind = NONE & arrival then
-    stage_i.kind := READ;
-    stage_i.index := index;
-    stage_i.value := reference[index];
-    stage_i.reports := reports;
-    reference[index] := (reference[index] + 1) % VALUES;
+  if !head.valid & arrival then
+    head.valid := true;
+    head.index := x;
+    head.expected := reference[x];
+    head.changes := changes;
+    head.reports := reports;
+    if changes then
+      reference[x] := (reference[x] + 1) % VALUES;
+    end;
   end;
 end;
 
 -- RULES
 
-ruleset arrival: boolean; index: index_t; reports: boolean; credit: boolean do
+ruleset x: index_t; arrival: boolean; changes: boolean; reports: boolean; credit: boolean do
   rule "clock"
-    SCHEDULE = 0 & (arrival | (index = 0 & !reports))
+    SCHEDULE = 0 & (arrival & (!head.valid | can_issue()) | !arrival & changes & !reports)
+    & (RECORDS = 1 | !reports & !credit)
   ==>
   begin
-    clock(arrival, index, reports, credit);
+    clock(arrival, x, changes, reports, credit);
   end;
 end;
 
-rule "clock with scheduled arrivals"
-  SCHEDULE > 0 & cycle < RUN_CYCLES
-==>
-var arrival: boolean;
-begin
-  arrival := cycle % SCHEDULE = 0;
-  if arrival then
-    assert stage_i.kind = NONE | read_can_issue() "scheduled request refused";
+-- Scheduled runs offer requests that never queue a record. A new index is one that
+-- no entry holds, so every new request reads the memory and needs a write-back.
+ruleset x: index_t; kind: 0..2 do
+  rule "scheduled clock"
+    SCHEDULE > 0
+    & (kind != 0 | REPEATS = 1 | since_new < SCHEDULE)
+    & (kind != 1 | since_new >= SCHEDULE & hit_entry(x) = WB_ENTRIES & !(head.valid & head.index = x))
+    & (kind != 2 | REPEATS = 1 & !isundefined(last_index) & x = last_index)
+  ==>
+  begin
+    if kind != 0 then
+      assert !head.valid | can_issue() "scheduled request refused";
+    end;
+    clock(kind != 0, x, true, false, true);
+    if kind = 1 then
+      since_new := 1;
+    elsif since_new <= SCHEDULE then
+      since_new := since_new + 1;
+    end;
+    if kind != 0 then
+      last_index := x;
+    end;
   end;
-  clock(arrival, next_index, false, true);
-  if arrival then
-    next_index := (next_index + 1) % INDICES;
-  end;
-  cycle := cycle + 1;
-end;
-
-rule "scheduled run over"
-  SCHEDULE > 0 & cycle = RUN_CYCLES
-==>
-begin
 end;
 
 -- START
 
 startstate
 begin
-  empty(stage_i);
-  empty(stage_a);
+  empty(head);
   empty(stage_s);
   empty(stage_r);
   empty(stage_m);
-  result_valid := false;
-  undefine result_index;
-  undefine result_value;
+  empty(stage_w);
+  undefine memory;
+  memory.kind := IDLE;
   for x: index_t do
     sram[x] := 0;
     reference[x] := 0;
   end;
   for e: entry_t do
     undefine wb[e];
-    wb[e].valid := false;
+    wb[e].in_use := false;
+    wb[e].dirty := false;
   end;
-  cq_count := 0;
+  cq_fill := 0;
   stall := 0;
-  cycle := 0;
-  next_index := 0;
+  since_new := SCHEDULE + 1;
+  undefine last_index;
 end;
