@@ -9,7 +9,10 @@ of them held for the plan, and the specification now settles them (Skardu-RXR
 plan, Decisions from review).
 
 Bench runs are ``+test=NAME`` runs of the top-level testbench. Flow runs are
-steps of the implementation flow or of sign-off.
+steps of the implementation flow or of sign-off, and flow checks are make
+targets. The counterexamples of the model checking note and the bench runs
+that cover them are listed there (Skardu-RXR model checking note, Testbench
+cases).
 
 First review
 ============
@@ -29,26 +32,26 @@ First review
      - The header goes to the hub only at the last beat, after the beat count
        is checked. Malformed packets take their own verdict slot and reach no
        slice. The staging size was derived again (L + 11 beats).
-     - Bench run ``malformed_retransmit`` (packets that end early and late,
-       then their good retransmission, expecting a whole message with all
-       lines written).
+     - Bench run ``+test=retransmit`` (packets that end early, end late and
+       are cut by a first beat, each followed by its good retransmission,
+       expecting a whole message with all lines written).
    * - A 64-line message is posted on a 32-line buffer. A packet at offset 40
        is counted, then dropped at translation, and the host gets a normal
        completion. An invalid table entry or a B error does the same.
      - serious
      - One live message per handle, a sticky error bit per handle in the
        placement partition, and status 1 in the completion.
-     - Bench runs ``error_translation``, ``error_invalid_entry`` and
-       ``error_bresp``, each expecting status 1.
+     - Bench run ``+test=errors`` (translation beyond the buffer, an invalid
+       entry in mid-message and error responses, each expecting status 1).
    * - With an 8-bit sequence compare, ``cpl_tready`` held low while 128
        packets of other messages retire makes a held completion look
        unretired, and it waits forever.
      - serious
      - Completion tokens per slice from the write engine. The arbiter releases
        a slice's head record against its token.
-     - Bench run ``cpl_hold`` (``cpl_tready`` low for 1,000 cycles under
-       traffic, then all completions expected), and the message protocol
-       model with the token rule.
+     - Bench run ``+test=backpressure`` (``cpl_tready`` low for 1,500 cycles
+       under traffic, then all completions expected), and the message
+       protocol model with the token rule.
    * - A post in the first cycle after reset is overwritten by the init walk. A
        packet before the walk reads a context from before the reset, and the
        table's valid bits are random at power-up.
@@ -56,42 +59,43 @@ First review
      - Slices grant credits only after their walk, the buffer table is walked
        too, and ``rx_tready`` and ``msg_ready`` stay low until both walks end,
        at most 300 cycles after release.
-     - Bench runs ``reset_first_cycle`` (post and packet in the first cycle
-       after init), ``reset_mid_packet``, ``reset_min_length`` (16 cycles) and
-       ``reset_random_state`` (random start state).
+     - Bench runs ``+test=reset_traffic`` (post and packet in the first
+       cycle after init, and 16-cycle resets in mid-packet, in mid-burst and
+       between packets) and ``+test=reset_random`` (a packet and a post from
+       the first cycle after the power-up reset).
    * - A write-back entry is valid when reset arrives and its clock gate stays
        shut because M is empty. After the walk the stale entry is written back
        and revives a freed context.
      - serious
      - The clock-gate wrapper ORs the local reset into its enable.
-     - Bench run ``reset_wb_full`` (reset with the write-back buffer full in
-       mid-traffic), the four-state simulation with no control output unknown
-       after reset, and gate-level simulation from all ones.
+     - Bench run ``+test=reset_random`` (reset with one-beat packets to
+       distinct messages of one slice in flight, then those messages must be
+       idle), and the four-state reset check (``make xcheck``) with no control
+       output unknown after reset.
    * - Five headers to distinct messages in one slice fill both write-back
        entries and the third result has nowhere to go. Two headers to one
        message can leave an entry without its newest contents.
      - serious
-     - A read issues only with an entry reserved, entries carry a dirty bit,
-       and an entry is released only after its latest write and all earlier
-       reads have passed.
-     - The slice pipeline model, and bench runs ``slice_distinct_burst`` and
-       ``same_message_pairs`` (same-message pairs with the port free).
+     - A read issues only with a victim entry, entries carry a dirty bit, and
+       a victim is clean and named by no request in flight.
+     - The slice pipeline model (``make model``), and bench run
+       ``+test=slice`` (distinct bursts, same-message pairs with gaps and
+       extent sets read back through the memory).
    * - At 500 x 250 um the two slice rows, the band and the channels need
        295 um of height.
      - serious
      - Utilization is defined over the core less macros and halos. The outline
-       is about 540 x 270 um and is derived from the first synthesis.
-     - Flow run: the floorplan check reports each partition's utilization
-       against 60% and 64% at the first placement.
+       is derived from the first synthesis (501.12 x 250.56 um).
+     - Flow check ``make check-floorplan``, which reports each partition's
+       utilization against 60% and 64% at placement.
    * - In a west-to-east row each staging macro is crossed by about 1,024
        wires on M6, which has 731 tracks over it.
      - serious
      - The staging macros form a 2 x 2 cluster around a spine, the placement
        partition is a block on the west edge, and the host-write bus reaches
        the east edge through a corridor along the south edge.
-     - Flow run: global routing of ``rxr_place`` and ``rxr_top`` at the trial
-       netlist with no overflow, with the congestion picture in the run
-       record.
+     - Flow runs r01 (global routing of every level at the first placement,
+       no overflow) and r30 (``rxr_place`` routed).
    * - The latency table left out the SRAM access cycle.
      - minor
      - The table counts 9 cycles with 2 spare.
@@ -101,35 +105,40 @@ First review
      - minor
      - None. They are a ceiling for the size check, and synthesis settings
        alone move the count by half. The estimates stay the reference for N.
-     - Flow run: cell counts of the first synthesis of each level, reported
-       against the estimates.
+     - Flow run: ``make synth-rxr_slice``, ``synth-rxr_place`` and
+       ``synth-rxr_top``, whose cell counts the plan's Sizing parameter
+       reports against the estimates.
    * - The port budgets leave no room for an input to reach a ready output in
        one cycle.
      - minor
      - All ports are registered, with skid buffers, and ready comes from a
        flop.
-     - Flow run: port paths in the top's sign-off timing.
+     - Flow run: port paths in the top's sign-off timing
+       (``make signoff-rxr_top``).
    * - A clock root at the die centre falls inside a partition.
      - minor
      - The root is in the corridor.
-     - Flow run: the skew and insertion script at the top.
+     - Flow run: ``scripts/clock_skew.tcl`` at the top after clock tree
+       synthesis (r04).
    * - A misaligned buffer needs one extra host beat a packet, below the
        throughput figure.
      - minor
      - None in the design. The throughput target is stated for line-aligned
        buffers.
-     - Bench run ``misaligned`` (misaligned buffers, data checked).
+     - Bench run ``+test=axi`` (misaligned buffers and short packets of every
+       length at four alignments, data checked).
    * - A post can't check the context and write it in one SRAM operation.
      - minor
      - Posts take the header path (read, M, write-back).
-     - Bench run ``post_active`` (a post to an active message with its packets
-       in flight, expecting status 2).
+     - Bench run ``+test=errors`` (a post to an active message with its
+       packets in flight, expecting status 2).
    * - With ``scan_en`` held at 1 in the flow, gated registers get no hold
        repair in shift.
      - minor
      - The flow's constraints leave ``scan_en`` free. Only sign-off's mode
        files hold it.
-     - Flow run: hold in mode shift at the fast corner in sign-off.
+     - Flow run: hold in mode shift at the fast corner in sign-off
+       (``make signoff-rxr_top``).
 
 Second review
 =============
@@ -150,9 +159,10 @@ Second review
      - A request enters stage A only with a completion-queue slot reserved,
        and the hub sends a header only with a verdict FIFO slot reserved. The
        verdict FIFO has 24 entries per slice, sized for the full loop.
-     - Bench runs ``verdict_backlog`` (the case above, expecting all verdicts
-       in order) and ``cpl_hold_short`` (``cpl_tready`` low while one-line
-       messages complete, expecting back-pressure and all records).
+     - Bench runs ``+test=drops`` (a busy slice, then one header to an idle
+       slice, expecting all verdicts in order) and ``+test=backpressure``
+       (``cpl_tready`` low while one-line messages complete, expecting
+       back-pressure and all records).
    * - The bridge has taken the address of a 64-beat burst and 10 beats when
        reset arrives. After reset the new packet's data lands at the old
        address, and owed B responses retire new packets early. Held for the
@@ -161,32 +171,33 @@ Second review
      - The host bridge is reset with the block and discards open bursts and
        owed B responses before ``rst_n`` is released, within the 16-cycle
        minimum reset length.
-     - Bench run ``reset_mid_burst`` (reset during a burst with a bridge model
-       that keeps its state until it sees the reset, expecting only new data at
-       new addresses after reset).
+     - Bench run ``+test=reset_traffic`` (reset during a burst on the host
+       port, expecting only new data at new addresses after reset).
    * - After reset the parser discards beats up to the first ``rx_tlast``, so
        the first complete packet, normally a configuration packet, is dropped
        without a response and its handle stays invalid. Held for the plan.
      - serious
      - ``rx_tuser[0]`` is a first-beat flag valid on all beats. After reset
        the parser discards only the beats before the first flagged beat.
-     - Bench runs ``reset_packet_boundary`` (a configuration packet on the
-       first beat after init, expecting its response) and
-       ``reset_mid_packet`` (the MAC resumes in mid-packet).
+     - Bench run ``+test=reset_traffic`` (a configuration packet on the first
+       beat after init, expecting its response, and the MAC resuming in
+       mid-packet).
    * - With two write-back entries, reads in cycles 0 and 1 hold both entries
        until their write-backs pass A in cycles 4 and 5. One-beat packets
        alternating between two slices run at 0.67 headers a cycle. Held for
        the plan.
      - serious
-     - The buffer is sized from the lifetime of a reservation, at least five
-       entries (six planned).
-     - Bench run ``throughput_distinct``, which prints
-       ``distinct_message_headers_per_kcycle`` and needs 990 or more.
+     - The buffer is sized from the lifetime of an entry and has five
+       entries.
+     - Bench runs ``+test=workload``, which prints
+       ``distinct_headers_per_kcycle`` and needs 990 or more, and
+       ``+test=slice`` (``distinct_one_slice_headers_per_kcycle``), and the
+       schedule runs of the slice pipeline model.
    * - Nothing in the slice reads a header's generation, so synthesis removes
        its registers from stage I to M. The ECO would then need about 136 new
        flops in a signed-off layout, or new pins. Held for the plan.
      - serious
      - The generation is in the slice's request port (``req_gen``) and its
        registers are kept from stage I through the queue to M in synthesis.
-     - Flow run: a check on the frozen slice netlist that the 136 generation
-       registers are present.
+     - Flow check ``make check-kept-registers`` on the slice netlist, which
+       confirms that the 136 generation registers are present.

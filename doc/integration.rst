@@ -95,8 +95,8 @@ flops. No path runs from an input to an output within one cycle.
 Outline and pins
 ================
 
-* The outline is a 2:1 rectangle, about 540 x 270 um at the first estimate. It
-  is fixed at RTL freeze, and the LEF view then gives the final figure.
+* The outline is a 2:1 rectangle of 501.12 x 250.56 um, derived from the first
+  synthesis. It is fixed at RTL freeze, and the LEF view gives the final figure.
 * The receive stream is on the west edge, the message post on the south edge,
   and the host write and completion on the east edge below the keep-out. The
   clock, reset and scan pins are on the south edge.

@@ -402,10 +402,13 @@ Where requests meet on one address or resource, the outcome is as follows.
        with the post intake otherwise empty. When earlier posts are waiting
        in the intake, the order is free.
    * - A post to an active message
-     - Rejected with a record of status 2. The context and the packets of the
-       active message are unaffected.
+     - Rejected with a record of status 2 when the post reaches the slice
+       while the context is active. The context and the packets of the
+       active message are unaffected. If the header that completes the
+       message reaches the slice first, the post opens a new message.
    * - A post with length 0
-     - Rejected with a record of status 3, whatever the state of the context.
+     - Rejected with a record of status 3, whatever the state of the context,
+       and no context is changed.
    * - A configuration write to the buffer table and the packets around it
      - Packets before the configuration packet in the stream are translated
        with the old entry, and packets after it with the new entry, even when
@@ -420,10 +423,12 @@ Where requests meet on one address or resource, the outcome is as follows.
        completion record. If it does, the data and status of both messages are
        undefined. Other messages are unaffected.
    * - Reuse of a message ID
-     - A post is accepted once the earlier message on that ID has completed in
-       its slice. The host should wait for the completion record. A late packet
-       of the earlier message that arrives after the new post is merged into
-       the new message, because the generation is not checked in this design.
+     - A message is live from its post until the host has read its completion
+       record, and the host must not post its ID again while it is live. A late
+       packet of the earlier message that arrives after the new post is merged
+       into the new message, because the generation is not checked in this
+       design. The host must therefore post an ID again only when no packet of
+       the earlier message can still arrive.
    * - Two configuration packets
      - Executed and answered in stream order.
 

@@ -2,8 +2,8 @@ Model checking of the message protocol and the slice pipeline
 =============================================================
 
 The tracker slices hold the protocol state of every message, and the slice pipeline reads that state at stage S and
-writes it back several cycles later. We check both before the slice's control RTL settles, with two small Murphi
-models that Rumur turns into a C verifier. ``make model`` builds and runs them (the rules are in
+writes it back several cycles later. We check both with two small Murphi models that Rumur turns into a C verifier.
+The pipeline model follows the slice as built, stage by stage. ``make model`` builds and runs them (the rules are in
 ``murphi/model.mk``), outside CI, and fails when a model finds an error or does not finish within five minutes.
 
 Message protocol model
@@ -63,36 +63,55 @@ partitions, and generations more than one behind. The slice is atomic here, whic
 Slice pipeline model
 --------------------
 
-The model (``murphi/slice_pipeline.m``) is the slice cycle by cycle: stages I, A, S, R and M, one SRAM operation a
-cycle, the context and extent tables as one value per index, the write-back buffer and the completion queue.
+The model (``murphi/slice_pipeline.m``) is the slice cycle by cycle: the head of the request queue, stages A, S, R,
+M and W, the registers beside the macros, one SRAM operation a cycle, the context and extent tables as one value
+per index, the write-back buffer and the completion queue. It takes its rules from the slice RTL:
 
-- Stage A issues the read of the request in I when its reservations hold, else writes back the first dirty entry.
-- Reservation: a read enters A only when the distinct indices held by buffer entries, by reads in A to M, by the
-  result register and by the new read together number at most ``WB_ENTRIES``. A read also needs a completion
-  queue slot, counting every read in A to M.
-- Stage S reads or writes the SRAM. M merges and puts its result in the result register, and the result enters
-  the buffer one cycle later, coalescing with an entry of the same index or taking a free one.
-- Forwarding at M: the result register when its index matches, else the buffer entry of the index, else the read
-  data.
-- An entry becomes dirty with each new result. A write-back clears the bit and starts a hold of two cycles (one
-  when no read is in A), and the entry leaves only when it is clean and its hold has run out. This is the release
-  rule of the plan: the write has reached the SRAM and every read issued before it has passed M.
+- A request hits when an entry's tag equals its index, and then needs no SRAM access. Otherwise it reads the SRAM
+  and takes over the lowest victim, an entry with no tag or a clean entry that no request in S, R, M or W names.
+  With no hit and no victim it waits at the head. An entry keeps its tag until a read takes it over.
+- A request is issued only with a completion queue slot free, counting the records queued and the requests in S
+  to W.
+- When A issues no read, it writes back the lowest dirty entry that no request in S to W names, and clears its
+  dirty bit. A hit can issue in the same cycle as a write-back.
+- The SRAM operation is registered at the end of A and takes place at the end of S, so a write issued at A in
+  cycle t reaches the SRAM before a read issued at t + 1.
+- R takes its operand from M's result when M holds a request of the same entry, else from W's result of that
+  entry, else from the entry. A request that read takes the read data.
+- W lands its result in the entry and sets the dirty bit when the merge changed the word. A changed result adds
+  one to the value, and an unchanged one (a duplicate or a drop) leaves it.
 
-Each request takes, as its expected input, the value of an atomic reference table when it enters I. The model
-checks at M that the input equals it, that no result finds the buffer full and that the completion queue never
-overflows. A request that waits in I for more than 8 cycles on the buffer is a deadlock (cycles spent waiting for
-completion credits are the environment's and are not counted).
+Each request takes, as its expected input, the value of an atomic reference table when it enters the head. The
+model checks at M that its operand equals it, and at W that the entry still holds the request's index. It also
+checks that a read never has an older request of its entry in flight, that the completion queue never overflows,
+and that a request which waits at the head with a slot free issues within 8 cycles.
 
-The table values are counted modulo 2, with 2 indices and a completion queue of 5. Every cycle the environment
-may offer a request to either index, may mark it as one that queues a record, and may return a credit. The same
-model with ``SCHEDULE`` set offers one request every ``SCHEDULE`` cycles, each to the next of 8 indices, and fails
-when a request is refused. That is the throughput check. Left out: posts and headers are the same read-modify-write
-here, and the init walk, the verdict port and the extent merge itself are not modelled.
+The table values are counted modulo 2. Every cycle the environment may offer a request to any index, may mark it
+as changing the word or not and as one that queues a record, and may return a record credit. Indices are a
+scalarset, so runs that differ only by a renaming of indices are explored once. The runs differ in size:
+
+- ``pipeline``: 3 indices and 5 entries, no records. A read can take over a clean entry of another index.
+- ``pipeline-two-entries``: 3 indices and 2 entries, no records. A request waits at the head for a victim.
+- ``pipeline-one-entry``: 2 indices, 1 entry and a completion queue of 5. Every read of the other index takes the
+  entry over, and requests wait for queue slots.
+
+A full completion queue only holds the head, which the environment can do by offering nothing, so the larger runs
+leave the queue out. The schedule runs offer requests without records and with one value. A new index is one that
+no entry holds, so it reads the SRAM and needs a write-back:
+
+- ``schedule-distinct``: a new index every two cycles.
+- ``schedule-mixed``: new indices at least two cycles apart, and in any other cycle the last index again or
+  nothing. This is a run to one message interleaved with distinct traffic.
+- ``schedule-same``: one index, offered in any cycle.
+
+A schedule run fails when an offered request finds the head still waiting. Left out: posts and headers are the
+same read-modify-write here, and the init walk, the request credits, the verdict port and the extent merge itself
+are not modelled.
 
 Running
 -------
 
-``make model`` runs six checks. A variable on the command line enables a known-bad rule.
+``make model`` runs eight checks. A variable on the command line enables a known-bad rule.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +127,8 @@ Running
      - 4, 300
      - verifier threads and time limit in seconds
    * - ``WB_ENTRIES``
-     - 6
-     - write-back entries of the pipeline and schedule runs
+     - 5
+     - write-back entries of the pipeline run and the schedule runs
    * - ``PROTOCOL_FAULT``
      - 0
      - 1 release without token, 2 token also for rejections, 3 verdicts in arrival order, 4 post overwrites an
@@ -119,8 +138,8 @@ Running
      - let the fabric deliver a packet of the previous generation, or the host repost a live message at any time
    * - ``PIPELINE_FAULT``
      - 0
-     - 1 no buffer reservation, 2 release without the dirty bit, 3 release without waiting for earlier reads,
-       4 no forwarding of the result register, 5 no completion queue reservation
+     - 1 a victim may be named by a request in S to W, 2 a victim may be dirty, 3 no forwarding from W,
+       4 no forwarding of M's result, 5 no completion queue reservation
    * - ``PROTOCOL_BUDGET``, ``ECO_BUDGET``
      - 8, 7
      - posts and packets sent in one run
@@ -128,7 +147,7 @@ Running
 Results
 -------
 
-Rumur 2025.02.02, 4 threads, one run of ``make model``:
+Rumur 2025.02.02, 4 threads, one run of ``make model`` on a shared machine:
 
 .. list-table::
    :header-rows: 1
@@ -142,88 +161,124 @@ Rumur 2025.02.02, 4 threads, one run of ``make model``:
    * - protocol
      - frozen design, budget 8
      - 9,075,824
-     - 49
+     - 75
      - no error
    * - protocol-eco
      - generation check, stale packets, budget 7
      - 11,318,045
-     - 59
+     - 80
      - no error
    * - pipeline
-     - 2 indices, 6 entries, any arrivals
-     - 11,328,520
-     - 126
+     - 3 indices, 5 entries, any arrivals
+     - 8,101,173
+     - 197
+     - no error
+   * - pipeline-two-entries
+     - 3 indices, 2 entries, any arrivals
+     - 697,965
+     - 14
      - no error
    * - pipeline-one-entry
-     - 2 indices, 1 entry, any arrivals
-     - 376,632
-     - 3
+     - 2 indices, 1 entry, queue of 5, any arrivals
+     - 282,045
+     - 4
      - no error
    * - schedule-distinct
-     - 6 entries, one request every 2 cycles
-     - 61
+     - 5 entries, a new index every 2 cycles
+     - 12
      - 0
      - no error
+   * - schedule-mixed
+     - 5 entries, new indices 2 cycles apart, repeats between
+     - 7,288
+     - 1
+     - no error
    * - schedule-same
-     - 6 entries, one request a cycle to one index
-     - 61
+     - 5 entries, one index in any cycle
+     - 100
      - 0
      - no error
 
-Every bad rule of the table above fails as expected. Among them are ``WB_ENTRIES=2`` (refused request),
-``PIPELINE_FAULT=1`` with one entry (buffer overflow) and ``STALE_PACKETS=1`` in the frozen design (write of a
-previous generation). With two indices no more than two entries are ever in use, so the pipeline run gives the same
-state count for every entry count from 2 up. We first ran the protocol with Rumur's liveness property instead of
-the budget, and its second pass had not finished after 25 minutes at 274 million states, so we dropped it.
+Every bad setting of the table above fails as expected. ``WB_ENTRIES=2`` fails schedule-distinct and
+``WB_ENTRIES=3`` fails schedule-mixed (refused request). ``PIPELINE_FAULT`` 1 to 5 each fail pipeline-one-entry,
+and 1 to 4 also fail pipeline-two-entries, which has no records. ``STALE_PACKETS=1`` fails the protocol run in the
+frozen design (write of a previous generation). The pipeline run took 154 s on a quiet machine, and it holds no
+more than three entries in use, so its state count is the same for every entry count from 3 up. We first ran the
+protocol with Rumur's liveness property instead of the budget, and its second pass had not finished after 25
+minutes at 274 million states, so we dropped it.
 
 Write-back entries and throughput
 ---------------------------------
 
-With reservation every entry count from one up is correct: one entry passes the full check, and it is the smallest
-that is. The count sets the rate. An index holds its entry from the cycle its read is admitted until the entry
-leaves: four cycles in A to M, one in the result register, one or two in the buffer until A has a slot for the
-write, two for the write to reach the SRAM and one more for a read that was in A. With the cycle in which the read
-itself was judged, the entry counts against 10 admissions at low rates and 11 at one request every two cycles.
-Distinct messages at one request every P cycles therefore need 11 / P entries, rounded up:
+Every entry count from one up is correct, because a request with no hit and no victim waits at the head. The count
+sets the rate. A distinct index read in A at cycle t lands at the end of t + 4, its write-back passes A at t + 5
+when no read takes that cycle, and the entry is a victim again at t + 6. A distinct index therefore holds its entry
+for six cycles, and a run to the same index holds it until its last result has landed. We swept the schedule runs
+over the entry count and the spacing of new indices:
 
 .. list-table::
    :header-rows: 1
 
    * - Entries
-     - 1 per 2 cycles
+     - distinct, 1 per 2 cycles
      - 1 per 3
      - 1 per 4
      - 1 per 5
+     - 1 per 6
+     - mixed, new every 2
+     - new every 3 or 4
+     - new every 5
+     - new every 6
+   * - 1
+     - fails
+     - fails
+     - fails
+     - fails
+     - passes
+     - fails
+     - fails
+     - fails
+     - fails
    * - 2
      - fails
+     - passes
+     - passes
+     - passes
+     - passes
      - fails
      - fails
+     - passes
      - passes
    * - 3
+     - passes
+     - passes
+     - passes
+     - passes
+     - passes
      - fails
-     - fails
-     - passes
-     - passes
-   * - 4
-     - fails
      - passes
      - passes
      - passes
-   * - 6
+   * - 4 and 5
+     - passes
+     - passes
+     - passes
+     - passes
+     - passes
      - passes
      - passes
      - passes
      - passes
 
-The steady schedule at 6 entries alternates read and write at A, so the SRAM port is busy every cycle. Two entries,
-as in the plan, give one header every five cycles for distinct messages under these rules, not one every two. A run
-to one message needs one entry at any count, since every read after the first coalesces. Six entries are a
-change to the plan, which must be agreed before the slice RTL is written.
+Distinct messages at one header every two cycles need three entries, and a run interleaved with them needs four.
+The slice has five, which leaves one for a second run, as the slice's own measurement shows. A run to one message
+needs one entry at any count.
 
 Counterexamples
 ---------------
 
-Each trace is the shortest that Rumur finds with one thread. Message 1 sits in slice 1, message 0 in slice 0.
+Each trace is the shortest that Rumur finds with one thread (the pipeline traces without symmetry reduction, so
+that indices keep their names). Message 1 sits in slice 1, message 0 in slice 0.
 
 **P1. Release without a token** (``PROTOCOL_FAULT=1``, completion before its data):
 
@@ -316,57 +371,53 @@ Step  Event                                             Result
 6     slice 1 takes the second post                     idle context, so a new message opens
 ===== ================================================= ==========================================
 
-The pipeline traces give the cycle, and a, b, c are requests to index 0 unless stated.
+The pipeline traces count cycles from the first issue at A. Requests a and c are to index 0 and b and d to
+index 1 unless stated, and every request changes the word unless stated.
 
-**Q1. No buffer reservation** (``PIPELINE_FAULT=1``, one entry):
-
-===== ================================================= ==========================================
-Cycle Event                                             Result
-===== ================================================= ==========================================
-1-2   a (index 0) and b (index 1) enter I back to back  both reads issue, nothing reserved
-6     a in the result register
-7     a's result takes the only entry, b in the         b's result has no entry: lost
-      result register
-===== ================================================= ==========================================
-
-**Q2. Release without the dirty bit** (``PIPELINE_FAULT=2``, one entry):
+**Q1. A victim named by a request in flight** (``PIPELINE_FAULT=1``, one entry):
 
 ===== ================================================= ==========================================
 Cycle Event                                             Result
 ===== ================================================= ==========================================
-1     a in I
-3     a in S reads 0
-4     b in I
-6     a's result (1) in the result register, b in S      b reads the stale 0
-7     entry holds 1, dirty
-8     write of the entry in A, b in M forwards 1         b's result is 2, c in I
-9     b's result coalesces into the entry               entry dirty again, but it leaves because
-                                                        its write has issued: 2 is lost
-10    SRAM holds 1, no entry
-12    c in M reads 1                                    reference is 2: error
+0     a reads and takes the only entry
+1     b misses and takes the entry over while a is in S entry tagged with index 1
+3     b in R, a in M, both on the entry                 b read with an older request of its entry
+                                                        in flight, and a's result will land in an
+                                                        entry of another index
 ===== ================================================= ==========================================
 
-**Q3. Release before earlier reads pass M** (``PIPELINE_FAULT=3``, one entry):
+**Q2. A dirty victim** (``PIPELINE_FAULT=2``, one entry):
 
 ===== ================================================= ==========================================
 Cycle Event                                             Result
 ===== ================================================= ==========================================
-1     a in I
-6     a's result (1) in the result register, b in I
-7     entry holds 1, b in A
-8     write of the entry in A, b in S reads 0            write reaches the SRAM in cycle 9
-9     entry clean and leaves at the end of the cycle
-10    b in M: no entry, read data 0                      reference is 1: error
+0     a reads 0
+4     a's result (1) lands                              entry dirty
+5     b misses and takes the entry over instead of its  a's result is lost
+      write-back
+10    c misses and reads index 0
+13    c in M with read data 0                           reference is 1: error
 ===== ================================================= ==========================================
 
-**Q4. No forwarding of the result register** (``PIPELINE_FAULT=4``):
+**Q3. No forwarding from W** (``PIPELINE_FAULT=3``):
 
 ===== ================================================= ==========================================
 Cycle Event                                             Result
 ===== ================================================= ==========================================
-1-2   a and b enter I back to back                      both read 0
-5     a in M, result 1
-6     b in M, a's result still in the result register   b takes read data 0, reference 1: error
+0     a reads
+2     c to index 0 hits a's entry
+4     c in R, a's result in W and not yet in the entry  c takes the entry's word, which a's result
+                                                        has not reached: error
+===== ================================================= ==========================================
+
+**Q4. No forwarding of M's result** (``PIPELINE_FAULT=4``):
+
+===== ================================================= ==========================================
+Cycle Event                                             Result
+===== ================================================= ==========================================
+0-1   a reads, c to index 0 hits in the next cycle
+3     c in R, a in M                                    c takes the entry's word, which a's result
+                                                        has not reached: error
 ===== ================================================= ==========================================
 
 **Q5. No completion queue reservation** (``PIPELINE_FAULT=5``, queue of 5):
@@ -374,10 +425,10 @@ Cycle Event                                             Result
 ===== ================================================= ==========================================
 Cycle Event                                             Result
 ===== ================================================= ==========================================
-1-6   six requests that queue records, one a cycle,     every read issues
-      no credit returned
-6-10  five records fill the queue
-10    the sixth request in M                            queue overflow
+0-5   six requests to one index, one a cycle, each      every request issues
+      queueing a record, no credit returned
+4-8   five records fill the queue
+9     the sixth request in W                            queue overflow
 ===== ================================================= ==========================================
 
 **Q6. Two entries at one distinct request every two cycles** (``WB_ENTRIES=2``):
@@ -385,9 +436,22 @@ Cycle Event                                             Result
 ===== ================================================= ==========================================
 Cycle Event                                             Result
 ===== ================================================= ==========================================
-1, 3  requests to indices 0 and 1 enter I and issue      both entries reserved
-5     request to index 2 in I                           no entry: waits
-7     next request due                                  I still occupied: refused
+0, 2  a and b read                                      both entries taken
+4     c at the head                                     a's entry is in W and b's in R: c waits
+5     a's write-back passes A
+6     d offered, c still at the head                    refused (c would issue now)
+===== ================================================= ==========================================
+
+**Q7. Three entries with a run among distinct requests** (``WB_ENTRIES=3`` in ``schedule-mixed``):
+
+===== ================================================= ==========================================
+Cycle Event                                             Result
+===== ================================================= ==========================================
+0-1   a reads, and a again hits
+2, 4  b and c read                                      all three entries taken
+6     d at the head                                     a's entry is written back now, b's is in W
+                                                        and c's in R: d waits
+7     d offered again, d still at the head              refused (d would issue now)
 ===== ================================================= ==========================================
 
 Decisions
@@ -403,11 +467,14 @@ Decisions
 - A budget of posts and packets ends every run, so that a hang shows as a deadlock. Rumur's liveness check was too
   slow at this size.
 - A B response counts its whole packet as written, and an error response writes nothing.
-- Every request reads at A, and a read has priority over a write-back. Reservation counts indices, not requests,
-  because counting requests would stall a run to one message at one header a cycle.
-- The release rule waits for every read issued before the write, of any index, as the plan states. Only a read in
-  A at that time matters, because reads in S and R pass M before the write reaches the SRAM.
-- A request reserves a completion queue slot for every read in A to M, since any of them can queue a record.
+- The pipeline model takes the slice's rules as built. Reads go ahead of write-backs, a hit needs no SRAM access,
+  and the lowest victim and the lowest write candidate are chosen, as in the RTL.
+- A write-back waits until no request in S to W names its entry. With that condition removed the two smaller
+  pipeline runs still pass, so it is not needed for correctness. It keeps a word from being written twice.
+- The word of an entry that a read has just taken over is unknown to the model until the read's result lands. A
+  request that took it would fail, and this is how Q3 and Q4 fail.
+- The schedule runs take one value and no records, because they check only that no request waits. The pipeline
+  runs check the data.
 
 Rules for the specification
 ---------------------------
@@ -423,67 +490,63 @@ Rules for the specification
   FIFO at once.
 - A completion leaves only against a token of its slice. The token's error bit gives status 1.
 - Verdicts return to the placement partition in header order, for every mix of slices.
-- A request enters stage A only with a completion queue slot reserved for every read in A to M, and with at most
-  ``WB_ENTRIES`` distinct indices held by the buffer, the reads in A to M, the result register and itself.
-- Stage M takes its input from the result register when the index matches, else from the buffer entry of the
-  index, else from the read data.
-- A buffer entry becomes dirty with every result it takes. It leaves only when it is clean, its write has reached
-  the SRAM and every read issued before that write has passed M.
-- One header every two cycles for distinct messages needs 6 write-back entries under these rules. With 2 entries
-  the rate is one header every five cycles. A run to one message runs at one header a cycle with any count.
-- The completion queue must hold at least five records for one request a cycle (four reads in A to M and the new
-  one).
+- A request is issued only with a completion queue slot reserved, counting the records queued and the requests in
+  S to W. The queue must hold at least five records for one request a cycle.
+- A request with no hit and no victim waits at the head. A victim is an entry with no tag, or a clean entry that no
+  request in S to W names.
+- Stage R takes its operand from M's result when M holds a request of the same entry, else from W's result of that
+  entry, else from the entry. A request that read takes the read data.
+- A landing result sets its entry's dirty bit when the merge changed the word. A write-back clears it.
+- One header every two cycles for distinct messages needs three write-back entries under these rules, and a run
+  interleaved with them needs four. A run to one message needs one.
 
 Testbench cases
 ---------------
 
+Each case is part of a run of the top-level testbench.
+
 .. list-table::
    :header-rows: 1
-   :widths: 8 92
+   :widths: 8 22 70
 
    * - From
+     - Bench run
      - Directed case and expected outcome
    * - P1
-     - Post a 3-line message and send its packets. Hold ``hw_bvalid`` low for 200 cycles after the last W beat.
-       The completion must not appear before the last B response, and must appear after it.
+     - ``+test=errors``
+     - The completion leaves only after the last B response of its message, however late the response.
    * - P2
-     - In one slice with no message outstanding, post a message of length 0, then post a message and post it
-       again before any packet. Both rejection records (status 3, then 2) must leave without any completion
-       before them.
+     - ``+test=errors``
+     - Rejected posts (status 3, then 2) leave without a token, in slice order, while the message stays open.
    * - P3
-     - Keep one slice busy with a burst of headers to distinct messages, then send one header to an idle slice.
-       The host writes must follow packet order, and the drop counters must match the verdicts in order.
+     - ``+test=drops``
+     - Slice 0 takes a run of distinct messages and idle packets, then slice 2 gets one header. The host writes
+       and the drop counters follow the stream order.
    * - P4
-     - Post a message, then post it again with another handle and generation before any packet. Expect status 2
-       with the second post's fields. Then send the message's packets, and expect a completion with the first
-       handle and generation and data in the first buffer only.
+     - ``+test=errors``
+     - A second post with another handle and generation is rejected with its own fields, and the data goes to
+       the first post's buffer only.
    * - P5
-     - Send [0, 2), [0, 2) again and [1, 3) to a 3-line message, then [2, 3). Every line is written once, the
-       duplicate counter rises by 2 and the completion is ok.
+     - ``+test=drops``
+     - A repeated range and an overlapping one are dropped as duplicates, and every line is written once.
    * - P6
-     - ECO run: complete a message, post it again with the next generation, then send a packet with the old
-       generation. It is dropped as a duplicate and nothing is written. The frozen bench never sends this case.
+     - none
+     - ECO only. The frozen bench never sends a packet of an earlier generation after a new post.
    * - P7
-     - Send the header that completes a message and a new post of the same ID in the same cycle. The header goes
-       first, so the completion has status ok, no status 2 record appears and a later packet of the ID is
-       accepted into the new message.
-   * - Q1
-     - Send eight headers back to back to distinct messages of one slice, then one more packet to each. Every
-       verdict and completion must be as a reference model gives, with no stall beyond the stated rate.
-   * - Q2
-     - Three headers to one message with gaps of 3 and 4 slice cycles, so that the second result coalesces while
-       the first is being written. The third header must see both.
-   * - Q3
-     - Two headers to one message with a gap of 5 slice cycles, so that the second reads while the first result's
-       write is scheduled. The second must see the first.
-   * - Q4
-     - Two headers to one message back to back. The second must see the first.
+     - ``+test=slice``
+     - The header that completes a message and a new post of its ID reach the slice in the same cycle. The header
+       goes first and the post opens a new message.
+   * - Q1, Q2
+     - ``+test=slice``
+     - Eight distinct messages of one slice back to back, and extent sets read back through the memory after
+       their entries have been taken over. Every verdict and completion matches the reference model.
+   * - Q3, Q4
+     - ``+test=slice``
+     - Three headers to one message with gaps of 1 to 8 cycles between them. The last one sees both others.
    * - Q5
-     - Hold ``cpl_tready`` low and complete more messages in one slice than the record FIFO and the completion
-       queue hold, with headers still arriving. No record is lost, and all leave once ``cpl_tready`` rises.
-   * - Q6
-     - Headers to distinct messages of one slice offered every two cycles for 1,000 cycles. The measured rate is
-       the one the specification gives for the entry count.
-
-Q2, Q3 and Q4 can be one bench sequence that sweeps the gaps between three headers to one message from 1 to 8
-cycles.
+     - ``+test=slice``, ``+test=backpressure``
+     - Completions pile up behind a stopped completion stream while headers keep arriving. No record is lost.
+   * - Q6, Q7
+     - ``+test=slice``, ``+test=workload``
+     - Distinct messages of one slice offered one every two cycles (``distinct_one_slice_headers_per_kcycle``),
+       and distinct messages alternating between two slices (``distinct_headers_per_kcycle``).

@@ -48,17 +48,16 @@ Levels and instances
 The block has two partition types under one top. The four slices are copies of
 one master with no parameter override at the instance.
 
-===================  =============  ============================  ================  =======================================
-level                module         instances                     cells (estimate)  SRAM macros
-===================  =============  ============================  ================  =======================================
-top                  ``rxr_top``    1                             30,000 own        none
-placement partition  ``rxr_place``  ``u_place``                   55,000            4 x fakeram7_64x256, 2 x fakeram_256x64
-tracker slice        ``rxr_slice``  ``u_slice0`` to ``u_slice3``  45,000 each       1 x fakeram_256x64, 5 x fakeram_256x128
-===================  =============  ============================  ================  =======================================
+===================  =============  ============================  ===============  =======================================
+level                module         instances                     cells (planned)  SRAM macros
+===================  =============  ============================  ===============  =======================================
+top                  ``rxr_top``    1                             23,000 own       none
+placement partition  ``rxr_place``  ``u_place``                   36,000           4 x fakeram7_64x256, 2 x fakeram_256x64
+tracker slice        ``rxr_slice``  ``u_slice0`` to ``u_slice3``  20,000 each      1 x fakeram_256x64, 5 x fakeram_256x128
+===================  =============  ============================  ===============  =======================================
 
-The block totals about 265,000 cells and 30 macros. The cell counts are
-estimates and are replaced by the counts of the first synthesis (see Sizing
-parameter).
+The block totals about 140,000 cells and 30 macros. The planned sizes follow
+the first synthesis (see Sizing parameter).
 
 Clock
 =====
@@ -270,14 +269,13 @@ macros.
 =====  ===================================================================================================
 stage  work
 =====  ===================================================================================================
-I      request register (header or post) and the 12-entry request queue
-A      schedule one SRAM operation (read, write-back or init walk), register the address beside the macros
+I      request register (header or post) and the 12-entry request queue, whose head is a register
+A      issue the head, and schedule one SRAM operation (read, write-back or init walk) into the registers beside the macros
 S      SRAM access
-R      read data registered
-M      merge, verdict and completion decision, result register
+R      operand select, from the read data or by forwarding
+M      merge, verdict and completion decision
+W      result register, which lands in the write-back buffer and drives the verdict and the record
 =====  ===================================================================================================
-
-The verdict and the write-back come from M's result register.
 
 * **Merge.** In one cycle, M compares the new extent with all extents of the
   set, marks any overlap as a duplicate, coalesces the extent with the
@@ -287,20 +285,27 @@ The verdict and the write-back come from M's result register.
   dropped as idle. A header whose lines received plus its length equal the
   message length completes the message. The context returns to idle and a
   completion record is queued.
-* **Forwarding.** M takes its input from its result of the previous cycle
-  when the index is the same, else from a write-back buffer entry with that
-  index, else from the read data. A request therefore sees the effect of
-  all earlier requests, at any spacing. A run of headers to one message is
-  merged each cycle with no SRAM access between them.
-* **Write-back buffer.** Entries coalesce by index and are searched by the
-  forwarding logic. A read is issued in A only when an entry is reserved for
-  its result, counting the operations in A, S, R and M, so M never stalls. Each
-  entry has a dirty bit. An entry is released only when its latest contents
-  have been written and all reads issued before that write have passed M. The
-  entry count is derived under Throughput.
+* **Write-back buffer.** Five entries, each with a tag (the message index), a
+  dirty bit and a merged word. A request whose index matches a tag is a hit
+  and takes that entry without an SRAM access. Any other request reads the
+  SRAM and takes over the lowest victim, which is an entry without a tag or a
+  clean entry that no request in S, R, M or W names. A request with no hit and
+  no victim waits at the head, so a result always has its entry. An entry
+  keeps its tag after its write-back and serves hits until a read takes it
+  over.
+* **Forwarding.** R takes the operand from M's own result when M holds a
+  request of the same entry, else from W's result of that entry, else from the
+  entry, and a request that read takes the read data. A request therefore
+  sees the effect of all earlier requests, at any spacing. A run of headers to
+  one message is merged each cycle with no SRAM access between them.
+* **Write-back.** A result landing from W sets the entry's dirty bit when the
+  merge changed the word. When A issues no read, it writes back the lowest
+  dirty entry that no request in S, R, M or W names and clears its dirty bit.
+  Reads go ahead of write-backs, and a hit can issue in the same cycle as a
+  write-back.
 * **Completion queue.** Eight entries. A request enters A only with a queue
   slot reserved, because any request can produce a record (a completion or a
-  rejected post). The slot is released when the request leaves M without a
+  rejected post). The slot is released when the request leaves W without a
   record, or when its record is sent to the top against a record credit. The
   slice starts with four record credits, one for each entry of the top's record
   FIFO.
@@ -345,7 +350,8 @@ Top
   to the slice, and one 16-entry token FIFO per slice. It serves the four
   slices and the configuration responses round robin. A completion record
   leaves only with a token for its slice, and a token with its error bit set
-  turns the status into a data error. Records of rejected posts need no token.
+  turns the status into a data error. Records of rejected posts need no token
+  and leave as soon as they reach the head of their FIFO.
 * **Host-write port stage.** A 4-entry AW FIFO, an 8-entry W FIFO and a B skid
   buffer, near the east edge. It drives the ``hw_`` ports and returns credits
   to the placement partition.
@@ -426,10 +432,12 @@ has twice the slice capacity it needs.
 Write-back entries
 ------------------
 
-The entry count follows from the lifetime of a reservation. The table below
-follows distinct messages in one slice at one header every two cycles, with
-reads in even cycles and write-backs in odd ones. Header h0's read passes A in
-cycle 0.
+The entry count follows from the lifetime of an entry. The table follows
+distinct messages in one slice at one header every two cycles. Header hk is
+read in A at cycle 2k, its result lands at the end of 2k + 4, its write-back
+passes A at 2k + 5, the first cycle without a read, and its entry takes a new
+read at 2k + 6. The write reaches the SRAM at the end of 2k + 6, one cycle
+before the read that follows it.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +447,11 @@ cycle 0.
      - S
      - R
      - M
+     - W
      - entries held
    * - 0
      - read h0
+     -
      -
      -
      -
@@ -451,11 +461,13 @@ cycle 0.
      - read h0
      -
      -
+     -
      - h0
    * - 2
      - read h1
      -
      - h0
+     -
      -
      - h0 h1
    * - 3
@@ -463,69 +475,64 @@ cycle 0.
      - read h1
      -
      - h0
+     -
      - h0 h1
    * - 4
      - read h2
      -
      - h1
      -
+     - h0
      - h0 h1 h2
    * - 5
      - write h0
      - read h2
      -
      - h1
+     -
      - h0 h1 h2
    * - 6
      - read h3
      - write h0
      - h2
      -
-     - h0 h1 h2 h3
+     - h1
+     - h1 h2 h3
    * - 7
      - write h1
      - read h3
      -
      - h2
-     - h0 h1 h2 h3
+     -
+     - h1 h2 h3
    * - 8
      - read h4
      - write h1
      - h3
      -
-     - h1 h2 h3 h4
+     - h2
+     - h2 h3 h4
 
-The result of h0 is in its entry from cycle 4, and its write passes A in
-cycle 5, the first write slot. The entry is released at the end of cycle 7,
-once the write has been done and the reads issued before it (h1 and h2) have
-passed M. A read in A at cycle t therefore holds its entry to t + 7, and at one
-read every two cycles four entries are held at once. The scheduler counts the
-release from a register, which adds one cycle, so five entries are the minimum
-for this schedule.
+Three entries carry this stream. A run of headers to one message among the
+distinct ones keeps that message's entry busy until the run's last result has
+landed, so each run in progress holds one more entry.
 
-**Write-back buffer: 5 entries (as built).** The slice releases an entry
-sooner than the table above. An entry keeps its tag after its write-back and
-keeps serving forwarding hits until a read takes it over, reads go ahead of
-write-backs, and a write-back is issued only for a dirty entry with no request
-of its index in S, R, M or W. A header read in A at cycle t lands in its entry
-at the end of t + 4, its write-back can pass A at t + 5, and the entry can take
-a new read at t + 6. At one read every two cycles (header k read at 2k and
-written at 2k + 5) three entries carry the stream, and each message with a run
-in progress holds one more. Measured in the slice on its own:
+**Write-back buffer: 5 entries.** Measured in the slice on its own, in cycles:
 
 ===========================================  =====  =====  =====  =====
 traffic                                      2      3      4      5
 ===========================================  =====  =====  =====  =====
-1,000 distinct headers (cycles)              3,003  2,005  1,994  1,983
+1,000 distinct headers                       3,003  2,005  1,994  1,983
 300 headers, one run among distinct ones     902    454    306    306
 300 headers, two runs among distinct ones    n/a    605    455    306
 ===========================================  =====  =====  =====  =====
 
-Five entries carry two runs beside distinct traffic at full rate. The slice
-pipeline model (see the model checking note) checks the plan's more cautious
-release rule, which needs 6 entries for the same rate. A model of the release
-rule as built has not yet finished within the five-minute limit, so the built
-rule rests on the slice's assertions and the bench, and is listed as open.
+Distinct traffic runs at full rate from three entries, and runs interleaved
+with distinct traffic need four or five. Five entries carry two runs beside
+distinct traffic at full rate. The slice pipeline model (Skardu-RXR model
+checking note) checks these rules at five entries and gives the same
+thresholds (three for distinct headers, four with a run).
+
 In the whole block the bench measures fewer distinct headers in one slice
 (``distinct_one_slice_headers_per_kcycle``, 420), because the hub's request
 path and credits sit in the loop. This is listed as an open item.
@@ -554,48 +561,28 @@ N is the number of extents per message. N = 16 fills the five 256x128 macros
 (16 x 40 = 640 bits). The requirements accept 6 to 20, but N below 13 needs
 only four macros (12 x 40 = 480 bits) and N above 16 needs six, and the macro
 count is fixed. N therefore stays within 13 to 16, and the extent count field
-of the context (5 bits) holds 16. N is set at the first synthesis to bring the
-slice nearest 45,000 cells. Fewer extents tolerate less path reordering but
-keep the rate.
+of the context (5 bits) holds 16. Fewer extents tolerate less path reordering
+but keep the rate.
 
-At N = 16, the top of the range, the slice synthesized to about 20,000 cells,
-so no value in range comes near the estimate. N stays at 16, and the planned
-sizes are corrected to about 20,000 cells a slice, 36,000 for the placement
-partition and 23,000 of the top's own, about 140,000 in all in place of
-265,000.
+**N = 16.** N was to be set at the first synthesis to bring the slice nearest
+the estimate of 45,000 cells. At N = 16, the top of the range, the slice
+synthesized to about 20,000 cells, so we take N = 16. The planned sizes are
+corrected to about 20,000 cells a slice, 36,000 for the placement partition
+and 23,000 of the top's own, about 140,000 in all in place of 265,000. The
+macros, not the logic, set much of the area (Floorplan).
 
 Floorplan
 =========
 
-The outline is a 2:1 rectangle, fixed at RTL freeze. Utilization is the
-standard-cell area over the core less the macros and their halos.
+The outline is a 2:1 rectangle of 501.12 x 250.56 um, fixed at RTL freeze.
+Utilization is the standard-cell area over the core less the macros and their
+2 um halos. The first plan estimated 540 x 270 um from 0.14 um2 a cell and the
+estimated cell counts. The outline and the partition boxes below are derived
+from the first synthesis instead, in which the macros and not the logic set
+most of the area.
 
-Area estimate
--------------
-
-The first estimate takes 0.14 um2 a synthesized cell, the starting
-utilizations (slice 60%, placement partition 64%) and a 2 um macro halo.
-
-====================  ======  =========  ===========  =========  ===========
-level                 cells   cell area  macros+halo  outline    utilization
-====================  ======  =========  ===========  =========  ===========
-tracker slice         45,000  6,300 um2  9,180 um2    175 x 112  60%
-placement partition   55,000  7,700 um2  8,630 um2    90 x 232   63%
-top (corridor, east)  30,000  4,200 um2  none         see below  about 13%
-====================  ======  =========  ===========  =========  ===========
-
-With a 38 um corridor, 10 um channels between the columns, an 8 um channel
-between the slice rows and a 70 um east region, this gives an outline of
-540 x 270 um (width 90 + 175 + 175 + 70 um plus three channels, height 38 +
-112 + 112 um plus one channel). The top's cells fill about 13% of the corridor
-and east region, which are set by the bus and the keep-out rather than by
-cells.
-
-Derived from the first synthesis
---------------------------------
-
-The first synthesis gave far fewer cells than the estimate, because the macros
-and not the logic set most of the area.
+Sizes from the first synthesis
+------------------------------
 
 ==========  ==================  ========  =================  ==========
 level       first synthesis     estimate  placed cell area   target
@@ -611,83 +598,82 @@ the mirrored copies stay on track. The SRAMs stand on multiples of 2.16 um in
 y so that their M4 pins are on track.
 
 * **Slice.** The free area needed is 4,292 / 0.60 = 7,153 um2, and the macros
-  with 2 um halos block 9,170 um2. The macro row is 88 um tall with its halos,
-  which with rows above and below gives a height of 103.68 um. The width is
-  (9,170 + 7,153) / 103.68 on the grid, 157.248 um.
+  with their halos block 9,170 um2. The macro row is 88 um tall with its
+  halos, which with rows above and below gives a height of 103.68 um. The
+  width is (9,170 + 7,153) / 103.68 rounded down to the grid, 157.248 um,
+  which puts the slice at 60.2%.
 * **Die.** The corridor (34.56 um), two slice rows and an 8.64 um channel give
   a height of 250.56 um, so the 2:1 die is 501.12 x 250.56 um.
 * **Placement partition.** Its height is 250.56 - 34.56 = 216.0 um and its
-  width (8,510 um2 blocked + 7,372 / 0.64) / 216 on the grid, 93.312 um.
+  width (8,510 um2 blocked + 7,372 / 0.64) / 216 on the grid, 93.312 um, which
+  puts it at 63.3%.
 * **Width check.** 93.312 + 8.64 + 157.248 + 8.64 + 157.248 = 425.088 um,
   which leaves 6 um before the keep-out at x = 431.12.
 
-==========  ===================  =========
-instance    lower left (um)      placement
-==========  ===================  =========
-u_place     (0, 34.56)           R0
-u_slice0    (101.952, 146.88)    R0
-u_slice1    (267.84, 146.88)     MY
-u_slice2    (101.952, 34.56)     R0
-u_slice3    (267.84, 34.56)      MY
-==========  ===================  =========
-
-Every channel is 8.64 um. The keep-out is x 431.12 to 501.12, y 180.56 to
-250.56, and the east region x 425.088 to 501.12, y 34.56 to 180.56. The
-coordinates in the figure below are those of the first estimate.
+==========  ===================  ==================  =========
+instance    lower left (um)      size (um)           placement
+==========  ===================  ==================  =========
+u_place     (0, 34.56)           93.312 x 216.0      R0
+u_slice0    (101.952, 146.88)    157.248 x 103.68    R0
+u_slice1    (267.84, 146.88)     157.248 x 103.68    MY
+u_slice2    (101.952, 34.56)     157.248 x 103.68    R0
+u_slice3    (267.84, 34.56)      157.248 x 103.68    MY
+==========  ===================  ==================  =========
 
 Placement
 ---------
 
 ::
 
-   y=270 +--------+-----------------+-----------------+--+-----------+
-         |        | u_slice0 (R0)   | u_slice1 (MY)   |  | keep-out  |
-         |        | macros    logic | logic    macros |  | 70 x 70   |
-         |        |                *|*                |  +-----------+ y=200
-   y=158 |        +-----------------+-----------------+  |           |
-         | u_place                                       | top east  |
-   y=150 |        +-----------------+-----------------+  | region:   |
-   rx_ ->| staging| u_slice2 (R0)   | u_slice3 (MY)   |  | port      |-> hw_
-         | cluster| macros    logic | logic    macros |  | stage,    |-> cpl_
-         |        |                *|*                |  | arbiter   |
-   y=38  +--------+-----------------+-----------------+--+-----------+
-         | corridor: hub, post intake, decoder, reset, write stage   |
-   y=0   +-----------------------------------------------------------+
-         x=0   x=90 x=100     x=275 x=285       x=460 x=470       x=540
-                         msg_, clk, rst_n, scan_ (south edge)
+   y=250.56 +-------+-------------+-------------+-+---------+
+            |       | u_slice0    | u_slice1    | |keep-out |
+            |       | (R0)        | (MY)        | | 70 x 70 |
+            |       |            *|*            | +---------+ y=180.56
+   y=146.88 |       +-------------+-------------+ |         |
+            |u_place                              |top east |
+   y=138.24 |       +-------------+-------------+ |region:  |
+   rx_ ->   |staging| u_slice2    | u_slice3    | |port     |-> hw_
+            |cluster| (R0)        | (MY)        | |stage,   |-> cpl_
+            |       |            *|*            | |arbiter  |
+   y=34.56  +-------+-------------+-------------+-+---------+
+            | corridor: hub, post intake, decoder, reset    |
+   y=0      +-----------------------------------------------+
+            x=0  x=93.312  x=259.2  x=425.088  x=431.12  x=501.12
+                 x=101.952  x=267.84
+                     msg_, clk, rst_n, scan_ (south edge)
 
    * partition ports, facing the channel between the slice columns
 
 * **Corridor.** The receive stream (about 650 wires) enters the placement
   partition on the west edge, and the host-write bus (about 650 wires) leaves
-  it on its south edge. A 10 um channel can carry neither bus, and the top
-  can't route across a partition horizontally (M7 is vertical and M8 is for
-  the grid). The top therefore has a corridor along the south edge, 38 um tall
+  it on its south edge. A channel can carry neither bus, and the top can't
+  route across a partition horizontally (M7 is vertical and M8 is for the
+  grid). The top therefore has a corridor along the south edge, 34.56 um tall
   and set by the bus, which carries the host-write bus to the east edge. It
   holds the hub, the post intake beside the ``msg_`` pins, the configuration
   decoder, the reset synchronizer and a register stage of the host-write bus.
-* **Placement partition.** A block on the west edge (x 0 to 90, y 38 to 270).
-  The four staging macros form a 2 x 2 cluster around a vertical logic spine,
-  with the west pair mirrored, so that all pin edges face the spine and no
-  staging bus crosses a macro. The parser lies beside the receive pins, and
-  translation, the buffer table, rotator and write engine between the cluster
-  and the south edge.
+* **Placement partition.** A block on the west edge (x 0 to 93.312, y 34.56
+  to 250.56). The four staging macros form a 2 x 2 cluster around a vertical
+  logic spine, with the west pair mirrored, so that all pin edges face the
+  spine and no staging bus crosses a macro. The parser lies beside the receive
+  pins, and translation, the buffer table, rotator and write engine between
+  the cluster and the south edge.
 * **Slices.** The four copies form a 2 x 2 block, R0 in the west column
-  (x 100 to 275) and MY in the east column (x 285 to 460), with rows at y 38
-  to 150 and y 158 to 270. The master has its ports at the south end of its
-  east edge, so the ports of all four copies face the vertical channel between the
-  columns, which meets the corridor and the hub at its south end. In each
-  slice the six macros stand in a row at the outer end with their pin edges
-  facing the logic. The context macro is the one nearest the logic, with room
-  for spare cells beside it. The upper slices, held west of the east region by
-  the keep-out, set the round trip.
-* **East region.** Below the keep-out (x 470 to 540, y 38 to 200), it holds the
-  completion arbiter and the host-write port stage beside the ``hw_`` and
-  ``cpl_`` pins.
-* **Keep-out.** The 70 x 70 um square at the north-east corner (x 470 to 540,
-  y 200 to 270) holds the die's process and thermal monitor. No cell, macro,
-  pin or partition of any level enters it.
-* **Channels.** Channels between partitions are 10 um wide or less.
+  (x 101.952 to 259.2) and MY in the east column (x 267.84 to 425.088), with
+  rows at y 34.56 to 138.24 and y 146.88 to 250.56. The master has its ports
+  at the south end of its east edge, so the ports of all four copies face the
+  vertical channel between the columns, which meets the corridor and the hub
+  at its south end. In each slice the six macros stand in a row at the outer
+  end with their pin edges facing the logic. The context macro is the one
+  nearest the logic, with room for spare cells beside it. The upper slices,
+  held west of the east region by the keep-out, set the round trip.
+* **East region.** Below the keep-out (x 425.088 to 501.12, y 34.56 to
+  180.56), it holds the completion arbiter and the host-write port stage
+  beside the ``hw_`` and ``cpl_`` pins.
+* **Keep-out.** The 70 x 70 um square at the north-east corner (x 431.12 to
+  501.12, y 180.56 to 250.56) holds the die's process and thermal monitor. No
+  cell, macro, pin or partition of any level enters it.
+* **Channels.** Every channel between partitions is 8.64 um wide.
 
 Pin sides
 ---------
@@ -827,8 +813,8 @@ tests.
 #. **First-beat flag.** ``rx_tuser[0]`` flags the first beat of a packet and is
    valid on every beat. After reset the parser discards only the beats before
    the first beat with this flag set, so a complete first packet is kept.
-#. **Write-back buffer size.** The buffer is sized from the lifetime of a
-   reservation, at least five entries (Write-back entries). A throughput run of
+#. **Write-back buffer size.** The buffer is sized from the lifetime of an
+   entry and has five entries (Write-back entries). A throughput run of
    one-beat packets to distinct messages checks the rate.
 #. **Generation registers.** The generation field is in the slice's request
    port (``req_gen``), and its registers are kept from stage I through the

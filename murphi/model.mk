@@ -67,7 +67,7 @@ model-$(1):
 	if [ $$$$status -eq 124 ]; then \
 	    echo "model-$(1): did not finish in $(MODEL_TIMEOUT) s"; exit 1; \
 	elif [ $$$$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$(1).log; then \
-	    grep -A 3 "error trace for" $(MODEL_BUILD)/$(1).log | tail -n 1; \
+	    grep -A 2 "error trace for" $(MODEL_BUILD)/$(1).log | tail -n 1 | sed "s/^[[:space:]]*//"; \
 	    echo "model-$(1): FAILED, $$$$states, $$$$seconds s, trace in $(MODEL_BUILD)/$(1).log"; exit 1; \
 	fi; \
 	echo "model-$(1): passed, $$$$states, $$$$seconds s"
