@@ -543,13 +543,13 @@ Throughput runs
 The testbench measures three figures, each over at least 10,000 cycles with
 the host always ready and line-aligned buffers. Each must be 990 or more.
 
-=======================================  =======================================================================================
-figure                                   workload
-=======================================  =======================================================================================
-``rx_beats_per_kcycle``                  the MAC offers a beat every cycle, mixed lengths and messages
-``same_message_headers_per_kcycle``      one-beat packets in an unbroken run to one message
-``distinct_message_headers_per_kcycle``  one-beat packets alternating between two slices, to distinct messages posted beforehand
-=======================================  =======================================================================================
+===================================  =======================================================================================
+figure                               workload
+===================================  =======================================================================================
+``rx_beats_per_kcycle``              the MAC offers a beat every cycle, mixed lengths and messages
+``same_message_headers_per_kcycle``  one-beat packets in an unbroken run to one message
+``distinct_headers_per_kcycle``      one-beat packets alternating between two slices, to distinct messages posted beforehand
+===================================  =======================================================================================
 
 The third run loads each of the two slices at its full rate of one header
 every two cycles. It fails when the write-back buffer is too small.
