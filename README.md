@@ -23,33 +23,33 @@ the integration notes in [doc/integration.rst](doc/integration.rst), the review 
 ## Status
 
 The design is **not signed off**. No level has had a whole sign-off run that passes, and the RTL
-is not frozen yet. The figures below come from commit `8e9a455` unless a row names another run.
+is not frozen yet. The figures below come from commit `8e9a455` (runs r21 and r22) unless a row names another run.
 
 Closed:
 
 - Specification, interface, integration notes, review table and the two protocol models.
 - RTL of every unit at full size, with all 30 SRAMs behind wrappers. The testbench passes all 12
   runs, and the sign-off command's lock, design, bench and coverage checks pass at every level.
-  Mutants pass at the top and the slice.
+  Mutants pass at the top and the slice, and the protocol and pipeline models pass at the slice's
+  built write-back rules (5 entries).
 - Every level is placed on its derived floorplan and meets setup at placement (r22 for the top).
-- Both partitions go through clock tree, routing and GDS with no router violation, and their last
-  netlists are proved equal to the RTL.
+- Both partitions go through clock tree, routing and GDS with no router violation, pass sign-off's
+  timing and layout checks, and their routed netlists are proved equal to the RTL.
 
 Open (each stands in [signoff/pending](signoff/pending) where a check covers it):
 
 - The top's clock tree misses setup by 108 ps and hold by 34 ps on the partitions' views, and its
   detailed routing leaves 52 shorts, so extraction stops (step `flow-rxr_top`).
-- Whole sign-off runs: only the slice has had timing, layout and decks run (r05); the placement
-  partition and the top have not.
-- Mutants of the placement partition: one run reached 20 of 30 and another stopped because the
-  slice run of the bench stalled on the RTL as the mutant tool reads it (the stream stays
-  unaccepted from cycle 22,488). The bench passes on the RTL in Verilator at every seed tried.
+- Whole sign-off runs: both partitions pass timing, layout, DRC and LVS (the slice's decks on its
+  previous GDS), but no level has had one whole run, and the top has had none.
+- The slice's fast-corner hold is 1.1 ps, under the 4 to 6 ps that flat timing at the top may lose.
+- Mutants of the placement partition: 25 of 30 caught against a bar of 26 (17 of 20 in control
+  logic). The survivors and what was tried on each are listed in [signoff/pending](signoff/pending).
 - Distinct messages in one slice run at 420 headers per 1000 cycles through the whole block,
-  under the plan's one every two cycles (the slice alone reaches 504).
-- The pipeline model checks the plan's release rule (6 entries); the built rule (5 entries) has
-  no finished model yet.
-- Flat timing across the levels, the scan shift simulation, static IR drop of the placement
-  partition and the top after routing, and the stale-packet change are not done.
+  under the plan's one every two cycles (the slice alone reaches 504). One-beat packets to distinct
+  messages alternating between two slices reach 967 per 1000 cycles against the plan's 990.
+- Flat timing across the levels, the scan shift simulation, the top's static IR drop after routing
+  and the stale-packet change are not done.
 
 ## Targets and measured results
 
@@ -57,8 +57,8 @@ Open (each stands in [signoff/pending](signoff/pending) where a check covers it)
 |---|---|---|---|
 | clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +40.3 ps, place +30.8 ps (routed, flow's extraction); top +3.5 ps placed, -108 ps after its tree | r31, r22 |
 | hold at FF, 8 ps | WNS >= 0 | slice +3.3 ps, place +8.0 ps (routed); top -33.5 ps after its tree | r31, r22 |
-| slice sign-off timing and layout | pass | slack (36 items), corners, parasitics, electrical, placement, grid and routing pass | r31 |
-| slice DRC and LVS | pass | pass | r05 |
+| sign-off timing and layout, partitions | pass | slice: all pass (slow setup +53.4 ps, fast hold +1.1 ps); place: all pass (slow setup +39.5 ps, fast hold +7.2 ps, IR 0.35%) | r21 |
+| DRC and LVS, partitions | pass | place passes (r21); slice passed on its r05 GDS, not yet rerun | r21, r05 |
 | receive throughput | >= 990 beats/kcycle | 1000 | bench `+test=workload` |
 | same-message headers | >= 990 /kcycle | 1000 | bench `+test=workload` |
 | header to verdict | <= 11 cycles | 10 cycles | hub assertion, bench |
@@ -68,9 +68,9 @@ Open (each stands in [signoff/pending](signoff/pending) where a check covers it)
 | channels between partitions | <= 10 um | 8.64 um | floorplan check |
 | keep-out 70 x 70 um | nothing inside | nothing inside | floorplan check |
 | layers | partitions M6, top M7, grid M8-M9 | as set; the top's routing is unfinished | floorplan check |
-| static IR drop | 1% each partition, 2% top | slice 0.37% (sign-off); place 1.13%, top 1.24% (placed estimates) | r05, r01 |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | `checks-rxr_top` |
-| mutants | 85% of 30, 70% of 20 control | top 26/30, 19/20; slice 26/30, 19/20; place open | `checks-LEVEL` |
+| static IR drop | 1% each partition, 2% top | slice 0.37%, place 0.35% (sign-off); top 1.24% (placed estimate) | r05, r21, r01 |
+| coverage | 90% lines and branches | 100% lines and branches at every level | `checks-LEVEL` |
+| mutants | 85% of 30, 70% of 20 control | top 28/30, 19/20; slice 29/30, 19/20; place 25/30, 17/20 (open) | `checks-LEVEL` |
 | equivalence, last netlist | proved | slice and place routed, top placed: equal | `equiv-LEVEL` |
 
 ## Size
