@@ -190,14 +190,15 @@ Second review
      - The buffer is sized from the lifetime of an entry and has five
        entries.
      - Bench runs ``+test=workload``, which prints
-       ``distinct_headers_per_kcycle`` and needs 990 or more, and
-       ``+test=slice`` (``distinct_one_slice_headers_per_kcycle``), and the
-       schedule runs of the slice pipeline model.
+       ``distinct_headers_per_kcycle`` (967 against the plan's 990, open), and
+       ``+test=slice`` (``distinct_one_slice_headers_per_kcycle``, 420, open),
+       and the schedule runs of the slice pipeline model, which pass.
    * - Nothing in the slice reads a header's generation, so synthesis removes
        its registers from stage I to M. The ECO would then need about 136 new
        flops in a signed-off layout, or new pins. Held for the plan.
      - serious
      - The generation is in the slice's request port (``req_gen``) and its
        registers are kept from stage I through the queue to M in synthesis.
-     - Flow check ``make check-kept-registers`` on the slice netlist, which
-       confirms that the 136 generation registers are present.
+     - Flow check ``make check-kept-registers`` on the synthesized and last
+       slice netlists, which confirms the 24 generation registers of stages
+       S, R and M (the queue slots hold the field inside whole entries).
