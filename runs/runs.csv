@@ -29,3 +29,4 @@ r20,rxr_place,97e5f99,groute,-28.4,-37.1,8.1,0,,8544.0,receive ports at 475 ps; 
 r21,rxr_place,8e9a455,groute,-3.8,-3.8,3.3,0,,8359.7,verdict input register ungated; delay cells for hold; 15% of the die above detailed routing capacity; utilization 72.9%
 r21,rxr_place,8e9a455,route,29.0,0.0,7.9,0,0,8359.7,0 router violations after 5 iterations in 87 s; 4874 hold cells
 r21,rxr_slice,8e9a455,route,40.3,0.0,3.3,0,0,4467.6,chains ordered by clock leaf; 2 port buffers; 2716 hold buffers; utilization 64.2%
+r32,rxr_top,0ec4d12,route,,,,,42,,clean clone from an empty build; routed partition views; extraction refused on 42 faults of the layout

@@ -39,7 +39,7 @@ Closed:
 Open (each stands in [signoff/pending](signoff/pending) where a check covers it):
 
 - The top's clock tree misses setup by 108 ps and hold by 34 ps on the partitions' views, and its
-  detailed routing leaves 52 shorts, so extraction stops (step `flow-rxr_top`).
+  detailed routing leaves 42 shorts, so extraction stops (step `flow-rxr_top`, r32).
 - Whole sign-off runs: both partitions pass timing, layout, DRC and LVS (the slice's decks on its
   previous GDS), but no level has had one whole run, and the top has had none.
 - The slice's fast-corner hold is 1.1 ps, under the 4 to 6 ps that flat timing at the top may lose.
