@@ -104,6 +104,9 @@ foreach {pattern source} $pin_copies {
       -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
       -pin_size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
+
+    # A repair buffer on such a net would need a second wire on the same pin shape, which shorts.
+    [$bterm getNet] setDoNotTouch 1
   }
 }
 

@@ -40,3 +40,14 @@ foreach block $hard_blocks {
 exec [env_or PYTHON_EXE python3] $root_dir/scripts/merge_gds.py $platform_dir/KLayout/asap7.lyt \
   $build_dir/route/final.def $build_dir/route/final.gds --lef {*}$lef_files --gds {*}$gds_files \
   --empty fakeram* >@ stdout 2>@ stderr
+
+# ROUTER VIOLATIONS
+# The stage leaves its database, views and GDS for inspection, and then fails while the router's report lists a
+# violation.
+set report [open $build_dir/route/drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "router violations: $violations"
+if {$violations > 0} {
+  error "detailed routing left $violations violations, listed in $build_dir/route/drc.rpt"
+}

@@ -18,8 +18,9 @@ set pin_regions {
   {bottom 150 200 scan_*}
   {bottom 380 420 clk rst_n}
 }
-set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
+# The M6 and M7 straps run out to the die's edges, and pins beside them break the end-of-line rule there.
+set pin_layers_horizontal {M4}
+set pin_layers_vertical {M5}
 
 # UNIT REGIONS
 # They seed the first placement. The hub and the posts stand at the south end of the channel between the slice
