@@ -471,6 +471,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 set grid_layers {}
+# Routed wires are walked with the decoder, because dbWire gives Tcl no list of its shapes.
+set decoder [odb::dbWireDecoder]
+set segment_codes [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
   set special [expr {[$net getSigType] in {POWER GROUND}}]
   foreach swire [$net getSWires] {
@@ -489,9 +492,10 @@ foreach net [$block getNets] {
     }
   }
   if {!$special && [$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {[$shape isVia] == 0 && [[$shape getTechLayer] getRoutingLevel] > $top_number} {
-        lappend faults "[$net getName] on [[$shape getTechLayer] getName]"
+    $decoder begin [$net getWire]
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code in $segment_codes && [[$decoder getLayer] getRoutingLevel] > $top_number} {
+        lappend faults "[$net getName] on [[$decoder getLayer] getName]"
         break
       }
     }
