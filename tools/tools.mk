@@ -5,6 +5,7 @@ PNR     ?= laypnr -exit -no_init -threads $(THREADS)
 HOOKS   ?= tools/hooks
 SIM     ?= poppy
 XCHECK  ?= sh tools/xcheck.sh
+SCAN_SHIFT ?= sh tools/scan_shift.sh
 EQCHECK ?= eqcheck
 
 SYNTH_SCRIPT  := tools/synth.tcl
