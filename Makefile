@@ -130,8 +130,27 @@ check-kept-registers: build/rxr_slice/equiv/netlist.v
 	python3 scripts/check_kept_registers.py build/rxr_slice/equiv/netlist.v
 	sh tests/check_kept_registers.sh
 
+# A whole run of one level. SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed.
 signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$*.full
+
+# RELEASE SIGN-OFF
+# Every level is built to GDS, then the command runs on each level, one whole run at a time because each takes
+# most of the memory, and then the project's own scripts. Every step runs, and the target fails if one fails.
+SIGNOFF_STEPS = $(addprefix flow-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) scan-shift flat-timing targets xcheck
+
+signoff:
+	@rm -rf build/release && mkdir -p build/release
+	@for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > build/release/$$step.log 2>&1; then result=passed; \
+	    else result=failed; tail -n 25 build/release/$$step.log; fi; \
+	    echo "$$result" > build/release/$$step.result; \
+	    echo "$$result: $$step ($$(( $$(date +%s) - start )) s)"; \
+	done
+	@passed=$$(grep -lx passed build/release/*.result | wc -l); failed=$$(grep -lx failed build/release/*.result | wc -l); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+.PHONY: signoff
 
 # BENCH AND MODEL
 # Sign-off builds the top's bench in Verilator and runs every run of designs/rxr_top.json.
@@ -142,6 +161,27 @@ bench:
 xcheck:
 	$(XCHECK)
 .PHONY: xcheck
+
+# SCAN SHIFT
+# A pattern goes through every chain of the level's routed netlist, with the partitions' netlists at the top. The
+# netlists are taken as equiv-LEVEL left them, so that no layout stage runs, and a missing one fails the check.
+# SCAN_NETLIST puts another netlist of the level to it, and SCAN_DIR moves its outputs.
+SCAN_DIR  ?= build/scan
+SCAN_SEED ?= 1
+scan_netlists = $(or $(SCAN_NETLIST),build/$(1)/equiv/netlist.v) \
+	$(if $(filter rxr_top,$(1)),$(PARTITIONS:%=build/%/equiv/netlist.v))
+
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
+	@status=0; \
+	python3 scripts/scan_chains.py $* $(SCAN_DIR)/$* $(call scan_netlists,$*) || status=1; \
+	$(SCAN_SHIFT) $(SCAN_DIR)/$* $(SCAN_SEED) || status=1; \
+	exit $$status
+
+scan-shift:
+	@status=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory scan-shift-$$level || status=1; done; \
+	exit $$status
+.PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS))
 
 -include murphi/model.mk
 model: $(MODEL_TARGETS)
