@@ -152,6 +152,34 @@ signoff:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 .PHONY: signoff
 
+# TARGETS
+# Each level's routed layout against the floorplan, Vt and clock targets, and the IR drop of each rail added up
+# over the levels. The floorplan check's misses are judged from its log, so its own status is dropped here.
+# DEF_LEVEL puts another layout to that check.
+TARGETS_DIR ?= build/targets
+
+$(TARGETS_DIR)/%.skew.rpt: build/%/route/final.def build/%/route/final.spef scripts/clock_skew.tcl
+	@mkdir -p $(@D)
+	@LEVEL=$* STAGE=route THREADS=4 SKEW_REPORT=$@ openroad -no_splash -no_init -exit scripts/clock_skew.tcl \
+		> $(TARGETS_DIR)/$*.skew.log 2>&1 || { tail -n 20 $(TARGETS_DIR)/$*.skew.log; exit 1; }
+
+define targets_rules
+targets-$(1): $(TARGETS_DIR)/$(1).skew.rpt $(if $(filter rxr_top,$(1)),$(PARTITIONS:%=$(TARGETS_DIR)/%.skew.rpt))
+	@CHECK_LEVEL=$(1) DEF_$(1)=$$(or $$(DEF_$(1)),build/$(1)/route/final.def) \
+		openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(TARGETS_DIR)/$(1).floorplan.log 2>&1 || true
+	@LEVEL=$(1) TARGETS_DIR=$(TARGETS_DIR) openroad -no_splash -no_init -exit scripts/targets.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call targets_rules,$(level))))
+
+targets-ir:
+	@TARGETS_DIR=$(TARGETS_DIR) openroad -no_splash -no_init -exit scripts/ir_split.tcl
+
+targets:
+	@status=0; for target in $(addprefix targets-,$(LEVELS)) targets-ir; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+.PHONY: targets targets-ir $(addprefix targets-,$(LEVELS))
+
 # BENCH AND MODEL
 # Sign-off builds the top's bench in Verilator and runs every run of designs/rxr_top.json.
 bench:

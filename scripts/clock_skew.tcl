@@ -44,6 +44,16 @@ proc statistics {values} {
   list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
+# PARTITION PINS
+# At the top the tree ends at each partition's clock pin, which counts as none of the top's registers.
+set partition_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $hard_blocks} {
+    dict set partition_pins [$inst getName]/clk $master
+  }
+}
+
 # REGISTERS
 # Port registers are those that an input other than the clock and scan_en reaches, and those that reach an output.
 set registers {}
@@ -51,9 +61,12 @@ set port_registers {}
 set srams {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[string match fakeram* [get_property [get_lib_cells -of_objects $cell] name]]} {
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  if {$master in $hard_blocks} {
+    continue
+  } elseif {[string match fakeram* $master]} {
     lappend srams $pin
-  } elseif {![string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+  } elseif {![string match ICG* $master]} {
     dict set registers [get_full_name $cell] $pin
   }
 }
@@ -77,7 +90,9 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
 }
 
 # REPORT
-set report [open $build_dir/$stage/clock_skew.rpt w]
+set report_file [env_or SKEW_REPORT $build_dir/$stage/clock_skew.rpt]
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
 foreach channel [list stdout $report] {
   puts $channel [format "%d registers, %d on port paths, %d SRAMs" [dict size $registers] \
     [dict size $port_registers] [llength $srams]]
@@ -100,6 +115,12 @@ foreach corner {slow fast} {
     if {[llength $sram_arrivals] > 0} {
       lassign [statistics $sram_arrivals] sram_mean sram_low sram_high
       puts $channel [format "%s: SRAM clock pins %.1f to %.1f ps" $corner $sram_low $sram_high]
+    }
+  }
+  dict for {pin master} $partition_pins {
+    set value [arrival [get_pins $pin] $corner]
+    foreach channel [list stdout $report] {
+      puts $channel [format "%s: partition clock pin %s (%s) at %.1f ps" $corner $pin $master $value]
     }
   }
 }
