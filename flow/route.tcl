@@ -41,13 +41,44 @@ exec [env_or PYTHON_EXE python3] $root_dir/scripts/merge_gds.py $platform_dir/KL
   $build_dir/route/final.def $build_dir/route/final.gds --lef {*}$lef_files --gds {*}$gds_files \
   --empty fakeram* >@ stdout 2>@ stderr
 
+# UNROUTED NETS
+# Every signal net with a driver and a load must carry wires, except one that joins two pins by abutment.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net isDoNotTouch]} {
+    continue
+  }
+  lappend unrouted [$net getName]
+}
+puts "unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
+
+# SLACK
+# Unconstrained endpoints and constraints that match nothing are left to the early sign-off run on the placed
+# layout.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+
 # ROUTER VIOLATIONS
-# The stage leaves its database, views and GDS for inspection, and then fails while the router's report lists a
-# violation.
 set report [open $build_dir/route/drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
 puts "router violations: $violations"
+
+# FAULTS
+# The stage leaves its database and GDS for inspection, and then fails.
+set faults {}
 if {$violations > 0} {
-  error "detailed routing left $violations violations, listed in $build_dir/route/drc.rpt"
+  lappend faults "$violations router violations, listed in $build_dir/route/drc.rpt"
+}
+if {[llength $unrouted] > 0} {
+  lappend faults "[llength $unrouted] unrouted nets"
+}
+if {$setup_slack < 0 || $hold_slack < 0} {
+  lappend faults [format "negative slack (setup %.1f ps, hold %.1f ps)" $setup_slack $hold_slack]
+}
+if {[llength $faults] > 0} {
+  error "route: [join $faults {; }]"
 }
