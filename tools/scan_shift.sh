@@ -23,7 +23,7 @@ if [ $code -eq 124 ]; then
 fi
 if [ $code -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$log" || grep -q -e '^ERROR' -e 'SCAN SHIFT FAIL' "$log"; then
   echo "scan shift: failed (exit $code, $seconds s), see $log"
-  grep -m 5 -i -e 'error' -e 'fail' "$log" | grep -v '^ERROR chain'
+  grep -i -e 'error' -e 'fail' "$log" | grep -v -e '^ERROR' -e '^chain ' | head -n 5
   exit 1
 fi
 grep '^SCAN SHIFT PASS' "$log"
