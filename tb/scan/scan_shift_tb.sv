@@ -151,9 +151,6 @@ module scan_shift_tb;
       end
     end
 
-    $display("chain %0d: length %0d, %s, %0d samples checked, %0d mismatches (trace: %0d flops, %0d inversions)",
-             k, length, polarity ? "inverting" : "non-inverting", checked, mismatches, traced_length[k],
-             traced_inversions[k]);
     if (mismatches > 0) errors++;
     if (traced_length[k] < 0) begin
       $display("ERROR chain %0d: the trace found no chain to compare with", k);
@@ -171,6 +168,9 @@ module scan_shift_tb;
       $display("ERROR chain %0d: inverts from scan_in to scan_out", k);
       errors++;
     end
+    $display("chain %0d %s: length %0d, %s, %0d samples checked, %0d mismatches (trace: %0d flops, %0d inversions)",
+             k, errors ? "failed" : "passed", length, polarity ? "inverting" : "non-inverting", checked, mismatches,
+             traced_length[k], traced_inversions[k]);
     return errors;
   endfunction
 
