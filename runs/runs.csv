@@ -30,3 +30,5 @@ r21,rxr_place,8e9a455,groute,-3.8,-3.8,3.3,0,,8359.7,verdict input register unga
 r21,rxr_place,8e9a455,route,29.0,0.0,7.9,0,0,8359.7,0 router violations after 5 iterations in 87 s; 4874 hold cells
 r21,rxr_slice,8e9a455,route,40.3,0.0,3.3,0,0,4467.6,chains ordered by clock leaf; 2 port buffers; 2716 hold buffers; utilization 64.2%
 r32,rxr_top,0ec4d12,route,,,,,42,,clean clone from an empty build; routed partition views; extraction refused on 42 faults of the layout
+r40,rxr_top,a41ad30,route,55.5,0.0,9.0,0,0,6385.9,abutting nets kept from repair; pins on M4 and M5; utilization 17.9%
+r40,rxr_place,a41ad30,route,13.6,0.0,1.8,0,0,8370.6,rx_enable pin moved to the east edge; utilization 73.0%

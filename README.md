@@ -9,11 +9,11 @@ stream once a message is whole and all its host writes are answered. The block i
 for 1.05 GHz, as a top (`rxr_top`) with one placement partition (`rxr_place`) and four copies of
 one tracker slice (`rxr_slice`), with 30 SRAM macros.
 
-![Top level after placement](doc/images/layout.png)
+![Top level after detailed routing](doc/images/layout.png)
 
-The top after placement in run r22 (commit `64614c7`): the placement partition on the west edge,
-the four slices in a 2 x 2 block, the corridor along the south edge, the east region and the
-keep-out at the north-east corner (shaded).
+The top after detailed routing in run r40 (commit `a41ad30`), drawn by `flow/image.tcl` from the routed DEF: the
+placement partition on the west edge, the four slices in a 2 x 2 block, the corridor along the south edge, the
+east region and the keep-out at the north-east corner (shaded). The M7 to M9 grid covers most of the picture.
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the integration notes in [doc/integration.rst](doc/integration.rst), the review table in
