@@ -36,3 +36,8 @@ EQUIV_THREADS ?= 3
 EQUIV_WALL    ?= 600
 equiv_command = SYNTH_REF="$(firstword $(SYNTH)) ref" EQCHECK="$(EQCHECK)" \
 	python3 tools/equiv.py $(1) $(2) $(3) $(EQUIV_THREADS) $(EQUIV_WALL) $(4)
+
+# FLAT TIMING
+# $(1) mode, $(2) corner. The log goes beside the run's report in build/flat.
+flat_timing_command = LEVEL=rxr_top SIGNOFF_MODE=$(1) CORNER=$(2) THREADS=$(THREADS) $(PNR) scripts/flat_timing.tcl \
+	> build/flat/$(1)_$(2).log 2>&1
