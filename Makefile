@@ -107,6 +107,27 @@ equiv-$(1): build/$(1)/synth/synth.v build/$(1)/equiv/netlist.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level),$(call netlist_stage,$(level)))))
 
+# FLAT TIMING
+# The top and its partitions are timed as one netlist, with each level's SPEF read at every copy, in a session per
+# mode and corner. Setup counts at the slow corner and hold at the fast one. The netlists and SPEF files are taken
+# as the flow left them, because rebuilding them here would run the layout again.
+FLAT_RUNS    := func_slow func_fast shift_slow shift_fast
+FLAT_THREADS ?= 4
+
+flat-timing: THREADS = $(FLAT_THREADS)
+flat-timing:
+	@mkdir -p build/flat && rm -f build/flat/summary.rpt
+	@failed=0; for run in $(FLAT_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; start=$$(date +%s); rm -f build/flat/$$run.rpt; \
+	    if $(call flat_timing_command,$${mode},$${corner}); then status=0; else status=$$?; failed=1; fi; \
+	    line=$$(head -n 1 build/flat/$$run.rpt 2> /dev/null); \
+	    test -n "$$line" || line="$$mode $$corner: no report"; \
+	    test $$status -eq 0 || line="$$line, exit $$status"; \
+	    echo "$$line ($$(( $$(date +%s) - start )) s)" | tee -a build/flat/summary.rpt; \
+	    test $$status -eq 0 || tail -n 5 build/flat/$$run.log; \
+	done; exit $$failed
+.PHONY: flat-timing
+
 # SIGN-OFF
 lock:
 	$(SIGNOFF) lock
