@@ -61,7 +61,7 @@ foreach level $levels {
     set found [glob -nocomplain -type d build/signoff/$level/ir build/signoff/$level.*/ir]
     set found [lsort -decreasing -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $found]
     set finished [lmap candidate $found {expr {[complete $candidate] ? $candidate : [continue]}}]
-    set dir [lindex [concat $finished $found [list build/signoff/$level/ir]] 0]
+    set dir [lindex [concat $finished $found [list build/signoff/$level.full/ir]] 0]
   }
   set missing {}
   foreach rail $rails {
