@@ -78,7 +78,7 @@ foreach level $levels {
     dict set ir_dirs $level $dir
   }
 }
-if {[dict size $ir_dirs] < [llength $levels]} {
+if {[dict size $ir_dirs] == 0} {
   finish
 }
 
@@ -136,19 +136,23 @@ proc drops {dir rail volts} {
   return $worst
 }
 
-set volts [supply_of [dict get $ir_dirs $top]]
-foreach level $levels {
-  set level_volts [supply_of [dict get $ir_dirs $level]]
+set reference [expr {[dict exists $ir_dirs $top] ? $top : [lindex [dict keys $ir_dirs] 0]}]
+set volts [supply_of [dict get $ir_dirs $reference]]
+dict for {level dir} $ir_dirs {
+  set level_volts [supply_of $dir]
   if {abs($level_volts - $volts) > 1e-6} {
-    row FAIL supply/$level "$level_volts V against $volts V at the top"
+    row FAIL supply/$level "$level_volts V against $volts V in $reference"
   }
 }
 
 # SPLIT
+# The shares of the levels that have run are judged even where another level's run is missing.
 foreach rail $rails {
-  set top_drops [drops [dict get $ir_dirs $top] $rail $volts]
   set inner {}
   foreach level [lrange $levels 0 end-1] {
+    if {![dict exists $ir_dirs $level]} {
+      continue
+    }
     set inner_drops [drops [dict get $ir_dirs $level] $rail $volts]
     dict set inner $level [tcl::mathfunc::max {*}[dict values $inner_drops]]
     set share [dict get $shares $level]
@@ -156,6 +160,10 @@ foreach rail $rails {
     row [expr {$drop <= $share ? "PASS" : "FAIL"}] $level/$rail \
       [format "worst %.2f %% (%.1f mV), at most %.1f %%" $drop [expr {10 * $drop * $volts}] $share]
   }
+  if {![dict exists $ir_dirs $top]} {
+    continue
+  }
+  set top_drops [drops [dict get $ir_dirs $top] $rail $volts]
   foreach entry $partitions {
     lassign $entry instance master
     if {![dict exists $top_drops $instance]} {
@@ -166,6 +174,9 @@ foreach rail $rails {
     set share [dict get $shares $top]
     row [expr {$outer <= $share ? "PASS" : "FAIL"}] $top/$instance/$rail \
       [format "%.2f %% (%.1f mV) at the pins, at most %.1f %%" $outer [expr {10 * $outer * $volts}] $share]
+    if {![dict exists $inner $master]} {
+      continue
+    }
     set sum [expr {$outer + [dict get $inner $master]}]
     row [expr {$sum <= $total_limit ? "PASS" : "FAIL"}] total/$instance/$rail \
       [format "%.2f %% (%.1f mV) in the top and %s together, at most %.1f %%" $sum [expr {10 * $sum * $volts}] \
