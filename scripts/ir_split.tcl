@@ -163,6 +163,8 @@ foreach rail $rails {
   if {![dict exists $ir_dirs $top]} {
     continue
   }
+  # The top's drop at a partition is the worst of the solver's nodes for that instance, where its pins meet
+  # the top's grid.
   set top_drops [drops [dict get $ir_dirs $top] $rail $volts]
   foreach entry $partitions {
     lassign $entry instance master
