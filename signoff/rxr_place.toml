@@ -49,3 +49,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["b_resp[0]"]
+reason = "a write succeeds on OKAY and EXOKAY alike, so only bit 1 of the response (SLVERR, DECERR) is read"
