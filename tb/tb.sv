@@ -1156,6 +1156,26 @@ module tb;
       void'(send_message(ids[i], 2, i + 2, 1, items[i]));
     wait_quiet(5000);
     check_counters();
+
+    // reset while idle after full packets that cross 4 KB pages
+    // Exactly 33 packets are sent, with no configuration packet after them. The count leaves
+    // the write job queues one place past a multiple of 16, the farthest a reset has to take
+    // them back, while the translation stages still hold a crossing packet.
+    start_reset(16, 0);
+    wait_ready();
+    configure(60, region(60) + 5, (1 << 18) - 1, 1'b1);
+    item = post(id_in_slice(70, 1), 60, 33 * 64, 7);
+    void'(send_message(id_in_slice(70, 1), 33 * 64, 7, 64, item));
+    wait_quiet(10000);
+    start_reset(16, 0);
+    wait_ready();
+
+    // a short message after it
+    configure(61, region(61) + 5, (1 << 18) - 1, 1'b1);
+    item = post(id_in_slice(71, 1), 61, 70, 8);
+    void'(send_message(id_in_slice(71, 1), 70, 8, 64, item));
+    wait_quiet(5000);
+    check_counters();
   endtask
 
   task automatic test_slice();
