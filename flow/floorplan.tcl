@@ -87,36 +87,8 @@ if {$level eq "rxr_top"} {
   }
 }
 
-# PINS COPIED FROM A PARTITION
-# The receive pins of the top lie on the die edge exactly where the placement
-# partition has its own, so that the two join by abutment.
-foreach {pattern source} $pin_copies {
-  set inst [$block findInst $source]
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![string match $pattern $name]} {
-      continue
-    }
-    set iterm [$inst findITerm $name]
-    set box [$iterm getBBox]
-    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    place_pin -pin_name $name -layer [[$shape getTechLayer] getName] \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-      -pin_size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
-
-    # A repair buffer on such a net would need a second wire on the same pin shape, which shorts.
-    [$bterm getNet] setDoNotTouch 1
-  }
-}
-
 # PINS
 set assigned {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
-    lappend assigned [$bterm getName]
-  }
-}
 foreach region $pin_regions {
   set patterns [lassign $region edge begin end]
   set names {}

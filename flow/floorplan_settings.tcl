@@ -10,17 +10,18 @@ set partition_size(rxr_slice) {157.248 103.68}
 
 # PARTITION PLACEMENT
 # instance, master, lower left corner in die coordinates, orientation
+# The partitions stand 5.184 um off the west edge, where a strip of rows holds the receive port buffers.
 set partitions {
-  {u_place  rxr_place   0.000  34.56 R0}
-  {u_slice0 rxr_slice 101.952 146.88 R0}
-  {u_slice1 rxr_slice 267.840 146.88 MY}
-  {u_slice2 rxr_slice 101.952  34.56 R0}
-  {u_slice3 rxr_slice 267.840  34.56 MY}
+  {u_place  rxr_place   5.184  34.56 R0}
+  {u_slice0 rxr_slice 107.136 146.88 R0}
+  {u_slice1 rxr_slice 273.024 146.88 MY}
+  {u_slice2 rxr_slice 107.136  34.56 R0}
+  {u_slice3 rxr_slice 273.024  34.56 MY}
 }
 
 # TOP REGIONS
 set corridor_box {0 0 501.12 34.56}
-set east_region_box {425.088 34.56 501.12 180.56}
+set east_region_box {430.272 34.56 501.12 180.56}
 set max_channel 10.0
 
 # UTILIZATION TARGETS

@@ -13,7 +13,11 @@ global_route -congestion_report_file $build_dir/groute/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+if {[info exists slew_margin]} {
+  repair_design -slew_margin $slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 if {[info exists hold_cells]} {
   unset_dont_use $hold_cells

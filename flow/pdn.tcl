@@ -7,6 +7,35 @@ load_checkpoint $build_dir/floorplan/floorplan.odb
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width $row_min_width
 
+# EDGE ROWS
+if {[info exists edge_rows]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} \
+    [$block getRows]]
+  set first [lindex $rows 0]
+  set site [$first getSite]
+  set row_height [$site getHeight]
+  set first_y [lindex [$first getOrigin] 1]
+  set first_flipped [expr {[$first getOrient] eq "MX"}]
+  set tap_master [[ord::get_db] findMaster $tap_cell]
+  lassign $edge_rows ex0 ey0 ex1 ey1
+  set x [expr {round($ex0 * $dbu)}]
+  set sites [expr {int(($ex1 - $ex0) * $dbu) / [$site getWidth]}]
+  set created 0
+  for {set y [expr {round($ey0 * $dbu)}]} {$y + $row_height <= round($ey1 * $dbu)} {incr y $row_height} {
+    set index [expr {($y - $first_y) / $row_height}]
+    set orient [expr {($index % 2 == 0) == !$first_flipped ? "R0" : "MX"}]
+    odb::dbRow_create $block edge_row_$created $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+    set tap [odb::dbInst_create $block $tap_master edge_tap_$created]
+    $tap setOrient $orient
+    $tap setLocation $x $y
+    $tap setPlacementStatus FIRM
+    incr created
+  }
+  puts "edge rows: $created of $sites sites"
+}
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -271,6 +271,9 @@ proc chain_head {block k} {
     if {[llength $path] > 0} {
       remove_unloaded $path
     } else {
+      # The partition's chain output keeps feeding the chain, under a name of its own, so that the written
+      # netlist has no wire named like the port that a second driver now drives.
+      $old rename "scan_chain_$k"
       set head $old
     }
   }

@@ -194,11 +194,7 @@ result [expr {[llength $intruders] == 0}] keep-out \
   [expr {[llength $intruders] ? "inside: [join [lrange $intruders 0 9] {, }]" : "nothing inside $kx0 $ky0 $kx1 $ky1"}]
 
 # PIN SIDES
-set regions {}
-foreach {pattern source} [setting pin_copies] {
-  lappend regions [list left 0 1e9 $pattern]
-}
-set regions [concat $regions [setting pin_regions]]
+set regions [setting pin_regions]
 set wrong {}
 set checked 0
 foreach bterm [$block getBTerms] {

@@ -19,7 +19,6 @@ set macro_slots {
   }
 }
 
-set pin_copies {}
 set pin_regions {
   {left 1 120 rx_t*}
   {bottom 1 92 aw_* w_* clk}

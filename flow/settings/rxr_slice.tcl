@@ -18,7 +18,6 @@ set macro_slots {
   }
 }
 
-set pin_copies {}
 set pin_regions {
   {right 0 45 *}
 }

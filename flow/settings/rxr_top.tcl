@@ -8,7 +8,6 @@ set core_margin {0.54 0} ;# bottom, top
 set hard_blocks {rxr_place rxr_slice}
 set macro_slots {}
 
-set pin_copies {rx_* u_place}
 # scan_en stands midway between the mouths of the two channels that lead to the partitions' enable pins.
 set pin_regions {
   {left 34.56 250.56 rx_*}
@@ -31,7 +30,7 @@ set unit_regions {
   stage {140 0 240 34.56} {u_host_port.*_stage*}
   hub {240 0 375 34.56} {u_hub.* u_post_intake.* u_config.* u_completion.g_slice*.record_edge*
     u_completion.cr_credit*}
-  east {425.088 0 501.12 180.56} {u_host_port.* u_completion.*}
+  east {430.272 0 501.12 180.56} {u_host_port.* u_completion.*}
 }
 set region_net_pins 32 ;# wider nets draw no logic into a region
 
@@ -40,6 +39,9 @@ set row_halo 4.32
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set row_min_width 14
+# The strip between the west edge and the placement partition is narrower than any row that the tap step keeps,
+# so its rows are made on their own, each with a tap at its west end. x0 y0 x1 y1
+set edge_rows {0 34.56 4.644 250.56}
 
 # PDN
 # layer, width, spacing, pitch, offset
@@ -95,6 +97,9 @@ set cts_max_slew 45 ;# ps at the slow corner
 # TIMING REPAIR
 set setup_margin 10 ;# ps
 set hold_margin 6 ;# ps
+# Long corridor and channel wires came out 50% over the slew limit after extraction at a margin of 0.
+set slew_margin 25 ;# percent
+set port_buffer BUFx2_ASAP7_75t_L
 
 # ROUTING
 set fill_cells {}
