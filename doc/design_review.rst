@@ -190,8 +190,8 @@ Second review
      - The buffer is sized from the lifetime of an entry and has five
        entries.
      - Bench runs ``+test=workload``, which prints
-       ``distinct_headers_per_kcycle`` (967 against the plan's 990, open), and
-       ``+test=slice`` (``distinct_one_slice_headers_per_kcycle``, 420, open),
+       ``distinct_headers_per_kcycle`` (1000 against the plan's 990), and
+       ``+test=slice`` (``distinct_one_slice_headers_per_kcycle``, 500),
        and the schedule runs of the slice pipeline model, which pass.
    * - Nothing in the slice reads a header's generation, so synthesis removes
        its registers from stage I to M. The ECO would then need about 136 new

@@ -540,7 +540,7 @@ port              dir  width  meaning
   depths of the top's AW and W FIFOs. B responses are forwarded without
   back-pressure, because the partition keeps room for all bursts it has
   issued.
-* **Tokens.** Sent without credits. The top's 16-entry token FIFO per slice
+* **Tokens.** Sent without credits. The top's 20-entry token FIFO per slice
   can't overflow (Skardu-RXR plan, Queue sizes).
 * **Ready.** ``rx_tready`` stays low until the table walk is done and
   ``rx_enable`` is high.

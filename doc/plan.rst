@@ -303,7 +303,7 @@ W      result register, which lands in the write-back buffer and drives the verd
   dirty entry that no request in S, R, M or W names and clears its dirty bit.
   Reads go ahead of write-backs, and a hit can issue in the same cycle as a
   write-back.
-* **Completion queue.** Eight entries. A request enters A only with a queue
+* **Completion queue.** Fourteen entries. A request enters A only with a queue
   slot reserved, because any request can produce a record (a completion or a
   rejected post). The slot is released when the request leaves W without a
   record, or when its record is sent to the top against a record credit. The
@@ -347,7 +347,7 @@ Top
   the response record goes to the completion arbiter. It holds the six drop
   counters, which count the verdicts as they are returned.
 * **Completion arbiter.** One 4-entry record FIFO per slice with credits back
-  to the slice, and one 16-entry token FIFO per slice. It serves the four
+  to the slice, and one 20-entry token FIFO per slice. It serves the four
   slices and the configuration responses round robin. A completion record
   leaves only with a token for its slice, and a token with its error bit set
   turns the status into a data error. Records of rejected posts need no token
@@ -368,10 +368,18 @@ The sizes in the interface specification follow from the 11-cycle loop.
   header a cycle has 11 headers in flight, and up to 12 more can wait in its
   request queue. Twenty-four slots cover both, so the reservation binds only
   when another slice holds the head of the order FIFO.
-* **Token FIFO, 16 per slice.** A token never arrives before its record has
+* **Completion queue, 14 per slice.** A completion record waits for its
+  token, which follows the host write of the message's last packet. In the
+  bench a record reaches the top's record FIFO 4 cycles after W and its token
+  reaches the token FIFO 25 cycles later, so a slice completing a message
+  every two cycles holds about 15 records. The queue and the top's record
+  FIFO must also cover the requests in S, R, M and W, which reserve slots,
+  and the record credit loop. The slice keeps one completing header every two
+  cycles from 14 entries (Throughput).
+* **Token FIFO, 20 per slice.** A token never arrives before its record has
   been queued at M. Tokens waiting for their records are bounded by the
-  slice's completion queue (8), the top's record FIFO (4) and one record in
-  flight, 13 in all.
+  slice's completion queue (14), the top's record FIFO (4) and one record in
+  flight, 19 in all.
 * **Order FIFO, 64.** It covers the 11-cycle loop several times over. A full
   order FIFO stalls the hub and loses nothing.
 * **Header intake, 4, and place verdict FIFO, 8.** Each covers the credit loop
@@ -533,9 +541,23 @@ distinct traffic at full rate. The slice pipeline model (Skardu-RXR model
 checking note) checks these rules at five entries and gives the same
 thresholds (three for distinct headers, four with a run).
 
-In the whole block the bench measures fewer distinct headers in one slice
-(``distinct_one_slice_headers_per_kcycle``, 420), because the hub's request
-path and credits sit in the loop. This is listed as an open item.
+**Completion queue: 14 entries.** In the whole block, distinct messages that
+complete also need room for their records until the tokens arrive. With the
+queue at 8 the slice stops on the reservation after about 10 completions, the
+hub then runs out of request credits, and the figures fall to 420 and 967.
+Measured by the bench, seed 1, with the top's record FIFO at 4:
+
+================================================  ====  ====  ====  ====
+completion queue entries                          8     12    14    16
+================================================  ====  ====  ====  ====
+``distinct_one_slice_headers_per_kcycle``         420   486   500   500
+``distinct_headers_per_kcycle``                   967   1000  1000  1000
+================================================  ====  ====  ====  ====
+
+A record FIFO of 10 entries at the top, beside a queue of 8, also reaches 500
+and 1000, but its head multiplexer lies on the arbiter's grant path, which is
+the top's longest path after synthesis. The completion queue is read only
+into the record port's register.
 
 Throughput runs
 ---------------

@@ -14,12 +14,12 @@ package rxr_pkg;
 
   // CREDITS AND QUEUE DEPTHS
   localparam int SLICE_REQ_DEPTH   = 12;
-  localparam int SLICE_CPL_DEPTH   = 8;
+  localparam int SLICE_CPL_DEPTH   = 14;   // completions wait here for their tokens
   localparam int TOP_HDR_DEPTH     = 4;
   localparam int TOP_VERDICT_DEPTH = 24;
   localparam int TOP_ORDER_DEPTH   = 64;
   localparam int TOP_RECORD_DEPTH  = 4;
-  localparam int TOP_TOKEN_DEPTH   = 16;
+  localparam int TOP_TOKEN_DEPTH   = 20;
   localparam int TOP_AW_DEPTH      = 4;
   localparam int TOP_W_DEPTH       = 8;
   localparam int PLACE_VERDICT_DEPTH = 8;

@@ -31,6 +31,7 @@ module rxr_slice_completion
 
   localparam int DEPTH = SLICE_CPL_DEPTH;
   localparam int WIDTH = INDEX_BITS + GEN_BITS + LINE_BITS + HANDLE_BITS + 2;
+  localparam logic [3:0] LAST = 4'(DEPTH - 1);
 
   // RESERVATION
   // Every request in flight holds a slot from issue, so a record never finds
@@ -49,8 +50,8 @@ module rxr_slice_completion
   assign slot_free = (reserved < 4'(DEPTH));
 
   // POINTERS
-  logic [2:0] write_pointer;
-  logic [2:0] read_pointer;
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
   logic [3:0] fill;
 
   always_ff @(posedge clk) begin
@@ -59,9 +60,15 @@ module rxr_slice_completion
       read_pointer  <= '0;
       fill          <= '0;
     end else begin
-      write_pointer <= write_pointer + 3'(push);
-      read_pointer  <= read_pointer + 3'(send);
-      fill          <= fill + 4'(push) - 4'(send);
+      if (push) begin
+        write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 4'd1;
+      end
+
+      if (send) begin
+        read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 4'd1;
+      end
+
+      fill <= fill + 4'(push) - 4'(send);
     end
   end
 
@@ -73,7 +80,7 @@ module rxr_slice_completion
 
     rxr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer == 3'(k))),
+      .enable      (push & (write_pointer == 4'(k))),
       .test_enable (scan_en),
       .reset       (reset),
       .gated_clk   (slot_clk)

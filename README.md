@@ -45,9 +45,10 @@ Open (each stands in [signoff/pending](signoff/pending) where a check covers it)
 - The slice's fast-corner hold is 1.1 ps, under the 4 to 6 ps that flat timing at the top may lose.
 - Mutants of the placement partition: 25 of 30 caught against a bar of 26 (17 of 20 in control
   logic). The survivors and what was tried on each are listed in [signoff/pending](signoff/pending).
-- Distinct messages in one slice run at 420 headers per 1000 cycles through the whole block,
-  under the plan's one every two cycles (the slice alone reaches 504). One-beat packets to distinct
-  messages alternating between two slices reach 967 per 1000 cycles against the plan's 990.
+- The slice's completion queue grew from 8 to 14 entries and the top's token FIFOs from 16 to 20,
+  so that distinct messages reach the plan's rates (500 headers per 1000 cycles in one slice, 1000
+  alternating between two slices). The slice's layout and sign-off results predate this change and
+  must be run again.
 - Flat timing across the levels, the scan shift simulation, the top's static IR drop after routing
   and the stale-packet change are not done.
 
