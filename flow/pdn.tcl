@@ -19,21 +19,23 @@ if {[info exists edge_rows]} {
   set first_y [lindex [$first getOrigin] 1]
   set first_flipped [expr {[$first getOrient] eq "MX"}]
   set tap_master [[ord::get_db] findMaster $tap_cell]
-  lassign $edge_rows ex0 ey0 ex1 ey1
-  set x [expr {round($ex0 * $dbu)}]
-  set sites [expr {int(($ex1 - $ex0) * $dbu) / [$site getWidth]}]
   set created 0
-  for {set y [expr {round($ey0 * $dbu)}]} {$y + $row_height <= round($ey1 * $dbu)} {incr y $row_height} {
-    set index [expr {($y - $first_y) / $row_height}]
-    set orient [expr {($index % 2 == 0) == !$first_flipped ? "R0" : "MX"}]
-    odb::dbRow_create $block edge_row_$created $site $x $y $orient HORIZONTAL $sites [$site getWidth]
-    set tap [odb::dbInst_create $block $tap_master edge_tap_$created]
-    $tap setOrient $orient
-    $tap setLocation $x $y
-    $tap setPlacementStatus FIRM
-    incr created
+  foreach strip $edge_rows {
+    lassign $strip ex0 ey0 ex1 ey1
+    set x [expr {round($ex0 * $dbu)}]
+    set sites [expr {int(($ex1 - $ex0) * $dbu) / [$site getWidth]}]
+    for {set y [expr {round($ey0 * $dbu)}]} {$y + $row_height <= round($ey1 * $dbu)} {incr y $row_height} {
+      set index [expr {($y - $first_y) / $row_height}]
+      set orient [expr {($index % 2 == 0) == !$first_flipped ? "R0" : "MX"}]
+      odb::dbRow_create $block edge_row_$created $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+      set tap [odb::dbInst_create $block $tap_master edge_tap_$created]
+      $tap setOrient $orient
+      $tap setLocation $x $y
+      $tap setPlacementStatus FIRM
+      incr created
+    }
   }
-  puts "edge rows: $created of $sites sites"
+  puts "edge rows: $created"
 }
 
 # SUPPLY NETS

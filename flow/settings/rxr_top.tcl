@@ -39,9 +39,14 @@ set row_halo 4.32
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set row_min_width 14
-# The strip between the west edge and the placement partition is narrower than any row that the tap step keeps,
-# so its rows are made on their own, each with a tap at its west end. x0 y0 x1 y1
-set edge_rows {0 34.56 4.644 250.56}
+# Two strips narrower than any row that the tap step keeps get rows of their own, each with a tap at its west
+# end: the one between the west edge and the placement partition, for the receive port buffers, and one down the
+# middle of the channel between the slice columns, for repeaters on the upper slices' ports, which otherwise
+# cross 160 um of channel from a partition's port buffer. x0 y0 x1 y1
+set edge_rows {
+  {0 34.56 4.644 250.56}
+  {266.544 34.56 270.864 250.56}
+}
 
 # PDN
 # layer, width, spacing, pitch, offset
