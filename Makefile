@@ -240,7 +240,7 @@ model: $(MODEL_TARGETS)
 # Every step runs, and one that fails fails the whole. A step whose name stands as a row of signoff/pending counts
 # as open.
 CI_STEPS = lock $(addprefix checks-,$(LEVELS)) xcheck $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
-	$(addprefix early-,$(LEVELS)) check-floorplan check-kept-registers
+	scan-shift flat-timing $(addprefix early-,$(LEVELS)) check-floorplan check-kept-registers
 
 check-floorplan: $(foreach level,$(FLOW_LEVELS),$(call placed,$(level)))
 	@script=$$(ls scripts/check_floorplan.* 2> /dev/null | head -n 1); \
