@@ -629,17 +629,19 @@ y so that their M4 pins are on track.
 * **Placement partition.** Its height is 250.56 - 34.56 = 216.0 um and its
   width (8,510 um2 blocked + 7,372 / 0.64) / 216 on the grid, 93.312 um, which
   puts it at 63.3%.
-* **Width check.** 93.312 + 8.64 + 157.248 + 8.64 + 157.248 = 425.088 um,
-  which leaves 6 um before the keep-out at x = 431.12.
+* **Width check.** 5.184 + 93.312 + 8.64 + 157.248 + 8.64 + 157.248 =
+  430.272 um, which leaves 0.85 um before the keep-out at x = 431.12. The
+  5.184 um at the west edge is a strip of rows for the receive port buffers
+  (Placement).
 
 ==========  ===================  ==================  =========
 instance    lower left (um)      size (um)           placement
 ==========  ===================  ==================  =========
-u_place     (0, 34.56)           93.312 x 216.0      R0
-u_slice0    (101.952, 146.88)    157.248 x 103.68    R0
-u_slice1    (267.84, 146.88)     157.248 x 103.68    MY
-u_slice2    (101.952, 34.56)     157.248 x 103.68    R0
-u_slice3    (267.84, 34.56)      157.248 x 103.68    MY
+u_place     (5.184, 34.56)       93.312 x 216.0      R0
+u_slice0    (107.136, 146.88)    157.248 x 103.68    R0
+u_slice1    (273.024, 146.88)    157.248 x 103.68    MY
+u_slice2    (107.136, 34.56)     157.248 x 103.68    R0
+u_slice3    (273.024, 34.56)     157.248 x 103.68    MY
 ==========  ===================  ==================  =========
 
 Placement
@@ -660,8 +662,8 @@ Placement
    y=34.56  +-------+-------------+-------------+-+---------+
             | corridor: hub, post intake, decoder, reset    |
    y=0      +-----------------------------------------------+
-            x=0  x=93.312  x=259.2  x=425.088  x=431.12  x=501.12
-                 x=101.952  x=267.84
+            x=5.184  x=98.496  x=264.384  x=430.272  x=431.12  x=501.12
+                     x=107.136  x=273.024
                      msg_, clk, rst_n, scan_ (south edge)
 
    * partition ports, facing the channel between the slice columns
@@ -674,14 +676,25 @@ Placement
   and set by the bus, which carries the host-write bus to the east edge. It
   holds the hub, the post intake beside the ``msg_`` pins, the configuration
   decoder, the reset synchronizer and a register stage of the host-write bus.
-* **Placement partition.** A block on the west edge (x 0 to 93.312, y 34.56
-  to 250.56). The four staging macros form a 2 x 2 cluster around a vertical
+* **Receive strip.** Every top port passes a buffer, and the receive ports
+  would otherwise meet the placement partition's pins directly. A strip of
+  rows 4.644 um wide along the west edge (y 34.56 to 250.56, 800 rows of 86
+  sites, a tap at the west end of each) holds those buffers. The partitions
+  stand 5.184 um east of the edge to make room for it.
+* **Channel repeaters.** The upper slices' ports reach the hub over about
+  160 um of the channel between the slice columns, which has no rows, so a
+  port net would run that far from the slice's port buffer. A strip of rows
+  4.32 um wide down the middle of that channel (x 266.544 to 270.864) takes
+  the repeaters that slew repair puts on those nets, with 2.16 um left on
+  each side for the channel's vertical wires.
+* **Placement partition.** A block near the west edge (x 5.184 to 98.496,
+  y 34.56 to 250.56). The four staging macros form a 2 x 2 cluster around a vertical
   logic spine, with the west pair mirrored, so that all pin edges face the
   spine and no staging bus crosses a macro. The parser lies beside the receive
   pins, and translation, the buffer table, rotator and write engine between
   the cluster and the south edge.
 * **Slices.** The four copies form a 2 x 2 block, R0 in the west column
-  (x 101.952 to 259.2) and MY in the east column (x 267.84 to 425.088), with
+  (x 107.136 to 264.384) and MY in the east column (x 273.024 to 430.272), with
   rows at y 34.56 to 138.24 and y 146.88 to 250.56. The master has its ports
   at the south end of its east edge, so the ports of all four copies face the
   vertical channel between the columns, which meets the corridor and the hub
@@ -689,7 +702,7 @@ Placement
   end with their pin edges facing the logic. The context macro is the one
   nearest the logic, with room for spare cells beside it. The upper slices,
   held west of the east region by the keep-out, set the round trip.
-* **East region.** Below the keep-out (x 425.088 to 501.12, y 34.56 to
+* **East region.** Below the keep-out (x 430.272 to 501.12, y 34.56 to
   180.56), it holds the completion arbiter and the host-write port stage
   beside the ``hw_`` and ``cpl_`` pins.
 * **Keep-out.** The 70 x 70 um square at the north-east corner (x 431.12 to

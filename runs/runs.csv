@@ -32,3 +32,5 @@ r21,rxr_slice,8e9a455,route,40.3,0.0,3.3,0,0,4467.6,chains ordered by clock leaf
 r32,rxr_top,0ec4d12,route,,,,,42,,clean clone from an empty build; routed partition views; extraction refused on 42 faults of the layout
 r40,rxr_top,a41ad30,route,55.5,0.0,9.0,0,0,6385.9,abutting nets kept from repair; pins on M4 and M5; utilization 17.9%
 r40,rxr_place,a41ad30,route,13.6,0.0,1.8,0,0,8370.6,rx_enable pin moved to the east edge; utilization 73.0%
+r41,rxr_slice,06fd951,route,61.6,0.0,7.4,0,0,4611.2,completion queue of 14 entries; utilization 66.2%
+r42,rxr_top,b3c837d,route,31.7,0.0,9.9,0,0,6530.1,port buffers on every port; receive strip and channel repeater rows; utilization 18.5%
