@@ -33,7 +33,8 @@ define write_result
 	@find $(@D) -type f ! -name '*.log' ! -name '*.rpt' ! -name '*.sha' ! -name '*.new' | sort | xargs -r sha256sum > $@
 endef
 
-FLOW_COMMON = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(wildcard flow/*.tcl))
+# What every stage sources. The picture, netlist and drop scripts read a stage's results and feed none.
+FLOW_COMMON = flow/common.tcl flow/floorplan_settings.tcl flow/scan_order.tcl
 
 # SYNTHESIS
 define synth_rules
