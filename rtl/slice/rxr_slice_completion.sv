@@ -119,7 +119,8 @@ module rxr_slice_completion
 
   always_ff @(posedge clk) begin
     if (send) begin
-      {cr_index, cr_gen, cr_length, cr_handle, cr_status} <= slot[read_pointer];
+      // The 4-bit pointer never passes LAST, but a read of the missing rows 14 and 15 would be unknown.
+      {cr_index, cr_gen, cr_length, cr_handle, cr_status} <= (read_pointer <= LAST) ? slot[read_pointer] : '0;
     end
   end
 
