@@ -34,3 +34,5 @@ r40,rxr_top,a41ad30,route,55.5,0.0,9.0,0,0,6385.9,abutting nets kept from repair
 r40,rxr_place,a41ad30,route,13.6,0.0,1.8,0,0,8370.6,rx_enable pin moved to the east edge; utilization 73.0%
 r41,rxr_slice,06fd951,route,61.6,0.0,7.4,0,0,4611.2,completion queue of 14 entries; utilization 66.2%
 r42,rxr_top,b3c837d,route,31.7,0.0,9.9,0,0,6530.1,port buffers on every port; receive strip and channel repeater rows; utilization 18.5%
+r43,rxr_slice,6ff57a5,route,58.4,0.0,8.4,0,0,4644.8,completion read bounded to 14 rows; sign-off PASS (setup +65.5 ps, hold +8.3 ps); utilization 66.7%
+r43,rxr_top,6ff57a5,route,1.2,0.0,10.1,0,0,6873.0,on the routed slice of r43; flat hold -2.6 ps at the fast corner; utilization 19.5%

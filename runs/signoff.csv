@@ -1,7 +1,7 @@
 name,figure,value
-rxr_place,bench_cycles,17345
-rxr_place,bench_distinct_headers_per_kcycle,967
-rxr_place,bench_distinct_one_slice_headers_per_kcycle,420
+rxr_place,bench_cycles,17285
+rxr_place,bench_distinct_headers_per_kcycle,1000
+rxr_place,bench_distinct_one_slice_headers_per_kcycle,500
 rxr_place,bench_rx_beats_per_kcycle,1000
 rxr_place,bench_same_message_headers_per_kcycle,1000
 rxr_place,cell_area_um2,8370.57
@@ -11,8 +11,43 @@ rxr_place,excepted_endpoints,0
 rxr_place,exceptions,2
 rxr_place,hold_slack_ns,0.00192
 rxr_place,period_ns,0.952
-rxr_place,power_mw,68.7857
+rxr_place,power_mw,68.8495
 rxr_place,setup_slack_ns,0.011636
 rxr_place,synth_cells,35987
 rxr_place,timed_endpoints,62460
 rxr_place,wire_length_um,509735
+rxr_slice,bench_cycles,17285
+rxr_slice,bench_distinct_headers_per_kcycle,1000
+rxr_slice,bench_distinct_one_slice_headers_per_kcycle,500
+rxr_slice,bench_rx_beats_per_kcycle,1000
+rxr_slice,bench_same_message_headers_per_kcycle,1000
+rxr_slice,cell_area_um2,4644.79
+rxr_slice,core_area_um2,16133.6
+rxr_slice,die_area_um2,16303.5
+rxr_slice,excepted_endpoints,0
+rxr_slice,exceptions,2
+rxr_slice,hold_slack_ns,0.008319
+rxr_slice,period_ns,0.952
+rxr_slice,power_mw,48.2569
+rxr_slice,setup_slack_ns,0.065497
+rxr_slice,synth_cells,20344
+rxr_slice,timed_endpoints,31608
+rxr_slice,wire_length_um,305978
+rxr_top,bench_cycles,17285
+rxr_top,bench_distinct_headers_per_kcycle,1000
+rxr_top,bench_distinct_one_slice_headers_per_kcycle,500
+rxr_top,bench_rx_beats_per_kcycle,1000
+rxr_top,bench_same_message_headers_per_kcycle,1000
+rxr_top,cell_area_um2,6872.97
+rxr_top,core_area_um2,125290
+rxr_top,die_area_um2,125561
+rxr_top,excepted_endpoints,4
+rxr_top,exceptions,4
+rxr_top,hold_slack_ns,0.009839
+rxr_top,max_delays_ns,0.952
+rxr_top,period_ns,0.952
+rxr_top,power_mw,89.9111
+rxr_top,setup_slack_ns,0.001681
+rxr_top,synth_cells,25089
+rxr_top,timed_endpoints,48176
+rxr_top,wire_length_um,747287
