@@ -71,3 +71,9 @@ Notes that the runs print and that bound what was judged:
   ``insert | grow_right`` stuck at 1) and 94 (a write-back entry's gate reset
   stuck off), top 25 (a record FIFO's reset stuck off, in the logic of ``token_valid``) and 29
   (a write-back entry's gate reset stuck off in ``u_slice3``). They have no better test yet.
+
+CI from an empty build folder (``.ci/run`` in a fresh clone of ``fef60a0``,
+which differs from the commit of these figures only in records and documents)
+took 28 minutes: 18 steps passed or open, 0 failed, with ``flat-timing`` open
+on its pending row. Every level routed with no router violation and every
+level's routed netlist was proved equal to its RTL.

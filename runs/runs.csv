@@ -36,3 +36,4 @@ r41,rxr_slice,06fd951,route,61.6,0.0,7.4,0,0,4611.2,completion queue of 14 entri
 r42,rxr_top,b3c837d,route,31.7,0.0,9.9,0,0,6530.1,port buffers on every port; receive strip and channel repeater rows; utilization 18.5%
 r43,rxr_slice,6ff57a5,route,58.4,0.0,8.4,0,0,4644.8,completion read bounded to 14 rows; sign-off PASS (setup +65.5 ps, hold +8.3 ps); utilization 66.7%
 r43,rxr_top,6ff57a5,route,1.2,0.0,10.1,0,0,6873.0,on the routed slice of r43; flat hold -2.6 ps at the fast corner; utilization 19.5%
+r43,ci,fef60a0,route,,,,,0,,CI from an empty build in 28 minutes: 18 steps passed or open, 0 failed (flat-timing open)
