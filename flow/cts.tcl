@@ -24,6 +24,17 @@ source $flow_dir/scan_order.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# FLAT PORT REFERENCE
+# Timed across both levels, the port budgets count from the mean clock arrival over the registers of every level,
+# which lies before the top's own mean because the partitions' registers are clocked earlier. Hold on the inputs
+# that reach the top's own registers is repaired here against that earlier reference. Sign-off reads the SDC as
+# it is written.
+if {[info exists flat_hold_inputs]} {
+  dict for {ports offset} $flat_hold_inputs {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$offset}] [get_ports $ports]
+  }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

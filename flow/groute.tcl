@@ -4,6 +4,17 @@ load_corners $build_dir/cts/cts.odb {slow fast}
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
+
+# FLAT PORT REFERENCE
+# Timed across both levels, the port budgets count from the mean clock arrival over the registers of every level,
+# which lies before the top's own mean because the partitions' registers are clocked earlier. Hold on the inputs
+# that reach the top's own registers is repaired here against that earlier reference. Sign-off reads the SDC as
+# it is written.
+if {[info exists flat_hold_inputs]} {
+  dict for {ports offset} $flat_hold_inputs {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$offset}] [get_ports $ports]
+  }
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 file mkdir $build_dir/groute
@@ -56,6 +67,17 @@ if {[info exists port_buffer]} {
     }
   }
   puts "port buffers: $port_buffers"
+}
+
+# HOLD BUFFERS BY PIN
+# A buffer at each named load pin adds hold there alone, where the net also drives a setup-critical branch.
+if {[info exists hold_load_pins]} {
+  set hold_pins [get_pins $hold_load_pins]
+  foreach pin $hold_pins {
+    insert_buffer -load_pins $pin -buffer_cell $hold_load_buffer -buffer_name hold_pin_buffer \
+      -net_name hold_pin_net
+  }
+  puts "hold buffers at load pins: [llength $hold_pins]"
 }
 
 global_route -start_incremental

@@ -102,6 +102,18 @@ set cts_max_slew 45 ;# ps at the slow corner
 # TIMING REPAIR
 set setup_margin 10 ;# ps
 set hold_margin 6 ;# ps
+# Flat timing takes the port reference at the register nearest the mean arrival over both levels, a partition
+# register clocked well before the top's own port registers. Hold from the message post inputs, which have setup
+# to spare, is repaired against a minimum input delay moved that much earlier, in ps. The write and completion
+# handshakes are left out, because their paths into the clock gates are setup-critical.
+set flat_hold_inputs {
+  {msg_data msg_valid} 20
+}
+# Flat timing found hold short by up to 1.5 ps from hw_wready into the write data queue's count and read pointer,
+# whose input net also leads to the setup-critical enables of the queue's clock gates. These D pins get a buffer
+# of their own after the last repair.
+set hold_load_pins {u_host_port.u_data.u_queue.count*/D u_host_port.u_data.u_queue.read_pointer*/D}
+set hold_load_buffer BUFx2_ASAP7_75t_L
 # Long corridor and channel wires came out 50% over the slew limit after extraction at a margin of 0.
 set slew_margin 25 ;# percent
 set port_buffer BUFx2_ASAP7_75t_L
