@@ -202,6 +202,13 @@ targets:
 	done; exit $$status
 .PHONY: targets targets-ir $(addprefix targets-,$(LEVELS))
 
+# SUPPLY FEED POINTS
+# The top's sign-off feeds each supply under its bumps. The table is written from the routed layout and committed;
+# the straps follow the grid settings, so it changes only with them.
+power-sources: build/rxr_top/route/final.def
+	python3 scripts/bump_sources.py $< signoff/rxr_top.power.toml
+.PHONY: power-sources
+
 # BENCH AND MODEL
 # Sign-off builds the top's bench in Verilator and runs every run of designs/rxr_top.json.
 bench:

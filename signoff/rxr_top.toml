@@ -1,4 +1,5 @@
-include = "signoff/rxr_top.limits.toml"
+# The power table holds the feed points under the bumps, written by make power-sources.
+include = ["signoff/rxr_top.limits.toml", "signoff/rxr_top.power.toml"]
 design = "designs/rxr_top.json"
 
 [files]
@@ -18,12 +19,14 @@ sdc = ["constraints/mode_shift.sdc", "constraints/rxr_top.sdc"]
 name = "rxr_place"
 lef = "build/rxr_place/abstract/rxr_place.lef"
 gds = "build/rxr_place/route/final.gds"
+report = "build/signoff/rxr_place.full/report.json"
 lib = { slow = "build/rxr_place/abstract/rxr_place_slow.lib", typical = "build/rxr_place/abstract/rxr_place_typical.lib", fast = "build/rxr_place/abstract/rxr_place_fast.lib" }
 
 [[macro]]
 name = "rxr_slice"
 lef = "build/rxr_slice/abstract/rxr_slice.lef"
 gds = "build/rxr_slice/route/final.gds"
+report = "build/signoff/rxr_slice.full/report.json"
 lib = { slow = "build/rxr_slice/abstract/rxr_slice_slow.lib", typical = "build/rxr_slice/abstract/rxr_slice_typical.lib", fast = "build/rxr_slice/abstract/rxr_slice_fast.lib" }
 
 [[macro]]
