@@ -261,4 +261,28 @@ ci:
 	@passed=$$(grep -lx 'passed\|open' build/ci/*.result | wc -l); failed=$$(grep -lx failed build/ci/*.result | wc -l); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# ECO
+# The frozen RTL stays as it is. eco-rtl copies rtl/ to build/eco/rtl and applies, in name order, every eco/*.patch
+# that touches rtl/, from the repository root's level (-p1). A patch must apply exactly: with no fuzz and not already
+# applied, else the copy is removed and the target fails. The copy is redone only when the hash of rtl/ and the
+# patches changes, or when it is missing.
+ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+ECO_RTL_PATCHES := $(if $(ECO_PATCHES),$(shell grep -l '^+++ [^/]*/rtl/' $(ECO_PATCHES)))
+ECO_RTL_SOURCES := $(shell find rtl -type f | sort)
+
+build/eco/inputs.sha: FORCE
+	$(call write_stamp,$(ECO_RTL_SOURCES) $(ECO_PATCHES),$(ECO_RTL_PATCHES))
+
+build/eco/rtl.sha: build/eco/inputs.sha $(if $(wildcard build/eco/rtl),,FORCE)
+	@rm -rf $@ build/eco/rtl && cp -R rtl build/eco/rtl
+	@for patch in $(ECO_RTL_PATCHES); do \
+	    echo "eco-rtl: $$patch"; \
+	    patch -d build/eco -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch \
+	        || { rm -rf build/eco/rtl; echo "eco-rtl: $$patch does not apply cleanly"; exit 1; }; \
+	done
+	@find build/eco/rtl -type f | sort | xargs sha256sum > $@
+
+eco-rtl: build/eco/rtl.sha
+.PHONY: eco-rtl
+
 FORCE:
