@@ -1,0 +1,111 @@
+=================================
+Skardu-RXR stale-packet check ECO
+=================================
+
+This note describes a change made after sign-off. The frozen RTL and scripts
+stay as they are. The change is a patch, ``eco/stale_packet.patch``, which
+``make eco-rtl`` applies to a copy of the RTL in ``build/eco/rtl``. The design
+files ``designs/rxr_slice_eco.json`` and ``designs/rxr_top_eco.json`` name that
+copy.
+
+Rule
+====
+
+A data packet's header carries an 8-bit generation (Skardu-RXR interface
+specification, Formats, Receive header). The frozen design carries it to the
+slice and ignores it. With the change, a header to an active context whose
+generation differs from the context's generation is stale. It is dropped with
+the duplicate reason. A stale header is not merged, is not counted in the
+context's lines received, changes neither the context nor its extent set, and
+raises no completion.
+
+The context's generation is the one that the accepted post wrote (Skardu-RXR
+plan, Data formats, Context word, bits 57:50). Posts are unchanged. A post is
+still judged only by the context's state and its own length, and a post that
+opens a message still writes its generation into the context.
+
+Where the check sits
+====================
+
+The check is made in stage M of the tracker slice, in the merge, beside the
+context SRAM, one master for all four slice instances (Skardu-RXR plan, Units,
+Tracker slice). It compares the header's generation in M with the generation
+field of M's operand.
+
+The compare must use M's operand and not the SRAM read data. The operand comes
+from the read data only for a request that read the SRAM. Otherwise R takes it
+by forwarding: from M's own result when M holds a request of the same entry,
+else from W's result, else from the write-back buffer (Skardu-RXR plan, Units,
+Tracker slice, Forwarding). A post just ahead of a header writes its new
+generation into that forwarded word, while the SRAM still holds the old one
+until the write-back. Only M's operand gives the generation that the header
+must meet, as for every other field the merge reads.
+
+The stale condition joins the header acceptance term in the merge, beside
+idle, out of range, duplicate and overflow. That term already gates every set
+select, the count, the context update, the changed flag and the completion. So
+a stale header leaves the merged word equal to M's operand, as a duplicate
+does. Gating only the write-back would not be enough: the merged word also
+returns to M's operand register and passes to W, and both forward it to the
+next request of the message. The write-back buffer also stores every word that
+lands, changed or not.
+
+Cost and timing
+---------------
+
+The change adds no registers. It adds an 8-bit equality compare of two
+registers (about three gate levels) whose output enters the header acceptance
+term at an input that arrives earlier than the extent compares. The merge loop
+(M's operand register to itself) keeps its depth: in the synthesized slice its
+longest path has 23 gates before and after the change. Resynthesized, the slice
+has 25 more cells (20,350 to 20,375 with the macros).
+
+Priority
+========
+
+A slice reports the first reason that holds, in this order:
+
+#. idle message, when the context is not active. A header to an idle message
+   keeps the idle reason, whatever its generation.
+#. duplicate, when the header is stale.
+#. out of range.
+#. duplicate, when the header overlaps a line already received.
+#. overflow.
+
+A stale header comes before out of range because it belongs to an earlier
+message, so its range against this message's length means nothing.
+
+At the ports
+============
+
+What changes:
+
+* The verdict of a stale header on an active context has reason 1
+  (duplicate) on ``vd_reason`` of the slice, with ``vd_last`` low. It reaches
+  the placement partition as a drop, so the packet's staged beats are
+  discarded and nothing is written to the host. The drop counters count it as
+  a duplicate (Skardu-RXR interface specification, Configuration and counters,
+  Drop counters).
+* Reuse of a message ID (Skardu-RXR interface specification, Ordering): a late
+  packet of the earlier message that arrives after the new post is dropped as
+  a duplicate rather than merged into the new message, when the two posts use
+  different generations. The generation has 8 bits, so a packet 256 posts late
+  still meets the same generation.
+* While ``vd_valid`` is low, as for a post, the value on ``vd_reason`` may
+  differ from the frozen design's. It has no meaning there.
+
+What does not change: the ports of every level, their widths and timing, the
+verdict latency and order, the credits, the completion records and their
+fields, the post path and its status codes, the verdicts of headers that are
+not stale, and the outline, pins and macro placement of every level.
+
+Registers kept for the change
+=============================
+
+The frozen design keeps the header's generation registers from stage I
+through the request queue to M, 8 bits in each of 12 queue slots and 5 stages,
+136 flops (Skardu-RXR plan, Decisions from review, Generation registers). In
+the frozen design nothing reads the last of them, ``m_generation``, for a
+header. The change reads it and adds no flops. The check of kept registers
+still finds ``s_generation``, ``r_generation`` and ``m_generation`` in the
+synthesized slice with the change.
