@@ -14,9 +14,9 @@ TOOL_VERSIONS := $(shell $(firstword $(SYNTH)) --version 2>&1; $(firstword $(PNR
 	cat $(sort $(wildcard $(HOOKS)/*.tcl)) < /dev/null | sha256sum)
 
 # SYNTHESIS
-# $(1) level, $(2) RTL files
-synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) build/$(1)/synth $(THREADS) $(2) \
-	> build/$(1)/synth/synth.log 2>&1 || { tail -n 30 build/$(1)/synth/synth.log; exit 1; }
+# $(1) level, $(2) RTL files, $(3) the output folder where it is not build/LEVEL/synth
+synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(or $(3),build/$(1)/synth) $(THREADS) $(2) \
+	> $(or $(3),build/$(1)/synth)/synth.log 2>&1 || { tail -n 30 $(or $(3),build/$(1)/synth)/synth.log; exit 1; }
 
 # LAYOUT
 # $(1) level, $(2) stage, $(3) the corner where the stage runs once a corner. The stage script reads LEVEL and
@@ -24,6 +24,12 @@ synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) build/$(1)/synth $(THREADS) $(2) \
 # form.
 pnr_command = LEVEL=$(1) THREADS=$(THREADS) HOOKS_DIR=$(HOOKS) $(if $(3),CORNER=$(3)) $(PNR) flow/$(2).tcl \
 	> build/$(1)/$(2)/$(2)$(if $(3),_$(3)).log 2>&1 || { tail -n 30 build/$(1)/$(2)/$(2)$(if $(3),_$(3)).log; exit 1; }
+
+# ECO
+# $(1) level, $(2) script, $(3) log, $(4) settings put ahead of the command. The script runs on the ECO's own build
+# folder, build/eco/LEVEL, whose partitions are those of build/eco.
+eco_pnr_command = $(4) LEVEL=$(1) THREADS=$(THREADS) HOOKS_DIR=$(HOOKS) BUILD_DIR=build/eco/$(1) BLOCKS_DIR=build/eco \
+	STAGE=route $(PNR) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 
 # EQUIVALENCE
 # $(1) level, $(2) the stage whose database is written out
