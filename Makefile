@@ -292,4 +292,61 @@ build/eco/rtl.sha: build/eco/inputs.sha $(if $(wildcard build/eco/rtl),,FORCE)
 eco-rtl: build/eco/rtl.sha
 .PHONY: eco-rtl
 
+# ECO LAYOUT
+# The slice's edit runs on its frozen routed database, and its results stand in build/eco/rxr_slice under the
+# frozen stages' names, with views and a netlist as a routed level has. The top keeps its database and takes the
+# changed slice's views and GDS, beside the placement partition as it was routed. make eco makes the RTL copy first,
+# in a make of its own, because the ECO's design files name that copy.
+ECO_EDITS := eco/stale_packet.tcl
+ECO_SLICE := build/eco/rxr_slice
+ECO_TOP   := build/eco/rxr_top
+
+build/eco/rxr_place:
+	@mkdir -p build/eco && ln -sfn ../rxr_place $@
+
+$(ECO_SLICE)/synth/inputs.sha: build/eco/rtl.sha FORCE
+	$(call write_stamp,build/eco/rtl.sha $(SYNTH_SCRIPT) constraints/rxr_slice.sdc /opt/signoff/sdc.tcl,$(TOOL_VERSIONS))
+
+$(ECO_SLICE)/synth/synth.v: $(ECO_SLICE)/synth/inputs.sha
+	$(call synth_command,rxr_slice,$(call design_files,rxr_slice_eco),$(ECO_SLICE)/synth)
+
+$(ECO_SLICE)/route/inputs.sha: build/rxr_slice/route/result.sha FORCE
+	$(call write_stamp,build/rxr_slice/route/result.sha flow/eco.tcl $(ECO_EDITS) $(FLOW_COMMON) \
+		flow/settings/rxr_slice.tcl constraints/rxr_slice.sdc,$(TOOL_VERSIONS))
+
+$(ECO_SLICE)/route/result.sha: $(ECO_SLICE)/route/inputs.sha
+	@echo "eco rxr_slice"
+	$(call eco_pnr_command,rxr_slice,flow/eco.tcl,$(@D)/eco.log,ECO_SCRIPT=$(ECO_EDITS))
+	$(write_result)
+
+$(ECO_SLICE)/abstract/result.sha: $(ECO_SLICE)/route/result.sha flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(foreach corner,$(VIEW_CORNERS),$(call eco_pnr_command,rxr_slice,flow/abstract.tcl,$(@D)/abstract_$(corner).log,CORNER=$(corner))$(newline))
+	$(write_result)
+
+$(ECO_TOP)/route/inputs.sha: build/rxr_top/route/result.sha $(ECO_SLICE)/route/result.sha \
+		$(ECO_SLICE)/abstract/result.sha build/eco/rxr_place FORCE
+	$(call write_stamp,build/rxr_top/route/result.sha $(ECO_SLICE)/route/result.sha $(ECO_SLICE)/abstract/result.sha \
+		flow/eco.tcl $(FLOW_COMMON) flow/settings/rxr_top.tcl constraints/rxr_top.sdc,$(TOOL_VERSIONS))
+
+$(ECO_TOP)/route/result.sha: $(ECO_TOP)/route/inputs.sha
+	@echo "eco rxr_top"
+	$(call eco_pnr_command,rxr_top,flow/eco.tcl,$(@D)/eco.log)
+	$(write_result)
+
+build/eco/%/equiv/netlist.v: build/eco/%/route/result.sha flow/netlist.tcl
+	@mkdir -p $(@D)
+	$(call eco_pnr_command,$*,flow/netlist.tcl,$(@D)/netlist.log)
+
+eco-layout: $(ECO_SLICE)/synth/synth.v $(ECO_SLICE)/abstract/result.sha $(ECO_SLICE)/equiv/netlist.v \
+	$(ECO_TOP)/route/result.sha $(ECO_TOP)/equiv/netlist.v
+
+equiv-eco-rxr_slice: $(ECO_SLICE)/equiv/netlist.v
+	$(call equiv_command,rxr_slice,$<,$(ECO_SLICE)/equiv,$(call design_files,rxr_slice_eco))
+
+eco:
+	@$(MAKE) --no-print-directory eco-rtl
+	@$(MAKE) --no-print-directory eco-layout
+.PHONY: eco eco-layout equiv-eco-rxr_slice
+
 FORCE:
