@@ -31,6 +31,11 @@ pnr_command = LEVEL=$(1) THREADS=$(THREADS) HOOKS_DIR=$(HOOKS) $(if $(3),CORNER=
 eco_pnr_command = $(4) LEVEL=$(1) THREADS=$(THREADS) HOOKS_DIR=$(HOOKS) BUILD_DIR=build/eco/$(1) BLOCKS_DIR=build/eco \
 	STAGE=route $(PNR) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 
+# HAND-OFF
+# $(1) level, $(2) its build folder, $(3) partitions' folder, $(4) mode, $(5) SDC written
+handoff_sdc_command = LEVEL=$(1) THREADS=$(THREADS) BUILD_DIR=$(2) BLOCKS_DIR=$(3) SIGNOFF_MODE=$(4) HANDOFF_SDC=$(5) \
+	$(PNR) flow/handoff.tcl > $(5).log 2>&1 || { tail -n 30 $(5).log; exit 1; }
+
 # EQUIVALENCE
 # $(1) level, $(2) the stage whose database is written out
 netlist_command = LEVEL=$(1) STAGE=$(2) THREADS=$(THREADS) $(PNR) flow/netlist.tcl \
