@@ -349,4 +349,47 @@ eco:
 	@$(MAKE) --no-print-directory eco-layout
 .PHONY: eco eco-layout equiv-eco-rxr_slice
 
+# HAND-OFF
+# Each level's GDS, netlist, SPEF, LEF, Liberty at every corner and SDC of every mode, for the frozen design and for
+# the ECO, in build/handoff/VARIANT/LEVEL with the hashes of all of them. The top's own LEF and Liberty are written
+# as the partitions' are, one corner a session.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES := func shift
+
+build/rxr_top/abstract/result.sha: build/rxr_top/route/result.sha flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(foreach corner,$(VIEW_CORNERS),$(call pnr_command,rxr_top,abstract,$(corner))$(newline))
+	$(write_result)
+
+$(ECO_TOP)/abstract/result.sha: $(ECO_TOP)/route/result.sha flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(foreach corner,$(VIEW_CORNERS),$(call eco_pnr_command,rxr_top,flow/abstract.tcl,$(@D)/abstract_$(corner).log,CORNER=$(corner))$(newline))
+	$(write_result)
+
+# $(1) variant, $(2) the folder that holds its levels
+define handoff_rules
+handoff-$(1): $(foreach level,$(LEVELS),$(2)/$(level)/abstract/result.sha $(2)/$(level)/equiv/netlist.v) flow/handoff.tcl
+	@rm -rf $(HANDOFF_DIR)/$(1)
+	@for level in $(LEVELS); do \
+	    mkdir -p $(HANDOFF_DIR)/$(1)/$$$$level; \
+	    cp $(2)/$$$$level/route/final.gds $(HANDOFF_DIR)/$(1)/$$$$level/$$$$level.gds; \
+	    cp $(2)/$$$$level/route/final.spef $(HANDOFF_DIR)/$(1)/$$$$level/$$$$level.spef; \
+	    cp $(2)/$$$$level/equiv/netlist.v $(HANDOFF_DIR)/$(1)/$$$$level/$$$$level.v; \
+	    cp $(2)/$$$$level/abstract/$$$$level.lef $(2)/$$$$level/abstract/$$$$level_*.lib $(HANDOFF_DIR)/$(1)/$$$$level/; \
+	done
+	$$(foreach level,$$(LEVELS),$$(foreach mode,$$(HANDOFF_MODES),$$(call handoff_sdc_command,$$(level),$(2)/$$(level),$(2),$$(mode),$(HANDOFF_DIR)/$(1)/$$(level)/$$(level).$$(mode).sdc)$$(newline)))
+	@cd $(HANDOFF_DIR)/$(1) && find . -type f ! -name '*.log' | sort | xargs sha256sum > hashes.txt
+	@echo "handoff-$(1): $$$$(wc -l < $(HANDOFF_DIR)/$(1)/hashes.txt) files in $(HANDOFF_DIR)/$(1)"
+.PHONY: handoff-$(1)
+endef
+$(eval $(call handoff_rules,frozen,build))
+$(eval $(call handoff_rules,eco,build/eco))
+$(ECO_TOP)/abstract/result.sha $(ECO_SLICE)/abstract/result.sha: | build/eco/rxr_place
+
+handoff:
+	@$(MAKE) --no-print-directory handoff-frozen
+	@$(MAKE) --no-print-directory eco
+	@$(MAKE) --no-print-directory handoff-eco
+.PHONY: handoff
+
 FORCE:
