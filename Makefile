@@ -269,25 +269,24 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # ECO
-# The frozen RTL stays as it is. eco-rtl copies rtl/ to build/eco/rtl and applies, in name order, every eco/*.patch
-# that touches rtl/, from the repository root's level (-p1). A patch must apply exactly: with no fuzz and not already
-# applied, else the copy is removed and the target fails. The copy is redone only when the hash of rtl/ and the
-# patches changes, or when it is missing.
-ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
-ECO_RTL_PATCHES := $(if $(ECO_PATCHES),$(shell grep -l '^+++ [^/]*/rtl/' $(ECO_PATCHES)))
-ECO_RTL_SOURCES := $(shell find rtl -type f | sort)
+# The frozen RTL and bench stay as they are. eco-rtl copies rtl/ and tb/ to build/eco and applies, in name order,
+# every eco/*.patch, from the repository root's level (-p1). A patch must apply exactly: with no fuzz and not
+# already applied, else the copy is removed and the target fails. The copy is redone only when the hash of rtl/,
+# tb/ and the patches changes, or when it is missing.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(shell find rtl tb -type f | sort)
 
 build/eco/inputs.sha: FORCE
-	$(call write_stamp,$(ECO_RTL_SOURCES) $(ECO_PATCHES),$(ECO_RTL_PATCHES))
+	$(call write_stamp,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_PATCHES))
 
 build/eco/rtl.sha: build/eco/inputs.sha $(if $(wildcard build/eco/rtl),,FORCE)
-	@rm -rf $@ build/eco/rtl && cp -R rtl build/eco/rtl
-	@for patch in $(ECO_RTL_PATCHES); do \
+	@rm -rf $@ build/eco/rtl build/eco/tb && cp -R rtl build/eco/rtl && cp -R tb build/eco/tb
+	@for patch in $(ECO_PATCHES); do \
 	    echo "eco-rtl: $$patch"; \
 	    patch -d build/eco -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch \
-	        || { rm -rf build/eco/rtl; echo "eco-rtl: $$patch does not apply cleanly"; exit 1; }; \
+	        || { rm -rf build/eco/rtl build/eco/tb; echo "eco-rtl: $$patch does not apply cleanly"; exit 1; }; \
 	done
-	@find build/eco/rtl -type f | sort | xargs sha256sum > $@
+	@find build/eco/rtl build/eco/tb -type f | sort | xargs sha256sum > $@
 
 eco-rtl: build/eco/rtl.sha
 .PHONY: eco-rtl

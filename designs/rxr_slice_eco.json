@@ -28,8 +28,8 @@
       "rtl/common/rxr_sram_64x256.sv",
       "rtl/place/*.sv",
       "rtl/top/*.sv",
-      "tb/rxr_tb_pkg.sv",
-      "tb/tb.sv"
+      "build/eco/tb/rxr_tb_pkg.sv",
+      "build/eco/tb/tb.sv"
     ],
     "inc": [],
     "plusargs": [

@@ -27,8 +27,8 @@
   "bench": {
     "top": "tb",
     "files": [
-      "tb/rxr_tb_pkg.sv",
-      "tb/tb.sv"
+      "build/eco/tb/rxr_tb_pkg.sv",
+      "build/eco/tb/tb.sv"
     ],
     "inc": [],
     "plusargs": [
