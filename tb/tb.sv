@@ -1176,6 +1176,87 @@ module tb;
     void'(send_message(id_in_slice(71, 1), 70, 8, 64, item));
     wait_quiet(5000);
     check_counters();
+
+    whole_table_after_reset();
+    records_lost_in_reset();
+  endtask
+
+  // Interface, Reset at the ports: after a reset all buffer table entries are invalid. Every entry
+  // is written valid and carries a message, then the block is reset. A message posted on each handle
+  // afterwards, with no table write, has its packet dropped at translation: no host write, and a
+  // completion of status 1 on every handle.
+  task automatic whole_table_after_reset();
+    post_item items[HANDLES];
+    int earlier[HANDLES];
+
+    set_up_table(0, HANDLES, 0);
+    for (int h = 0; h < HANDLES; h++) begin
+      items[h] = post(512 + h, h, 2, h % 256);
+      void'(send_message(512 + h, 2, h % 256, 2, items[h]));
+    end
+    wait_quiet(10000);
+    start_reset(16, 0);
+    wait_ready();
+    for (int h = 0; h < HANDLES; h++) begin
+      earlier[h] = model.completions[768 + h];
+      items[h] = post(768 + h, h, 3, (h + 1) % 256);
+      void'(send(768 + h, 0, 2, (h + 1) % 256, items[h]));
+      void'(send(768 + h, 2, 1, (h + 1) % 256, items[h]));
+    end
+    wait_quiet(10000);
+    check_counters();
+    for (int h = 0; h < HANDLES; h++)
+      if (model.completions[768 + h] != earlier[h] + 1)
+        bench_error($sformatf("whole table: %0d records for the message on handle %0d after the reset",
+                              model.completions[768 + h] - earlier[h], h));
+  endtask
+
+  // Interface, Reset at the ports: records in progress are lost. With cpl_tready held low and the
+  // B responses late, completion records of every slice wait for their tokens, rejected posts wait
+  // behind them, and the block is reset. After the reset no record from before it may leave: the
+  // model expects none, so a stale record fails on arrival. The same ids then carry new messages,
+  // whose records must leave, each once, with the new fields.
+  task automatic records_lost_in_reset();
+    post_item items[$];
+    int ids[$];
+    int earlier[$];
+
+    set_up_table(0, 16, 0);
+    wait_quiet(5000);
+    bridge.b_delay_min = 150;
+    bridge.b_delay_max = 200;
+    sink.hold_from = cycle;
+    sink.hold_until = cycle + 100000;
+    for (int i = 0; i < 12; i++) begin
+      ids.push_back(id_in_slice(100 + i, i % 4));
+      items.push_back(post(ids[i], i, 2, 60 + i));
+      void'(send_message(ids[i], 2, 60 + i, 1, items[i]));
+    end
+    for (int i = 0; i < 4; i++)
+      void'(post(id_in_slice(112 + i, i), 12 + i, 0, 70 + i));
+    for (int n = 0; n < 400 && (mac.busy() || poster.busy()); n++)
+      @(negedge clk);
+    wait_cycles(60);
+    start_reset(16, 0);
+    bridge.b_delay_min = 1;
+    bridge.b_delay_max = 3;
+    sink.hold_until = 0;
+    wait_ready();
+    wait_cycles(400);
+    set_up_table(0, 16, 0);
+    items.delete();
+    foreach (ids[i])
+      earlier.push_back(model.completions[ids[i]]);
+    foreach (ids[i]) begin
+      items.push_back(post(ids[i], i, 3, 80 + i));
+      void'(send_message(ids[i], 3, 80 + i, 3, items[i]));
+    end
+    wait_quiet(5000);
+    foreach (ids[i])
+      if (model.completions[ids[i]] != earlier[i] + 1)
+        bench_error($sformatf("records lost in reset: %0d records for message %0d after the reset",
+                              model.completions[ids[i]] - earlier[i], ids[i]));
+    check_counters();
   endtask
 
   task automatic test_slice();
@@ -1279,7 +1360,86 @@ module tb;
     long_messages();
     sets_through_memory();
     longest_message();
+    extent_orders();
+    extent_sweep();
     check_counters();
+  endtask
+
+  // Interface, Verdict reasons: the same gaps at every place in a set of up to 16 extents. Message p
+  // of each slice gets p + 1 extents below (the even lines 0 to 2p) and one above (line 2p + 6). Line
+  // 2p + 1 joins extent p from above with that gap still open over it, line 2p + 3 lands in the gap and
+  // must be accepted, then 2p + 2 and 2p + 4 to 2p + 5 bridge, 2p + 3 comes again as a duplicate, and
+  // the odd lines below and the tail complete the message.
+  task automatic extent_sweep();
+    post_item items[4][15];
+    int ids[4][15];
+
+    set_up_table(64, 60, 0);
+    for (int p = 0; p < 15; p++)
+      for (int s = 0; s < 4; s++) begin
+        ids[s][p] = id_in_slice(100 + p, s);
+        items[s][p] = post(ids[s][p], 64 + 15 * s + p, 40, 60 + p);
+      end
+    for (int p = 0; p < 15; p++)
+      for (int s = 0; s < 4; s++) begin
+        for (int e = 0; e <= p; e++)
+          void'(send(ids[s][p], 2 * e, 1, 60 + p, items[s][p]));
+        void'(send(ids[s][p], 2 * p + 6, 1, 60 + p, items[s][p]));
+        void'(send(ids[s][p], 2 * p + 1, 1, 60 + p, items[s][p]));
+        void'(send(ids[s][p], 2 * p + 3, 1, 60 + p, items[s][p]));
+        void'(send(ids[s][p], 2 * p + 2, 1, 60 + p, items[s][p]));
+        void'(send(ids[s][p], 2 * p + 4, 2, 60 + p, items[s][p]));
+        void'(send(ids[s][p], 2 * p + 3, 1, 60 + p, items[s][p]));
+        for (int e = 0; e < p; e++)
+          void'(send(ids[s][p], 2 * e + 1, 1, 60 + p, items[s][p]));
+        void'(send(ids[s][p], 2 * p + 7, 33 - 2 * p, 60 + p, items[s][p]));
+      end
+    wait_quiet(10000);
+    for (int p = 0; p < 15; p++)
+      for (int s = 0; s < 4; s++)
+        if (!items[s][p].accepted)
+          bench_error($sformatf("extent sweep: post of message %0d not taken", ids[s][p]));
+  endtask
+
+  // Lines out of order that leave gaps on both sides of a packet (interface, Verdict reasons: a
+  // packet is accepted when it overlaps no received line). A packet joins the extent below it while
+  // another extent lies above, joins the extent above with a gap below, lands between two extents,
+  // and bridges two; every gap is then filled, and lines already received come again as duplicates.
+  // The first pass interleaves one message of each slice, the second sends each slice's message
+  // back to back in packets of two and four lines.
+  task automatic extent_orders();
+    int single[$];
+    int offsets[$];
+    int counts[$];
+    int ids[4];
+    post_item items[4];
+    rx_packet packet;
+
+    single = '{0, 8, 1, 3, 7, 5, 12, 2, 4, 6, 2, 10, 9, 11, 1, 13, 15, 14};
+    for (int h = 16; h < 24; h++)
+      configure(h, region(h), (1 << 18) - 1, 1'b1);
+    for (int s = 0; s < 4; s++) begin
+      ids[s] = id_in_slice(252 + s, s);
+      items[s] = post(ids[s], 16 + s, 16, 40 + s);
+    end
+    foreach (single[k])
+      for (int s = 0; s < 4; s++)
+        void'(send(ids[s], single[k], 1, 40 + s, items[s]));
+    wait_quiet(5000);
+
+    offsets = '{0, 12, 2, 6, 10, 3, 4, 8, 14, 20, 23, 18, 0};
+    counts  = '{2, 2,  2, 2, 2,  2, 2, 2, 4,  4,  1,  2,  2};
+    for (int s = 0; s < 4; s++) begin
+      ids[s] = id_in_slice(252 + s, s);
+      items[s] = post(ids[s], 20 + s, 24, 50 + s);
+    end
+    for (int s = 0; s < 4; s++)
+      foreach (offsets[k]) begin
+        packet = send(ids[s], offsets[k], counts[k], 50 + s, items[s]);
+        if (s >= 2)
+          packet.gap = k % 3;
+      end
+    wait_quiet(5000);
   endtask
 
   // The header that completes a message and a new post of its ID reach the slice in the same
