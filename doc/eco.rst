@@ -99,6 +99,48 @@ verdict latency and order, the credits, the completion records and their
 fields, the post path and its status codes, the verdicts of headers that are
 not stale, and the outline, pins and macro placement of every level.
 
+Routed change
+=============
+
+The change is made on the routed database of the frozen slice by a script of
+15 cells, so that every frozen cell keeps its place and only the touched nets are
+routed again. Synthesis gives no single net for the header acceptance term, so
+the script uses two points that the frozen netlist keeps by name:
+
+* Eight XOR cells and an OR tree compare ``m_generation`` with bits 57:50 of
+  ``m_operand`` and give the stale signal.
+* The range compare reads the carry bit of ``m_stop`` (bit 20), which no message
+  length reaches. The script forces that bit to 1 for a stale header, at the
+  range compare's input alone. A stale header on an active context then fails
+  the range check, which leaves the merged word, the count and the completion
+  as for any refused header. The extent compares read the same bit, but they lie
+  on the merge loop, so they keep the register's own value. The scan chain does
+  too.
+* A stale header on an active context now gives the range reason, the only
+  reason of a slice with bit 2 set. Two cells at the D inputs of ``vd_reason``
+  turn it into the duplicate reason (bit 2 cleared, bit 0 set).
+
+The script finds the range compare's input by its cone. It follows the carry
+bit's loads through their buffers and inverters and takes the gate whose cone
+reads the context's length field (bits 29:10 of ``m_operand``). A first version
+forced the bit at every load, which put 200 ps of compare in front of the extent
+compares and missed setup by 131 ps. Forced at the range compare alone, the
+routed slice keeps its frozen slack.
+
+========================================  ===========  ===========
+routed slice                              frozen       ECO
+========================================  ===========  ===========
+cells added, moved, removed, resized      \-           15, 0, 0, 0
+nets routed again                         \-           37
+setup WNS at the slow corner              +58.4 ps     +58.4 ps
+hold WNS at the fast corner               +8.4 ps      +8.4 ps
+router violations, unrouted nets          0, 0         0, 0
+========================================  ===========  ===========
+
+The equivalence check proves the ECO's routed netlist equal to the patched RTL.
+The top keeps its own cells and wires and takes the changed slice's views and
+GDS.
+
 Registers kept for the change
 =============================
 

@@ -131,21 +131,33 @@ take ``scan_en`` as their test enable.
 Hand-off views
 ==============
 
-The Makefile builds these views for the frozen design and again for the ECO.
-Their targets and paths are given here once the hand-off step of the flow is in
-place.
+``make handoff`` builds the views for the frozen design and again for the ECO
+(``make handoff-frozen`` and ``make handoff-eco`` build one set each). They are
+written to ``build/handoff/frozen/LEVEL`` and ``build/handoff/eco/LEVEL`` for
+each of ``rxr_top``, ``rxr_place`` and ``rxr_slice``, with the SHA-256 of every
+file in ``hashes.txt`` beside them.
 
-=======  ========================================================================
-view     contents
-=======  ========================================================================
-GDS      full layout of ``rxr_top`` with the partitions and macros merged
-LEF      abstract with outline, pins, keep-out and routing blockages
-Liberty  timing view at the slow and fast corners, each written in a separate run
-netlist  routed netlist of ``rxr_top`` and its partitions, with scan stitched
-SPEF     extracted parasitics of each level at each corner
-SDC      constraints of modes func and shift
-=======  ========================================================================
+==================  ====================================================================
+file                contents
+==================  ====================================================================
+``LEVEL.gds``       layout, with the cells, the partitions and the macros' layouts merged
+``LEVEL.lef``       abstract with outline, pins and the routing blockages of the layers used
+``LEVEL_slow.lib``  timing view at the slow corner, and likewise ``_typical`` and ``_fast``
+``LEVEL.v``         routed netlist with scan stitched, without taps, fillers and decaps
+``LEVEL.spef``      extracted parasitics, one set that serves every corner
+``LEVEL.func.sdc``  constraints of mode func, and likewise ``.shift.sdc`` for mode shift
+==================  ====================================================================
+
+* Each timing view is written in a session with its corner alone, from the
+  level's constraints without the driving cells of its ports, so that the
+  clock-to-output of the fast view is the fast corner's.
+* The SDC files are written from the routed layout with its clock tree. The port
+  budgets in them are resolved against the mean clock arrival of that layout's
+  registers, with the register nearest the mean as the reference pin.
+* The macros have typical views alone. Their delays get 10% each way, and
+  every figure that rests on them is an estimate.
 
 The ECO changes only the slices' logic beside their context macros. The
-outline, pins and macro placement of all levels stay as they are, so the LEF
-view of the ECO equals that of the frozen design.
+outline, pins and macro placement of every level stay as they are, so the LEF
+views of the ECO equal those of the frozen design, and the top's own cells and
+wires are the frozen top's.
