@@ -49,6 +49,6 @@ equiv_command = SYNTH_REF="$(firstword $(SYNTH)) ref" EQCHECK="$(EQCHECK)" \
 	python3 tools/equiv.py $(1) $(2) $(3) $(EQUIV_THREADS) $(EQUIV_WALL) $(4)
 
 # FLAT TIMING
-# $(1) mode, $(2) corner. The log goes beside the run's report in build/flat.
-flat_timing_command = LEVEL=rxr_top SIGNOFF_MODE=$(1) CORNER=$(2) THREADS=$(THREADS) $(PNR) scripts/flat_timing.tcl \
-	> build/flat/$(1)_$(2).log 2>&1
+# $(1) mode, $(2) corner. The log goes beside the run's report in FLAT_DIR, and the levels come from FLAT_BLOCKS.
+flat_timing_command = LEVEL=rxr_top SIGNOFF_MODE=$(1) CORNER=$(2) THREADS=$(THREADS) FLAT_DIR=$(FLAT_DIR) \
+	BLOCKS_DIR=$(FLAT_BLOCKS) $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1
