@@ -112,22 +112,28 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level),$(call netlist_stag
 # The top and its partitions are timed as one netlist, with each level's SPEF read at every copy, in a session per
 # mode and corner. Setup counts at the slow corner and hold at the fast one. The netlists and SPEF files are taken
 # as the flow left them, because rebuilding them here would run the layout again.
+# FLAT_DIR and FLAT_BLOCKS move the reports and take the levels from elsewhere, as flat-timing-eco does.
 FLAT_RUNS    := func_slow func_fast shift_slow shift_fast
 FLAT_THREADS ?= 4
+FLAT_DIR     ?= build/flat
+FLAT_BLOCKS  ?= build
 
 flat-timing: THREADS = $(FLAT_THREADS)
 flat-timing:
-	@mkdir -p build/flat && rm -f build/flat/summary.rpt
+	@mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/summary.rpt
 	@failed=0; for run in $(FLAT_RUNS); do \
-	    mode=$${run%_*}; corner=$${run#*_}; start=$$(date +%s); rm -f build/flat/$$run.rpt; \
+	    mode=$${run%_*}; corner=$${run#*_}; start=$$(date +%s); rm -f $(FLAT_DIR)/$$run.rpt; \
 	    if $(call flat_timing_command,$${mode},$${corner}); then status=0; else status=$$?; failed=1; fi; \
-	    line=$$(head -n 1 build/flat/$$run.rpt 2> /dev/null); \
+	    line=$$(head -n 1 $(FLAT_DIR)/$$run.rpt 2> /dev/null); \
 	    test -n "$$line" || line="$$mode $$corner: no report"; \
 	    test $$status -eq 0 || line="$$line, exit $$status"; \
-	    echo "$$line ($$(( $$(date +%s) - start )) s)" | tee -a build/flat/summary.rpt; \
-	    test $$status -eq 0 || tail -n 5 build/flat/$$run.log; \
+	    echo "$$line ($$(( $$(date +%s) - start )) s)" | tee -a $(FLAT_DIR)/summary.rpt; \
+	    test $$status -eq 0 || tail -n 5 $(FLAT_DIR)/$$run.log; \
 	done; exit $$failed
-.PHONY: flat-timing
+
+flat-timing-eco:
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=build/flat-eco FLAT_BLOCKS=build/eco
+.PHONY: flat-timing flat-timing-eco
 
 # SIGN-OFF
 lock:
@@ -158,8 +164,11 @@ signoff-%:
 
 # RELEASE SIGN-OFF
 # Every level is built to GDS, then the command runs on each level, one whole run at a time because each takes
-# most of the memory, and then the project's own scripts. Every step runs, and the target fails if one fails.
-SIGNOFF_STEPS = $(addprefix flow-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) scan-shift flat-timing targets xcheck
+# most of the memory. The ECO follows on the routed frozen levels with its own runs, then the hand-off views of
+# both and the project's own scripts. Every step runs, and the target fails if one fails.
+SIGNOFF_STEPS = $(addprefix flow-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) eco equiv-eco-rxr_slice \
+	signoff-rxr_slice_eco signoff-rxr_top_eco handoff-frozen handoff-eco scan-shift flat-timing flat-timing-eco \
+	targets xcheck
 
 signoff:
 	@rm -rf build/release && mkdir -p build/release
@@ -248,7 +257,7 @@ model: $(MODEL_TARGETS)
 # Every step runs, and one that fails fails the whole. A step whose name stands as a row of signoff/pending counts
 # as open.
 CI_STEPS = lock $(addprefix checks-,$(LEVELS)) xcheck $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
-	scan-shift flat-timing $(addprefix early-,$(LEVELS)) check-floorplan check-kept-registers
+	scan-shift flat-timing $(addprefix early-,$(LEVELS)) check-floorplan check-kept-registers eco equiv-eco-rxr_slice
 
 check-floorplan: $(foreach level,$(FLOW_LEVELS),$(call placed,$(level)))
 	@script=$$(ls scripts/check_floorplan.* 2> /dev/null | head -n 1); \
