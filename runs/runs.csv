@@ -37,3 +37,9 @@ r42,rxr_top,b3c837d,route,31.7,0.0,9.9,0,0,6530.1,port buffers on every port; re
 r43,rxr_slice,6ff57a5,route,58.4,0.0,8.4,0,0,4644.8,completion read bounded to 14 rows; sign-off PASS (setup +65.5 ps, hold +8.3 ps); utilization 66.7%
 r43,rxr_top,6ff57a5,route,1.2,0.0,10.1,0,0,6873.0,on the routed slice of r43; flat hold -2.6 ps at the fast corner; utilization 19.5%
 r43,ci,fef60a0,route,,,,,0,,CI from an empty build in 28 minutes: 18 steps passed or open, 0 failed (flat-timing open)
+r44,rxr_top,uncommitted,route,-7.2,-23.9,9.4,0,0,6849.6,hold repaired 20 ps early on the message post and host write inputs; setup-critical write handshakes slowed; route stage failed
+r44,rxr_top,uncommitted,route,-10.8,-13.0,9.1,0,0,6824.1,20 ps on the message post inputs and 10 ps on the write and completion handshakes; route stage failed
+r44,rxr_top,uncommitted,route,22.7,0.0,9.5,0,0,6832.9,20 ps on the message post inputs alone; flat hold -1.5 ps on hw_wready into the write queue's count
+r44,rxr_top,0d88423,route,21.3,0.0,9.6,0,0,6833.4,and a buffer at each of the write queue's 7 count and pointer D pins; flat timing passes (setup +12.7 ps, hold +1.8 ps)
+r45,rxr_slice,uncommitted,eco,-130.7,,8.4,0,0,,stale-packet ECO with the stop carry bit forced at every load; the extent compares on the merge loop got the stale compare ahead of them
+r45,rxr_slice,5421d84,eco,58.4,0.0,8.4,0,0,4644.8,forced at the range compare's input alone; 15 cells added, none moved; proved equal to the patched RTL
