@@ -535,7 +535,9 @@ port              dir  width  meaning
   top's header FIFO, and the top returns one as each entry leaves.
 * **Verdicts.** The top starts with no verdict credits. After its table walk
   the partition returns 8, the depth of its verdict FIFO, and then one as each
-  verdict is consumed.
+  verdict is consumed. The walk clears the valid bits of all 256 entries, one
+  entry a cycle, so ``init_done`` rises no earlier than 256 cycles after
+  ``rst_n`` rises.
 * **Host writes.** The partition starts with 4 AW credits and 8 W credits, the
   depths of the top's AW and W FIFOs. B responses are forwarded without
   back-pressure, because the partition keeps room for all bursts it has
