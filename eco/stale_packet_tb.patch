@@ -1,6 +1,6 @@
 --- a/tb/rxr_tb_pkg.sv
 +++ b/tb/rxr_tb_pkg.sv
-@@ -384,14 +384,15 @@
+@@ -382,14 +382,15 @@
        opcode = int'(header[3:1]);
        lines_field = int'(header[40:34]);
        if (opcode == 0 && lines_field >= 1 && lines_field <= 64 && beat_data.size() == lines_field)
@@ -18,7 +18,7 @@
        int first;
        int last;
        bit placed;
-@@ -401,6 +402,9 @@
+@@ -399,6 +400,9 @@
        new_end.delete();
        if (!active[id])
          return REASON_IDLE;
@@ -28,7 +28,7 @@
        if (last > context_length[id])
          return REASON_RANGE;
        foreach (extent_start[id][i])
-@@ -437,7 +441,7 @@
+@@ -435,7 +439,7 @@
        return REASON_ACCEPT;
      endfunction
  
@@ -37,7 +37,7 @@
        int reason;
        int new_start[$];
        int new_end[$];
-@@ -445,7 +449,7 @@
+@@ -443,7 +447,7 @@
        message_info message;
        record_expect record;
  
@@ -48,7 +48,7 @@
          return;
 --- a/tb/tb.sv
 +++ b/tb/tb.sv
-@@ -710,11 +710,78 @@
+@@ -657,11 +657,78 @@
      void'(send(7, 2, 1, 77, item));
      check_counters();
  

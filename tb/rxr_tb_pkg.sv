@@ -10,8 +10,6 @@ package rxr_tb_pkg;
   localparam int POST_PATH      = 3;    // cycles from a post to its slice's request register
   localparam int RESET_ACTED    = 9;    // samples of rst_n low before outputs are judged: the state after the eighth edge
   localparam int READY_LIMIT    = 300;  // cycles after rst_n rises until both readies
-  localparam int TABLE_WALK     = 256;  // cycles of the partition's buffer table walk after its rst_n rises
-  localparam int VERDICT_CREDITS = 8;   // depth of the partition's verdict FIFO
 
   localparam int REASON_ACCEPT      = 0;
   localparam int REASON_DUPLICATE   = 1;

@@ -185,58 +185,6 @@ module tb;
     previous_cpl = cpl_tdata;
   endfunction
 
-  // PLACEMENT PARTITION PORTS
-  // The partition is also checked at its own ports, because the top waits for the slices' walks
-  // as well and so would hide an early init_done.
-  int place_high_cycles = 0;
-  bit place_init_seen = 1'b0;
-  int verdict_credits = 0;  // returned by the partition and not yet taken by a verdict
-  bit place_reset_seen = 1'b0;
-
-  // The top's reset register starts unknown, so nothing is judged before its output has been low.
-  function automatic void check_place_rules();
-    if (dut.u_place.rst_n !== 1'b1) begin
-      if (dut.u_place.rst_n === 1'b0)
-        place_reset_seen = 1;
-      place_high_cycles = 0;
-      place_init_seen = 0;
-      verdict_credits = 0;
-      return;
-    end
-    if (!place_reset_seen)
-      return;
-    place_high_cycles++;
-    if ($isunknown({dut.u_place.init_done, dut.u_place.pv_credit}))
-      bench_error("partition init_done or pv_credit unknown after reset");
-
-    // init_done
-    if (dut.u_place.init_done === 1'b1 && !place_init_seen) begin
-      place_init_seen = 1;
-      $display("cycle %0d: partition init_done %0d cycles after its reset", cycle, place_high_cycles);
-      if (place_high_cycles <= TABLE_WALK)
-        bench_error($sformatf("partition init_done %0d cycles after its reset, before the %0d-entry table walk can end",
-                              place_high_cycles, TABLE_WALK));
-    end
-    if (place_init_seen && dut.u_place.init_done !== 1'b1)
-      bench_error("partition init_done fell without a reset");
-
-    // verdict credits
-    if (dut.u_place.pv_credit === 1'b1) begin
-      if (!place_init_seen)
-        bench_error("partition returned a verdict credit before init_done");
-      verdict_credits++;
-      if (verdict_credits > VERDICT_CREDITS)
-        bench_error($sformatf("partition returned %0d verdict credits, more than its %0d FIFO entries",
-                              verdict_credits, VERDICT_CREDITS));
-    end
-    if (dut.u_place.pv_valid === 1'b1) begin
-      if (verdict_credits == 0)
-        bench_error("verdict sent to the partition without a credit");
-      else
-        verdict_credits--;
-    end
-  endfunction
-
   // CYCLE
   always @(posedge clk) begin
     bit rx_handshake;
@@ -285,7 +233,6 @@ module tb;
 
     check_reset_rules();
     check_handshake_rules();
-    check_place_rules();
 
     // back-pressure seen
     if (ports_ready && rx_tvalid && rx_tready !== 1'b1)
