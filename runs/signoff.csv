@@ -33,6 +33,23 @@ rxr_slice,setup_slack_ns,0.065497
 rxr_slice,synth_cells,20344
 rxr_slice,timed_endpoints,31608
 rxr_slice,wire_length_um,305978
+rxr_slice_eco,bench_cycles,17285
+rxr_slice_eco,bench_distinct_headers_per_kcycle,1000
+rxr_slice_eco,bench_distinct_one_slice_headers_per_kcycle,500
+rxr_slice_eco,bench_rx_beats_per_kcycle,1000
+rxr_slice_eco,bench_same_message_headers_per_kcycle,1000
+rxr_slice_eco,cell_area_um2,4646.84
+rxr_slice_eco,core_area_um2,16133.6
+rxr_slice_eco,die_area_um2,16303.5
+rxr_slice_eco,excepted_endpoints,0
+rxr_slice_eco,exceptions,2
+rxr_slice_eco,hold_slack_ns,0.008331
+rxr_slice_eco,period_ns,0.952
+rxr_slice_eco,power_mw,48.2572
+rxr_slice_eco,setup_slack_ns,0.063836
+rxr_slice_eco,synth_cells,20369
+rxr_slice_eco,timed_endpoints,31608
+rxr_slice_eco,wire_length_um,306112
 rxr_top,bench_cycles,17285
 rxr_top,bench_distinct_headers_per_kcycle,1000
 rxr_top,bench_distinct_one_slice_headers_per_kcycle,500
