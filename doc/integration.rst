@@ -112,9 +112,14 @@ Supply and IR drop
 
 * The block's grid is on M8 and M9, with straps that the chip's grid connects
   to. VDD and VSS are the only supplies.
-* The static IR drop inside the block is at most 3% of the supply per rail,
-  measured from its M9 straps: 2% in the top's grid and 1% inside each
-  partition. The chip's drop to those straps comes on top of it.
+* The static IR drop inside the block is budgeted at 3% of the supply per rail:
+  2% in the top's grid and 1% inside each partition. The top's share is
+  judged with the supplies fed under bumps 50 um apart on each rail, each
+  16 um pad on the M9 straps of its rail, as listed in the top's sign-off
+  power table. The chip's drop to the bumps comes on top of it.
+* At that feed the top's grid drops 2.63% on VDD and 3.36% on VSS, over its
+  share. The chip must feed it at least as densely until the grid is
+  strengthened.
 * The analysis takes 5 mW for each of the 20 extent-set macros, 3 mW for each
   of the 6 context and buffer table macros, and 4 mW for each of the 4 staging
   macros, 134 mW in all. Cell power follows from the sustained workload's

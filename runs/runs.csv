@@ -43,3 +43,4 @@ r44,rxr_top,uncommitted,route,22.7,0.0,9.5,0,0,6832.9,20 ps on the message post 
 r44,rxr_top,0d88423,route,21.3,0.0,9.6,0,0,6833.4,and a buffer at each of the write queue's 7 count and pointer D pins; flat timing passes (setup +12.7 ps, hold +1.8 ps)
 r45,rxr_slice,uncommitted,eco,-130.7,,8.4,0,0,,stale-packet ECO with the stop carry bit forced at every load; the extent compares on the merge loop got the stale compare ahead of them
 r45,rxr_slice,5421d84,eco,58.4,0.0,8.4,0,0,4644.8,forced at the range compare's input alone; 15 cells added, none moved; proved equal to the patched RTL
+r47,rxr_top,uncommitted,route,-21.6,-124.4,9.8,0,0,6967.7,M8 and M9 straps of 1.8 um every 10.8 um for the drop at bumps; hold repair at global route put buffers on setup-critical write inputs; route stage failed; not taken
