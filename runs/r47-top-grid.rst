@@ -8,9 +8,9 @@ With its supplies fed under bumps (r46), the top's grid drops 2.63% on VDD and
         fail drop/VDD: 2.6267 % (at most 2), 18.4 mV at u_slice1 (351.648, 198.404)
         fail drop/VSS: 3.3573 % (at most 2), 23.5 mV at u_slice2 (185.76, 85.7)
 
-The block draws about 350 mW in 0.126 mm2 (2.8 W/mm2): 90 mW in the top's own
-cells, 69 mW in the placement partition and 48 mW in each slice, by their
-sign-off runs. The drop reaches 19 mV in the top's own cells too, so the top's
+The block draws 283 mW in 0.126 mm2 (2.3 W/mm2) by the top's sign-off run, of
+which the placement partition counts 69 mW and each slice 48 mW, by their own
+runs. The drop reaches 19 mV in the top's own cells too, so the top's
 grid as a whole is short, not only the path to the partitions' pins. M8 and M9
 carry straps of 1.6 um every 21.6 um, 15% of each layer, and M9 is thin. The
 deck limits M8 and M9 to 2 um of width, so we laid straps of 1.8 um every

@@ -44,3 +44,8 @@ r44,rxr_top,0d88423,route,21.3,0.0,9.6,0,0,6833.4,and a buffer at each of the wr
 r45,rxr_slice,uncommitted,eco,-130.7,,8.4,0,0,,stale-packet ECO with the stop carry bit forced at every load; the extent compares on the merge loop got the stale compare ahead of them
 r45,rxr_slice,5421d84,eco,58.4,0.0,8.4,0,0,4644.8,forced at the range compare's input alone; 15 cells added, none moved; proved equal to the patched RTL
 r47,rxr_top,uncommitted,route,-21.6,-124.4,9.8,0,0,6967.7,M8 and M9 straps of 1.8 um every 10.8 um for the drop at bumps; hold repair at global route put buffers on setup-critical write inputs; route stage failed; not taken
+r46,rxr_place,f4b8c08,signoff,11.6,0.0,1.9,0,0,8370.6,whole sign-off run OPEN on mutants alone (25 of 30 against 26) after the partition port checks were taken out of the bench
+r46,rxr_slice_eco,f4b8c08,signoff,63.8,0.0,8.3,0,0,4646.8,stale-packet ECO slice: whole sign-off run PASS with frozen (0 changes, 15 cells added)
+r46,rxr_top,72d3935,signoff,20.6,0.0,9.4,0,0,6833.4,whole sign-off run OPEN on IR at bumps (2.63% and 3.36%) and levels (placement partition open)
+r46,rxr_top_eco,6cf0396,signoff,20.6,0.0,9.4,0,0,6833.4,ECO top: whole sign-off run OPEN on the same two items; frozen netlist, ports and tree kept
+r46,ci,fb87762,route,,,,,0,,CI from an empty build in 31 minutes: 20 steps passed, 0 failed, the ECO and its equivalence check included

@@ -55,16 +55,34 @@ rxr_top,bench_distinct_headers_per_kcycle,1000
 rxr_top,bench_distinct_one_slice_headers_per_kcycle,500
 rxr_top,bench_rx_beats_per_kcycle,1000
 rxr_top,bench_same_message_headers_per_kcycle,1000
-rxr_top,cell_area_um2,6872.97
+rxr_top,cell_area_um2,6833.37
 rxr_top,core_area_um2,125290
 rxr_top,die_area_um2,125561
 rxr_top,excepted_endpoints,4
 rxr_top,exceptions,4
-rxr_top,hold_slack_ns,0.009839
+rxr_top,hold_slack_ns,0.009435
 rxr_top,max_delays_ns,0.952
 rxr_top,period_ns,0.952
-rxr_top,power_mw,89.9111
-rxr_top,setup_slack_ns,0.001681
+rxr_top,power_mw,282.847
+rxr_top,setup_slack_ns,0.020606
 rxr_top,synth_cells,25089
 rxr_top,timed_endpoints,48176
-rxr_top,wire_length_um,747287
+rxr_top,wire_length_um,748444
+rxr_top_eco,bench_cycles,17285
+rxr_top_eco,bench_distinct_headers_per_kcycle,1000
+rxr_top_eco,bench_distinct_one_slice_headers_per_kcycle,500
+rxr_top_eco,bench_rx_beats_per_kcycle,1000
+rxr_top_eco,bench_same_message_headers_per_kcycle,1000
+rxr_top_eco,cell_area_um2,6833.37
+rxr_top_eco,core_area_um2,125290
+rxr_top_eco,die_area_um2,125561
+rxr_top_eco,excepted_endpoints,4
+rxr_top_eco,exceptions,4
+rxr_top_eco,hold_slack_ns,0.009435
+rxr_top_eco,max_delays_ns,0.952
+rxr_top_eco,period_ns,0.952
+rxr_top_eco,power_mw,282.848
+rxr_top_eco,setup_slack_ns,0.020606
+rxr_top_eco,synth_cells,25089
+rxr_top_eco,timed_endpoints,48176
+rxr_top_eco,wire_length_um,748444
