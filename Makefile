@@ -35,6 +35,8 @@ endef
 
 # What every stage sources. The picture, netlist and drop scripts read a stage's results and feed none.
 FLOW_COMMON = flow/common.tcl flow/floorplan_settings.tcl flow/scan_order.tcl
+STAGE_SOURCES_cts := flow/clock_arrival.tcl
+STAGE_SOURCES_abstract := flow/clock_arrival.tcl
 
 # SYNTHESIS
 define synth_rules
@@ -63,7 +65,7 @@ views_for     = $(if $(filter rxr_top,$(1)),$(if $(filter abstract,$(STAGES)),$(
 # $(1) level, $(2) stage, $(3) what the stage before leaves
 define stage_rules
 build/$(1)/$(2)/inputs.sha: $(3) FORCE
-	$$(call write_stamp,$(3) flow/$(2).tcl $$(FLOW_COMMON) $$(wildcard flow/settings/$(1).tcl) constraints/$(1).sdc,$(TOOL_VERSIONS))
+	$$(call write_stamp,$(3) flow/$(2).tcl $$(FLOW_COMMON) $$(STAGE_SOURCES_$(2)) $$(wildcard flow/settings/$(1).tcl) constraints/$(1).sdc,$(TOOL_VERSIONS))
 
 build/$(1)/$(2)/result.sha: build/$(1)/$(2)/inputs.sha
 	@echo "$(2) $(1)"
@@ -167,7 +169,7 @@ signoff-%:
 # most of the memory. The ECO follows on the routed frozen levels with its own runs, then the hand-off views of
 # both and the project's own scripts. Every step runs, and the target fails if one fails.
 SIGNOFF_STEPS = $(addprefix flow-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) eco equiv-eco-rxr_slice \
-	signoff-rxr_slice_eco signoff-rxr_top_eco handoff-frozen handoff-eco scan-shift flat-timing flat-timing-eco \
+	signoff-rxr_slice_eco signoff-rxr_top_eco handoff-frozen handoff-eco scan-shift scan-shift-eco flat-timing flat-timing-eco \
 	targets xcheck
 
 signoff:
@@ -231,11 +233,13 @@ xcheck:
 # SCAN SHIFT
 # A pattern goes through every chain of the level's routed netlist, with the partitions' netlists at the top. The
 # netlists are taken as equiv-LEVEL left them, so that no layout stage runs, and a missing one fails the check.
-# SCAN_NETLIST puts another netlist of the level to it, and SCAN_DIR moves its outputs.
-SCAN_DIR  ?= build/scan
-SCAN_SEED ?= 1
-scan_netlists = $(or $(SCAN_NETLIST),build/$(1)/equiv/netlist.v) \
-	$(if $(filter rxr_top,$(1)),$(PARTITIONS:%=build/%/equiv/netlist.v))
+# SCAN_NETLIST puts another netlist of the level to it, SCAN_BLOCKS another folder of levels, and SCAN_DIR moves
+# its outputs.
+SCAN_DIR    ?= build/scan
+SCAN_SEED   ?= 1
+SCAN_BLOCKS ?= build
+scan_netlists = $(or $(SCAN_NETLIST),$(SCAN_BLOCKS)/$(1)/equiv/netlist.v) \
+	$(if $(filter rxr_top,$(1)),$(PARTITIONS:%=$(SCAN_BLOCKS)/%/equiv/netlist.v))
 
 $(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
 	@status=0; \
@@ -247,7 +251,11 @@ scan-shift:
 	@status=0; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory scan-shift-$$level || status=1; done; \
 	exit $$status
-.PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS))
+
+# The ECO's levels: its slice, and the top with the ECO slice's netlist in every slice.
+scan-shift-eco:
+	@$(MAKE) --no-print-directory scan-shift SCAN_BLOCKS=build/eco SCAN_DIR=build/scan-eco
+.PHONY: scan-shift scan-shift-eco $(addprefix scan-shift-,$(LEVELS))
 
 -include murphi/model.mk
 model: $(MODEL_TARGETS)
@@ -327,7 +335,7 @@ $(ECO_SLICE)/route/result.sha: $(ECO_SLICE)/route/inputs.sha
 	$(call eco_pnr_command,rxr_slice,flow/eco.tcl,$(@D)/eco.log,ECO_SCRIPT=$(ECO_EDITS))
 	$(write_result)
 
-$(ECO_SLICE)/abstract/result.sha: $(ECO_SLICE)/route/result.sha flow/abstract.tcl
+$(ECO_SLICE)/abstract/result.sha: $(ECO_SLICE)/route/result.sha flow/abstract.tcl flow/clock_arrival.tcl
 	@mkdir -p $(@D)
 	$(foreach corner,$(VIEW_CORNERS),$(call eco_pnr_command,rxr_slice,flow/abstract.tcl,$(@D)/abstract_$(corner).log,CORNER=$(corner))$(newline))
 	$(write_result)
@@ -364,12 +372,12 @@ eco:
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift
 
-build/rxr_top/abstract/result.sha: build/rxr_top/route/result.sha flow/abstract.tcl
+build/rxr_top/abstract/result.sha: build/rxr_top/route/result.sha flow/abstract.tcl flow/clock_arrival.tcl
 	@mkdir -p $(@D)
 	$(foreach corner,$(VIEW_CORNERS),$(call pnr_command,rxr_top,abstract,$(corner))$(newline))
 	$(write_result)
 
-$(ECO_TOP)/abstract/result.sha: $(ECO_TOP)/route/result.sha flow/abstract.tcl
+$(ECO_TOP)/abstract/result.sha: $(ECO_TOP)/route/result.sha flow/abstract.tcl flow/clock_arrival.tcl
 	@mkdir -p $(@D)
 	$(foreach corner,$(VIEW_CORNERS),$(call eco_pnr_command,rxr_top,flow/abstract.tcl,$(@D)/abstract_$(corner).log,CORNER=$(corner))$(newline))
 	$(write_result)

@@ -756,6 +756,15 @@ trees are built inside each partition, and their insertion delay is carried to
 the top in the partition's timing view. The project's skew and insertion script
 at the top reports the arrival at each partition pin.
 
+The tree builder balances the partition pins against the top's registers only
+roughly, and left each partition's port registers 24 to 38 ps ahead of the
+top's own registers. Every path out of a partition then needed hold buffers,
+over 4,000 of them at global route. The partition's views stage therefore
+records the mean arrival at its port registers, measured from its clock pin at
+each corner. After the top's tree is built, one to three buffers are added at
+each partition clock pin, sized one at a time, until that arrival plus the
+pin's own meets the mean arrival of the top's registers at the slow corner.
+
 Power grid and IR drop
 ======================
 

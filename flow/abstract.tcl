@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 # One corner a session: with several loaded, every view takes the slow clock-to-output. PLACED_VIEWS takes the
 # views from the placement, for early work at the top; its clock latency is the ideal one.
@@ -30,6 +31,15 @@ if {$routed} {
   read_spef $build_dir/route/final.spef
 } else {
   estimate_parasitics -placement
+}
+
+# CLOCK ARRIVAL AT THE PORT REGISTERS
+# The top's tree reads it to clock this partition's port registers together with the top's own registers.
+if {$routed} {
+  set pins [register_clock_pins 1]
+  set arrival [open $build_dir/abstract/${level}_$corner.clock w]
+  puts $arrival [format "port_registers %d mean_arrival_ps %.1f" [llength $pins] [mean_register_arrival $pins]]
+  close $arrival
 }
 
 # VIEWS

@@ -25,16 +25,56 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# FLAT PORT REFERENCE
-# Timed across both levels, the port budgets count from the mean clock arrival over the registers of every level,
-# which lies before the top's own mean because the partitions' registers are clocked earlier. Hold on the inputs
-# that reach the top's own registers is repaired here against that earlier reference. Sign-off reads the SDC as
-# it is written.
-if {[info exists flat_hold_inputs]} {
-  dict for {ports offset} $flat_hold_inputs {
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$offset}] [get_ports $ports]
+# PARTITION CLOCK PINS
+# The tree builder reaches the partitions' clock pins early enough that their port registers were clocked 24 to
+# 38 ps ahead of the top's own registers, and hold repair then put thousands of buffers on the paths out of the
+# partitions. Buffers at each partition's clock pin delay it until its port registers, at the partition's own
+# arrival from the pin, meet the top's mean arrival at the slow corner.
+if {[llength $hard_blocks] > 0} {
+  source $flow_dir/clock_arrival.tcl
+  estimate_parasitics -placement
+  set top_mean [mean_register_arrival [register_clock_pins] slow]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $hard_blocks} {
+      continue
+    }
+    set path $blocks_dir/$master/abstract/${master}_slow.clock
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp {mean_arrival_ps ([-0-9.]+)} $text -> inner]} {
+      error "no port register arrival in $path"
+    }
+    set pin [get_pins [$inst getName]/clk]
+    set start [expr {[register_arrival $pin slow] + $inner - $top_mean}]
+    set offset $start
+    set added {}
+    while {$offset < -$clock_balance_step / 2 && [llength $added] < $clock_balance_limit} {
+      insert_buffer -load_pins $pin -buffer_cell [lindex $clock_balance_buffers 0] -buffer_name clock_balance \
+        -net_name clock_balance_net
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+
+      # The buffer's size that leaves the least offset
+      set best {}
+      foreach cell $clock_balance_buffers {
+        replace_cell $buffer $cell
+        estimate_parasitics -placement
+        set trial [expr {[register_arrival $pin slow] + $inner - $top_mean}]
+        if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+          set best [list $cell $trial]
+        }
+      }
+      replace_cell $buffer [lindex $best 0]
+      estimate_parasitics -placement
+      set offset [lindex $best 1]
+      lappend added [lindex $best 0]
+    }
+    puts [format "clock balance %s: port registers %.1f ps from the top's mean, %.1f ps after %s" \
+      [$inst getName] $start $offset [expr {[llength $added] ? $added : "no buffer"}]]
   }
 }
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -80,6 +80,10 @@ set setup_margin 10 ;# ps
 # The SRAMs' 50 ps hold is in their view. The margin covers the 4 to 6 ps that the top's flat timing loses
 # against the block alone. At 12 ps nearly every scan flop took a hold buffer.
 set hold_margin 6 ;# ps
+# The repair on the routed layout aims at these, in ps. Hold keeps the margin of the repairs before, which flat
+# timing takes back inside a partition.
+set routed_setup_margin 5
+set routed_hold_margin 6
 set port_buffer BUFx2_ASAP7_75t_L
 
 # ROUTING

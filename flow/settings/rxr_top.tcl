@@ -57,8 +57,8 @@ set pdn_straps {
   {M5 0.12 0.072 2.7 1.0}
   {M6 0.288 0.096 5.4 2.0}
   {M7 0.544 0.256 10.8 4.0}
-  {M8 1.6 1.0 21.6 8.0}
-  {M9 1.6 1.0 21.6 8.0}
+  {M8 1.9 3.5 10.8 4.0}
+  {M9 1.9 3.5 10.8 4.0}
 }
 set pdn_connects {
   {M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}
@@ -98,22 +98,17 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set min_clock_routing_layer M4
 set cts_max_skew 20 ;# ps
 set cts_max_slew 45 ;# ps at the slow corner
+set clock_balance_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_balance_step 15 ;# ps, about one buffer's delay
+set clock_balance_limit 6
 
 # TIMING REPAIR
 set setup_margin 10 ;# ps
 set hold_margin 6 ;# ps
-# Flat timing takes the port reference at the register nearest the mean arrival over both levels, a partition
-# register clocked well before the top's own port registers. Hold from the message post inputs, which have setup
-# to spare, is repaired against a minimum input delay moved that much earlier, in ps. The write and completion
-# handshakes are left out, because their paths into the clock gates are setup-critical.
-set flat_hold_inputs {
-  {msg_data msg_valid} 20
-}
-# Flat timing found hold short by up to 1.5 ps from hw_wready into the write data queue's count and read pointer,
-# whose input net also leads to the setup-critical enables of the queue's clock gates. These D pins get a buffer
-# of their own after the last repair.
-set hold_load_pins {u_host_port.u_data.u_queue.count*/D u_host_port.u_data.u_queue.read_pointer*/D}
-set hold_load_buffer BUFx2_ASAP7_75t_L
+# The repair on the routed layout aims at these, in ps. Hold keeps the margin of the repairs before, which flat
+# timing takes back inside a partition.
+set routed_setup_margin 5
+set routed_hold_margin 6
 # Long corridor and channel wires came out 50% over the slew limit after extraction at a margin of 0.
 set slew_margin 25 ;# percent
 set port_buffer BUFx2_ASAP7_75t_L
