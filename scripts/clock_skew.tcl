@@ -14,6 +14,22 @@ foreach lef $lef_files {
   read_lef $lef
 }
 read_def $build_dir/$checkpoint
+set report_file [env_or SKEW_REPORT $build_dir/$stage/clock_skew.rpt]
+file mkdir [file dirname $report_file]
+
+# Arrivals count from the clock pin with the driving cells left out, because at the top a partition's clock pin
+# is driven by the top's tree and not by the driver that the partition's own constraints assume.
+set model_sdc [file rootname $report_file].sdc
+set source [open $sdc_file]
+set target [open $model_sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match *set_driving_cell* $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+set sdc_file $model_sdc
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
@@ -90,8 +106,6 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
 }
 
 # REPORT
-set report_file [env_or SKEW_REPORT $build_dir/$stage/clock_skew.rpt]
-file mkdir [file dirname $report_file]
 set report [open $report_file w]
 foreach channel [list stdout $report] {
   puts $channel [format "%d registers, %d on port paths, %d SRAMs" [dict size $registers] \
