@@ -265,7 +265,8 @@ model: $(MODEL_TARGETS)
 # Every step runs, and one that fails fails the whole. A step whose name stands as a row of signoff/pending counts
 # as open.
 CI_STEPS = lock $(addprefix checks-,$(LEVELS)) xcheck $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
-	scan-shift flat-timing $(addprefix early-,$(LEVELS)) check-floorplan check-kept-registers eco equiv-eco-rxr_slice
+	scan-shift flat-timing $(addprefix early-,$(LEVELS)) check-floorplan check-kept-registers eco equiv-eco-rxr_slice \
+	scan-shift-eco
 
 check-floorplan: $(foreach level,$(FLOW_LEVELS),$(call placed,$(level)))
 	@script=$$(ls scripts/check_floorplan.* 2> /dev/null | head -n 1); \

@@ -770,7 +770,11 @@ Power grid and IR drop
 
 Each partition has M1 rails and straps on M5 and M6, with its supply pins on
 M6. The top's grid is on M8 and M9 and drops to the partitions' M6 pins and to
-the top's rows. The static IR drop limit of 3% of the supply per rail is
+the top's rows. Its M8 and M9 straps are 1.9 um wide every 10.8 um on each rail,
+just under the deck's 2 um width limit, and M7 straps of 0.544 um every 10.8 um
+join them to the partitions' pins. The top is fed at bumps 50 um apart on each
+rail, each 16 um pad on the M9 strap of its rail below it. Straps of 1.6 um every
+21.6 um dropped 3.36% there, over the top's share. The static IR drop limit of 3% of the supply per rail is
 divided between the levels, since their drops add:
 
 ============================  =====  =========

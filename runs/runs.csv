@@ -49,3 +49,9 @@ r46,rxr_slice_eco,f4b8c08,signoff,63.8,0.0,8.3,0,0,4646.8,stale-packet ECO slice
 r46,rxr_top,72d3935,signoff,20.6,0.0,9.4,0,0,6833.4,whole sign-off run OPEN on IR at bumps (2.63% and 3.36%) and levels (placement partition open)
 r46,rxr_top_eco,6cf0396,signoff,20.6,0.0,9.4,0,0,6833.4,ECO top: whole sign-off run OPEN on the same two items; frozen netlist, ports and tree kept
 r46,ci,fb87762,route,,,,,0,,CI from an empty build in 31 minutes: 20 steps passed, 0 failed, the ECO and its equivalence check included
+r48,rxr_top,uncommitted,route,-22.5,,8.7,0,0,,partition clock pins balanced to the top's registers and M8 and M9 straps of 1.9 um every 10.8 um; hold repair at global route padded the hw_wready paths; route stage failed
+r48,rxr_top,uncommitted,route,-9.5,-32.4,7.5,0,0,6508.9,flat-hold workarounds of r44 taken out; route stage failed
+r48,rxr_top,uncommitted,route,-6.5,-6.5,7.9,0,0,6546.8,port buffers ahead of the repairs; route stage failed; drop at bumps 0.50% VDD and 0.71% VSS by sign-off's IR check
+r48,rxr_slice,88334ee,route,53.8,0.0,8.6,0,0,4641.0,port buffers ahead of the repairs and repair on the routed layout (no round needed); built from an empty folder
+r48,rxr_place,88334ee,route,35.4,0.0,8.8,0,0,8330.2,port buffers ahead of the repairs and repair on the routed layout; built from an empty folder
+r48,rxr_top,88334ee,route,22.7,0.0,9.8,0,0,6484.6,repair on the routed layout mended 126 pins at their limits; 424 hold buffers at global route; flat timing passes (setup +9.6 ps, hold +8.6 ps)

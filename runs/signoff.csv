@@ -21,18 +21,18 @@ rxr_slice,bench_distinct_headers_per_kcycle,1000
 rxr_slice,bench_distinct_one_slice_headers_per_kcycle,500
 rxr_slice,bench_rx_beats_per_kcycle,1000
 rxr_slice,bench_same_message_headers_per_kcycle,1000
-rxr_slice,cell_area_um2,4644.79
+rxr_slice,cell_area_um2,4641
 rxr_slice,core_area_um2,16133.6
 rxr_slice,die_area_um2,16303.5
 rxr_slice,excepted_endpoints,0
 rxr_slice,exceptions,2
-rxr_slice,hold_slack_ns,0.008319
+rxr_slice,hold_slack_ns,0.007892
 rxr_slice,period_ns,0.952
-rxr_slice,power_mw,48.2569
-rxr_slice,setup_slack_ns,0.065497
+rxr_slice,power_mw,48.2551
+rxr_slice,setup_slack_ns,0.068018
 rxr_slice,synth_cells,20344
 rxr_slice,timed_endpoints,31608
-rxr_slice,wire_length_um,305978
+rxr_slice,wire_length_um,305781
 rxr_slice_eco,bench_cycles,17285
 rxr_slice_eco,bench_distinct_headers_per_kcycle,1000
 rxr_slice_eco,bench_distinct_one_slice_headers_per_kcycle,500
