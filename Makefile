@@ -170,7 +170,7 @@ signoff-%:
 # both and the project's own scripts. Every step runs, and the target fails if one fails.
 SIGNOFF_STEPS = $(addprefix flow-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) eco equiv-eco-rxr_slice \
 	signoff-rxr_slice_eco signoff-rxr_top_eco handoff-frozen handoff-eco scan-shift scan-shift-eco flat-timing flat-timing-eco \
-	targets xcheck
+	targets targets-ir-eco xcheck
 
 signoff:
 	@rm -rf build/release && mkdir -p build/release
@@ -207,11 +207,17 @@ $(foreach level,$(LEVELS),$(eval $(call targets_rules,$(level))))
 targets-ir:
 	@TARGETS_DIR=$(TARGETS_DIR) openroad -no_splash -no_init -exit scripts/ir_split.tcl
 
+# The ECO's split takes the ECO slice's and the ECO top's runs, with the frozen placement partition's.
+targets-ir-eco:
+	@TARGETS_DIR=$(TARGETS_DIR)-eco IR_DIR_rxr_slice=build/signoff/rxr_slice_eco.full/ir \
+		IR_DIR_rxr_top=build/signoff/rxr_top_eco.full/ir IR_DIR_rxr_place=build/signoff/rxr_place.full/ir \
+		openroad -no_splash -no_init -exit scripts/ir_split.tcl
+
 targets:
 	@status=0; for target in $(addprefix targets-,$(LEVELS)) targets-ir; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
-.PHONY: targets targets-ir $(addprefix targets-,$(LEVELS))
+.PHONY: targets targets-ir targets-ir-eco $(addprefix targets-,$(LEVELS))
 
 # SUPPLY FEED POINTS
 # The top's sign-off feeds each supply under its bumps. The table is written from the routed layout and committed;

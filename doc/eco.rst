@@ -128,12 +128,12 @@ compares and missed setup by 131 ps. Forced at the range compare alone, the
 routed slice keeps its frozen slack.
 
 ========================================  ===========  ===========
-routed slice                              frozen       ECO
+routed slice (flow's figures, r48)        frozen       ECO
 ========================================  ===========  ===========
 cells added, moved, removed, resized      \-           15, 0, 0, 0
-nets routed again                         \-           37
-setup WNS at the slow corner              +58.4 ps     +58.4 ps
-hold WNS at the fast corner               +8.4 ps      +8.4 ps
+nets routed again (sign-off's count)      \-           38
+setup WNS at the slow corner              +53.8 ps     +53.8 ps
+hold WNS at the fast corner               +8.6 ps      +8.5 ps
 router violations, unrouted nets          0, 0         0, 0
 ========================================  ===========  ===========
 

@@ -117,9 +117,10 @@ Supply and IR drop
   judged with the supplies fed under bumps 50 um apart on each rail, each
   16 um pad on the M9 straps of its rail, as listed in the top's sign-off
   power table. The chip's drop to the bumps comes on top of it.
-* At that feed the top's grid drops 0.50% on VDD and 0.71% on VSS in the
-  sign-off IR check on a draw of the top with the final grid. The chip must
-  feed it at least as densely.
+* At that feed the top's grid drops 1.48% on VDD and 1.44% on VSS, at the
+  slices' supply pins. With each partition's own drop the worst total is
+  1.85% (VDD at ``u_slice0``). The chip must feed the block at least as
+  densely.
 * The analysis takes 5 mW for each of the 20 extent-set macros, 3 mW for each
   of the 6 context and buffer table macros, and 4 mW for each of the 4 staging
   macros, 134 mW in all. Cell power follows from the sustained workload's

@@ -97,12 +97,15 @@ Drop at bumps
 -------------
 
 The top's grid now has M8 and M9 straps of 1.9 um every 10.8 um on each rail,
-35% of each layer, under the deck's 2 um width limit. The sign-off IR check
-(``--only ir``) on the -6.5 ps draw above, which has this grid, read::
+35% of each layer, under the deck's 2 um width limit. A first IR check alone
+(``--only ir``) on the -6.5 ps draw above read 0.50% on VDD and 0.71% on VSS,
+but that run found no whole run of either partition in its build folder and
+counted them at 0 W (20 mW in all, against 282 mW)::
 
-  VDD  Worstcase IR drop: 3.48e-03 V   Percentage drop  : 0.50 %
-  VSS  Worstcase IR drop: 4.98e-03 V   Percentage drop  : 0.71 %
+  set ::so::watts [list ... "u_place" "0.0" ... "u_slice0" "0.0" ...]
 
+so those figures are not the block's. The whole top run of r49, with each
+partition at the power of its own run, reads 1.48% on VDD and 1.44% on VSS,
 against 2.63% and 3.36% on the r46 grid. The straps run twice as densely, so
-each bump sits closer to a strap of its rail, and the M7 runs to the M8
-straps are half as long. The whole runs of r49 judge the final layout.
+each bump sits closer to a strap of its rail, and the M7 runs to the M8 straps
+are half as long.

@@ -4,18 +4,18 @@ rxr_place,bench_distinct_headers_per_kcycle,1000
 rxr_place,bench_distinct_one_slice_headers_per_kcycle,500
 rxr_place,bench_rx_beats_per_kcycle,1000
 rxr_place,bench_same_message_headers_per_kcycle,1000
-rxr_place,cell_area_um2,8370.57
+rxr_place,cell_area_um2,8330.17
 rxr_place,core_area_um2,20054.6
 rxr_place,die_area_um2,20155.4
 rxr_place,excepted_endpoints,0
 rxr_place,exceptions,2
-rxr_place,hold_slack_ns,0.00192
+rxr_place,hold_slack_ns,0.008346
 rxr_place,period_ns,0.952
-rxr_place,power_mw,68.8495
-rxr_place,setup_slack_ns,0.011636
+rxr_place,power_mw,68.6515
+rxr_place,setup_slack_ns,0.031468
 rxr_place,synth_cells,35987
 rxr_place,timed_endpoints,62460
-rxr_place,wire_length_um,509735
+rxr_place,wire_length_um,509523
 rxr_slice,bench_cycles,17285
 rxr_slice,bench_distinct_headers_per_kcycle,1000
 rxr_slice,bench_distinct_one_slice_headers_per_kcycle,500
@@ -38,51 +38,51 @@ rxr_slice_eco,bench_distinct_headers_per_kcycle,1000
 rxr_slice_eco,bench_distinct_one_slice_headers_per_kcycle,500
 rxr_slice_eco,bench_rx_beats_per_kcycle,1000
 rxr_slice_eco,bench_same_message_headers_per_kcycle,1000
-rxr_slice_eco,cell_area_um2,4646.84
+rxr_slice_eco,cell_area_um2,4643.04
 rxr_slice_eco,core_area_um2,16133.6
 rxr_slice_eco,die_area_um2,16303.5
 rxr_slice_eco,excepted_endpoints,0
 rxr_slice_eco,exceptions,2
-rxr_slice_eco,hold_slack_ns,0.008331
+rxr_slice_eco,hold_slack_ns,0.007908
 rxr_slice_eco,period_ns,0.952
-rxr_slice_eco,power_mw,48.2572
-rxr_slice_eco,setup_slack_ns,0.063836
+rxr_slice_eco,power_mw,48.2553
+rxr_slice_eco,setup_slack_ns,0.068977
 rxr_slice_eco,synth_cells,20369
 rxr_slice_eco,timed_endpoints,31608
-rxr_slice_eco,wire_length_um,306112
+rxr_slice_eco,wire_length_um,305934
 rxr_top,bench_cycles,17285
 rxr_top,bench_distinct_headers_per_kcycle,1000
 rxr_top,bench_distinct_one_slice_headers_per_kcycle,500
 rxr_top,bench_rx_beats_per_kcycle,1000
 rxr_top,bench_same_message_headers_per_kcycle,1000
-rxr_top,cell_area_um2,6833.37
+rxr_top,cell_area_um2,6484.59
 rxr_top,core_area_um2,125290
 rxr_top,die_area_um2,125561
 rxr_top,excepted_endpoints,4
 rxr_top,exceptions,4
-rxr_top,hold_slack_ns,0.009435
+rxr_top,hold_slack_ns,0.009391
 rxr_top,max_delays_ns,0.952
 rxr_top,period_ns,0.952
-rxr_top,power_mw,282.847
-rxr_top,setup_slack_ns,0.020606
+rxr_top,power_mw,281.508
+rxr_top,setup_slack_ns,0.027637
 rxr_top,synth_cells,25089
 rxr_top,timed_endpoints,48176
-rxr_top,wire_length_um,748444
+rxr_top,wire_length_um,735126
 rxr_top_eco,bench_cycles,17285
 rxr_top_eco,bench_distinct_headers_per_kcycle,1000
 rxr_top_eco,bench_distinct_one_slice_headers_per_kcycle,500
 rxr_top_eco,bench_rx_beats_per_kcycle,1000
 rxr_top_eco,bench_same_message_headers_per_kcycle,1000
-rxr_top_eco,cell_area_um2,6833.37
+rxr_top_eco,cell_area_um2,6484.59
 rxr_top_eco,core_area_um2,125290
 rxr_top_eco,die_area_um2,125561
 rxr_top_eco,excepted_endpoints,4
 rxr_top_eco,exceptions,4
-rxr_top_eco,hold_slack_ns,0.009435
+rxr_top_eco,hold_slack_ns,0.009391
 rxr_top_eco,max_delays_ns,0.952
 rxr_top_eco,period_ns,0.952
-rxr_top_eco,power_mw,282.848
-rxr_top_eco,setup_slack_ns,0.020606
+rxr_top_eco,power_mw,281.508
+rxr_top_eco,setup_slack_ns,0.027637
 rxr_top_eco,synth_cells,25089
 rxr_top_eco,timed_endpoints,48176
-rxr_top_eco,wire_length_um,748444
+rxr_top_eco,wire_length_um,735126

@@ -11,10 +11,9 @@ one tracker slice (`rxr_slice`), with 30 SRAM macros.
 
 ![Top level after detailed routing](doc/images/layout.png)
 
-The top after detailed routing in run r44 (commit `0d88423`), drawn by `flow/image.tcl` from the routed DEF: the
-placement partition beside the receive strip on the west edge, the four slices in a 2 x 2 block with the repeater
-rows down the channel between their columns, the corridor along the south edge, the east region and the keep-out at
-the north-east corner (shaded). The M7 to M9 grid covers most of the picture.
+The top after detailed routing in run r48 (commit `88334ee`), drawn by `flow/image.tcl` from the routed DEF: the
+placement partition on the west edge, the four slices in a 2 x 2 block, the corridor along the south edge, the east
+region and the keep-out at the north-east corner (shaded). The M7 to M9 grid covers most of the picture.
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the integration notes in [doc/integration.rst](doc/integration.rst), the review table in
@@ -24,15 +23,16 @@ recorded in [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. Figures come from the runs named in each row, made on commits up to `fb87762`.
+The design is **not signed off**. Figures come from the runs named in each row, made on commits up to `f955677`
+(layouts of commit `88334ee`).
 
 | level | whole sign-off run | open items |
 |---|---|---|
-| `rxr_slice` | SIGNOFF PASS, 27 passed (r46) | none |
-| `rxr_place` | SIGNOFF OPEN, 26 passed (r46) | mutants: 25 of 30 caught against 26 |
-| `rxr_top` | SIGNOFF OPEN, 27 passed (r46) | IR drop at bumps; `levels`, through the placement partition's open run |
-| `rxr_slice_eco` | SIGNOFF PASS, 28 passed (r46) | none |
-| `rxr_top_eco` | SIGNOFF OPEN, 28 passed (r46) | the same two items as the top |
+| `rxr_slice` | SIGNOFF PASS, 27 passed (r49) | none |
+| `rxr_place` | SIGNOFF OPEN, 26 passed (r49) | mutants: 25 of 30 caught against 26 |
+| `rxr_top` | SIGNOFF OPEN, 28 passed (r49) | `levels`, through the placement partition's open run |
+| `rxr_slice_eco` | SIGNOFF PASS, 28 passed (r49) | none |
+| `rxr_top_eco` | SIGNOFF OPEN, 29 passed (r49) | `levels`, as the top |
 
 **RTL freeze.** The RTL is frozen at commit `06fd951`, with the die outline of 501.12 x 250.56 um
 derived in the plan (Floorplan, Sizes from the first synthesis). From here on an RTL change needs a
@@ -47,60 +47,60 @@ Closed:
 - RTL of every unit at full size, with all 30 SRAMs behind wrappers. The testbench passes all 12
   runs, including both locked throughput goals and the plan's distinct-message rates.
 - Every level is routed to GDS with no router violation, with a power grid to M6 in the partitions
-  and to M9 at the top, port buffers on every port, and scan chains stitched by location.
+  and to M9 at the top, port buffers on every port, and scan chains stitched by location. The top's
+  tree now clocks each partition's registers within -3.5 to +13.5 ps of the top's own, and a repair
+  on the routed layout closes the last misses (r48).
+- The top's drop at bumps: 1.48% on VDD and 1.44% on VSS against its 2% share, with M8 and M9
+  straps of 1.9 um every 10.8 um. With each partition's own drop the worst total is 1.85% against
+  3% (r48, r49).
 - Flat timing across the levels with the extracted parasitics of every copy passes in both modes at
-  both corners, for the frozen design and for the ECO (r44, r45). The scan shift simulation passes
-  every chain of every level. The four-state reset simulation and the floorplan and target scripts
-  (utilization, keep-out, channels, SLVT share, clock arrival at the port registers) pass.
+  both corners, for the frozen design and for the ECO. The scan shift simulation passes every chain
+  of every level, for both designs. The four-state reset simulation and the floorplan and target
+  scripts (utilization, keep-out, channels, SLVT share, clock arrival at the port registers, the IR
+  split of both designs) pass.
 - The stale-packet ECO: 15 cells on the routed slice, none of its cells moved, proved equal to the
-  patched RTL, and a whole sign-off run that passes with its `frozen` check (r45, r46). The top
+  patched RTL, and a whole sign-off run that passes with its `frozen` check (r45, r49). The top
   takes the ECO slice's views and GDS and keeps its own database.
 - Hand-off views of both designs (`make handoff`): GDS, netlist, SPEF, LEF, Liberty at three corners
   and the SDC of both modes for every level (see the integration notes, Hand-off views).
-- CI from an empty build folder on commit `fb87762`: 20 steps passed, none failed, in 31 minutes.
+- CI from an empty build folder on commit `f955677`: 21 steps passed, none failed, in 38 minutes
+  while two sign-off runs shared the machine.
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
 - Mutants of the placement partition: 25 of 30 caught against a bar of 26 (18 of 20 in control
-  logic). Three attempts have not raised it (r43, r46). Survivor 28 is seen only at the partition's
-  own `init_done` port, which the bench may not reach, and the others have no effect at the ports
-  that the specification fixes. Its open run leaves the top's `levels` check open too.
-- Static IR drop at the top, fed under bumps 50 um apart on each rail: 2.63% on VDD and 3.36% on
-  VSS against its 2% share, at the slices' supply pins and in the corridor. The block draws about
-  2.3 W/mm2. M8 and M9 straps twice as dense were laid (r47), but that draw of the top then missed
-  setup by 21.6 ps after the hold repair at global route, so they were not taken. The IR split
-  script (`make targets`) fails with it: 3.72% at worst, VSS at `u_slice2`, in the top and the
-  slice together against 3%.
+  logic). Four attempts have not raised it (r43, r46, r49). Each survivor was traced at every top
+  port and none differs in a way that the specification fixes (survivor 28 only at the partition's
+  own `init_done` port, which the bench may not reach). Its open run leaves the `levels` check of
+  the top and of the ECO top open too.
 - Surviving mutants that leave the bar met have no better test: top 25 and 29 and slice 94, for
-  which no port-visible case was found (r46).
-- Not run: the ECO's scan shift simulation (its chains are the frozen ones, which the `frozen`
-  check keeps) and the IR split for the ECO.
+  which no port-visible case was found (r46, r49).
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, whole run | SIGNOFF PASS | slice PASS, place OPEN, top OPEN (IR, levels); ECO slice PASS, ECO top OPEN (IR, levels) | r46 |
-| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +65.5 ps, place +11.6 ps, top +20.6 ps (sign-off); flat +12.7 ps; ECO slice +63.8 ps, ECO flat +15.2 ps | r44, r45, r46 |
-| hold at FF, 8 ps | WNS >= 0 | slice +8.3 ps, place +1.9 ps, top +9.4 ps (sign-off); flat +1.8 ps; ECO slice +8.3 ps, ECO flat +1.8 ps | r44, r45, r46 |
-| DRC and LVS | pass | slice, place and top pass (the top on the 266 of 1326 windows that the command draws); ECO slice passes | r46 |
+| sign-off, whole run | SIGNOFF PASS | slice PASS, place OPEN (mutants), top OPEN (levels); ECO slice PASS, ECO top OPEN (levels) | r49 |
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +68.0 ps, place +31.5 ps, top +27.6 ps (sign-off); flat +9.6 ps; ECO slice +69.0 ps, ECO flat +8.4 ps | r48, r49 |
+| hold at FF, 8 ps | WNS >= 0 | slice +7.9 ps, place +8.3 ps, top +9.4 ps (sign-off); flat +8.6 ps; ECO slice +7.9 ps, ECO flat +8.5 ps | r48, r49 |
+| DRC and LVS | pass | every level and both ECO levels pass (the top on the 266 of 1326 windows that the command draws) | r49 |
 | receive throughput | >= 990 beats/kcycle | 1000 | bench `+test=workload` |
 | same-message headers | >= 990 /kcycle | 1000 | bench `+test=workload` |
 | distinct messages (plan) | 1000 two slices, 500 one slice | 1000, 500 | bench `+test=workload` |
 | header to verdict | <= 11 cycles | 10 cycles | hub assertion, bench |
 | ready after reset | <= 300 cycles | 282 | bench `+test=reset_traffic` |
-| SLVT share | <= 25% at every level | slice 2.6%, place 6.3%, top 4.2% (routed) | `make targets` |
-| utilization at placement | slice 60%, place 64% (+/- 5) | 59.0%, 67.7%; routed 66.7%, 73.0% | r03, `make targets` |
+| SLVT share | <= 25% at every level | slice 2.5%, place 4.4%, top 4.0% (routed) | `make targets` |
+| utilization at placement | slice 60%, place 64% (+/- 5) | 59.0%, 67.7%; routed 66.6%, 72.7% | r03, `make targets` |
 | channels between partitions | <= 10 um | 8.64 um | `make targets` |
 | keep-out 70 x 70 um | nothing inside | nothing inside | `make targets` |
-| clock at the port registers, top | within 47.6 ps of the top's mean | partition means -36.3 to -24.0 ps at SS, port registers -44.0 to -13.7 ps | `make targets` |
+| clock at the port registers, top | within 47.6 ps of the top's mean | partition means -3.5 to +13.5 ps, port registers -18.2 to +31.9 ps | r48, `make targets` |
 | layers | partitions M6, top M7, grid M8-M9 | as set | floorplan check, sign-off |
-| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35% (sign-off); top 2.63% on VDD, 3.36% on VSS at bumps (open) | r46 |
-| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r46 |
-| mutants | 85% of 30, 70% of 20 control | slice 29/30 (ECO slice 30/30), place 25/30 (open), top 28/30 (20/20 control) | r46 |
+| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.48% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst | r49, `make targets` |
+| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r49 |
+| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 25/30 (open), top 28/30 (20/20 control); ECO slice 30/30 | r49 |
 | equivalence, last netlist | proved | every level's routed netlist and the ECO slice's: equal | `equiv-LEVEL`, CI |
-| scan shift, every chain | pass | 8 chains a level, 934, 1,821 and 6,948 flops long at most | `make scan-shift` |
-| ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r46 |
+| scan shift, every chain | pass | 8 chains a level, both designs | `make scan-shift`, `make scan-shift-eco` |
+| ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r49 |
 
 ## Size
 
@@ -127,16 +127,18 @@ the four-state reset simulation, the flow at full size through detailed routing 
 (the route stage fails on a router violation, an unrouted net or negative slack), the equivalence
 check of each level's last netlist against its RTL, the scan shift simulation, flat timing across
 the levels, the early sign-off checks on each placed layout, the project's own floorplan and
-register checks, and the stale-packet ECO on the routed slice with its equivalence check. A step
+register checks, and the stale-packet ECO on the routed slice with its equivalence check and scan
+shift. A step
 that fails counts as open when its name stands in `signoff/pending`.
 
 `make signoff` runs outside CI. It builds every level to GDS, runs the sign-off command on each
 level in turn (`make signoff-LEVEL`, one whole run), makes the ECO (`make eco`) and runs the command
 on the ECO slice and the ECO top (`signoff/rxr_slice_eco.toml`, `signoff/rxr_top_eco.toml`), builds
 the hand-off views of both (`make handoff-frozen`, `make handoff-eco`), and then runs the project's
-own scripts: scan shift, flat timing of both designs (`flat-timing`, `flat-timing-eco`),
-`make targets` (utilization, keep-out, channels, SLVT share, clock arrival at the port registers
-across the levels and the IR split) and the four-state simulation. Other targets:
+own scripts: scan shift and flat timing of both designs (`scan-shift`, `scan-shift-eco`,
+`flat-timing`, `flat-timing-eco`), `make targets` (utilization, keep-out, channels, SLVT share,
+clock arrival at the port registers across the levels and the IR split), the ECO's IR split
+(`targets-ir-eco`) and the four-state simulation. Other targets:
 `make synth-LEVEL`, `make flow-LEVEL`, `make equiv-LEVEL`, `make eco-rtl` (the patched copy of the
 RTL and bench), `make power-sources` (the top's feed points under its bumps, committed in
 `signoff/rxr_top.power.toml`) and `make model` (the protocol and pipeline models).
