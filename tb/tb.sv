@@ -1093,6 +1093,8 @@ module tb;
     end
     wait_quiet(10000);
     check_counters();
+
+    contexts_idle_after_reset();
   endtask
 
   task automatic test_reset_random();
@@ -1179,6 +1181,7 @@ module tb;
 
     whole_table_after_reset();
     records_lost_in_reset();
+    slice0_tokens_in_reset();
   endtask
 
   // Interface, Reset at the ports: after a reset all buffer table entries are invalid. Every entry
@@ -1256,6 +1259,101 @@ module tb;
       if (model.completions[ids[i]] != earlier[i] + 1)
         bench_error($sformatf("records lost in reset: %0d records for message %0d after the reset",
                               model.completions[ids[i]] - earlier[i], ids[i]));
+    check_counters();
+  endtask
+
+  // Interface, Reset at the ports: after a reset all contexts are idle. Eight messages of each slice
+  // take one-line packets in runs of six to distinct messages of one slice. The reads then come back
+  // to back, so write-backs wait and several write-back entries of the slice stay dirty. The reset
+  // falls at a different cycle of that traffic in each round. Every id live before it must then drop
+  // a packet as idle and accept a new post.
+  task automatic contexts_idle_after_reset();
+    post_item items[$];
+    int ids[$];
+    int next_line[32];
+    int message;
+
+    for (int round = 0; round < 12; round++) begin
+      ids.delete();
+      items.delete();
+      set_up_table(0, 32, 0);
+      for (int i = 0; i < 32; i++) begin
+        ids.push_back(id_in_slice(120 + i / 4, i % 4));
+        items.push_back(post(ids[i], i, 64, round));
+      end
+      wait_sent();
+      wait_cycles(POST_MARGIN);
+
+      // runs of six headers to distinct messages of one slice
+      foreach (next_line[i])
+        next_line[i] = 0;
+      for (int run = 0; run < 40; run++)
+        for (int j = 0; j < 6; j++) begin
+          message = ((run / 4 * 6 + j) % 8) * 4 + run % 4;
+          void'(send(ids[message], next_line[message], 1, round, null));
+          next_line[message]++;
+        end
+      wait_cycles(20 + round * 11);
+      start_reset(16 + (round % 3) * 7, 0);
+      wait_ready();
+
+      // packets for the old ids are dropped as idle
+      foreach (ids[i])
+        void'(send(ids[i], i % 64, 1, round, null));
+      check_counters();
+
+      // and the same ids take new posts
+      set_up_table(0, 32, 0);
+      foreach (ids[i]) begin
+        items[i] = post(ids[i], i, 2, round + 100);
+        void'(send_message(ids[i], 2, round + 100, 1, items[i]));
+      end
+      wait_quiet(5000);
+    end
+  endtask
+
+  // Interface, Reset at the ports: records in progress are lost. Slice 0 completes messages while
+  // cpl_tready is low, so that its records and tokens pile up in the top, and the reset falls at a
+  // different point of the token arrivals in each round. Slice 0 then runs messages whose B responses
+  // are late, and each must complete exactly once, after its responses, with its own status.
+  task automatic slice0_tokens_in_reset();
+    post_item items[$];
+    int ids[$];
+
+    for (int round = 0; round < 14; round++) begin
+      ids.delete();
+      items.delete();
+      set_up_table(0, 12, 0);
+      wait_quiet(5000);
+      bridge.b_delay_min = 1 + round % 4;
+      bridge.b_delay_max = 4 + round % 4;
+      sink.hold_from = cycle;
+      sink.hold_until = cycle + 100000;
+      for (int i = 0; i < 12; i++) begin
+        ids.push_back(id_in_slice(140 + i, 0));
+        items.push_back(post(ids[i], i, 1 + i % 2, 30 + round));
+        void'(send_message(ids[i], 1 + i % 2, 30 + round, 1, items[i]));
+      end
+      wait_sent();
+      wait_cycles(14 + round);
+      start_reset(16 + (round % 2) * 5, 0);
+      sink.hold_until = 0;
+      wait_ready();
+
+      // late responses, and an error on every third message
+      set_up_table(0, 12, 0);
+      bridge.b_delay_min = 30;
+      bridge.b_delay_max = 60;
+      foreach (ids[i]) begin
+        if (i % 3 == round % 3)
+          bridge.failing_bursts[ids[i]] = 1;
+        items[i] = post(ids[i], i, 2, 50 + round);
+        void'(send_message(ids[i], 2, 50 + round, 2, items[i]));
+      end
+      wait_quiet(5000);
+    end
+    bridge.b_delay_min = 1;
+    bridge.b_delay_max = 3;
     check_counters();
   endtask
 
