@@ -68,9 +68,12 @@ First review
        and revives a freed context.
      - serious
      - The clock-gate wrapper ORs the local reset into its enable.
-     - Bench run ``+test=reset_random`` (reset with one-beat packets to
+     - Bench runs ``+test=reset_random`` (reset with one-beat packets to
        distinct messages of one slice in flight, then those messages must be
-       idle), and the four-state reset check (``make xcheck``) with no control
+       idle) and ``+test=reset_traffic`` (twelve resets swept through runs of
+       headers to distinct messages of every slice, with write-back entries
+       dirty, then every message must drop a packet as idle and take a new
+       post), and the four-state reset check (``make xcheck``) with no control
        output unknown after reset.
    * - Five headers to distinct messages in one slice fill both write-back
        entries and the third result has nowhere to go. Two headers to one

@@ -61,3 +61,7 @@ r49,rxr_top,88334ee,signoff,27.6,0.0,9.4,0,0,6484.6,whole sign-off run OPEN on l
 r49,rxr_slice_eco,88334ee,signoff,69.0,0.0,7.9,0,0,4643.0,stale-packet ECO slice: whole sign-off run PASS with frozen (0 changes, 15 cells added)
 r49,rxr_top_eco,88334ee,signoff,27.6,0.0,9.4,0,0,6484.6,ECO top: whole sign-off run OPEN on levels alone
 r49,ci,f955677,route,,,,,0,,CI from an empty build in 38 minutes beside two sign-off runs: 21 steps passed, 0 failed
+r50,rxr_slice,d3879ca,signoff,,,,,,,bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 30 of 30 (19 of 20 control)
+r50,rxr_place,d3879ca,signoff,,,,,,,bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 25 of 30 (open)
+r50,rxr_top,d3879ca,signoff,,,,,,,bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 28 of 30 (20 of 20 control), survivors 25 and 29 still pass
+r50,ci,b288ba8,route,,,,,0,,CI from an empty build in 35 minutes: 21 steps passed, 0 failed

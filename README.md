@@ -23,8 +23,10 @@ recorded in [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. Figures come from the runs named in each row, made on commits up to `f955677`
-(layouts of commit `88334ee`).
+The design is **not signed off**. Figures come from the runs named in each row, made on commits up to `d3879ca`
+(layouts of commit `88334ee`). The whole runs (r49) used the bench before the reset sweeps of `d3879ca`, and the
+checks that read the bench (bench, coverage, mutants, gate simulation) were run again on it (r50) with the same
+results.
 
 | level | whole sign-off run | open items |
 |---|---|---|
@@ -63,8 +65,7 @@ Closed:
   takes the ECO slice's views and GDS and keeps its own database.
 - Hand-off views of both designs (`make handoff`): GDS, netlist, SPEF, LEF, Liberty at three corners
   and the SDC of both modes for every level (see the integration notes, Hand-off views).
-- CI from an empty build folder on commit `f955677`: 21 steps passed, none failed, in 38 minutes
-  while two sign-off runs shared the machine.
+- CI from an empty build folder on commit `b288ba8`: 21 steps passed, none failed, in 35 minutes.
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
@@ -73,8 +74,11 @@ Open (each stands in [signoff/pending](signoff/pending)):
   port and none differs in a way that the specification fixes (survivor 28 only at the partition's
   own `init_done` port, which the bench may not reach). Its open run leaves the `levels` check of
   the top and of the ECO top open too.
-- Surviving mutants that leave the bar met have no better test: top 25 and 29 and slice 94, for
-  which no port-visible case was found (r46, r49).
+- Surviving mutants that leave the bar met: top 25 and 29 and slice 94, resets of a write-back
+  entry's clock gate and of a completion token. The reset runs now sweep resets through dirty
+  write-back entries and through held slice 0 completions (r50), and still do not catch them. The
+  entry's valid and dirty flags are reset outside the gate, and the token differs only in the first
+  cycle of a reset, so neither shows at a port under the specification's 16-cycle reset.
 
 ## Targets and measured results
 
