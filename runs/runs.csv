@@ -51,17 +51,17 @@ r46,rxr_top_eco,6cf0396,signoff,20.6,0.0,9.4,0,0,6833.4,ECO top: whole sign-off 
 r46,ci,fb87762,route,,,,,0,,CI from an empty build in 31 minutes: 20 steps passed, 0 failed, the ECO and its equivalence check included
 r48,rxr_top,uncommitted,route,-22.5,,8.7,0,0,,partition clock pins balanced to the top's registers and M8 and M9 straps of 1.9 um every 10.8 um; hold repair at global route padded the hw_wready paths; route stage failed
 r48,rxr_top,uncommitted,route,-9.5,-32.4,7.5,0,0,6508.9,flat-hold workarounds of r44 taken out; route stage failed
-r48,rxr_top,uncommitted,route,-6.5,-6.5,7.9,0,0,6546.8,port buffers ahead of the repairs; route stage failed; sign-off IR check alone read 0.50% VDD and 0.71% VSS with both partitions counted at 0 W, so not the block's drop
+r48,rxr_top,uncommitted,route,-6.5,-6.5,7.9,0,0,6546.8,"port buffers ahead of the repairs; route stage failed; sign-off IR check alone read 0.50% VDD and 0.71% VSS with both partitions counted at 0 W, so not the block's drop"
 r48,rxr_slice,88334ee,route,53.8,0.0,8.6,0,0,4641.0,port buffers ahead of the repairs and repair on the routed layout (no round needed); built from an empty folder
 r48,rxr_place,88334ee,route,35.4,0.0,8.8,0,0,8330.2,port buffers ahead of the repairs and repair on the routed layout; built from an empty folder
-r48,rxr_top,88334ee,route,22.7,0.0,9.8,0,0,6484.6,repair on the routed layout mended 126 pins at their limits; 424 hold buffers at global route; flat timing passes (setup +9.6 ps, hold +8.6 ps)
+r48,rxr_top,88334ee,route,22.7,0.0,9.8,0,0,6484.6,"repair on the routed layout mended 126 pins at their limits; 424 hold buffers at global route; flat timing passes (setup +9.6 ps, hold +8.6 ps)"
 r49,rxr_slice,88334ee,signoff,68.0,0.0,7.9,0,0,4641.0,whole sign-off run PASS; mutants 30 of 30 (19 of 20 control)
 r49,rxr_place,88334ee,signoff,31.5,0.0,8.3,0,0,8330.2,whole sign-off run OPEN on mutants alone (25 of 30 against 26)
 r49,rxr_top,88334ee,signoff,27.6,0.0,9.4,0,0,6484.6,whole sign-off run OPEN on levels alone (placement partition open); drop at bumps 1.48% VDD and 1.44% VSS
-r49,rxr_slice_eco,88334ee,signoff,69.0,0.0,7.9,0,0,4643.0,stale-packet ECO slice: whole sign-off run PASS with frozen (0 changes, 15 cells added)
+r49,rxr_slice_eco,88334ee,signoff,69.0,0.0,7.9,0,0,4643.0,"stale-packet ECO slice: whole sign-off run PASS with frozen (0 changes, 15 cells added)"
 r49,rxr_top_eco,88334ee,signoff,27.6,0.0,9.4,0,0,6484.6,ECO top: whole sign-off run OPEN on levels alone
-r49,ci,f955677,route,,,,,0,,CI from an empty build in 38 minutes beside two sign-off runs: 21 steps passed, 0 failed
-r50,rxr_slice,d3879ca,signoff,,,,,,,bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 30 of 30 (19 of 20 control)
-r50,rxr_place,d3879ca,signoff,,,,,,,bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 25 of 30 (open)
-r50,rxr_top,d3879ca,signoff,,,,,,,bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 28 of 30 (20 of 20 control), survivors 25 and 29 still pass
-r50,ci,b288ba8,route,,,,,0,,CI from an empty build in 35 minutes: 21 steps passed, 0 failed
+r49,ci,f955677,route,,,,,0,,"CI from an empty build in 38 minutes beside two sign-off runs: 21 steps passed, 0 failed"
+r50,rxr_slice,d3879ca,signoff,,,,,,,"bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 30 of 30 (19 of 20 control)"
+r50,rxr_place,d3879ca,signoff,,,,,,,"bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 25 of 30 (open)"
+r50,rxr_top,d3879ca,signoff,,,,,,,"bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 28 of 30 (20 of 20 control), survivors 25 and 29 still pass"
+r50,ci,b288ba8,route,,,,,0,,"CI from an empty build in 35 minutes: 21 steps passed, 0 failed"
