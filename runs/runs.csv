@@ -65,3 +65,4 @@ r50,rxr_slice,d3879ca,signoff,,,,,,,"bench-dependent checks on the reset sweeps:
 r50,rxr_place,d3879ca,signoff,,,,,,,"bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 25 of 30 (open)"
 r50,rxr_top,d3879ca,signoff,,,,,,,"bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 28 of 30 (20 of 20 control), survivors 25 and 29 still pass"
 r50,ci,b288ba8,route,,,,,0,,"CI from an empty build in 35 minutes: 21 steps passed, 0 failed"
+r50,ci,a64e534,route,,,,,0,,"CI from an empty build in 37 minutes: 21 steps passed, 0 failed"

@@ -23,7 +23,7 @@ recorded in [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. Figures come from the runs named in each row, made on commits up to `d3879ca`
+The design is **not signed off**. Figures come from the runs named in each row, made on commits up to `a64e534`
 (layouts of commit `88334ee`). The whole runs (r49) used the bench before the reset sweeps of `d3879ca`, and the
 checks that read the bench (bench, coverage, mutants, gate simulation) were run again on it (r50) with the same
 results.
@@ -65,7 +65,7 @@ Closed:
   takes the ECO slice's views and GDS and keeps its own database.
 - Hand-off views of both designs (`make handoff`): GDS, netlist, SPEF, LEF, Liberty at three corners
   and the SDC of both modes for every level (see the integration notes, Hand-off views).
-- CI from an empty build folder on commit `b288ba8`: 21 steps passed, none failed, in 35 minutes.
+- CI from an empty build folder on commit `a64e534`: 21 steps passed, none failed, in 37 minutes.
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
