@@ -353,6 +353,12 @@ response still owed before ``rst_n`` rises. The parser discards the beats
 before the first beat with ``rx_tuser[0]`` set. The MAC may therefore resume in
 the middle of a packet, and a packet that starts on the first beat is kept.
 
+A reset leaves no trace of what came before it. Two runs that drive the same
+inputs from the cycle in which ``rst_n`` rises see the same outputs in every
+cycle after it: every valid and ready output, and the data of each transfer
+while its valid is high. This holds for any reset of 16 cycles or more, started
+in any cycle of any traffic. Data outputs while their valid is low are free.
+
 Ordering
 ========
 
