@@ -116,6 +116,10 @@ package rxr_tb_pkg;
     longint unsigned state;
 
     function new(longint unsigned seed);
+      reseed(seed);
+    endfunction
+
+    function void reseed(longint unsigned seed);
       state = seed * 64'h9E3779B97F4A7C15 + 64'h2545F4914F6CDD1D;
       if (state == 0)
         state = 1;
@@ -1123,6 +1127,32 @@ package rxr_tb_pkg;
       for (int h = first; h < first + count; h++)
         if (!taken[h])
           free_handles.push_back(h);
+    endfunction
+
+    // Ids in a seeded order, the first idle_count of them kept for idle packets, handles in order
+    // and keys from key_base. Nothing of the traffic before is left.
+    function void restart(int slice_mask, int idle_count, int first_handle, int handle_count,
+                          longint unsigned key_base);
+      int candidates[$];
+      int pick;
+      live.delete();
+      free_ids.delete();
+      idle_ids.delete();
+      for (int id = 0; id < MESSAGE_IDS; id++) begin
+        id_free_at[id] = 0;
+        if (slice_mask[slice_of(id)])
+          candidates.push_back(id);
+      end
+      while (candidates.size() > 0) begin
+        pick = random.range(0, candidates.size() - 1);
+        if (idle_ids.size() < idle_count)
+          idle_ids.push_back(candidates[pick]);
+        else
+          free_ids.push_back(candidates[pick]);
+        candidates.delete(pick);
+      end
+      use_handles(first_handle, handle_count);
+      next_key = key_base;
     endfunction
 
     function longint unsigned new_key();

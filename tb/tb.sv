@@ -12,61 +12,58 @@ module tb;
   end
 
   // DUT
+  // Outputs with their width and the valid that qualifies them: 1'b1 for a valid or ready, and 1'b0
+  // for scan_out, which carries no transfer in mode func. The output nets are declared from this
+  // list and the DUT is connected by .*, so an output left out of it fails the build.
+  `define RXR_TOP_OUTPUTS \
+    `RXR_PORT(rx_tready,  1,   1'b1) \
+    `RXR_PORT(msg_ready,  1,   1'b1) \
+    `RXR_PORT(hw_awaddr,  64,  hw_awvalid) \
+    `RXR_PORT(hw_awlen,   8,   hw_awvalid) \
+    `RXR_PORT(hw_awvalid, 1,   1'b1) \
+    `RXR_PORT(hw_wdata,   512, hw_wvalid) \
+    `RXR_PORT(hw_wstrb,   64,  hw_wvalid) \
+    `RXR_PORT(hw_wlast,   1,   hw_wvalid) \
+    `RXR_PORT(hw_wvalid,  1,   1'b1) \
+    `RXR_PORT(hw_bready,  1,   1'b1) \
+    `RXR_PORT(cpl_tdata,  128, cpl_tvalid) \
+    `RXR_PORT(cpl_tvalid, 1,   1'b1) \
+    `RXR_PORT(scan_out,   8,   1'b0)
+
+  `define RXR_TOP_INPUTS \
+    `RXR_PORT(rx_tdata,   512, 1'b1) \
+    `RXR_PORT(rx_tuser,   128, 1'b1) \
+    `RXR_PORT(rx_tlast,   1,   1'b1) \
+    `RXR_PORT(rx_tvalid,  1,   1'b1) \
+    `RXR_PORT(msg_data,   128, 1'b1) \
+    `RXR_PORT(msg_valid,  1,   1'b1) \
+    `RXR_PORT(hw_awready, 1,   1'b1) \
+    `RXR_PORT(hw_wready,  1,   1'b1) \
+    `RXR_PORT(hw_bresp,   2,   1'b1) \
+    `RXR_PORT(hw_bvalid,  1,   1'b1) \
+    `RXR_PORT(cpl_tready, 1,   1'b1)
+
   logic         rst_n = 1'b0;
   logic [511:0] rx_tdata = '0;
   logic [127:0] rx_tuser = '0;
   logic         rx_tlast = 1'b0;
   logic         rx_tvalid = 1'b0;
-  logic         rx_tready;
   logic [127:0] msg_data = '0;
   logic         msg_valid = 1'b0;
-  logic         msg_ready;
-  logic [63:0]  hw_awaddr;
-  logic [7:0]   hw_awlen;
-  logic         hw_awvalid;
   logic         hw_awready = 1'b0;
-  logic [511:0] hw_wdata;
-  logic [63:0]  hw_wstrb;
-  logic         hw_wlast;
-  logic         hw_wvalid;
   logic         hw_wready = 1'b0;
   logic [1:0]   hw_bresp = 2'd0;
   logic         hw_bvalid = 1'b0;
-  logic         hw_bready;
-  logic [127:0] cpl_tdata;
-  logic         cpl_tvalid;
   logic         cpl_tready = 1'b0;
-  logic [7:0]   scan_out;
+
+  `define RXR_PORT(name, width, qualifier) logic [width-1:0] name;
+  `RXR_TOP_OUTPUTS
+  `undef RXR_PORT
 
   rxr_top dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .rx_tdata   (rx_tdata),
-    .rx_tuser   (rx_tuser),
-    .rx_tlast   (rx_tlast),
-    .rx_tvalid  (rx_tvalid),
-    .rx_tready  (rx_tready),
-    .msg_data   (msg_data),
-    .msg_valid  (msg_valid),
-    .msg_ready  (msg_ready),
-    .hw_awaddr  (hw_awaddr),
-    .hw_awlen   (hw_awlen),
-    .hw_awvalid (hw_awvalid),
-    .hw_awready (hw_awready),
-    .hw_wdata   (hw_wdata),
-    .hw_wstrb   (hw_wstrb),
-    .hw_wlast   (hw_wlast),
-    .hw_wvalid  (hw_wvalid),
-    .hw_wready  (hw_wready),
-    .hw_bresp   (hw_bresp),
-    .hw_bvalid  (hw_bvalid),
-    .hw_bready  (hw_bready),
-    .cpl_tdata  (cpl_tdata),
-    .cpl_tvalid (cpl_tvalid),
-    .cpl_tready (cpl_tready),
-    .scan_en    (1'b0),
-    .scan_in    (8'd0),
-    .scan_out   (scan_out)
+    .scan_en (1'b0),
+    .scan_in (8'd0),
+    .*
   );
 
   // BENCH OBJECTS
@@ -185,6 +182,43 @@ module tb;
     previous_cpl = cpl_tdata;
   endfunction
 
+  // RESET REPLAY RECORD
+  `define RXR_PORT(name, width, qualifier) logic [width-1:0] name;
+  typedef struct packed {
+    `RXR_TOP_OUTPUTS
+  } output_sample;
+
+  typedef struct packed {
+    `RXR_TOP_INPUTS
+  } input_sample;
+  `undef RXR_PORT
+
+  bit replay_recording = 1'b0;
+  int replay_length = 0;
+  longint release_cycle = 0;
+  output_sample recorded_outputs[$];
+  input_sample recorded_inputs[$];
+  output_sample reference_outputs[$];
+  input_sample reference_inputs[$];
+  longint reference_release = 0;
+
+  // Data outputs are recorded as zero while their valid is low.
+  function automatic output_sample sample_outputs();
+    output_sample sample;
+    `define RXR_PORT(name, width, qualifier) sample.name = qualifier === 1'b1 ? name : '0;
+    `RXR_TOP_OUTPUTS
+    `undef RXR_PORT
+    return sample;
+  endfunction
+
+  function automatic input_sample sample_inputs();
+    input_sample sample;
+    `define RXR_PORT(name, width, qualifier) sample.name = name;
+    `RXR_TOP_INPUTS
+    `undef RXR_PORT
+    return sample;
+  endfunction
+
   // CYCLE
   always @(posedge clk) begin
     bit rx_handshake;
@@ -233,6 +267,10 @@ module tb;
 
     check_reset_rules();
     check_handshake_rules();
+    if (replay_recording && rst_n && recorded_outputs.size() < replay_length) begin
+      recorded_outputs.push_back(sample_outputs());
+      recorded_inputs.push_back(sample_inputs());
+    end
 
     // back-pressure seen
     if (ports_ready && rx_tvalid && rx_tready !== 1'b1)
@@ -268,6 +306,7 @@ module tb;
       reset_left--;
       if (reset_left <= 0) begin
         rst_n <= 1'b1;
+        release_cycle = cycle;
         driving = 1;
       end
     end
@@ -1095,6 +1134,7 @@ module tb;
     check_counters();
 
     contexts_idle_after_reset();
+    reset_replays();
   endtask
 
   task automatic test_reset_random();
@@ -1354,6 +1394,218 @@ module tb;
     end
     bridge.b_delay_min = 1;
     bridge.b_delay_max = 3;
+    check_counters();
+  endtask
+
+  // RESET REPLAY
+  // Interface, Reset at the ports: a reset leaves no trace. After each of five resets, started in
+  // different traffic and released in cycles of both parities, the bench drives the same seeded
+  // traffic and records every output for REPLAY_CYCLES cycles. Each record must equal the first,
+  // while the model checks the traffic as usual.
+  localparam int REPLAY_CYCLES = 2400;
+  localparam int REPLAY_COUNT  = 5;
+
+  // Every source of stimulus restarts from one state, so that what the bench drives from the release
+  // on depends only on the seed and on the DUT's outputs.
+  function automatic void start_replay_traffic();
+    random.reseed(seed_value * 31 + 7);
+    next_tag = 0;
+    traffic.restart(4'b1111, 6, 0, 32, 64'h4000_0000);
+    traffic.length_min = 2;
+    traffic.length_max = 150;
+    traffic.packet_max = 64;
+    traffic.one_line_percent = 20;
+    traffic.reorder_percent = 25;
+    traffic.duplicate_percent = 8;
+    traffic.malformed_percent = 4;
+    traffic.idle_percent = 3;
+    traffic.live_limit = 12;
+    traffic.mac_depth = 2;
+    traffic.messages_left = 1000000;
+    mac.bubble_percent = 5;
+    bridge.aw_ready_percent = 75;
+    bridge.w_ready_percent = 80;
+    bridge.b_valid_percent = 80;
+    bridge.b_delay_min = 1;
+    bridge.b_delay_max = 20;
+    bridge.exokay_percent = 20;
+    bridge.failing_bursts.delete();
+    bridge.failing_bursts[traffic.free_ids[2]] = 1;
+    bridge.failing_bursts[traffic.free_ids[9]] = 1;
+    sink.ready_percent = 85;
+    sink.hold_from = -1;
+    sink.hold_until = -1;
+    set_up_table(0, 32, 0);
+  endfunction
+
+  // reset point of each replay
+  function automatic bit replay_reset_point(int replay);
+    case (replay)
+      0: return mac.current != null && mac.beat >= 2 && mac.current.beats > 8;
+      1: return hw_wvalid === 1'b1 && hw_wlast === 1'b0;
+      2: return rx_tready === 1'b0 && rx_tvalid && hw_wvalid === 1'b1;
+      3: return cpl_tvalid === 1'b1 && bridge.response_queue.size() > 0 && mac.current != null;
+      default: return msg_valid && msg_ready === 1'b1 && mac.current != null;
+    endcase
+  endfunction
+
+  function automatic void check_replay_activity(int replay);
+    int beats;
+    int posts;
+    int host_beats;
+    int responses;
+    int records;
+    beats = 0;
+    posts = 0;
+    host_beats = 0;
+    responses = 0;
+    records = 0;
+    foreach (recorded_outputs[c]) begin
+      beats += int'(recorded_inputs[c].rx_tvalid === 1'b1 && recorded_outputs[c].rx_tready === 1'b1);
+      posts += int'(recorded_inputs[c].msg_valid === 1'b1 && recorded_outputs[c].msg_ready === 1'b1);
+      host_beats += int'(recorded_outputs[c].hw_wvalid === 1'b1 && recorded_inputs[c].hw_wready === 1'b1);
+      responses += int'(recorded_inputs[c].hw_bvalid === 1'b1 && recorded_outputs[c].hw_bready === 1'b1);
+      records += int'(recorded_outputs[c].cpl_tvalid === 1'b1 && recorded_inputs[c].cpl_tready === 1'b1);
+    end
+    $display("reset replay %0d: %0d cycles recorded, %0d rx beats, %0d posts, %0d host beats, %0d B responses, %0d records",
+             replay, recorded_outputs.size(), beats, posts, host_beats, responses, records);
+    if (beats == 0 || posts == 0 || host_beats == 0 || responses == 0 || records == 0)
+      bench_error($sformatf("reset replay %0d: a port saw no transfer in the recorded cycles", replay));
+  endfunction
+
+  // Outputs are compared cycle by cycle from the release. The inputs may differ only after an
+  // output has, since the bench reacts to the outputs alone.
+  function automatic void compare_replay(int replay);
+    int differing[string];
+    int first_output;
+    int first_input;
+    string input_port;
+    int cycles;
+
+    first_output = -1;
+    first_input = -1;
+    input_port = "";
+    cycles = recorded_outputs.size() < reference_outputs.size() ? recorded_outputs.size() : reference_outputs.size();
+    if (recorded_outputs.size() != reference_outputs.size())
+      bench_error($sformatf("reset replay %0d: %0d cycles recorded, %0d in the first replay", replay,
+                            recorded_outputs.size(), reference_outputs.size()));
+
+    // stimulus
+    for (int c = 0; c < cycles; c++) begin
+      `define RXR_PORT(name, width, qualifier) \
+      if (first_input < 0 && recorded_inputs[c].name !== reference_inputs[c].name) begin \
+        first_input = c; \
+        input_port = `"name`"; \
+      end
+      `RXR_TOP_INPUTS
+      `undef RXR_PORT
+      if (first_output < 0 && recorded_outputs[c] !== reference_outputs[c])
+        first_output = c;
+    end
+    if (first_input >= 0 && (first_output < 0 || first_input <= first_output))
+      bench_error($sformatf("reset replay %0d: the bench drove %s differently in cycle %0d after rst_n rises, before any output differed",
+                            replay, input_port, first_input));
+
+    // outputs
+    for (int c = 0; c < cycles; c++) begin
+      `define RXR_PORT(name, width, qualifier) \
+      if (recorded_outputs[c].name !== reference_outputs[c].name) begin \
+        if (!differing.exists(`"name`")) begin \
+          differing[`"name`"] = 0; \
+          bench_error($sformatf("reset replay %0d: %s is %h in cycle %0d after rst_n rises (bench cycle %0d), %h in the first replay (bench cycle %0d)", \
+                                replay, `"name`", recorded_outputs[c].name, c, release_cycle + 1 + c, \
+                                reference_outputs[c].name, reference_release + 1 + c)); \
+        end \
+        differing[`"name`"]++; \
+      end
+      `RXR_TOP_OUTPUTS
+      `undef RXR_PORT
+    end
+    foreach (differing[port])
+      $display("reset replay %0d: %s differs in %0d of %0d cycles", replay, port, differing[port], cycles);
+  endfunction
+
+  task automatic reset_replay(int replay, int length, int parity);
+    int waited;
+
+    waited = 0;
+    while (!(replay_reset_point(replay) && (cycle + 1 + length) % 2 == parity) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == 5000)
+      bench_error($sformatf("reset replay %0d: the traffic never reached its reset point", replay));
+    start_reset(length, 0);
+    start_replay_traffic();
+    recorded_outputs.delete();
+    recorded_inputs.delete();
+    replay_length = REPLAY_CYCLES;
+    replay_recording = 1;
+    while (!rst_n)
+      @(negedge clk);
+
+    // a stopped host port, then a held completion stream, at fixed points after the release
+    wait_cycles(800);
+    command(COMMAND_READ_COUNTERS);
+    bridge.aw_ready_percent = 0;
+    bridge.w_ready_percent = 0;
+    wait_cycles(200);
+    bridge.aw_ready_percent = 75;
+    bridge.w_ready_percent = 80;
+    wait_cycles(300);
+    sink.hold_from = cycle;
+    sink.hold_until = cycle + 300;
+    while (recorded_outputs.size() < replay_length)
+      @(negedge clk);
+    replay_recording = 0;
+
+    $display("reset replay %0d: %0d-cycle reset released at cycle %0d", replay, length, release_cycle);
+    if (release_cycle % 2 != parity)
+      bench_error($sformatf("reset replay %0d: released at cycle %0d, parity %0d expected", replay, release_cycle, parity));
+    check_replay_activity(replay);
+    if (replay == 0) begin
+      reference_outputs = recorded_outputs;
+      reference_inputs = recorded_inputs;
+      reference_release = release_cycle;
+    end else begin
+      compare_replay(replay);
+    end
+  endtask
+
+  // Reset lengths of 16 and 17 cycles are each released once in an even and once in an odd cycle.
+  // The resets fall in mid-packet, in a host burst, with the host port stopped and the staging
+  // buffer full, with records and B responses held, and in mid-packet as a post is taken.
+  task automatic reset_replays();
+    int lengths[REPLAY_COUNT];
+    int parities[REPLAY_COUNT];
+
+    lengths = '{16, 17, 16, 17, 29};
+    parities = '{0, 1, 1, 0, 1};
+    set_up_table(0, 32, 0);
+    traffic.use_handles(0, 32);
+    traffic.length_min = 64;
+    traffic.length_max = 200;
+    traffic.messages_left = 1000000;
+    for (int replay = 0; replay < REPLAY_COUNT; replay++) begin
+      case (replay)
+        2: begin
+          bridge.aw_ready_percent = 0;
+          bridge.w_ready_percent = 0;
+          wait_cycles(600);
+        end
+        3: begin
+          bridge.b_delay_min = 80;
+          bridge.b_delay_max = 120;
+          sink.hold_from = cycle;
+          sink.hold_until = cycle + 100000;
+          wait_cycles(500);
+        end
+        default: ;
+      endcase
+      reset_replay(replay, lengths[replay], parities[replay]);
+    end
+    traffic.messages_left = 0;
+    wait_quiet(20000);
     check_counters();
   endtask
 
