@@ -34,21 +34,21 @@ r40,rxr_top,a41ad30,route,55.5,0.0,9.0,0,0,6385.9,abutting nets kept from repair
 r40,rxr_place,a41ad30,route,13.6,0.0,1.8,0,0,8370.6,rx_enable pin moved to the east edge; utilization 73.0%
 r41,rxr_slice,06fd951,route,61.6,0.0,7.4,0,0,4611.2,completion queue of 14 entries; utilization 66.2%
 r42,rxr_top,b3c837d,route,31.7,0.0,9.9,0,0,6530.1,port buffers on every port; receive strip and channel repeater rows; utilization 18.5%
-r43,rxr_slice,6ff57a5,route,58.4,0.0,8.4,0,0,4644.8,completion read bounded to 14 rows; sign-off PASS (setup +65.5 ps, hold +8.3 ps); utilization 66.7%
+r43,rxr_slice,6ff57a5,route,58.4,0.0,8.4,0,0,4644.8,"completion read bounded to 14 rows; sign-off PASS (setup +65.5 ps, hold +8.3 ps); utilization 66.7%"
 r43,rxr_top,6ff57a5,route,1.2,0.0,10.1,0,0,6873.0,on the routed slice of r43; flat hold -2.6 ps at the fast corner; utilization 19.5%
-r43,ci,fef60a0,route,,,,,0,,CI from an empty build in 28 minutes: 18 steps passed or open, 0 failed (flat-timing open)
+r43,ci,fef60a0,route,,,,,0,,"CI from an empty build in 28 minutes: 18 steps passed or open, 0 failed (flat-timing open)"
 r44,rxr_top,uncommitted,route,-7.2,-23.9,9.4,0,0,6849.6,hold repaired 20 ps early on the message post and host write inputs; setup-critical write handshakes slowed; route stage failed
 r44,rxr_top,uncommitted,route,-10.8,-13.0,9.1,0,0,6824.1,20 ps on the message post inputs and 10 ps on the write and completion handshakes; route stage failed
 r44,rxr_top,uncommitted,route,22.7,0.0,9.5,0,0,6832.9,20 ps on the message post inputs alone; flat hold -1.5 ps on hw_wready into the write queue's count
-r44,rxr_top,0d88423,route,21.3,0.0,9.6,0,0,6833.4,and a buffer at each of the write queue's 7 count and pointer D pins; flat timing passes (setup +12.7 ps, hold +1.8 ps)
+r44,rxr_top,0d88423,route,21.3,0.0,9.6,0,0,6833.4,"20 ps on the message post inputs and a buffer at each of the write queue's 7 count and pointer D pins; flat timing passes (setup +12.7 ps, hold +1.8 ps)"
 r45,rxr_slice,uncommitted,eco,-130.7,,8.4,0,0,,stale-packet ECO with the stop carry bit forced at every load; the extent compares on the merge loop got the stale compare ahead of them
-r45,rxr_slice,5421d84,eco,58.4,0.0,8.4,0,0,4644.8,forced at the range compare's input alone; 15 cells added, none moved; proved equal to the patched RTL
+r45,rxr_slice,5421d84,eco,58.4,0.0,8.4,0,0,4644.8,"forced at the range compare's input alone; 15 cells added, none moved; proved equal to the patched RTL"
 r47,rxr_top,uncommitted,route,-21.6,-124.4,9.8,0,0,6967.7,M8 and M9 straps of 1.8 um every 10.8 um for the drop at bumps; hold repair at global route put buffers on setup-critical write inputs; route stage failed; not taken
 r46,rxr_place,f4b8c08,signoff,11.6,0.0,1.9,0,0,8370.6,whole sign-off run OPEN on mutants alone (25 of 30 against 26) after the partition port checks were taken out of the bench
-r46,rxr_slice_eco,f4b8c08,signoff,63.8,0.0,8.3,0,0,4646.8,stale-packet ECO slice: whole sign-off run PASS with frozen (0 changes, 15 cells added)
+r46,rxr_slice_eco,f4b8c08,signoff,63.8,0.0,8.3,0,0,4646.8,"stale-packet ECO slice: whole sign-off run PASS with frozen (0 changes, 15 cells added)"
 r46,rxr_top,72d3935,signoff,20.6,0.0,9.4,0,0,6833.4,whole sign-off run OPEN on IR at bumps (2.63% and 3.36%) and levels (placement partition open)
-r46,rxr_top_eco,6cf0396,signoff,20.6,0.0,9.4,0,0,6833.4,ECO top: whole sign-off run OPEN on the same two items; frozen netlist, ports and tree kept
-r46,ci,fb87762,route,,,,,0,,CI from an empty build in 31 minutes: 20 steps passed, 0 failed, the ECO and its equivalence check included
+r46,rxr_top_eco,6cf0396,signoff,20.6,0.0,9.4,0,0,6833.4,"ECO top: whole sign-off run OPEN on the same two items; frozen netlist, ports and tree kept"
+r46,ci,fb87762,route,,,,,0,,"CI from an empty build in 31 minutes: 20 steps passed, 0 failed, the ECO and its equivalence check included"
 r48,rxr_top,uncommitted,route,-22.5,,8.7,0,0,,partition clock pins balanced to the top's registers and M8 and M9 straps of 1.9 um every 10.8 um; hold repair at global route padded the hw_wready paths; route stage failed
 r48,rxr_top,uncommitted,route,-9.5,-32.4,7.5,0,0,6508.9,flat-hold workarounds of r44 taken out; route stage failed
 r48,rxr_top,uncommitted,route,-6.5,-6.5,7.9,0,0,6546.8,"port buffers ahead of the repairs; route stage failed; sign-off IR check alone read 0.50% VDD and 0.71% VSS with both partitions counted at 0 W, so not the block's drop"
@@ -66,3 +66,9 @@ r50,rxr_place,d3879ca,signoff,,,,,,,"bench-dependent checks on the reset sweeps:
 r50,rxr_top,d3879ca,signoff,,,,,,,"bench-dependent checks on the reset sweeps: bench, coverage, gatesim pass; mutants 28 of 30 (20 of 20 control), survivors 25 and 29 still pass"
 r50,ci,b288ba8,route,,,,,0,,"CI from an empty build in 35 minutes: 21 steps passed, 0 failed"
 r50,ci,a64e534,route,,,,,0,,"CI from an empty build in 37 minutes: 21 steps passed, 0 failed"
+r51,rxr_slice,daa3584,signoff,68.0,0.0,7.9,0,0,4641.0,"rebuilt from an empty build, reset replay bench: whole sign-off run PASS; mutants 30 of 30 (19 of 20 control)"
+r51,rxr_place,daa3584,signoff,31.5,0.0,8.3,0,0,8330.2,"rebuilt, reset replay bench: whole sign-off run OPEN on mutants alone, 25 of 30 against 26 (19 of 20 control, mutant 104 now caught)"
+r51,rxr_top,daa3584,signoff,27.6,0.0,9.4,0,0,6484.6,"rebuilt, reset replay bench: whole sign-off run OPEN on levels alone; mutants 28 of 30 (20 of 20 control)"
+r51,rxr_slice_eco,daa3584,signoff,69.0,0.0,7.9,0,0,4643.0,"rebuilt, reset replay bench: ECO slice whole sign-off run PASS with frozen"
+r51,rxr_top_eco,daa3584,signoff,27.6,0.0,9.4,0,0,6484.6,"rebuilt, reset replay bench: ECO top whole sign-off run OPEN on levels alone"
+r51,ci,daa3584,route,,,,,0,,"CI from an empty build in 34 minutes beside two sign-off runs: 21 steps passed, 0 failed"

@@ -23,18 +23,17 @@ recorded in [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. Figures come from the runs named in each row, made on commits up to `a64e534`
-(layouts of commit `88334ee`). The whole runs (r49) used the bench before the reset sweeps of `d3879ca`, and the
-checks that read the bench (bench, coverage, mutants, gate simulation) were run again on it (r50) with the same
-results.
+The design is **not signed off**. Figures come from the runs named in each row. The whole runs of r51 were made
+on commit `daa3584`, with every level built again from an empty build folder, and the layouts give the same
+figures as those of r48 (commit `88334ee`).
 
 | level | whole sign-off run | open items |
 |---|---|---|
-| `rxr_slice` | SIGNOFF PASS, 27 passed (r49) | none |
-| `rxr_place` | SIGNOFF OPEN, 26 passed (r49) | mutants: 25 of 30 caught against 26 |
-| `rxr_top` | SIGNOFF OPEN, 28 passed (r49) | `levels`, through the placement partition's open run |
-| `rxr_slice_eco` | SIGNOFF PASS, 28 passed (r49) | none |
-| `rxr_top_eco` | SIGNOFF OPEN, 29 passed (r49) | `levels`, as the top |
+| `rxr_slice` | SIGNOFF PASS, 27 passed (r51) | none |
+| `rxr_place` | SIGNOFF OPEN, 26 passed (r51) | mutants: 25 of 30 caught against 26 |
+| `rxr_top` | SIGNOFF OPEN, 28 passed (r51) | `levels`, through the placement partition's open run |
+| `rxr_slice_eco` | SIGNOFF PASS, 28 passed (r51) | none |
+| `rxr_top_eco` | SIGNOFF OPEN, 29 passed (r51) | `levels`, as the top |
 
 **RTL freeze.** The RTL is frozen at commit `06fd951`, with the die outline of 501.12 x 250.56 um
 derived in the plan (Floorplan, Sizes from the first synthesis). From here on an RTL change needs a
@@ -54,40 +53,45 @@ Closed:
   on the routed layout closes the last misses (r48).
 - The top's drop at bumps: 1.48% on VDD and 1.44% on VSS against its 2% share, with M8 and M9
   straps of 1.9 um every 10.8 um. With each partition's own drop the worst total is 1.85% against
-  3% (r48, r49).
+  3% (r48, r51).
 - Flat timing across the levels with the extracted parasitics of every copy passes in both modes at
   both corners, for the frozen design and for the ECO. The scan shift simulation passes every chain
   of every level, for both designs. The four-state reset simulation and the floorplan and target
   scripts (utilization, keep-out, channels, SLVT share, clock arrival at the port registers, the IR
   split of both designs) pass.
 - The stale-packet ECO: 15 cells on the routed slice, none of its cells moved, proved equal to the
-  patched RTL, and a whole sign-off run that passes with its `frozen` check (r45, r49). The top
+  patched RTL, and a whole sign-off run that passes with its `frozen` check (r45, r51). The top
   takes the ECO slice's views and GDS and keeps its own database.
 - Hand-off views of both designs (`make handoff`): GDS, netlist, SPEF, LEF, Liberty at three corners
   and the SDC of both modes for every level (see the integration notes, Hand-off views).
-- CI from an empty build folder on commit `a64e534`: 21 steps passed, none failed, in 37 minutes.
+- After each reset of 16 cycles or more the same inputs give the same outputs in every cycle: the
+  bench replays its traffic after five resets in running traffic and compares every port (r51).
+- CI from an empty build folder on commit `daa3584`: 21 steps passed, none failed, in 34 minutes.
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- Mutants of the placement partition: 25 of 30 caught against a bar of 26 (18 of 20 in control
-  logic). Four attempts have not raised it (r43, r46, r49). Each survivor was traced at every top
-  port and none differs in a way that the specification fixes (survivor 28 only at the partition's
-  own `init_done` port, which the bench may not reach). Its open run leaves the `levels` check of
-  the top and of the ECO top open too.
+- Mutants of the placement partition: 25 of 30 caught against a bar of 26 (19 of 20 in control
+  logic, r51). Five attempts have not raised the whole draw (r43, r46 twice, r49, r51), and the
+  reset replay of r51 caught the control survivor 104. Read against the RTL, survivors 14, 19 and
+  93 are equivalent, 10 and 28 fall in the cycles after the partition's table walk, before the top
+  lets traffic in, and 4 shows only under a reset shorter than the specification's 16 cycles. The
+  command's proof, on the partition alone with free inputs, finds none of them equivalent. The open
+  run leaves the `levels` check of the top and of the ECO top open too.
 - Surviving mutants that leave the bar met: top 25 and 29 and slice 94, resets of a write-back
   entry's clock gate and of a completion token. The reset runs now sweep resets through dirty
-  write-back entries and through held slice 0 completions (r50), and still do not catch them. The
-  entry's valid and dirty flags are reset outside the gate, and the token differs only in the first
-  cycle of a reset, so neither shows at a port under the specification's 16-cycle reset.
+  write-back entries and through held slice 0 completions (r50) and replay the traffic after
+  resets (r51), and still do not catch them. The entry's valid and dirty flags are reset outside
+  the gate, and the token differs only in the first cycle of a reset, so neither shows at a port
+  under the specification's 16-cycle reset.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, whole run | SIGNOFF PASS | slice PASS, place OPEN (mutants), top OPEN (levels); ECO slice PASS, ECO top OPEN (levels) | r49 |
-| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +68.0 ps, place +31.5 ps, top +27.6 ps (sign-off); flat +9.6 ps; ECO slice +69.0 ps, ECO flat +8.4 ps | r48, r49 |
-| hold at FF, 8 ps | WNS >= 0 | slice +7.9 ps, place +8.3 ps, top +9.4 ps (sign-off); flat +8.6 ps; ECO slice +7.9 ps, ECO flat +8.5 ps | r48, r49 |
-| DRC and LVS | pass | every level and both ECO levels pass (the top on the 266 of 1326 windows that the command draws) | r49 |
+| sign-off, whole run | SIGNOFF PASS | slice PASS, place OPEN (mutants), top OPEN (levels); ECO slice PASS, ECO top OPEN (levels) | r51 |
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +68.0 ps, place +31.5 ps, top +27.6 ps (sign-off); flat +9.6 ps; ECO slice +69.0 ps, ECO flat +8.4 ps | r48, r51 |
+| hold at FF, 8 ps | WNS >= 0 | slice +7.9 ps, place +8.3 ps, top +9.4 ps (sign-off); flat +8.6 ps; ECO slice +7.9 ps, ECO flat +8.5 ps | r48, r51 |
+| DRC and LVS | pass | every level and both ECO levels pass (the top on the 266 of 1326 windows that the command draws) | r51 |
 | receive throughput | >= 990 beats/kcycle | 1000 | bench `+test=workload` |
 | same-message headers | >= 990 /kcycle | 1000 | bench `+test=workload` |
 | distinct messages (plan) | 1000 two slices, 500 one slice | 1000, 500 | bench `+test=workload` |
@@ -99,12 +103,12 @@ Open (each stands in [signoff/pending](signoff/pending)):
 | keep-out 70 x 70 um | nothing inside | nothing inside | `make targets` |
 | clock at the port registers, top | within 47.6 ps of the top's mean | partition means -3.5 to +13.5 ps, port registers -18.2 to +31.9 ps | r48, `make targets` |
 | layers | partitions M6, top M7, grid M8-M9 | as set | floorplan check, sign-off |
-| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.48% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst | r49, `make targets` |
-| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r49 |
-| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 25/30 (open), top 28/30 (20/20 control); ECO slice 30/30 | r49 |
+| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.48% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst | r51, `make targets` |
+| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r51 |
+| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 25/30 (19/20 control, open), top 28/30 (20/20 control); ECO slice 30/30 | r51 |
 | equivalence, last netlist | proved | every level's routed netlist and the ECO slice's: equal | `equiv-LEVEL`, CI |
 | scan shift, every chain | pass | 8 chains a level, both designs | `make scan-shift`, `make scan-shift-eco` |
-| ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r49 |
+| ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r51 |
 
 ## Size
 
