@@ -70,6 +70,25 @@ than the specification's 16 cycles. The sign-off command's proof runs on the
 partition alone, with free inputs, and finds none of them equivalent. The
 reasons stand in signoff/pending.
 
+A sixth attempt, after these runs, added to the bench a monitor of each
+partition boundary, with the credit, walk and order rules of the interface
+specification (Partition ports), read through hierarchical references to the
+partition instances' ports. It catches survivor 28, whose ``init_done`` rises
+in the first cycle of the table walk, and the partition's draw would reach
+26 of 30. The sign-off command refuses such a bench, because its design check
+does not let the bench reach inside the design::
+
+  FAIL  design       13 of 14 items passed, 4 s
+        fail bench/inside: 87 places where the bench reaches inside the design: tb/tb.sv:211 dut.u_place, ...
+  FAIL  mutants      2 of 3 items passed, 152 s
+        fail pending/*: nothing fails under the pending row rxr_place:mutants: remove the row
+
+so the monitor was not kept, and the figure stays at 25 of 30. The command
+allows a hardened block a bench of its own, at its own ports, and that is the
+remaining route to survivors 10 and 28: a bench of the placement partition
+with a reference model of its header, verdict, host-write and token ports. It
+has not been written.
+
 The top's survivors 25 and 29 still survive the replay, as the reasons in r50
 say they would: both differ only inside a reset.
 

@@ -72,3 +72,4 @@ r51,rxr_top,daa3584,signoff,27.6,0.0,9.4,0,0,6484.6,"rebuilt, reset replay bench
 r51,rxr_slice_eco,daa3584,signoff,69.0,0.0,7.9,0,0,4643.0,"rebuilt, reset replay bench: ECO slice whole sign-off run PASS with frozen"
 r51,rxr_top_eco,daa3584,signoff,27.6,0.0,9.4,0,0,6484.6,"rebuilt, reset replay bench: ECO top whole sign-off run OPEN on levels alone"
 r51,ci,daa3584,route,,,,,0,,"CI from an empty build in 34 minutes beside two sign-off runs: 21 steps passed, 0 failed"
+r51,rxr_place,uncommitted,signoff,,,,,,,"monitor of the partition ports through hierarchical references, not kept: design check fails (bench/inside); with it the mutant draw would be 26 of 30 (survivor 28 caught)"

@@ -71,12 +71,15 @@ Closed:
 Open (each stands in [signoff/pending](signoff/pending)):
 
 - Mutants of the placement partition: 25 of 30 caught against a bar of 26 (19 of 20 in control
-  logic, r51). Five attempts have not raised the whole draw (r43, r46 twice, r49, r51), and the
+  logic, r51). Six attempts have not raised the whole draw (r43, r46 twice, r49, two in r51), and the
   reset replay of r51 caught the control survivor 104. Read against the RTL, survivors 14, 19 and
   93 are equivalent, 10 and 28 fall in the cycles after the partition's table walk, before the top
   lets traffic in, and 4 shows only under a reset shorter than the specification's 16 cycles. The
-  command's proof, on the partition alone with free inputs, finds none of them equivalent. The open
-  run leaves the `levels` check of the top and of the ECO top open too.
+  command's proof, on the partition alone with free inputs, finds none of them equivalent. A
+  monitor of the partition's own ports catches 28, but the command refuses a bench that reaches
+  inside the design, so it was not kept. A bench of the partition's own, at its ports, is the
+  route left and has not been written. The open run leaves the `levels` check of the top and of
+  the ECO top open too.
 - Surviving mutants that leave the bar met: top 25 and 29 and slice 94, resets of a write-back
   entry's clock gate and of a completion token. The reset runs now sweep resets through dirty
   write-back entries and through held slice 0 completions (r50) and replay the traffic after
