@@ -54,3 +54,11 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 what = "unread_input"
 names = ["b_resp[0]"]
 reason = "a write succeeds on OKAY and EXOKAY alike, so only bit 1 of the response (SLVERR, DECERR) is read"
+
+# The partition's own bench drives and watches only rxr_place's ports, so it can apply verdicts and credits in
+# cycles that the top never produces, such as a verdict consumed while the initial verdict credits are paid.
+[[extra_bench]]
+top = "tb_place"
+files = ["tb/rxr_tb_pkg.sv", "tb/place/tb_place.sv"]
+plusargs = ["+test=directed +seed=1", "+test=early +seed=1", "+test=random +seed=1", "+test=random +seed=2",
+            "+test=backpressure +seed=3", "+test=reset +seed=4", "+test=reset +seed=5"]

@@ -1,0 +1,1149 @@
+`timescale 1ns/1ps
+module tb_place;
+  import rxr_tb_pkg::prng;
+  import rxr_tb_pkg::payload;
+
+  // CLOCK
+  real period_ns = 0.952;
+  logic clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // CREDITS AND LIMITS
+  localparam int HEADER_CREDITS  = 4;
+  localparam int VERDICT_CREDITS = 8;
+  localparam int AW_CREDITS      = 4;
+  localparam int W_CREDITS       = 8;
+  localparam int WALK_CYCLES     = 256;
+  localparam int RESET_CYCLES    = 20;
+  localparam int RESET_ACTED     = 9;    // samples of rst_n low before outputs are judged
+  localparam int ERROR_LIMIT     = 10;
+  localparam int KIND_DATA       = 0;
+  localparam int KIND_CONFIG     = 1;
+  localparam int KIND_MALFORMED  = 2;
+
+  // DUT
+  logic         rst_n = 1'b0;
+  logic [511:0] rx_tdata = '0;
+  logic [127:0] rx_tuser = '0;
+  logic         rx_tlast = 1'b0;
+  logic         rx_tvalid = 1'b0;
+  logic         rx_enable = 1'b0;
+  logic         hh_credit = 1'b0;
+  logic         pv_valid = 1'b0;
+  logic [1:0]   pv_kind = '0;
+  logic [2:0]   pv_reason = '0;
+  logic [7:0]   pv_handle = '0;
+  logic         pv_last = 1'b0;
+  logic [1:0]   pv_slice = '0;
+  logic         pv_tbl_we = 1'b0;
+  logic [84:0]  pv_tbl_entry = '0;
+  logic         aw_credit = 1'b0;
+  logic         w_credit = 1'b0;
+  logic         b_valid = 1'b0;
+  logic [1:0]   b_resp = '0;
+
+  logic [7:0]   scan_out;
+  logic         rx_tready;
+  logic         hh_valid;
+  logic [1:0]   hh_kind;
+  logic [126:0] hh_header;
+  logic         pv_credit;
+  logic         aw_valid;
+  logic [63:0]  aw_addr;
+  logic [7:0]   aw_len;
+  logic         w_valid;
+  logic [511:0] w_data;
+  logic [63:0]  w_strb;
+  logic         w_last;
+  logic         tok_valid;
+  logic [1:0]   tok_slice;
+  logic         tok_error;
+  logic         init_done;
+
+  rxr_place dut (
+    .scan_en (1'b0),
+    .scan_in (8'd0),
+    .*
+  );
+
+  // BENCH RECORDS
+  class verdict_plan;
+    int reason;     // 0 accept, 1 to 4 a slice's drop
+    int handle;
+    bit complete;   // pv_last
+    int slice;
+    int response;   // hw response of the packet's first burst
+  endclass
+
+  class rx_beat;
+    logic [511:0] data;
+    logic [127:0] user;
+    bit last;
+    verdict_plan plan;
+  endclass
+
+  class rx_packet;
+    int kind;
+    logic [127:0] user;
+    logic [511:0] data[$];
+    verdict_plan plan;
+    int verdict_cycle;
+  endclass
+
+  class write_packet;
+    longint serial;
+    int handle;
+    int lines;
+    int shift;
+    longint unsigned first_line;
+    longint unsigned next_line;   // next line an AW must start at
+    longint unsigned stop_line;
+    int beats;
+    int w_beat;
+    int bursts_issued;
+    int bursts_answered;
+    int first_response;
+    logic [511:0] data[$];
+  endclass
+
+  class write_burst;
+    write_packet packet;
+    int beats;
+    int received;
+    int response;
+    longint ready_cycle;
+  endclass
+
+  class token_expect;
+    longint serial;   // of the completing packet
+    int handle;
+    int slice;
+  endclass
+
+  class live_message;
+    int handle;
+    int slice;
+    int packets_left;
+  endclass
+
+  // RUN SETTINGS
+  string test_name = "directed";
+  int seed = 1;
+  prng random;
+  longint cycle = 0;
+  longint cycle_limit = 40000;
+  int errors = 0;
+  int header_delay_max = 2;
+  int verdict_delay_max = 4;
+  int aw_take_percent = 100;
+  int w_take_percent = 100;
+  int b_delay_min = 1;
+  int b_delay_max = 4;
+  int error_percent = 0;
+  int exokay_percent = 0;
+  int bubble_percent = 0;
+  bit early_enable = 1'b0;
+
+  function automatic void fail(string rule, string detail);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("BENCH FAIL cycle %0d: %s: %s", cycle, rule, detail);
+    if (errors == ERROR_LIMIT) begin
+      $display("BENCH FAIL (%0d errors, run stopped)", errors);
+      $finish;
+    end
+  endfunction
+
+  // RECEIVE STREAM STATE
+  rx_beat mac_queue[$];
+  live_message live[$];
+  rx_packet parsing;
+  rx_packet header_due[$];
+
+  // TOP STATE
+  rx_packet header_fifo[$];
+  longint header_ready[$];
+  rx_packet verdict_due[$];
+  int header_sent = 0;
+  int header_returned = 0;
+  int verdict_credits = 0;
+  int verdicts_sent = 0;
+  bit credit_seen = 1'b0;
+
+  logic [63:0] table_base[256];
+  logic [19:0] table_size[256];
+  bit          table_valid[256];
+  bit          handle_error[256];
+  bit          handle_busy[256];
+  longint      serial = 0;
+
+  write_packet aw_due[$];
+  write_packet w_due[$];
+  write_packet unretired[$];
+  token_expect token_due[$];
+
+  write_burst aw_fifo[$];
+  bit         w_fifo[$];
+  write_burst bridge_aw[$];
+  bit         bridge_w[$];
+  write_burst b_due[$];
+  int aw_sent = 0;
+  int aw_returned = 0;
+  int w_sent = 0;
+  int w_returned = 0;
+
+  // COUNTS
+  int packets_made = 0;
+  int headers_seen[3] = '{0, 0, 0};
+  int accepted = 0;
+  int translation_drops = 0;
+  int bursts_seen = 0;
+  int beats_seen = 0;
+  int tokens_seen = 0;
+  int token_errors = 0;
+  int error_responses = 0;
+
+  // RESET AND INIT STATE
+  int low_cycles = 0;
+  int high_cycles = 0;
+  bit init_seen = 1'b0;
+  bit enable_seen = 1'b0;
+  longint last_progress = 0;
+
+  // NEXT INPUTS
+  logic         next_rx_tvalid;
+  logic [511:0] next_rx_tdata;
+  logic [127:0] next_rx_tuser;
+  logic         next_rx_tlast;
+  logic         next_hh_credit;
+  logic         next_pv_valid;
+  logic [1:0]   next_pv_kind;
+  logic [2:0]   next_pv_reason;
+  logic [7:0]   next_pv_handle;
+  logic         next_pv_last;
+  logic [1:0]   next_pv_slice;
+  logic         next_pv_tbl_we;
+  logic [84:0]  next_pv_tbl_entry;
+  logic         next_aw_credit;
+  logic         next_w_credit;
+  logic         next_b_valid;
+  logic [1:0]   next_b_resp;
+
+  // STIMULUS BUILDERS
+  function automatic verdict_plan make_plan(int reason, int handle, bit complete, int slice, int response);
+    verdict_plan plan;
+    plan = new;
+    plan.reason = reason;
+    plan.handle = handle;
+    plan.complete = complete;
+    plan.slice = slice;
+    plan.response = response;
+    return plan;
+  endfunction
+
+  function automatic void push_beat(logic [511:0] data, logic [127:0] user, bit last, verdict_plan plan);
+    rx_beat beat;
+    beat = new;
+    beat.data = data;
+    beat.user = user;
+    beat.last = last;
+    beat.plan = plan;
+    mac_queue.push_back(beat);
+  endfunction
+
+  // A packet of any header and beat count, so malformed ones are built the same way.
+  function automatic void push_packet(logic [127:0] user, int beats, verdict_plan plan);
+    packets_made++;
+    for (int i = 0; i < beats; i++)
+      push_beat(payload(64'(packets_made) + 64'(seed) * 64'h1_0000_0000, i),
+                i == 0 ? user : {random.next64(), random.next64()} & ~128'd1, i == beats - 1,
+                i == 0 ? plan : null);
+  endfunction
+
+  function automatic logic [127:0] data_user(int offset, int lines);
+    logic [127:0] user;
+    user = {random.next64(), random.next64()};
+    user[0] = 1'b1;
+    user[3:1] = 3'd0;
+    user[33:14] = offset[19:0];
+    user[40:34] = lines[6:0];
+    return user;
+  endfunction
+
+  function automatic void push_data(int handle, int offset, int lines, int reason, bit complete, int slice,
+                                    int response);
+    push_packet(data_user(offset, lines), lines, make_plan(reason, handle, complete, slice, response));
+  endfunction
+
+  function automatic void push_config(int command, int index, logic [63:0] base, int size, bit valid);
+    logic [127:0] user;
+    user = {random.next64(), random.next64()};
+    user[0] = 1'b1;
+    user[3:1] = 3'd1;
+    user[7:4] = command[3:0];
+    user[23:16] = index[7:0];
+    user[87:24] = base;
+    user[107:88] = size[19:0];
+    user[108] = valid;
+    push_packet(user, 1, null);
+  endfunction
+
+  // PARSER REFERENCE
+  function automatic void close_packet(bit cut);
+    int opcode;
+    int length;
+    int beats;
+    opcode = int'(parsing.user[3:1]);
+    length = int'(parsing.user[40:34]);
+    beats = parsing.data.size();
+    if (cut)
+      parsing.kind = KIND_MALFORMED;
+    else if (opcode == 0)
+      parsing.kind = (length >= 1 && length <= 64 && beats == length) ? KIND_DATA : KIND_MALFORMED;
+    else if (opcode == 1)
+      parsing.kind = beats == 1 ? KIND_CONFIG : KIND_MALFORMED;
+    else
+      parsing.kind = KIND_MALFORMED;
+    header_due.push_back(parsing);
+    parsing = null;
+  endfunction
+
+  function automatic void parse_beat(rx_beat beat);
+    if (beat.user[0]) begin
+      if (parsing != null)
+        close_packet(1'b1);
+      parsing = new;
+      parsing.user = beat.user;
+      parsing.plan = beat.plan;
+    end else if (parsing == null) begin
+      return;
+    end
+    parsing.data.push_back(beat.data);
+    if (beat.last)
+      close_packet(1'b0);
+  endfunction
+
+  // VERDICT AND TRANSLATION REFERENCE
+  function automatic void translate(rx_packet packet);
+    write_packet write;
+    token_expect token;
+    longint unsigned address;
+    int offset;
+    int lines;
+    int handle;
+    offset = int'(packet.user[33:14]);
+    lines = int'(packet.user[40:34]);
+    handle = packet.plan.handle;
+    serial++;
+    accepted++;
+    if (!table_valid[handle] || offset + lines > int'(table_size[handle])) begin
+      handle_error[handle] = 1'b1;
+      translation_drops++;
+    end else begin
+      write = new;
+      write.serial = serial;
+      write.handle = handle;
+      write.lines = lines;
+      address = table_base[handle] + 64'(offset) * 64;
+      write.shift = int'(address[5:0]);
+      write.first_line = address >> 6;
+      write.next_line = write.first_line;
+      write.beats = lines + (write.shift != 0 ? 1 : 0);
+      write.stop_line = write.first_line + 64'(write.beats);
+      write.w_beat = 0;
+      write.bursts_issued = 0;
+      write.bursts_answered = 0;
+      write.first_response = packet.plan.response;
+      write.data = packet.data;
+      aw_due.push_back(write);
+      w_due.push_back(write);
+      unretired.push_back(write);
+    end
+    if (packet.plan.complete) begin
+      token = new;
+      token.serial = serial;
+      token.handle = handle;
+      token.slice = packet.plan.slice;
+      token_due.push_back(token);
+    end
+  endfunction
+
+  // Drives the verdict of the packet at the head of the order and applies its effect on the model.
+  function automatic void send_verdict(rx_packet packet);
+    next_pv_valid = 1'b1;
+    next_pv_kind = 2'(packet.kind);
+    next_pv_reason = '0;
+    next_pv_handle = 8'(random.range(0, 255));
+    next_pv_last = 1'b0;
+    next_pv_slice = 2'(random.range(0, 3));
+    next_pv_tbl_we = 1'b0;
+    next_pv_tbl_entry = {random.next64(), random.next64()};
+    if (packet.kind == KIND_MALFORMED) begin
+      next_pv_reason = 3'd5;
+    end else if (packet.kind == KIND_CONFIG) begin
+      next_pv_handle = packet.user[23:16];
+      if (packet.user[7:4] == 4'd0) begin
+        next_pv_tbl_we = 1'b1;
+        next_pv_tbl_entry = {packet.user[108], packet.user[107:88], packet.user[87:24]};
+        table_base[packet.user[23:16]] = packet.user[87:24];
+        table_size[packet.user[23:16]] = packet.user[107:88];
+        table_valid[packet.user[23:16]] = packet.user[108];
+      end
+    end else begin
+      next_pv_reason = 3'(packet.plan.reason);
+      if (packet.plan.reason == 0) begin
+        next_pv_handle = 8'(packet.plan.handle);
+        next_pv_last = packet.plan.complete;
+        next_pv_slice = 2'(packet.plan.slice);
+        translate(packet);
+      end
+    end
+    verdicts_sent++;
+  endfunction
+
+  // HOST WRITE REFERENCE
+  function automatic void expected_beat(write_packet write, int index, output logic [511:0] data,
+                                        output logic [63:0] strobe);
+    logic [511:0] low;
+    logic [511:0] high;
+    int shift;
+    shift = write.shift;
+    low = index < write.lines ? write.data[index] << (shift * 8) : '0;
+    high = (index > 0 && shift != 0) ? write.data[index - 1] >> ((64 - shift) * 8) : '0;
+    data = low | high;
+    strobe = '1;
+    if (shift != 0 && index == 0)
+      strobe = ~64'd0 << shift;
+    if (shift != 0 && index == write.lines)
+      strobe = ~(~64'd0 << shift);
+  endfunction
+
+  function automatic logic [511:0] byte_lanes(logic [63:0] strobe);
+    logic [511:0] lanes;
+    for (int b = 0; b < 64; b++)
+      lanes[b*8 +: 8] = {8{strobe[b]}};
+    return lanes;
+  endfunction
+
+  function automatic bit packet_done(write_packet write);
+    return write.next_line == write.stop_line && write.bursts_answered == write.bursts_issued;
+  endfunction
+
+  // RESET RULES
+  function automatic void check_reset();
+    if (!rst_n) begin
+      low_cycles++;
+      high_cycles = 0;
+      init_seen = 1'b0;
+      enable_seen = 1'b0;
+      if (low_cycles >= RESET_ACTED
+          && (rx_tready !== 1'b0 || hh_valid !== 1'b0 || pv_credit !== 1'b0 || aw_valid !== 1'b0
+              || w_valid !== 1'b0 || tok_valid !== 1'b0 || init_done !== 1'b0))
+        fail("outputs idle in reset", $sformatf("rx_tready %b hh_valid %b pv_credit %b aw_valid %b w_valid %b tok_valid %b init_done %b",
+                                                 rx_tready, hh_valid, pv_credit, aw_valid, w_valid, tok_valid, init_done));
+      return;
+    end
+    low_cycles = 0;
+    high_cycles++;
+    if ($isunknown({rx_tready, hh_valid, pv_credit, aw_valid, w_valid, tok_valid, init_done}))
+      fail("control outputs known after reset", "an X or Z on a valid, ready, credit or init_done");
+    if (init_done === 1'b1 && high_cycles <= WALK_CYCLES)
+      fail("init_done no earlier than 256 cycles after rst_n rises",
+           $sformatf("init_done high %0d cycles after rst_n rose", high_cycles));
+    if (init_seen && init_done !== 1'b1)
+      fail("init_done never falls", "init_done fell with rst_n high");
+    if (rx_tready === 1'b1 && !(init_done === 1'b1 && enable_seen))
+      fail("rx_tready low until init_done and rx_enable",
+           $sformatf("rx_tready high with init_done %b and rx_enable seen %b", init_done, enable_seen));
+    if (pv_credit === 1'b1 && init_done !== 1'b1)
+      fail("no verdict credit before init_done", "pv_credit before the table walk is done");
+    if (init_done === 1'b1)
+      init_seen = 1'b1;
+    if (rx_enable)
+      enable_seen = 1'b1;
+  endfunction
+
+  // Returns the bench to its reset state, as the top and the bridge lose everything in reset.
+  function automatic void flush();
+    mac_queue.delete();
+    live.delete();
+    parsing = null;
+    header_due.delete();
+    header_fifo.delete();
+    header_ready.delete();
+    verdict_due.delete();
+    aw_due.delete();
+    w_due.delete();
+    unretired.delete();
+    token_due.delete();
+    aw_fifo.delete();
+    w_fifo.delete();
+    bridge_aw.delete();
+    bridge_w.delete();
+    b_due.delete();
+    header_sent = 0;
+    header_returned = 0;
+    verdict_credits = 0;
+    credit_seen = 1'b0;
+    aw_sent = 0;
+    aw_returned = 0;
+    w_sent = 0;
+    w_returned = 0;
+    for (int h = 0; h < 256; h++) begin
+      table_valid[h] = 1'b0;
+      handle_error[h] = 1'b0;
+      handle_busy[h] = 1'b0;
+    end
+  endfunction
+
+  // RECEIVE STREAM AND HEADERS
+  function automatic void receive_stream();
+    rx_packet packet;
+    if (rx_tvalid && rx_tready === 1'b1) begin
+      parse_beat(mac_queue.pop_front());
+      last_progress = cycle;
+    end
+
+    // Headers
+    if (hh_credit)
+      header_returned++;
+    if (hh_valid === 1'b1) begin
+      last_progress = cycle;
+      header_sent++;
+      if (header_sent - header_returned > HEADER_CREDITS)
+        fail("headers outstanding within 4 header credits",
+             $sformatf("%0d headers sent, %0d credits returned", header_sent, header_returned));
+      if (header_due.size() == 0) begin
+        fail("one header per packet", $sformatf("header kind %0d with no packet closed", hh_kind));
+      end else begin
+        packet = header_due.pop_front();
+        if (int'(hh_kind) != packet.kind || hh_header !== packet.user[127:1])
+          fail("header kind and contents in stream order",
+               $sformatf("kind %0d header %h, expected kind %0d header %h", hh_kind, hh_header, packet.kind,
+                         packet.user[127:1]));
+        headers_seen[packet.kind]++;
+        header_fifo.push_back(packet);
+        header_ready.push_back(cycle + random.range(0, header_delay_max));
+      end
+    end
+  endfunction
+
+  // VERDICTS
+  function automatic void verdict_port();
+    rx_packet packet;
+    if (pv_credit === 1'b1) begin
+      verdict_credits++;
+      credit_seen = 1'b1;
+      if (verdict_credits > VERDICT_CREDITS)
+        fail("at most 8 verdict credits outstanding", $sformatf("%0d verdict credits held", verdict_credits));
+    end
+
+    // The header FIFO frees its entry, and the verdict follows after the hub's latency.
+    next_hh_credit = 1'b0;
+    if (header_fifo.size() > 0 && header_ready[0] <= cycle) begin
+      packet = header_fifo.pop_front();
+      void'(header_ready.pop_front());
+      next_hh_credit = 1'b1;
+      packet.verdict_cycle = int'(cycle) + random.range(0, verdict_delay_max);
+      verdict_due.push_back(packet);
+    end
+
+    next_pv_valid = 1'b0;
+    next_pv_tbl_we = 1'b0;
+    if (verdict_due.size() > 0 && verdict_due[0].verdict_cycle <= cycle && verdict_credits > 0) begin
+      verdict_credits--;
+      send_verdict(verdict_due.pop_front());
+    end
+  endfunction
+
+  // HOST WRITES
+  function automatic void host_address();
+    write_burst burst;
+    write_packet write;
+    longint unsigned line;
+    int beats;
+    if (aw_credit)
+      aw_returned++;
+    if (aw_valid !== 1'b1)
+      return;
+    last_progress = cycle;
+    bursts_seen++;
+    aw_sent++;
+    if (aw_sent - aw_returned > AW_CREDITS)
+      fail("AW transfers within 4 AW credits", $sformatf("%0d sent, %0d credits returned", aw_sent, aw_returned));
+    line = aw_addr >> 6;
+    beats = int'(aw_len) + 1;
+    burst = new;
+    burst.beats = beats;
+    burst.received = 0;
+    burst.response = 0;
+    if (aw_addr[5:0] != 6'd0)
+      fail("aw_addr line aligned", $sformatf("aw_addr %h", aw_addr));
+    if (aw_len > 8'd63)
+      fail("aw_len at most 63", $sformatf("aw_len %0d", aw_len));
+    if ((line >> 6) != ((line + 64'(beats) - 1) >> 6))
+      fail("no burst crosses 4 KB", $sformatf("aw_addr %h aw_len %0d", aw_addr, aw_len));
+    if (aw_due.size() == 0) begin
+      fail("AW only for an accepted packet", $sformatf("aw_addr %h aw_len %0d", aw_addr, aw_len));
+    end else begin
+      write = aw_due[0];
+      if (line != write.next_line || line + 64'(beats) > write.stop_line)
+        fail("AW address and length of the packet in order",
+             $sformatf("aw_addr %h aw_len %0d, next due line %h up to %h", aw_addr, aw_len, write.next_line << 6,
+                       write.stop_line << 6));
+      write.next_line = line + 64'(beats);
+      if (write.bursts_issued == 0)
+        burst.response = write.first_response;
+      write.bursts_issued++;
+      burst.packet = write;
+      if (write.next_line >= write.stop_line)
+        void'(aw_due.pop_front());
+    end
+    if (burst.response == 0 && random.chance(exokay_percent))
+      burst.response = 1;
+    if (burst.response == 0 && random.chance(error_percent))
+      burst.response = random.range(2, 3);
+    aw_fifo.push_back(burst);
+  endfunction
+
+  function automatic void host_data();
+    write_packet write;
+    logic [511:0] data;
+    logic [63:0] strobe;
+    logic [511:0] lanes;
+    if (w_credit)
+      w_returned++;
+    if (w_valid !== 1'b1)
+      return;
+    last_progress = cycle;
+    beats_seen++;
+    w_sent++;
+    if (w_sent - w_returned > W_CREDITS)
+      fail("W transfers within 8 W credits", $sformatf("%0d sent, %0d credits returned", w_sent, w_returned));
+    w_fifo.push_back(w_last);
+    if (w_due.size() == 0) begin
+      fail("W only for an accepted packet", $sformatf("w_strb %h w_last %b", w_strb, w_last));
+      return;
+    end
+    write = w_due[0];
+    expected_beat(write, write.w_beat, data, strobe);
+    lanes = byte_lanes(strobe);
+    if (w_strb !== strobe)
+      fail("W strobes of the host alignment",
+           $sformatf("beat %0d of %0d at line %h: w_strb %h, expected %h", write.w_beat, write.beats,
+                     write.first_line + 64'(write.w_beat), w_strb, strobe));
+    if ((w_data & lanes) !== (data & lanes))
+      fail("W data rotated to the host address",
+           $sformatf("beat %0d of %0d at line %h shift %0d\n  seen     %h\n  expected %h", write.w_beat, write.beats,
+                     write.first_line + 64'(write.w_beat), write.shift, w_data & lanes, data & lanes));
+    write.w_beat++;
+    if (write.w_beat == write.beats)
+      void'(w_due.pop_front());
+  endfunction
+
+  // The top's AW and W FIFOs hand entries to the bridge, and each entry that leaves returns a credit.
+  function automatic void bridge();
+    write_burst burst;
+    bit last;
+    next_aw_credit = 1'b0;
+    next_w_credit = 1'b0;
+    if (aw_fifo.size() > 0 && random.chance(aw_take_percent)) begin
+      bridge_aw.push_back(aw_fifo.pop_front());
+      next_aw_credit = 1'b1;
+    end
+    if (w_fifo.size() > 0 && random.chance(w_take_percent)) begin
+      bridge_w.push_back(w_fifo.pop_front());
+      next_w_credit = 1'b1;
+    end
+
+    while (bridge_aw.size() > 0 && bridge_w.size() > 0) begin
+      burst = bridge_aw[0];
+      last = bridge_w.pop_front();
+      burst.received++;
+      if (last != (burst.received == burst.beats))
+        fail("w_last on the final beat of each burst",
+             $sformatf("w_last %b on beat %0d of a %0d-beat burst", last, burst.received, burst.beats));
+      if (burst.received == burst.beats) begin
+        void'(bridge_aw.pop_front());
+        burst.ready_cycle = cycle + random.range(b_delay_min, b_delay_max);
+        b_due.push_back(burst);
+      end
+    end
+
+    // Responses in AW order
+    next_b_valid = 1'b0;
+    next_b_resp = 2'(random.range(0, 3));
+    if (b_due.size() > 0 && b_due[0].ready_cycle <= cycle) begin
+      burst = b_due.pop_front();
+      next_b_valid = 1'b1;
+      next_b_resp = 2'(burst.response);
+      if (burst.packet != null) begin
+        burst.packet.bursts_answered++;
+        if (burst.response >= 2) begin
+          handle_error[burst.packet.handle] = 1'b1;
+          error_responses++;
+        end
+      end
+    end
+  endfunction
+
+  // TOKENS
+  function automatic void tokens();
+    token_expect token;
+    while (unretired.size() > 0 && packet_done(unretired[0]))
+      void'(unretired.pop_front());
+    if (tok_valid !== 1'b1)
+      return;
+    last_progress = cycle;
+    tokens_seen++;
+    if (token_due.size() == 0) begin
+      fail("one token per completing packet", $sformatf("token for slice %0d with none due", tok_slice));
+      return;
+    end
+    token = token_due.pop_front();
+    if (unretired.size() > 0 && unretired[0].serial <= token.serial)
+      fail("token after the completing packet retires",
+           $sformatf("token for packet %0d while packet %0d waits for %0d of its B responses", token.serial,
+                     unretired[0].serial, unretired[0].bursts_issued - unretired[0].bursts_answered));
+    if (int'(tok_slice) != token.slice || tok_error !== handle_error[token.handle])
+      fail("token slice and handle error bit",
+           $sformatf("slice %0d error %b, expected slice %0d error %b (handle %0d)", tok_slice, tok_error,
+                     token.slice, handle_error[token.handle], token.handle));
+    if (tok_error === 1'b1)
+      token_errors++;
+    handle_error[token.handle] = 1'b0;
+    handle_busy[token.handle] = 1'b0;
+  endfunction
+
+  // RECEIVE STREAM DRIVER
+  function automatic void mac();
+    rx_beat beat;
+    if (rx_tvalid && !(rx_tready === 1'b1)) begin
+      next_rx_tvalid = 1'b1;
+      return;
+    end
+    next_rx_tvalid = 1'b0;
+    if (mac_queue.size() == 0 || random.chance(bubble_percent))
+      return;
+    beat = mac_queue[0];
+    next_rx_tvalid = 1'b1;
+    next_rx_tdata = beat.data;
+    next_rx_tuser = beat.user;
+    next_rx_tlast = beat.last;
+  endfunction
+
+  function automatic bit quiet();
+    return mac_queue.size() == 0 && parsing == null && header_due.size() == 0 && header_fifo.size() == 0
+           && verdict_due.size() == 0 && aw_due.size() == 0 && w_due.size() == 0 && token_due.size() == 0
+           && aw_fifo.size() == 0 && w_fifo.size() == 0 && bridge_aw.size() == 0 && bridge_w.size() == 0
+           && b_due.size() == 0 && !rx_tvalid;
+  endfunction
+
+  // CYCLE
+  always @(posedge clk) begin
+    cycle++;
+    next_rx_tvalid = rx_tvalid;
+    next_rx_tdata = rx_tdata;
+    next_rx_tuser = rx_tuser;
+    next_rx_tlast = rx_tlast;
+    next_pv_kind = pv_kind;
+    next_pv_reason = pv_reason;
+    next_pv_handle = pv_handle;
+    next_pv_last = pv_last;
+    next_pv_slice = pv_slice;
+    next_pv_tbl_entry = pv_tbl_entry;
+
+    check_reset();
+    if (rst_n) begin
+      receive_stream();
+      verdict_port();
+      host_address();
+      host_data();
+      bridge();
+      tokens();
+      mac();
+    end else begin
+      next_hh_credit = 1'b0;
+      next_pv_valid = 1'b0;
+      next_pv_tbl_we = 1'b0;
+      next_aw_credit = 1'b0;
+      next_w_credit = 1'b0;
+      next_b_valid = 1'b0;
+      next_rx_tvalid = 1'b0;
+    end
+
+    if (cycle >= cycle_limit)
+      fail("watchdog", $sformatf("run still going after %0d cycles", cycle));
+    if (rst_n && init_seen && cycle - last_progress > 3000 && !quiet())
+      fail("watchdog", "no transfer for 3000 cycles with work outstanding");
+
+    rx_tvalid <= next_rx_tvalid;
+    rx_tdata <= next_rx_tdata;
+    rx_tuser <= next_rx_tuser;
+    rx_tlast <= next_rx_tlast;
+    hh_credit <= next_hh_credit;
+    pv_valid <= next_pv_valid;
+    pv_kind <= next_pv_kind;
+    pv_reason <= next_pv_reason;
+    pv_handle <= next_pv_handle;
+    pv_last <= next_pv_last;
+    pv_slice <= next_pv_slice;
+    pv_tbl_we <= next_pv_tbl_we;
+    pv_tbl_entry <= next_pv_tbl_entry;
+    aw_credit <= next_aw_credit;
+    w_credit <= next_w_credit;
+    b_valid <= next_b_valid;
+    b_resp <= next_b_resp;
+  end
+
+  // SEQUENCING
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic apply_reset(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    flush();
+    wait_cycles(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic enable_after_init(int extra);
+    while (!init_seen)
+      wait_cycles(1);
+    wait_cycles(extra);
+    rx_enable = 1'b1;
+  endtask
+
+  // Waits until every packet has its header, verdict, writes and token, then checks the credits left.
+  task automatic wait_quiet();
+    while (!quiet())
+      wait_cycles(1);
+    wait_cycles(64);
+    if (!quiet())
+      fail("no output without a cause", "transfers appeared after the bench went quiet");
+    if (verdict_credits != VERDICT_CREDITS)
+      fail("exactly 8 verdict credits", $sformatf("%0d verdict credits held when idle", verdict_credits));
+    if (header_sent != header_returned)
+      fail("header credits returned", $sformatf("%0d headers, %0d credits", header_sent, header_returned));
+    if (aw_sent != aw_returned || w_sent != w_returned)
+      fail("host write credits returned", $sformatf("AW %0d/%0d W %0d/%0d", aw_sent, aw_returned, w_sent, w_returned));
+  endtask
+
+  // DIRECTED TRAFFIC
+  // Table entries, then every verdict kind, write alignments, 4 KB splits, responses and malformed forms.
+  task automatic directed();
+    logic [127:0] user;
+
+    // Buffer table
+    push_config(0, 1, 64'h0000_0001_0000_0000, 256, 1'b1);
+    push_config(0, 2, 64'h0000_0002_2000_0F83, 1000, 1'b1);
+    push_config(0, 3, 64'h0000_0003_0000_0000, 256, 1'b0);
+    push_config(0, 4, 64'h0000_0004_0000_0040, 8, 1'b1);
+    push_config(0, 5, 64'h0000_0005_0000_0FC0, 300, 1'b1);
+    push_config(0, 6, 64'h0000_0006_0000_0001, 100, 1'b1);
+    push_config(0, 7, 64'h0000_0007_0000_003F, 100, 1'b1);
+    push_config(0, 8, 64'h0000_0008_0000_0000, 100, 1'b1);
+    push_config(0, 9, 64'h0000_0009_0000_0000, 100, 1'b1);
+    push_config(0, 10, 64'h8000_000A_0000_0E20, 4096, 1'b1);
+    push_config(1, 11, 64'h0000_000B_0000_0000, 100, 1'b1);
+    push_config(2, 12, 64'h0000_000C_0000_0000, 100, 1'b1);
+    push_config(9, 13, 64'h0000_000D_0000_0000, 100, 1'b1);
+
+    // Aligned and misaligned writes
+    push_data(1, 0, 1, 0, 1'b1, 0, 0);
+    push_data(2, 0, 5, 0, 1'b0, 1, 0);
+    push_data(2, 5, 64, 0, 1'b0, 1, 0);
+    push_data(2, 69, 2, 0, 1'b1, 1, 0);
+    push_data(5, 0, 1, 0, 1'b0, 2, 0);
+    push_data(5, 1, 64, 0, 1'b0, 2, 0);
+    push_data(5, 65, 63, 0, 1'b1, 2, 0);
+    push_data(10, 4000, 64, 0, 1'b1, 3, 0);
+
+    // Drops by a slice write nothing
+    for (int reason = 1; reason <= 4; reason++)
+      push_data(1, 0, reason * 3, reason, 1'b0, reason - 1, 0);
+
+    // Translation drops, invalid entry and beyond the size
+    push_data(3, 0, 2, 0, 1'b1, 3, 0);
+    push_data(4, 4, 5, 0, 1'b0, 0, 0);
+    push_data(4, 0, 8, 0, 1'b1, 0, 0);
+
+    // Error and exclusive responses
+    push_data(6, 2, 3, 0, 1'b0, 1, 2);
+    push_data(6, 5, 1, 0, 1'b1, 1, 0);
+    push_data(7, 0, 4, 0, 1'b1, 2, 3);
+    push_data(8, 0, 2, 0, 1'b1, 3, 1);
+
+    // A table write between two packets of one handle
+    push_data(9, 0, 3, 0, 1'b0, 0, 0);
+    push_config(0, 9, 64'h0000_0019_0000_0010, 100, 1'b1);
+    push_data(9, 3, 3, 0, 1'b0, 0, 0);
+    push_config(0, 9, 64'h0000_0029_0000_0000, 100, 1'b0);
+    push_data(9, 6, 3, 0, 1'b1, 0, 0);
+
+    // Malformed packets and a stray beat
+    user = data_user(0, 4);
+    user[3:1] = 3'd3;
+    push_packet(user, 2, null);
+    push_packet(data_user(0, 0), 1, null);
+    push_packet(data_user(0, 65), 1, null);
+    push_packet(data_user(0, 4), 3, null);
+    push_packet(data_user(0, 2), 3, null);
+    push_beat(payload(64'hABCD, 0), 128'h2, 1'b1, null);
+    user = data_user(0, 1);
+    user[3:1] = 3'd1;
+    push_packet(user, 2, null);
+    user = data_user(0, 4);
+    for (int i = 0; i < 2; i++)
+      push_beat(payload(64'h5A5A, i), i == 0 ? user : 128'h0, 1'b0, null);
+    push_data(1, 0, 1, 3, 1'b0, 0, 0);
+    push_data(8, 10, 4, 0, 1'b1, 2, 0);
+    wait_quiet();
+
+    // Reset clears the table
+    rx_enable = 1'b0;
+    apply_reset(RESET_CYCLES);
+    for (int i = 0; i < 2; i++)
+      push_beat(payload(64'h7777, i), 128'h10 << i, i == 1, null);
+    fork
+      enable_after_init(5);
+    join_none
+    push_data(1, 0, 1, 0, 1'b1, 1, 0);
+    push_config(0, 1, 64'h0000_0031_0000_0200, 50, 1'b1);
+    push_data(1, 1, 2, 0, 1'b1, 2, 0);
+    wait_quiet();
+  endtask
+
+  // RANDOM TRAFFIC
+
+  function automatic void random_config();
+    logic [63:0] base;
+    int size;
+    base = {1'b0, random.next64()} >> 1;
+    case (random.range(0, 3))
+      0: base[5:0] = 6'd0;
+      1: base[11:0] = 12'(random.range(4032, 4095));
+      default: ;
+    endcase
+    size = random.chance(15) ? random.range(1, 80) : random.range(200, 1500);
+    push_config(0, random.range(0, 31), base, size, !random.chance(8));
+  endfunction
+
+  function automatic void random_malformed();
+    logic [127:0] user;
+    case (random.range(0, 5))
+      0: begin
+        user = data_user(random.range(0, 100), random.range(1, 8));
+        user[3:1] = 3'(random.range(2, 7));
+        push_packet(user, random.range(1, 4), null);
+      end
+      1: push_packet(data_user(0, 0), random.range(1, 2), null);
+      2: push_packet(data_user(0, random.range(65, 127)), random.range(1, 3), null);
+      3: begin
+        user = data_user(random.range(0, 100), random.range(2, 10));
+        push_packet(user, int'(user[40:34]) + (random.chance(50) ? 1 : -1), null);
+      end
+      4: begin
+        user = data_user(0, 0);
+        user[3:1] = 3'd1;
+        push_packet(user, random.range(2, 3), null);
+      end
+      default: begin
+        int beats;
+        user = data_user(0, 6);
+        beats = random.range(1, 5);
+        for (int i = 0; i < beats; i++)
+          push_beat(payload(64'(cycle), i), i == 0 ? user : 128'h0, 1'b0, null);
+      end
+    endcase
+  endfunction
+
+  function automatic void random_data();
+    live_message message;
+    int pick;
+    int free_handle;
+    int lines;
+    int offset;
+    bit complete;
+    if (random.chance(20)) begin
+      push_data(random.range(0, 255), random.range(0, 1000), random.range(1, 64), random.range(1, 4), 1'b0,
+                random.range(0, 3), 0);
+      return;
+    end
+    if (live.size() < 6 || random.chance(10)) begin
+      free_handle = -1;
+      for (int tries = 0; tries < 8 && free_handle < 0; tries++) begin
+        pick = random.range(0, 31);
+        if (!handle_busy[pick])
+          free_handle = pick;
+      end
+      if (free_handle >= 0) begin
+        message = new;
+        message.handle = free_handle;
+        message.slice = random.range(0, 3);
+        message.packets_left = random.range(1, 6);
+        handle_busy[free_handle] = 1'b1;
+        live.push_back(message);
+      end
+    end
+    if (live.size() == 0)
+      return;
+    pick = random.range(0, live.size() - 1);
+    message = live[pick];
+    message.packets_left--;
+    complete = message.packets_left == 0;
+    if (complete)
+      live.delete(pick);
+    lines = random.chance(40) ? random.range(1, 4) : random.range(1, 64);
+    offset = random.chance(10) ? random.range(0, 1600) : random.range(0, 150);
+    push_data(message.handle, offset, lines, 0, complete, message.slice, 0);
+  endfunction
+
+  function automatic void random_table();
+    for (int h = 0; h < 32; h++)
+      push_config(0, h, ({1'b0, random.next64()} >> 1) & ~64'(random.chance(50) ? 63 : 0),
+                  random.range(200, 1500), 1'b1);
+  endfunction
+
+  // Adds packets until the count is reached or the cycle limit passes, which leaves traffic in flight.
+  task automatic random_packets(int packets, longint deadline);
+    while (packets_made < packets && cycle < deadline) begin
+      if (mac_queue.size() < 80) begin
+        case (random.range(0, 99)) inside
+          [0:7]: random_config();
+          [8:9]: push_config(random.range(1, 15), random.range(0, 255), random.next64(), 10, 1'b1);
+          [10:15]: random_malformed();
+          default: random_data();
+        endcase
+      end else begin
+        wait_cycles(1);
+      end
+    end
+  endtask
+
+  // Resets in the middle of traffic, then resumes in the middle of a packet.
+  task automatic reset_traffic();
+    random_table();
+    for (int round = 0; round < 3; round++) begin
+      random_packets(packets_made + 150, cycle + random.range(300, 1500));
+      wait_cycles(random.range(0, 200));
+      rx_enable = 1'b0;
+      apply_reset(random.range(16, 40));
+      fork
+        enable_after_init(random.range(1, 30));
+      join_none
+      for (int i = random.range(1, 3); i > 0; i--)
+        push_beat(payload(64'(cycle), i), {random.next64(), random.next64()} & ~128'd1, i == 1, null);
+      random_table();
+    end
+    random_packets(packets_made + 100, cycle_limit);
+    wait_quiet();
+  endtask
+
+  // Configuration packets, drops and one-line packets from the first cycle, each verdict sent at once.
+  task automatic early_traffic();
+    for (int i = 0; i < 6; i++)
+      push_config(0, i, 64'h0000_0040_0000_0000 + 64'(i) * 64'h1_0000 + 64'(i * 13), 400, 1'b1);
+    for (int i = 0; i < 6; i++) begin
+      push_data(random.range(0, 255), 0, 1, random.range(1, 4), 1'b0, 0, 0);
+      push_packet(data_user(0, 0), 1, null);
+      push_data(i, i, 1, 0, 1'b1, i % 4, 0);
+      push_config(2, 0, 64'h0, 0, 1'b0);
+    end
+    for (int i = 0; i < 40; i++)
+      push_data(random.range(0, 255), random.range(0, 50), random.range(1, 3), random.range(1, 4), 1'b0,
+                random.range(0, 3), 0);
+    wait_quiet();
+  endtask
+
+  // RUN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(64'(seed) + 64'h51ACE);
+    flush();
+    case (test_name)
+      "directed": ;
+      "early": begin
+        early_enable = 1'b1;
+        header_delay_max = 0;
+        verdict_delay_max = 0;
+        b_delay_max = 1;
+      end
+      "random": begin
+        header_delay_max = random.range(0, 3);
+        verdict_delay_max = random.range(2, 12);
+        aw_take_percent = random.range(40, 100);
+        w_take_percent = random.range(40, 100);
+        b_delay_max = random.range(2, 24);
+        error_percent = 3;
+        exokay_percent = 20;
+        bubble_percent = random.range(0, 30);
+      end
+      "reset": begin
+        verdict_delay_max = 6;
+        aw_take_percent = 70;
+        w_take_percent = 80;
+        b_delay_max = 12;
+        error_percent = 3;
+        exokay_percent = 10;
+        bubble_percent = 10;
+      end
+      "backpressure": begin
+        aw_take_percent = 15;
+        w_take_percent = 25;
+        b_delay_min = 5;
+        b_delay_max = 40;
+        verdict_delay_max = 11;
+        header_delay_max = 4;
+        error_percent = 2;
+      end
+      default: fail("plusargs", $sformatf("unknown test %s", test_name));
+    endcase
+
+    rx_enable = early_enable;
+    wait_cycles(RESET_CYCLES);
+    rst_n = 1'b1;
+    if (!early_enable)
+      fork
+        enable_after_init(random.range(1, 30));
+      join_none
+
+    case (test_name)
+      "directed": directed();
+      "early": early_traffic();
+      "random": begin
+        random_table();
+        random_packets(400, cycle_limit);
+        wait_quiet();
+      end
+      "backpressure": begin
+        random_table();
+        random_packets(250, cycle_limit);
+        wait_quiet();
+      end
+      "reset": reset_traffic();
+      default: ;
+    endcase
+
+    $display("run %s seed %0d: %0d cycles, %0d packets, headers %0d data %0d config %0d malformed, %0d accepted, %0d translation drops",
+             test_name, seed, cycle, packets_made, headers_seen[0], headers_seen[1], headers_seen[2], accepted,
+             translation_drops);
+    $display("host writes: %0d bursts, %0d beats, %0d error responses, %0d tokens, %0d with error",
+             bursts_seen, beats_seen, error_responses, tokens_seen, token_errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
