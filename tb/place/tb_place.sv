@@ -91,7 +91,7 @@ module tb_place;
     logic [127:0] user;
     logic [511:0] data[$];
     verdict_plan plan;
-    int verdict_cycle;
+    longint verdict_cycle;
   endclass
 
   class write_packet;
@@ -171,8 +171,6 @@ module tb_place;
   int header_sent = 0;
   int header_returned = 0;
   int verdict_credits = 0;
-  int verdicts_sent = 0;
-  bit credit_seen = 1'b0;
 
   logic [63:0] table_base[256];
   logic [19:0] table_size[256];
@@ -402,7 +400,6 @@ module tb_place;
         translate(packet);
       end
     end
-    verdicts_sent++;
   endfunction
 
   // HOST WRITE REFERENCE
@@ -488,7 +485,6 @@ module tb_place;
     header_sent = 0;
     header_returned = 0;
     verdict_credits = 0;
-    credit_seen = 1'b0;
     aw_sent = 0;
     aw_returned = 0;
     w_sent = 0;
@@ -537,7 +533,6 @@ module tb_place;
     rx_packet packet;
     if (pv_credit === 1'b1) begin
       verdict_credits++;
-      credit_seen = 1'b1;
       if (verdict_credits > VERDICT_CREDITS)
         fail("at most 8 verdict credits outstanding", $sformatf("%0d verdict credits held", verdict_credits));
     end
@@ -548,7 +543,7 @@ module tb_place;
       packet = header_fifo.pop_front();
       void'(header_ready.pop_front());
       next_hh_credit = 1'b1;
-      packet.verdict_cycle = int'(cycle) + random.range(0, verdict_delay_max);
+      packet.verdict_cycle = cycle + random.range(0, verdict_delay_max);
       verdict_due.push_back(packet);
     end
 
@@ -1027,17 +1022,21 @@ module tb_place;
     end
   endtask
 
-  // Resets in the middle of traffic, then resumes in the middle of a packet.
+  // Resets in the middle of traffic, then resumes in the middle of a packet. Some rounds hold rx_enable
+  // high through the reset, so the first packets meet the verdict credits still being paid.
   task automatic reset_traffic();
+    bit keep_enable;
     random_table();
     for (int round = 0; round < 3; round++) begin
       random_packets(packets_made + 150, cycle + random.range(300, 1500));
       wait_cycles(random.range(0, 200));
-      rx_enable = 1'b0;
+      keep_enable = random.chance(50);
+      rx_enable = keep_enable;
       apply_reset(random.range(16, 40));
-      fork
-        enable_after_init(random.range(1, 30));
-      join_none
+      if (!keep_enable)
+        fork
+          enable_after_init(random.range(1, 30));
+        join_none
       for (int i = random.range(1, 3); i > 0; i--)
         push_beat(payload(64'(cycle), i), {random.next64(), random.next64()} & ~128'd1, i == 1, null);
       random_table();
