@@ -73,3 +73,9 @@ r51,rxr_slice_eco,daa3584,signoff,69.0,0.0,7.9,0,0,4643.0,"rebuilt, reset replay
 r51,rxr_top_eco,daa3584,signoff,27.6,0.0,9.4,0,0,6484.6,"rebuilt, reset replay bench: ECO top whole sign-off run OPEN on levels alone"
 r51,ci,daa3584,route,,,,,0,,"CI from an empty build in 34 minutes beside two sign-off runs: 21 steps passed, 0 failed"
 r51,rxr_place,uncommitted,signoff,,,,,,,"monitor of the partition ports through hierarchical references, not kept: design check fails (bench/inside); with it the mutant draw would be 26 of 30 (survivor 28 caught)"
+r52,rxr_slice,71540d0,signoff,68.0,0.0,7.9,0,0,4641.0,"partition bench: whole sign-off run PASS on the r51 layouts; mutants 30 of 30 (19 of 20 control)"
+r52,rxr_place,71540d0,signoff,31.5,0.0,8.3,0,0,8330.2,"partition bench: whole sign-off run PASS; mutants 27 of 30 (19 of 20 control) with the partition's own bench, 25 of 30 by the top's bench alone"
+r52,rxr_top,71540d0,signoff,27.6,0.0,9.4,0,0,6484.6,"partition bench: whole sign-off run PASS, levels closed; mutants 28 of 30 (20 of 20 control)"
+r52,rxr_slice_eco,71540d0,signoff,69.0,0.0,7.9,0,0,4643.0,"partition bench: ECO slice whole sign-off run PASS with frozen"
+r52,rxr_top_eco,71540d0,signoff,27.6,0.0,9.4,0,0,6484.6,"partition bench: ECO top whole sign-off run PASS, levels closed"
+r52,ci,71540d0,route,,,,,0,,"CI from an empty build in 36 minutes beside the two top runs: 21 steps passed, 0 failed"
