@@ -165,10 +165,11 @@ signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$*.full
 
 # RELEASE SIGN-OFF
-# Every level is built to GDS, then the command runs on each level, one whole run at a time because each takes
-# most of the memory. The ECO follows on the routed frozen levels with its own runs, then the hand-off views of
-# both and the project's own scripts. Every step runs, and the target fails if one fails.
-SIGNOFF_STEPS = $(addprefix flow-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) eco equiv-eco-rxr_slice \
+# Every level is built to GDS and its routed netlist is checked against the RTL, which also writes the netlists
+# that the scan shift and flat timing read. Then the command runs on each level, one whole run at a time because
+# each takes most of the memory. The ECO follows on the routed frozen levels with its own runs, then the hand-off
+# views of both and the project's own scripts. Every step runs, and the target fails if one fails.
+SIGNOFF_STEPS = $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) eco equiv-eco-rxr_slice \
 	signoff-rxr_slice_eco signoff-rxr_top_eco handoff-frozen handoff-eco scan-shift scan-shift-eco flat-timing flat-timing-eco \
 	targets targets-ir-eco xcheck
 

@@ -144,7 +144,8 @@ register checks, and the stale-packet ECO on the routed slice with its equivalen
 shift. A step
 that fails counts as open when its name stands in `signoff/pending`.
 
-`make signoff` runs outside CI. It builds every level to GDS, runs the sign-off command on each
+`make signoff` runs outside CI. It builds every level to GDS, checks each level's routed netlist
+against its RTL (`make equiv-LEVEL`), runs the sign-off command on each
 level in turn (`make signoff-LEVEL`, one whole run), makes the ECO (`make eco`) and runs the command
 on the ECO slice and the ECO top (`signoff/rxr_slice_eco.toml`, `signoff/rxr_top_eco.toml`), builds
 the hand-off views of both (`make handoff-frozen`, `make handoff-eco`), and then runs the project's
