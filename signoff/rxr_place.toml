@@ -61,4 +61,5 @@ reason = "a write succeeds on OKAY and EXOKAY alike, so only bit 1 of the respon
 top = "tb_place"
 files = ["tb/rxr_tb_pkg.sv", "tb/place/tb_place.sv"]
 plusargs = ["+test=directed +seed=1", "+test=early +seed=1", "+test=random +seed=1", "+test=random +seed=2",
-            "+test=backpressure +seed=3", "+test=reset +seed=4", "+test=reset +seed=5"]
+            "+test=backpressure +seed=3", "+test=reset +seed=4", "+test=reset +seed=5", "+test=handles +seed=6",
+            "+test=handles +seed=7"]

@@ -128,6 +128,8 @@ module tb_place;
     int handle;
     int slice;
     int packets_left;
+    int error_packet;   // packets_left at the packet with an error response, or -1
+    int drop_packet;    // packets_left at the packet dropped in translation, or -1
   endclass
 
   // RUN SETTINGS
@@ -849,6 +851,10 @@ module tb_place;
     push_config(1, 11, 64'h0000_000B_0000_0000, 100, 1'b1);
     push_config(2, 12, 64'h0000_000C_0000_0000, 100, 1'b1);
     push_config(9, 13, 64'h0000_000D_0000_0000, 100, 1'b1);
+    push_config(0, 14, 64'h0000_0000_01FF_FFC0, 100, 1'b1);
+    push_config(0, 15, 64'h0000_003F_FFFF_FF80, 100, 1'b1);
+    push_config(0, 16, 64'h0007_FFFF_FFFF_FFC0, 100, 1'b1);
+    push_config(0, 17, 64'h0000_7FFF_FFFF_FFE3, 100, 1'b1);
 
     // Aligned and misaligned writes
     push_data(1, 0, 1, 0, 1'b1, 0, 0);
@@ -859,6 +865,13 @@ module tb_place;
     push_data(5, 1, 64, 0, 1'b0, 2, 0);
     push_data(5, 65, 63, 0, 1'b1, 2, 0);
     push_data(10, 4000, 64, 0, 1'b1, 3, 0);
+
+    // 4 KB splits with long carries in the page number
+    push_data(14, 0, 3, 0, 1'b1, 0, 0);
+    push_data(15, 1, 4, 0, 1'b1, 1, 0);
+    push_data(16, 0, 2, 0, 1'b1, 2, 0);
+    push_data(17, 0, 1, 0, 1'b0, 3, 0);
+    push_data(17, 1, 64, 0, 1'b1, 3, 0);
 
     // Drops by a slice write nothing
     for (int reason = 1; reason <= 4; reason++)
@@ -899,6 +912,13 @@ module tb_place;
       push_beat(payload(64'h5A5A, i), i == 0 ? user : 128'h0, 1'b0, null);
     push_data(1, 0, 1, 3, 1'b0, 0, 0);
     push_data(8, 10, 4, 0, 1'b1, 2, 0);
+
+    // Malformed packets of 129 to 259 beats
+    push_packet(data_user(0, 5), 133, null);
+    push_packet(data_user(0, 1), 129, null);
+    push_packet(data_user(0, 64), 192, null);
+    push_packet(data_user(0, 3), 259, null);
+    push_data(1, 2, 3, 0, 1'b1, 1, 0);
     wait_quiet();
 
     // Reset clears the table
@@ -1045,6 +1065,109 @@ module tb_place;
     wait_quiet();
   endtask
 
+  // HANDLE TRAFFIC
+  // Every sweep visits all 256 handles in a new order with eight messages open at once. A message
+  // carries at most one error response and one translation drop, so an error that is lost, or set or
+  // cleared on the wrong handle, shows in its token.
+
+  function automatic void handle_packet(live_message message, int size);
+    int lines;
+    int offset;
+    int response;
+    bit complete;
+    message.packets_left--;
+    complete = message.packets_left == 0;
+    lines = random.chance(5) ? random.range(9, 64) : random.range(1, 4);
+    offset = random.range(0, size - lines);
+    if (message.packets_left == message.drop_packet)
+      offset = random.range(size - lines + 1, size + 8);
+    response = message.packets_left == message.error_packet ? random.range(2, 3) : 0;
+    push_data(message.handle, offset, lines, 0, complete, message.slice, response);
+  endfunction
+
+  task automatic handle_traffic(int sweeps);
+    int order[256];
+    int size[256];
+    int next_handle = 256;
+    int sweep = -1;
+    int pick;
+    int swap;
+    int packets;
+    logic [63:0] base;
+    live_message message;
+
+    // Table
+    for (int h = 0; h < 256; h++) begin
+      base = {1'b0, random.next64()} >> 1;
+      case (random.range(0, 3))
+        0: base[5:0] = 6'd0;
+        1: base[11:0] = 12'(random.range(3900, 4095));
+        default: ;
+      endcase
+      size[h] = random.range(80, 600);
+      push_config(0, h, base, size[h], 1'b1);
+    end
+
+    // Messages
+    while (sweep < sweeps || live.size() > 0) begin
+      if (mac_queue.size() > 60) begin
+        wait_cycles(1);
+        continue;
+      end
+      while (live.size() < 8 && sweep < sweeps) begin
+        if (next_handle == 256) begin
+          sweep++;
+          if (sweep == sweeps)
+            break;
+          for (int h = 0; h < 256; h++)
+            order[h] = h;
+          for (int h = 255; h > 0; h--) begin
+            pick = random.range(0, h);
+            swap = order[h];
+            order[h] = order[pick];
+            order[pick] = swap;
+          end
+          next_handle = 0;
+        end
+        if (handle_busy[order[next_handle]])
+          break;
+        packets = random.range(sweep == 5 ? 1 : 2, 4);
+        message = new;
+        message.handle = order[next_handle];
+        message.slice = random.range(0, 3);
+        message.packets_left = packets;
+        message.error_packet = -1;
+        message.drop_packet = -1;
+        // clean, first-packet error, clean, drop before the last, alternate, mixed
+        case (sweep)
+          1: message.error_packet = packets - 1;
+          3: message.drop_packet = random.range(1, packets - 1);
+          4: message.error_packet = next_handle % 2 == 0 ? packets - 1 : -1;
+          5: begin
+            message.error_packet = random.chance(40) ? random.range(0, packets - 1) : -1;
+            message.drop_packet = random.chance(15) ? random.range(0, packets - 1) : -1;
+            if (message.drop_packet == message.error_packet)
+              message.error_packet = -1;
+          end
+          default: ;
+        endcase
+        handle_busy[message.handle] = 1'b1;
+        live.push_back(message);
+        next_handle++;
+      end
+      if (live.size() == 0) begin
+        wait_cycles(1);
+        continue;
+      end
+      pick = random.range(0, live.size() - 1);
+      message = live[pick];
+      handle_packet(message, size[message.handle]);
+      if (message.packets_left == 0)
+        live.delete(pick);
+    end
+    wait_quiet();
+  endtask
+
   // Configuration packets, drops and one-line packets from the first cycle, each verdict sent at once.
   task automatic early_traffic();
     for (int i = 0; i < 6; i++)
@@ -1094,6 +1217,16 @@ module tb_place;
         exokay_percent = 10;
         bubble_percent = 10;
       end
+      "handles": begin
+        cycle_limit = 80000;
+        verdict_delay_max = 8;
+        aw_take_percent = 80;
+        w_take_percent = 90;
+        b_delay_min = 4;
+        b_delay_max = 60;
+        exokay_percent = 10;
+        bubble_percent = 5;
+      end
       "backpressure": begin
         aw_take_percent = 15;
         w_take_percent = 25;
@@ -1128,6 +1261,7 @@ module tb_place;
         wait_quiet();
       end
       "reset": reset_traffic();
+      "handles": handle_traffic(6);
       default: ;
     endcase
 
