@@ -62,4 +62,4 @@ top = "tb_place"
 files = ["tb/rxr_tb_pkg.sv", "tb/place/tb_place.sv"]
 plusargs = ["+test=directed +seed=1", "+test=early +seed=1", "+test=random +seed=1", "+test=random +seed=2",
             "+test=backpressure +seed=3", "+test=reset +seed=4", "+test=reset +seed=5", "+test=handles +seed=6",
-            "+test=handles +seed=7"]
+            "+test=handles +seed=7", "+test=replay +seed=8", "+test=replay +seed=9"]

@@ -24,6 +24,8 @@ module tb_place;
   localparam int KIND_DATA       = 0;
   localparam int KIND_CONFIG     = 1;
   localparam int KIND_MALFORMED  = 2;
+  localparam int REPLAY_CYCLES   = 1500;
+  localparam int REPLAY_ROUNDS   = 6;
 
   // DUT
   logic         rst_n = 1'b0;
@@ -131,6 +133,54 @@ module tb_place;
     int error_packet;   // packets_left at the packet with an error response, or -1
     int drop_packet;    // packets_left at the packet dropped in translation, or -1
   endclass
+
+  // REPLAY RECORDS
+  typedef struct packed {
+    logic         rx_enable;
+    logic         rx_tvalid;
+    logic [511:0] rx_tdata;
+    logic [127:0] rx_tuser;
+    logic         rx_tlast;
+    logic         hh_credit;
+    logic         pv_valid;
+    logic [1:0]   pv_kind;
+    logic [2:0]   pv_reason;
+    logic [7:0]   pv_handle;
+    logic         pv_last;
+    logic [1:0]   pv_slice;
+    logic         pv_tbl_we;
+    logic [84:0]  pv_tbl_entry;
+    logic         aw_credit;
+    logic         w_credit;
+    logic         b_valid;
+    logic [1:0]   b_resp;
+  } port_inputs;
+
+  typedef struct packed {
+    logic         rx_tready;
+    logic         init_done;
+    logic         pv_credit;
+    logic         hh_valid;
+    logic [1:0]   hh_kind;
+    logic [126:0] hh_header;
+    logic         aw_valid;
+    logic [63:0]  aw_addr;
+    logic [7:0]   aw_len;
+    logic         w_valid;
+    logic [511:0] w_data;
+    logic [63:0]  w_strb;
+    logic         w_last;
+    logic         tok_valid;
+    logic [1:0]   tok_slice;
+    logic         tok_error;
+  } port_outputs;
+
+  typedef enum {REPLAY_OFF, REPLAY_RECORD, REPLAY_DRIVE} replay_state;
+
+  replay_state replay_mode = REPLAY_OFF;
+  int          replay_index = 0;
+  port_inputs  recorded_inputs[REPLAY_CYCLES];
+  port_outputs recorded_outputs[REPLAY_CYCLES];
 
   // RUN SETTINGS
   string test_name = "directed";
@@ -468,6 +518,7 @@ module tb_place;
 
   // Returns the bench to its reset state, as the top and the bridge lose everything in reset.
   function automatic void flush();
+    last_progress = cycle;
     mac_queue.delete();
     live.delete();
     parsing = null;
@@ -740,6 +791,74 @@ module tb_place;
            && b_due.size() == 0 && !rx_tvalid;
   endfunction
 
+  // REPLAY
+  function automatic port_inputs sample_inputs();
+    return '{rx_enable, rx_tvalid, rx_tdata, rx_tuser, rx_tlast, hh_credit, pv_valid, pv_kind, pv_reason,
+             pv_handle, pv_last, pv_slice, pv_tbl_we, pv_tbl_entry, aw_credit, w_credit, b_valid, b_resp};
+  endfunction
+
+  function automatic port_outputs sample_outputs();
+    return '{rx_tready, init_done, pv_credit, hh_valid, hh_kind, hh_header, aw_valid, aw_addr, aw_len, w_valid,
+             w_data, w_strb, w_last, tok_valid, tok_slice, tok_error};
+  endfunction
+
+  // Every valid, ready and credit output is compared in every cycle, and data only with its valid.
+  function automatic void compare_outputs(port_outputs seen, port_outputs first);
+    string rule;
+    rule = "same outputs after every reset";
+    if ({seen.rx_tready, seen.init_done, seen.pv_credit, seen.hh_valid, seen.aw_valid, seen.w_valid, seen.tok_valid}
+        !== {first.rx_tready, first.init_done, first.pv_credit, first.hh_valid, first.aw_valid, first.w_valid,
+             first.tok_valid})
+      fail(rule, $sformatf("cycle %0d after release: rx_tready init_done pv_credit hh aw w tok valid %b, first run %b",
+                           replay_index, {seen.rx_tready, seen.init_done, seen.pv_credit, seen.hh_valid,
+                                          seen.aw_valid, seen.w_valid, seen.tok_valid},
+                           {first.rx_tready, first.init_done, first.pv_credit, first.hh_valid, first.aw_valid,
+                            first.w_valid, first.tok_valid}));
+    else if (seen.hh_valid && {seen.hh_kind, seen.hh_header} !== {first.hh_kind, first.hh_header})
+      fail(rule, $sformatf("cycle %0d after release: header kind %0d %h, first run kind %0d %h", replay_index,
+                           seen.hh_kind, seen.hh_header, first.hh_kind, first.hh_header));
+    else if (seen.aw_valid && {seen.aw_addr, seen.aw_len} !== {first.aw_addr, first.aw_len})
+      fail(rule, $sformatf("cycle %0d after release: aw_addr %h aw_len %0d, first run %h %0d", replay_index,
+                           seen.aw_addr, seen.aw_len, first.aw_addr, first.aw_len));
+    else if (seen.w_valid && {seen.w_data, seen.w_strb, seen.w_last} !== {first.w_data, first.w_strb, first.w_last})
+      fail(rule, $sformatf("cycle %0d after release: w_strb %h w_last %b, first run %h %b, data %s", replay_index,
+                           seen.w_strb, seen.w_last, first.w_strb, first.w_last,
+                           seen.w_data === first.w_data ? "equal" : "differs"));
+    else if (seen.tok_valid && {seen.tok_slice, seen.tok_error} !== {first.tok_slice, first.tok_error})
+      fail(rule, $sformatf("cycle %0d after release: token slice %0d error %b, first run %0d %b", replay_index,
+                           seen.tok_slice, seen.tok_error, first.tok_slice, first.tok_error));
+  endfunction
+
+  function automatic void idle_inputs();
+    next_hh_credit = 1'b0;
+    next_pv_valid = 1'b0;
+    next_pv_tbl_we = 1'b0;
+    next_aw_credit = 1'b0;
+    next_w_credit = 1'b0;
+    next_b_valid = 1'b0;
+    next_rx_tvalid = 1'b0;
+  endfunction
+
+  function automatic void drive_inputs(port_inputs word);
+    next_rx_tvalid = word.rx_tvalid;
+    next_rx_tdata = word.rx_tdata;
+    next_rx_tuser = word.rx_tuser;
+    next_rx_tlast = word.rx_tlast;
+    next_hh_credit = word.hh_credit;
+    next_pv_valid = word.pv_valid;
+    next_pv_kind = word.pv_kind;
+    next_pv_reason = word.pv_reason;
+    next_pv_handle = word.pv_handle;
+    next_pv_last = word.pv_last;
+    next_pv_slice = word.pv_slice;
+    next_pv_tbl_we = word.pv_tbl_we;
+    next_pv_tbl_entry = word.pv_tbl_entry;
+    next_aw_credit = word.aw_credit;
+    next_w_credit = word.w_credit;
+    next_b_valid = word.b_valid;
+    next_b_resp = word.b_resp;
+  endfunction
+
   // CYCLE
   always @(posedge clk) begin
     cycle++;
@@ -755,7 +874,25 @@ module tb_place;
     next_pv_tbl_entry = pv_tbl_entry;
 
     check_reset();
-    if (rst_n) begin
+    if (replay_mode == REPLAY_RECORD && rst_n && replay_index < REPLAY_CYCLES) begin
+      recorded_inputs[replay_index] = sample_inputs();
+      recorded_outputs[replay_index] = sample_outputs();
+      replay_index++;
+    end
+
+    // The reset before a replay already drives the first recorded inputs, valids low among them.
+    if (replay_mode == REPLAY_DRIVE) begin
+      if (rst_n && replay_index < REPLAY_CYCLES) begin
+        compare_outputs(sample_outputs(), recorded_outputs[replay_index]);
+        replay_index++;
+      end
+      if (!rst_n)
+        drive_inputs(recorded_inputs[0]);
+      else if (replay_index < REPLAY_CYCLES)
+        drive_inputs(recorded_inputs[replay_index]);
+      else
+        idle_inputs();
+    end else if (rst_n) begin
       receive_stream();
       verdict_port();
       host_address();
@@ -764,13 +901,7 @@ module tb_place;
       tokens();
       mac();
     end else begin
-      next_hh_credit = 1'b0;
-      next_pv_valid = 1'b0;
-      next_pv_tbl_we = 1'b0;
-      next_aw_credit = 1'b0;
-      next_w_credit = 1'b0;
-      next_b_valid = 1'b0;
-      next_rx_tvalid = 1'b0;
+      idle_inputs();
     end
 
     if (cycle >= cycle_limit)
@@ -1168,6 +1299,100 @@ module tb_place;
     wait_quiet();
   endtask
 
+  // REPLAY TRAFFIC
+  // One run of traffic is recorded from the cycle rst_n rises, then driven again after resets that
+  // start in other traffic. Between replays the bench runs closed loop from a reset of its own and
+  // picks the cycle of the next reset: in a host burst, with the staging buffer full, or at random.
+
+  task automatic enable_and_load(int packets, longint duration);
+    while (!init_seen)
+      wait_cycles(1);
+    wait_cycles(random.range(1, 30));
+    rx_enable = 1'b1;
+    random_table();
+    random_packets(packets_made + packets, cycle + duration);
+  endtask
+
+  task automatic wait_for_reset_point(int point);
+    int blocked = 0;
+    longint limit;
+    limit = cycle + 3000;
+    while (cycle < limit) begin
+      wait_cycles(1);
+      if (rx_tvalid && rx_tready !== 1'b1 && init_seen && rx_enable)
+        blocked++;
+      else
+        blocked = 0;
+      case (point)
+        0: if (w_valid === 1'b1 && w_last === 1'b0) return;
+        1: if (blocked >= 24) return;
+        default: if (random.chance(2)) return;
+      endcase
+    end
+    fail("replay reset point reached", $sformatf("point %0d not seen in 3000 cycles", point));
+  endtask
+
+  // Starts a reset at this negedge, releases it in an even or odd cycle, and drives the recording.
+  task automatic replay_round(bit odd);
+    int length;
+    rst_n = 1'b0;
+    flush();
+    if (random.chance(50))
+      rx_enable = 1'b0;
+    replay_mode = REPLAY_DRIVE;
+    replay_index = 0;
+    length = random.range(16, 40);
+    if (((cycle + longint'(length)) % 2) != longint'(odd))
+      length++;
+    wait_cycles(length);
+    rst_n = 1'b1;
+    for (int k = 0; k < REPLAY_CYCLES; k++) begin
+      rx_enable = recorded_inputs[k].rx_enable;
+      wait_cycles(1);
+    end
+    rst_n = 1'b0;
+    flush();
+    replay_mode = REPLAY_OFF;
+  endtask
+
+  task automatic replay_traffic();
+    while (!rx_enable)
+      wait_cycles(1);
+
+    // Recording
+    aw_take_percent = 60;
+    w_take_percent = 50;
+    apply_reset(random.range(16, 40));
+    replay_mode = REPLAY_RECORD;
+    replay_index = 0;
+    rx_enable = 1'b0;
+    enable_and_load(200, REPLAY_CYCLES);
+    while (replay_index < REPLAY_CYCLES)
+      wait_cycles(1);
+    replay_mode = REPLAY_OFF;
+
+    for (int round = 0; round < REPLAY_ROUNDS; round++) begin
+      if (round > 0) begin
+        wait_cycles(random.range(16, 40));
+        rst_n = 1'b1;
+        rx_enable = 1'b0;
+        aw_take_percent = round % 3 == 1 ? 5 : random.range(40, 100);
+        w_take_percent = round % 3 == 1 ? 5 : random.range(40, 100);
+        enable_and_load(100, random.range(100, 800));
+      end
+      wait_for_reset_point(round % 3);
+      replay_round(round % 2 == 1);
+    end
+
+    // Closed loop to the end
+    wait_cycles(random.range(16, 40));
+    rst_n = 1'b1;
+    aw_take_percent = 80;
+    w_take_percent = 80;
+    enable_and_load(100, cycle_limit);
+    wait_quiet();
+  endtask
+
   // Configuration packets, drops and one-line packets from the first cycle, each verdict sent at once.
   task automatic early_traffic();
     for (int i = 0; i < 6; i++)
@@ -1227,6 +1452,14 @@ module tb_place;
         exokay_percent = 10;
         bubble_percent = 5;
       end
+      "replay": begin
+        cycle_limit = 60000;
+        verdict_delay_max = 6;
+        b_delay_max = 20;
+        error_percent = 5;
+        exokay_percent = 10;
+        bubble_percent = 10;
+      end
       "backpressure": begin
         aw_take_percent = 15;
         w_take_percent = 25;
@@ -1262,6 +1495,7 @@ module tb_place;
       end
       "reset": reset_traffic();
       "handles": handle_traffic(6);
+      "replay": replay_traffic();
       default: ;
     endcase
 
