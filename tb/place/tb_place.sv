@@ -1318,6 +1318,8 @@ module tb_place;
     longint limit;
     limit = cycle + 3000;
     while (cycle < limit) begin
+      if (mac_queue.size() < 40)
+        random_packets(packets_made + 1, limit);
       wait_cycles(1);
       if (rx_tvalid && rx_tready !== 1'b1 && init_seen && rx_enable)
         blocked++;
