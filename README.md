@@ -23,18 +23,19 @@ recorded in [runs/](runs/).
 
 ## Status
 
-Every level and both ECO levels give **SIGNOFF PASS** in the whole runs of r52 (commit `71540d0`), on the layouts
-built again from an empty build folder for r51 (commit `daa3584`). No input of the flow has changed since, so
-the layouts and their figures are those of r48. The placement partition meets its mutant bar with its own
-testbench, which the command counts only outside a release (see Open).
+`make signoff` from an empty build folder on commit `d1d32c6` (run r53) gives **SIGNOFF PASS** at every level
+and at both ECO levels, and every one of the project's own scripts passes (22 steps, none failed). The routed
+layouts are the same, line for line, as those of r48 and r51, so the figures below stand. The placement
+partition meets its mutant bar with its own testbench, which the command counts only outside a release (see
+Open). No release run has been made.
 
 | level | whole sign-off run | open items |
 |---|---|---|
-| `rxr_slice` | SIGNOFF PASS, 27 passed (r52) | none |
-| `rxr_place` | SIGNOFF PASS, 27 passed (r52) | none |
-| `rxr_top` | SIGNOFF PASS, 29 passed (r52) | none |
-| `rxr_slice_eco` | SIGNOFF PASS, 28 passed (r52) | none |
-| `rxr_top_eco` | SIGNOFF PASS, 30 passed (r52) | none |
+| `rxr_slice` | SIGNOFF PASS, 28 passed (r53) | none |
+| `rxr_place` | SIGNOFF PASS, 28 passed (r53) | none |
+| `rxr_top` | SIGNOFF PASS, 30 passed (r53) | none |
+| `rxr_slice_eco` | SIGNOFF PASS, 29 passed (r53) | none |
+| `rxr_top_eco` | SIGNOFF PASS, 31 passed (r53) | none |
 
 **RTL freeze.** The RTL is frozen at commit `06fd951`, with the die outline of 501.12 x 250.56 um
 derived in the plan (Floorplan, Sizes from the first synthesis). From here on an RTL change needs a
@@ -54,14 +55,14 @@ Closed:
   on the routed layout closes the last misses (r48).
 - The top's drop at bumps: 1.48% on VDD and 1.44% on VSS against its 2% share, with M8 and M9
   straps of 1.9 um every 10.8 um. With each partition's own drop the worst total is 1.85% against
-  3% (r48, r52).
+  3% (r48, r53).
 - Flat timing across the levels with the extracted parasitics of every copy passes in both modes at
   both corners, for the frozen design and for the ECO. The scan shift simulation passes every chain
   of every level, for both designs. The four-state reset simulation and the floorplan and target
   scripts (utilization, keep-out, channels, SLVT share, clock arrival at the port registers, the IR
   split of both designs) pass.
 - The stale-packet ECO: 15 cells on the routed slice, none of its cells moved, proved equal to the
-  patched RTL, and a whole sign-off run that passes with its `frozen` check (r45, r52). The top
+  patched RTL, and a whole sign-off run that passes with its `frozen` check (r45, r53). The top
   takes the ECO slice's views and GDS and keeps its own database.
 - Hand-off views of both designs (`make handoff`): GDS, netlist, SPEF, LEF, Liberty at three corners
   and the SDC of both modes for every level (see the integration notes, Hand-off views).
@@ -70,18 +71,21 @@ Closed:
 - CI from an empty build folder on commit `71540d0`: 21 steps passed, none failed, in 36 minutes.
 - The placement partition's own testbench (`tb/place/tb_place.sv`), listed as an extra bench of
   `signoff/rxr_place.toml`, stands in for the top at the partition's ports. It checks every header,
-  the credits of every credit port, host write addresses, data, strobes and bursts, and tokens, and
-  it reaches the cycles after the partition's table walk that the top never lets traffic into. With
-  it the partition's mutant draw is 27 of 30 against 26 (19 of 20 in control logic, r52).
+  the credits of every credit port, host write addresses, data, strobes and bursts, tokens and their
+  error bits on all 256 handles, and replays its traffic after resets and compares every output. It
+  reaches the cycles after the partition's table walk that the top never lets traffic into. With it
+  the partition's mutant draw is 27 of 30 against 26 (19 of 20 in control logic, r52, r53). The
+  handles and replay runs came after the run of r53 (`23a4ff8`), and the partition's checks on that
+  commit give the same figures.
+- `make signoff` from an empty build folder: 22 steps passed, none failed, in 114 minutes (r53).
 
 Open ([signoff/pending](signoff/pending) has no row):
 
 - The sign-off command counts an extra bench only outside a release. Under `signoff run --release`
   the partition's draw rests on the top's testbench alone, 25 of 30 against 26, so a release run of
-  `rxr_place` would fail its mutant bar. No release run was made. Survivors 4, 14, 19 and 93 stand,
-  and survivor 10 is caught by one run of the partition's bench only (r52).
-- `make signoff` was not run as one sequence for r52. Its steps were run one by one on the r51
-  build, as the record of r52 lists.
+  `rxr_place` would fail its mutant bar. Measured alone, the partition's own bench catches 27 of 30
+  and 18 of 20 (r53), but it has no workload run to give the partition's power, so it is not yet the
+  partition's main bench. Survivors 4, 14 and 19 and the control survivor 93 stand.
 - Surviving mutants that leave the bar met: top 25 and 29 and slice 94, resets of a write-back
   entry's clock gate and of a completion token. The reset runs sweep resets through dirty write-back
   entries and through held slice 0 completions (r50) and replay the traffic after resets (r51), and
@@ -93,10 +97,10 @@ Open ([signoff/pending](signoff/pending) has no row):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, whole run | SIGNOFF PASS | every level and both ECO levels PASS (not a release run) | r52 |
-| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +68.0 ps, place +31.5 ps, top +27.6 ps (sign-off); flat +9.6 ps; ECO slice +69.0 ps, ECO flat +8.4 ps | r48, r52 |
-| hold at FF, 8 ps | WNS >= 0 | slice +7.9 ps, place +8.3 ps, top +9.4 ps (sign-off); flat +8.6 ps; ECO slice +7.9 ps, ECO flat +8.5 ps | r48, r52 |
-| DRC and LVS | pass | every level and both ECO levels pass (the top on the 266 of 1326 windows that the command draws) | r52 |
+| sign-off, whole run | SIGNOFF PASS | every level and both ECO levels PASS, `make signoff` from an empty build (not a release run) | r53 |
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +68.0 ps, place +31.5 ps, top +27.6 ps (sign-off); flat +9.6 ps; ECO slice +69.0 ps, ECO flat +8.4 ps | r48, r53 |
+| hold at FF, 8 ps | WNS >= 0 | slice +7.9 ps, place +8.3 ps, top +9.4 ps (sign-off); flat +8.6 ps; ECO slice +7.9 ps, ECO flat +8.5 ps | r48, r53 |
+| DRC and LVS | pass | every level and both ECO levels pass (the top on the 266 of 1326 windows that the command draws) | r53 |
 | receive throughput | >= 990 beats/kcycle | 1000 | bench `+test=workload` |
 | same-message headers | >= 990 /kcycle | 1000 | bench `+test=workload` |
 | distinct messages (plan) | 1000 two slices, 500 one slice | 1000, 500 | bench `+test=workload` |
@@ -108,12 +112,12 @@ Open ([signoff/pending](signoff/pending) has no row):
 | keep-out 70 x 70 um | nothing inside | nothing inside | `make targets` |
 | clock at the port registers, top | within 47.6 ps of the top's mean | partition means -3.5 to +13.5 ps, port registers -18.2 to +31.9 ps | r48, `make targets` |
 | layers | partitions M6, top M7, grid M8-M9 | as set | floorplan check, sign-off |
-| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.48% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst | r52, `make targets` |
-| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r52 |
-| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 27/30 (19/20 control; 25/30 by the top's bench alone, which binds at a release), top 28/30 (20/20 control); ECO slice 30/30 | r52 |
+| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.48% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst | r53, `make targets` |
+| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r53 |
+| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 27/30 (19/20 control; 25/30 by the top's bench alone, which binds at a release), top 28/30 (20/20 control); ECO slice 30/30 | r53 |
 | equivalence, last netlist | proved | every level's routed netlist and the ECO slice's: equal | `equiv-LEVEL`, CI |
 | scan shift, every chain | pass | 8 chains a level, both designs | `make scan-shift`, `make scan-shift-eco` |
-| ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r52 |
+| ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r53 |
 
 ## Size
 
