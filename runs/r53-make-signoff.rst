@@ -90,6 +90,12 @@ partition at its rated traffic. Making it the main bench needs a workload run
 of its own first. Control survivor 101 of that measurement (a packet queue
 entry's gate without reset) is hidden by any reset of 16 cycles or more.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of ``1cec170`` with an empty build folder: 21
+steps passed, none failed, in 35 minutes (2083 s).
+
 What stays open
 ---------------
 

@@ -81,3 +81,4 @@ r52,rxr_top_eco,71540d0,signoff,27.6,0.0,9.4,0,0,6484.6,"partition bench: ECO to
 r52,ci,71540d0,route,,,,,0,,"CI from an empty build in 36 minutes beside the two top runs: 21 steps passed, 0 failed"
 r53,all,d1d32c6,signoff,,,,,,,"make signoff from an empty build with SIGNOFF_JOBS=8: 22 steps passed, 0 failed in 114 minutes; every level and both ECO levels SIGNOFF PASS; routed DEFs and netlists as in r51"
 r53,rxr_place,23a4ff8,bench,,,,,,,"partition bench with handles and replay runs: make checks-rxr_place passes, mutants 27 of 30 (19 of 20 control); measured alone as the main bench (uncommitted configuration) 27 of 30 and 18 of 20, against 21 and 14"
+r53,ci,1cec170,route,,,,,0,,"CI from an empty build in 35 minutes: 21 steps passed, 0 failed"

@@ -68,7 +68,7 @@ Closed:
   and the SDC of both modes for every level (see the integration notes, Hand-off views).
 - After each reset of 16 cycles or more the same inputs give the same outputs in every cycle: the
   bench replays its traffic after five resets in running traffic and compares every port (r51).
-- CI from an empty build folder on commit `71540d0`: 21 steps passed, none failed, in 36 minutes.
+- CI from an empty build folder on commit `1cec170`: 21 steps passed, none failed, in 35 minutes.
 - The placement partition's own testbench (`tb/place/tb_place.sv`), listed as an extra bench of
   `signoff/rxr_place.toml`, stands in for the top at the partition's ports. It checks every header,
   the credits of every credit port, host write addresses, data, strobes and bursts, tokens and their
