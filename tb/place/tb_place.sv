@@ -26,6 +26,7 @@ module tb_place;
   localparam int KIND_MALFORMED  = 2;
   localparam int REPLAY_CYCLES   = 1500;
   localparam int REPLAY_ROUNDS   = 6;
+  localparam int VERDICT_TURN    = 8;    // hh_valid seen to pv_valid driven, 10 cycles register to register
 
   // DUT
   logic         rst_n = 1'b0;
@@ -132,6 +133,8 @@ module tb_place;
     int packets_left;
     int error_packet;   // packets_left at the packet with an error response, or -1
     int drop_packet;    // packets_left at the packet dropped in translation, or -1
+    int lines_left;
+    int next_offset;
   endclass
 
   // REPLAY RECORDS
@@ -190,6 +193,7 @@ module tb_place;
   longint cycle_limit = 40000;
   int errors = 0;
   int header_delay_max = 2;
+  int verdict_delay_min = 0;
   int verdict_delay_max = 4;
   int aw_take_percent = 100;
   int w_take_percent = 100;
@@ -256,6 +260,11 @@ module tb_place;
   int tokens_seen = 0;
   int token_errors = 0;
   int error_responses = 0;
+  longint rx_beats = 0;
+  longint mac_idle_cycles = 0;
+  longint rx_stall_cycles = 0;
+  int header_pulses = 0;
+  longint last_header_cycle = 0;
 
   // RESET AND INIT STATE
   int low_cycles = 0;
@@ -555,6 +564,11 @@ module tb_place;
     if (rx_tvalid && rx_tready === 1'b1) begin
       parse_beat(mac_queue.pop_front());
       last_progress = cycle;
+      rx_beats++;
+    end else if (rx_tvalid) begin
+      rx_stall_cycles++;
+    end else begin
+      mac_idle_cycles++;
     end
 
     // Headers
@@ -563,6 +577,8 @@ module tb_place;
     if (hh_valid === 1'b1) begin
       last_progress = cycle;
       header_sent++;
+      header_pulses++;
+      last_header_cycle = cycle;
       if (header_sent - header_returned > HEADER_CREDITS)
         fail("headers outstanding within 4 header credits",
              $sformatf("%0d headers sent, %0d credits returned", header_sent, header_returned));
@@ -596,7 +612,7 @@ module tb_place;
       packet = header_fifo.pop_front();
       void'(header_ready.pop_front());
       next_hh_credit = 1'b1;
-      packet.verdict_cycle = cycle + random.range(0, verdict_delay_max);
+      packet.verdict_cycle = cycle + random.range(verdict_delay_min, verdict_delay_max);
       verdict_due.push_back(packet);
     end
 
@@ -1411,6 +1427,141 @@ module tb_place;
     wait_quiet();
   endtask
 
+  // WORKLOAD TRAFFIC
+  // The top's environment at full rate: a beat offered in every cycle, mixed lengths over many open
+  // messages, line-aligned buffers that hold every message, and no error response or translation drop.
+
+  localparam int WORKLOAD_HANDLES  = 128;
+  localparam int WORKLOAD_MESSAGES = 24;
+  localparam int WORKLOAD_DEPTH    = 96;    // beats kept queued at the MAC
+  localparam int SETTLE_CYCLES     = 1000;
+  localparam int MEASURE_CYCLES    = 10240;
+  localparam int RUN_PACKETS       = 2048;
+  localparam int FIGURE_FLOOR      = 990;
+
+  function automatic void throughput(string name, longint count, longint cycles);
+    int rate;
+    rate = cycles > 0 ? int'(count * 1000 / cycles) : 0;
+    $display("FIGURE %s %0d", name, rate);
+    if (rate < FIGURE_FLOOR)
+      fail("one beat and one header a cycle", $sformatf("%s %0d over %0d cycles, under %0d", name, rate, cycles,
+                                                        FIGURE_FLOOR));
+  endfunction
+
+  function automatic int workload_lines(int remaining);
+    int lines;
+    if (random.chance(20))
+      lines = 1;
+    else if (random.chance(40))
+      lines = random.range(2, 8);
+    else if (random.chance(50))
+      lines = random.range(9, 64);
+    else
+      lines = 64;
+    return lines < remaining ? lines : remaining;
+  endfunction
+
+  // Handle WORKLOAD_HANDLES carries the one-line run.
+  function automatic void workload_table();
+    for (int h = 0; h <= WORKLOAD_HANDLES; h++)
+      push_config(0, h, (random.next64() >> 1) & ~64'd63,
+                  h == WORKLOAD_HANDLES ? RUN_PACKETS : random.range(320, 1000000), 1'b1);
+  endfunction
+
+  // Adds one packet of an open message picked at random, after opening a message on a free handle
+  // when allowed. Returns 0 when no message is open.
+  function automatic bit workload_packet(bit open_message);
+    live_message message;
+    int first;
+    int pick;
+    int lines;
+    bit complete;
+
+    // New message
+    if (open_message && live.size() < WORKLOAD_MESSAGES) begin
+      first = random.range(0, WORKLOAD_HANDLES - 1);
+      for (int i = 0; i < WORKLOAD_HANDLES; i++) begin
+        pick = (first + i) % WORKLOAD_HANDLES;
+        if (handle_busy[pick])
+          continue;
+        message = new;
+        message.handle = pick;
+        message.slice = random.range(0, 3);
+        message.lines_left = random.range(8, 320);
+        message.next_offset = 0;
+        message.error_packet = -1;
+        message.drop_packet = -1;
+        handle_busy[pick] = 1'b1;
+        live.push_back(message);
+        break;
+      end
+    end
+    if (live.size() == 0)
+      return 1'b0;
+
+    // Next packet
+    pick = random.range(0, live.size() - 1);
+    message = live[pick];
+    lines = workload_lines(message.lines_left);
+    message.lines_left -= lines;
+    complete = message.lines_left == 0;
+    push_data(message.handle, message.next_offset, lines, 0, complete, message.slice, 0);
+    message.next_offset += lines;
+    if (complete)
+      live.delete(pick);
+    return 1'b1;
+  endfunction
+
+  task automatic workload_cycles(int count, bit open_messages);
+    repeat (count) begin
+      while (mac_queue.size() < WORKLOAD_DEPTH)
+        if (!workload_packet(open_messages))
+          break;
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic workload_traffic();
+    longint start;
+    longint beats_before;
+    longint idle_before;
+    longint stalls_before;
+    int headers_before;
+    longint first_header;
+
+    workload_table();
+    while (!(init_seen && rx_enable))
+      workload_cycles(1, 1'b1);
+    workload_cycles(SETTLE_CYCLES, 1'b1);
+
+    // Mixed lengths and messages
+    start = cycle;
+    beats_before = rx_beats;
+    idle_before = mac_idle_cycles;
+    stalls_before = rx_stall_cycles;
+    workload_cycles(MEASURE_CYCLES, 1'b1);
+    throughput("rx_beats_per_kcycle", rx_beats - beats_before, cycle - start);
+    $display("workload: %0d beats in %0d cycles, the MAC idle in %0d, a beat held by rx_tready in %0d",
+             rx_beats - beats_before, cycle - start, mac_idle_cycles - idle_before, rx_stall_cycles - stalls_before);
+    while (live.size() > 0)
+      workload_cycles(1, 1'b0);
+    wait_quiet();
+
+    // One-line packets in an unbroken run to one message
+    for (int offset = 0; offset < RUN_PACKETS; offset++)
+      push_data(WORKLOAD_HANDLES, offset, 1, 0, offset == RUN_PACKETS - 1, 1, 0);
+    headers_before = header_pulses;
+    while (header_pulses == headers_before)
+      wait_cycles(1);
+    first_header = last_header_cycle;
+    while (header_pulses < headers_before + RUN_PACKETS)
+      wait_cycles(1);
+    throughput("hh_headers_per_kcycle", longint'(RUN_PACKETS) - 1, last_header_cycle - first_header);
+    $display("workload: %0d headers of one-line packets from cycle %0d to %0d", header_pulses - headers_before,
+             first_header, last_header_cycle);
+    wait_quiet();
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1462,6 +1613,13 @@ module tb_place;
         exokay_percent = 10;
         bubble_percent = 10;
       end
+      "workload": begin
+        header_delay_max = 0;
+        verdict_delay_min = VERDICT_TURN;
+        verdict_delay_max = VERDICT_TURN;
+        b_delay_min = 4;
+        b_delay_max = 4;
+      end
       "backpressure": begin
         aw_take_percent = 15;
         w_take_percent = 25;
@@ -1498,6 +1656,7 @@ module tb_place;
       "reset": reset_traffic();
       "handles": handle_traffic(6);
       "replay": replay_traffic();
+      "workload": workload_traffic();
       default: ;
     endcase
 
