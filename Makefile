@@ -160,9 +160,10 @@ check-kept-registers: build/rxr_slice/equiv/netlist.v
 	python3 scripts/check_kept_registers.py build/rxr_slice/equiv/netlist.v
 	sh tests/check_kept_registers.sh
 
-# A whole run of one level. SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed.
+# A whole run of one level. SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed, and
+# SIGNOFF_RELEASE=--release applies the release bars.
 signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$*.full
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out build/signoff/$*.full
 
 # RELEASE SIGN-OFF
 # Every level is built to GDS and its routed netlist is checked against the RTL, which also writes the netlists

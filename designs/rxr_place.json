@@ -21,30 +21,25 @@
     "sync": true
   },
   "bench": {
-    "top": "tb",
-    "instance": "dut.u_place",
+    "top": "tb_place",
     "files": [
-      "rtl/common/rxr_reset_sync.sv",
-      "rtl/common/rxr_sram_256x128.sv",
-      "rtl/slice/*.sv",
-      "rtl/top/*.sv",
       "tb/rxr_tb_pkg.sv",
-      "tb/tb.sv"
+      "tb/place/tb_place.sv"
     ],
     "inc": [],
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=drops +seed=1",
-      "+test=config +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=axi +seed=1",
-      "+test=retransmit +seed=1",
-      "+test=errors +seed=1",
-      "+test=reset_traffic +seed=1",
-      "+test=reset_random +seed=1",
-      "+test=slice +seed=1",
+      "+test=directed +seed=1",
+      "+test=early +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=reset +seed=4",
+      "+test=reset +seed=5",
+      "+test=handles +seed=6",
+      "+test=handles +seed=7",
+      "+test=replay +seed=8",
+      "+test=replay +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

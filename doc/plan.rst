@@ -576,6 +576,15 @@ figure                               workload
 The third run loads each of the two slices at its full rate of one header
 every two cycles. It fails when the write-back buffer is too small.
 
+The placement partition has a testbench of its own at its ports
+(``tb/place/tb_place.sv``), which stands in for the top and is the
+partition's testbench in sign-off. Its workload run gives the partition the
+top's environment at full rate: a beat offered every cycle, verdicts 10 cycles
+after the header register, AW and W credits at once and B responses 4 cycles
+after each burst's last beat. It measures ``rx_beats_per_kcycle`` over 10,240 cycles
+and ``hh_headers_per_kcycle`` over an unbroken run of 2,048 one-line packets,
+and each must be 990 or more. The partition's power comes from this run.
+
 Sizing parameter
 ================
 
@@ -788,7 +797,8 @@ total per rail                3%     18.9 mV
 The macro powers taken for the analysis are 5 mW per 256x128, 3 mW per 256x64
 and 4 mW per 64x256. A slice carries 28 mW of macros and the placement
 partition 22 mW, 134 mW for the block. Cell power comes from the activity of the
-sustained workload run.
+sustained workload runs, the partition's own for the placement partition and the
+top's for the slices and the top.
 
 Vt policy
 =========

@@ -39,11 +39,6 @@ model = ["sim/models/fakeram7_64x256.v"]
 name = "fakeram_256x64"
 model = ["sim/models/fakeram_256x64.v"]
 
-# The top's testbench holds the other partition's macro too.
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/models/fakeram_256x128.v"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -55,11 +50,11 @@ what = "unread_input"
 names = ["b_resp[0]"]
 reason = "a write succeeds on OKAY and EXOKAY alike, so only bit 1 of the response (SLVERR, DECERR) is read"
 
-# The partition's own bench drives and watches only rxr_place's ports, so it can apply verdicts and credits in
-# cycles that the top never produces, such as a verdict consumed while the initial verdict credits are paid.
-[[extra_bench]]
-top = "tb_place"
-files = ["tb/rxr_tb_pkg.sv", "tb/place/tb_place.sv"]
-plusargs = ["+test=directed +seed=1", "+test=early +seed=1", "+test=random +seed=1", "+test=random +seed=2",
-            "+test=backpressure +seed=3", "+test=reset +seed=4", "+test=reset +seed=5", "+test=handles +seed=6",
-            "+test=handles +seed=7", "+test=replay +seed=8", "+test=replay +seed=9"]
+# The partition's own share of the block's rate, from its bench's workload run.
+[[goal]]
+figure = "bench_rx_beats_per_kcycle"
+min = 990
+
+[[goal]]
+figure = "bench_hh_headers_per_kcycle"
+min = 990
