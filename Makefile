@@ -160,8 +160,9 @@ check-kept-registers: build/rxr_slice/equiv/netlist.v
 	python3 scripts/check_kept_registers.py build/rxr_slice/equiv/netlist.v
 	sh tests/check_kept_registers.sh
 
-# A whole run of one level. SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed, and
-# SIGNOFF_RELEASE=--release applies the release bars.
+# A whole run of one level. SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed.
+# SIGNOFF_RELEASE=--release applies the release bars and compares the figures with the committed record, so the
+# two are never given together.
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out build/signoff/$*.full
 

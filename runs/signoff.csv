@@ -1,9 +1,7 @@
 name,figure,value
-rxr_place,bench_cycles,17285
-rxr_place,bench_distinct_headers_per_kcycle,1000
-rxr_place,bench_distinct_one_slice_headers_per_kcycle,500
+rxr_place,bench_cycles,16410
+rxr_place,bench_hh_headers_per_kcycle,1000
 rxr_place,bench_rx_beats_per_kcycle,1000
-rxr_place,bench_same_message_headers_per_kcycle,1000
 rxr_place,cell_area_um2,8330.17
 rxr_place,core_area_um2,20054.6
 rxr_place,die_area_um2,20155.4
@@ -11,7 +9,7 @@ rxr_place,excepted_endpoints,0
 rxr_place,exceptions,2
 rxr_place,hold_slack_ns,0.008346
 rxr_place,period_ns,0.952
-rxr_place,power_mw,68.6515
+rxr_place,power_mw,69.0967
 rxr_place,setup_slack_ns,0.031468
 rxr_place,synth_cells,35987
 rxr_place,timed_endpoints,62460
