@@ -117,7 +117,7 @@ Supply and IR drop
   judged with the supplies fed under bumps 50 um apart on each rail, each
   16 um pad on the M9 straps of its rail, as listed in the top's sign-off
   power table. The chip's drop to the bumps comes on top of it.
-* At that feed the top's grid drops 1.48% on VDD and 1.44% on VSS, at the
+* At that feed the top's grid drops 1.49% on VDD and 1.44% on VSS, at the
   slices' supply pins. With each partition's own drop the worst total is
   1.85% (VDD at ``u_slice0``). The chip must feed the block at least as
   densely.

@@ -82,3 +82,12 @@ r52,ci,71540d0,route,,,,,0,,"CI from an empty build in 36 minutes beside the two
 r53,all,d1d32c6,signoff,,,,,,,"make signoff from an empty build with SIGNOFF_JOBS=8: 22 steps passed, 0 failed in 114 minutes; every level and both ECO levels SIGNOFF PASS; routed DEFs and netlists as in r51"
 r53,rxr_place,23a4ff8,bench,,,,,,,"partition bench with handles and replay runs: make checks-rxr_place passes, mutants 27 of 30 (19 of 20 control); measured alone as the main bench (uncommitted configuration) 27 of 30 and 18 of 20, against 21 and 14"
 r53,ci,1cec170,route,,,,,0,,"CI from an empty build in 35 minutes: 21 steps passed, 0 failed"
+r54,rxr_place,f758959,bench,,,,,,,"partition's own bench with a workload run made its sign-off bench: checks pass, mutants 27 of 30 (18 of 20 control), coverage 100% lines and branches, rx_beats_per_kcycle and hh_headers_per_kcycle 1000"
+r54,all,f758959,signoff,,,,,,,"make signoff with release and record together from an empty build: every sign-off step stops with SIGNOFF ERROR (release compares with the record); the other steps pass but targets, whose drop reports were missing; routed DEFs as in r53"
+r54,rxr_place,f758959,signoff,31.5,0.0,8.3,0,0,8330.2,"whole run with record: SIGNOFF PASS, 28 passed; the top bench's three figures leave the record; power 69.10 mW"
+r54,rxr_slice,f758959,signoff,68.0,0.0,7.9,0,0,4641.0,"release run: SIGNOFF PASS, 28 passed"
+r54,rxr_place,6ce16e7,signoff,31.5,0.0,8.3,0,0,8330.2,"release run: SIGNOFF PASS, 29 passed, goals met"
+r54,rxr_slice_eco,f758959,signoff,69.0,0.0,7.9,0,0,4643.0,"release run: SIGNOFF PASS, 29 passed with frozen"
+r54,rxr_top,6ce16e7,signoff,27.6,0.0,9.4,0,0,6484.6,"release run: SIGNOFF PASS, 30 passed, levels closed; power 281.95 mW, drop 1.49% at bumps"
+r54,rxr_top_eco,6ce16e7,signoff,27.6,0.0,9.4,0,0,6484.6,"release run: SIGNOFF PASS, 31 passed, levels closed"
+r54,ci,f758959,route,,,,,0,,"CI from an empty build in 35 minutes: 21 steps passed, 0 failed"

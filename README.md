@@ -23,19 +23,19 @@ recorded in [runs/](runs/).
 
 ## Status
 
-`make signoff` from an empty build folder on commit `d1d32c6` (run r53) gives **SIGNOFF PASS** at every level
-and at both ECO levels, and every one of the project's own scripts passes (22 steps, none failed). The routed
-layouts are the same, line for line, as those of r48 and r51, so the figures below stand. The placement
-partition meets its mutant bar with its own testbench, which the command counts only outside a release (see
-Open). No release run has been made.
+Every level and both ECO levels pass a whole sign-off run under the release bars (`signoff run --release`, run
+r54, on commit `6ce16e7`), with the placement partition judged by its own testbench. The steps of `make signoff`
+other than the sign-off runs passed on the same build from an empty build folder, and the project's own scripts
+passed again after the release runs (r54). The routed layouts are the same, line for line, as those of r48 to r53,
+so the timing and area figures below stand.
 
-| level | whole sign-off run | open items |
+| level | release sign-off run | open items |
 |---|---|---|
-| `rxr_slice` | SIGNOFF PASS, 28 passed (r53) | none |
-| `rxr_place` | SIGNOFF PASS, 28 passed (r53) | none |
-| `rxr_top` | SIGNOFF PASS, 30 passed (r53) | none |
-| `rxr_slice_eco` | SIGNOFF PASS, 29 passed (r53) | none |
-| `rxr_top_eco` | SIGNOFF PASS, 31 passed (r53) | none |
+| `rxr_slice` | SIGNOFF PASS, 28 passed (r54) | none |
+| `rxr_place` | SIGNOFF PASS, 29 passed (r54) | none |
+| `rxr_top` | SIGNOFF PASS, 30 passed (r54) | none |
+| `rxr_slice_eco` | SIGNOFF PASS, 29 passed (r54) | none |
+| `rxr_top_eco` | SIGNOFF PASS, 31 passed (r54) | none |
 
 **RTL freeze.** The RTL is frozen at commit `06fd951`, with the die outline of 501.12 x 250.56 um
 derived in the plan (Floorplan, Sizes from the first synthesis). From here on an RTL change needs a
@@ -53,9 +53,9 @@ Closed:
   and to M9 at the top, port buffers on every port, and scan chains stitched by location. The top's
   tree now clocks each partition's registers within -3.5 to +13.5 ps of the top's own, and a repair
   on the routed layout closes the last misses (r48).
-- The top's drop at bumps: 1.48% on VDD and 1.44% on VSS against its 2% share, with M8 and M9
+- The top's drop at bumps: 1.49% on VDD and 1.44% on VSS against its 2% share, with M8 and M9
   straps of 1.9 um every 10.8 um. With each partition's own drop the worst total is 1.85% against
-  3% (r48, r53).
+  3% (r48, r54).
 - Flat timing across the levels with the extracted parasitics of every copy passes in both modes at
   both corners, for the frozen design and for the ECO. The scan shift simulation passes every chain
   of every level, for both designs. The four-state reset simulation and the floorplan and target
@@ -68,36 +68,41 @@ Closed:
   and the SDC of both modes for every level (see the integration notes, Hand-off views).
 - After each reset of 16 cycles or more the same inputs give the same outputs in every cycle: the
   bench replays its traffic after five resets in running traffic and compares every port (r51).
-- CI from an empty build folder on commit `1cec170`: 21 steps passed, none failed, in 35 minutes.
-- The placement partition's own testbench (`tb/place/tb_place.sv`), listed as an extra bench of
-  `signoff/rxr_place.toml`, stands in for the top at the partition's ports. It checks every header,
-  the credits of every credit port, host write addresses, data, strobes and bursts, tokens and their
-  error bits on all 256 handles, and replays its traffic after resets and compares every output. It
-  reaches the cycles after the partition's table walk that the top never lets traffic into. With it
-  the partition's mutant draw is 27 of 30 against 26 (19 of 20 in control logic, r52, r53). The
-  handles and replay runs came after the run of r53 (`23a4ff8`), and the partition's checks on that
-  commit give the same figures.
-- `make signoff` from an empty build folder: 22 steps passed, none failed, in 114 minutes (r53).
+- CI from an empty build folder on commit `f758959`: 21 steps passed, none failed, in 35 minutes.
+- The placement partition has a testbench of its own (`tb/place/tb_place.sv`), which is its testbench in
+  sign-off in place of the top's. It stands in for the top at the partition's ports and checks every header,
+  the credits of every credit port, host write addresses, data, strobes and bursts, tokens and their error
+  bits on all 256 handles, and replays its traffic after resets and compares every output. Its workload run
+  gives the partition the top's environment at full rate, with `rx_beats_per_kcycle` and
+  `hh_headers_per_kcycle` at 1000 against goals of 990, and the partition's power comes from it. Alone it
+  catches 27 of 30 mutants against 26 and 18 of 20 in control logic against 14, with 100% line and branch
+  coverage, and these are the figures that a release counts (r54).
+- `make signoff` from an empty build folder: 22 steps passed, none failed, in 114 minutes (r53, before the
+  partition's bench change and not under the release bars). Release runs of every level on the build that r54
+  made from an empty folder: see Status.
 
 Open ([signoff/pending](signoff/pending) has no row):
 
-- The sign-off command counts an extra bench only outside a release. Under `signoff run --release`
-  the partition's draw rests on the top's testbench alone, 25 of 30 against 26, so a release run of
-  `rxr_place` would fail its mutant bar. Measured alone, the partition's own bench catches 27 of 30
-  and 18 of 20 (r53), but it has no workload run to give the partition's power, so it is not yet the
-  partition's main bench. Survivors 4, 14 and 19 and the control survivor 93 stand.
 - Surviving mutants that leave the bar met: top 25 and 29 and slice 94, resets of a write-back
   entry's clock gate and of a completion token. The reset runs sweep resets through dirty write-back
   entries and through held slice 0 completions (r50) and replay the traffic after resets (r51), and
   still do not catch them. The entry's valid and dirty flags are reset outside the gate, and the
   token differs only in the first cycle of a reset, so neither shows at a port under the
   specification's 16-cycle reset.
+- Surviving mutants of the placement partition that leave the bar met: 4 (the rotator's reset), 14, 19
+  and 93, which read as equivalent against the RTL or show only under a reset shorter than 16 cycles
+  (r51), and the control mutant 101, a packet queue entry's gate reset, which any reset of 16 cycles or
+  more hides (r53).
+- Weaknesses of the partition's own testbench: its model of the top holds any number of waiting
+  verdicts and never withholds header credits as the top's order FIFO would, its workload window has
+  no configuration packets, slice drops or EXOKAY responses and a fixed B delay, and its replay runs
+  compare every byte of `w_data`, masked bytes included, which is stricter than the specification.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, whole run | SIGNOFF PASS | every level and both ECO levels PASS, `make signoff` from an empty build (not a release run) | r53 |
+| sign-off, whole run | SIGNOFF PASS | every level and both ECO levels PASS under `--release` | r54 |
 | setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +68.0 ps, place +31.5 ps, top +27.6 ps (sign-off); flat +9.6 ps; ECO slice +69.0 ps, ECO flat +8.4 ps | r48, r53 |
 | hold at FF, 8 ps | WNS >= 0 | slice +7.9 ps, place +8.3 ps, top +9.4 ps (sign-off); flat +8.6 ps; ECO slice +7.9 ps, ECO flat +8.5 ps | r48, r53 |
 | DRC and LVS | pass | every level and both ECO levels pass (the top on the 266 of 1326 windows that the command draws) | r53 |
@@ -112,9 +117,9 @@ Open ([signoff/pending](signoff/pending) has no row):
 | keep-out 70 x 70 um | nothing inside | nothing inside | `make targets` |
 | clock at the port registers, top | within 47.6 ps of the top's mean | partition means -3.5 to +13.5 ps, port registers -18.2 to +31.9 ps | r48, `make targets` |
 | layers | partitions M6, top M7, grid M8-M9 | as set | floorplan check, sign-off |
-| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.48% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst | r53, `make targets` |
-| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r53 |
-| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 27/30 (19/20 control; 25/30 by the top's bench alone, which binds at a release), top 28/30 (20/20 control); ECO slice 30/30 | r53 |
+| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.49% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst | r54, `make targets` |
+| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r54 |
+| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 27/30 (18/20 control, by its own testbench), top 28/30 (20/20 control); ECO slice 30/30 | r54 |
 | equivalence, last netlist | proved | every level's routed netlist and the ECO slice's: equal | `equiv-LEVEL`, CI |
 | scan shift, every chain | pass | 8 chains a level, both designs | `make scan-shift`, `make scan-shift-eco` |
 | ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r53 |
@@ -148,7 +153,7 @@ register checks, and the stale-packet ECO on the routed slice with its equivalen
 shift. A step
 that fails counts as open when its name stands in `signoff/pending`.
 
-`make signoff` runs outside CI. It builds every level to GDS, checks each level's routed netlist
+`make signoff` runs outside CI, and `make signoff SIGNOFF_RELEASE=--release` applies the release bars. It builds every level to GDS, checks each level's routed netlist
 against its RTL (`make equiv-LEVEL`), runs the sign-off command on each
 level in turn (`make signoff-LEVEL`, one whole run), makes the ECO (`make eco`) and runs the command
 on the ECO slice and the ECO top (`signoff/rxr_slice_eco.toml`, `signoff/rxr_top_eco.toml`), builds
