@@ -1,5 +1,5 @@
 r54: the partition's own bench as its sign-off bench, and release runs
-=====================================================================
+======================================================================
 
 The sign-off command counts an extra bench only outside a release. Under
 ``signoff run --release`` the placement partition's mutant draw rested on the
@@ -89,15 +89,15 @@ The whole run rewrote the partition's rows and dropped those three. Then
 every level was run whole with ``--release`` on that build and the committed
 record:
 
-=============  ==========================  =========  ========  ========  =====  ============
+=============  ===========================  =========  ========  ========  =====  ============
 level          verdict under ``--release``  setup, SS  hold, FF  power     IR     mutants
-=============  ==========================  =========  ========  ========  =====  ============
-rxr_slice      SIGNOFF PASS, 28 passed     +68.0 ps   +7.9 ps   48.3 mW   0.37%  30/30, 19/20
-rxr_place      SIGNOFF PASS, 29 passed     +31.5 ps   +8.3 ps   69.1 mW   0.35%  27/30, 18/20
-rxr_top        SIGNOFF PASS, 30 passed     +27.6 ps   +9.4 ps   282.0 mW  1.49%  28/30, 20/20
-rxr_slice_eco  SIGNOFF PASS, 29 passed     +69.0 ps   +7.9 ps   48.3 mW   0.37%  30/30, 19/20
-rxr_top_eco    SIGNOFF PASS, 31 passed     +27.6 ps   +9.4 ps   282.0 mW  1.49%  28/30, 20/20
-=============  ==========================  =========  ========  ========  =====  ============
+=============  ===========================  =========  ========  ========  =====  ============
+rxr_slice      SIGNOFF PASS, 28 passed      +68.0 ps   +7.9 ps   48.3 mW   0.37%  30/30, 19/20
+rxr_place      SIGNOFF PASS, 29 passed      +31.5 ps   +8.3 ps   69.1 mW   0.35%  27/30, 18/20
+rxr_top        SIGNOFF PASS, 30 passed      +27.6 ps   +9.4 ps   282.0 mW  1.49%  28/30, 20/20
+rxr_slice_eco  SIGNOFF PASS, 29 passed      +69.0 ps   +7.9 ps   48.3 mW   0.37%  30/30, 19/20
+rxr_top_eco    SIGNOFF PASS, 31 passed      +27.6 ps   +9.4 ps   282.0 mW  1.49%  28/30, 20/20
+=============  ===========================  =========  ========  ========  =====  ============
 
 The slice and the ECO slice ran at ``-j 4``, the partition at ``-j 8`` and the
 two tops side by side at ``-j 6``, in about 50 minutes each. The partition's run
