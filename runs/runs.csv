@@ -91,3 +91,4 @@ r54,rxr_slice_eco,f758959,signoff,69.0,0.0,7.9,0,0,4643.0,"release run: SIGNOFF 
 r54,rxr_top,6ce16e7,signoff,27.6,0.0,9.4,0,0,6484.6,"release run: SIGNOFF PASS, 30 passed, levels closed; power 281.95 mW, drop 1.49% at bumps"
 r54,rxr_top_eco,6ce16e7,signoff,27.6,0.0,9.4,0,0,6484.6,"release run: SIGNOFF PASS, 31 passed, levels closed"
 r54,ci,f758959,route,,,,,0,,"CI from an empty build in 35 minutes: 21 steps passed, 0 failed"
+r55,all,6ce16e7,signoff,,,,,,,"make signoff with SIGNOFF_RELEASE=--release from an empty build: 22 steps passed, 0 failed in 139 minutes; every level and both ECO levels SIGNOFF PASS under the release bars; routed DEFs as in r54"

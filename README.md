@@ -23,19 +23,18 @@ recorded in [runs/](runs/).
 
 ## Status
 
-Every level and both ECO levels pass a whole sign-off run under the release bars (`signoff run --release`, run
-r54, on commit `6ce16e7`), with the placement partition judged by its own testbench. The steps of `make signoff`
-other than the sign-off runs passed on the same build from an empty build folder, and the project's own scripts
-passed again after the release runs (r54). The routed layouts are the same, line for line, as those of r48 to r53,
-so the timing and area figures below stand.
+`make signoff SIGNOFF_RELEASE=--release` from an empty build folder on commit `6ce16e7` (run r55) gives
+**SIGNOFF PASS** under the release bars at every level and at both ECO levels, and every one of the project's own
+scripts passes (22 steps, none failed). The placement partition is judged by its own testbench. The routed layouts
+are the same, line for line, as those of r48 to r54, so the timing and area figures below stand.
 
 | level | release sign-off run | open items |
 |---|---|---|
-| `rxr_slice` | SIGNOFF PASS, 28 passed (r54) | none |
-| `rxr_place` | SIGNOFF PASS, 29 passed (r54) | none |
-| `rxr_top` | SIGNOFF PASS, 30 passed (r54) | none |
-| `rxr_slice_eco` | SIGNOFF PASS, 29 passed (r54) | none |
-| `rxr_top_eco` | SIGNOFF PASS, 31 passed (r54) | none |
+| `rxr_slice` | SIGNOFF PASS, 28 passed (r54, r55) | none |
+| `rxr_place` | SIGNOFF PASS, 29 passed (r54, r55) | none |
+| `rxr_top` | SIGNOFF PASS, 30 passed (r54, r55) | none |
+| `rxr_slice_eco` | SIGNOFF PASS, 29 passed (r54, r55) | none |
+| `rxr_top_eco` | SIGNOFF PASS, 31 passed (r54, r55) | none |
 
 **RTL freeze.** The RTL is frozen at commit `06fd951`, with the die outline of 501.12 x 250.56 um
 derived in the plan (Floorplan, Sizes from the first synthesis). From here on an RTL change needs a
@@ -78,8 +77,8 @@ Closed:
   catches 27 of 30 mutants against 26 and 18 of 20 in control logic against 14, with 100% line and branch
   coverage, and these are the figures that a release counts (r54).
 - `make signoff` from an empty build folder: 22 steps passed, none failed, in 114 minutes (r53, before the
-  partition's bench change and not under the release bars). Release runs of every level on the build that r54
-  made from an empty folder: see Status.
+  partition's bench change and not under the release bars), and `make signoff SIGNOFF_RELEASE=--release`
+  from an empty build folder: 22 steps passed, none failed, in 139 minutes (r55).
 
 Open ([signoff/pending](signoff/pending) has no row):
 
@@ -102,7 +101,7 @@ Open ([signoff/pending](signoff/pending) has no row):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, whole run | SIGNOFF PASS | every level and both ECO levels PASS under `--release` | r54 |
+| sign-off, whole run | SIGNOFF PASS | every level and both ECO levels PASS under `--release`, in `make signoff` from an empty build | r54, r55 |
 | setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +68.0 ps, place +31.5 ps, top +27.6 ps (sign-off); flat +9.6 ps; ECO slice +69.0 ps, ECO flat +8.4 ps | r48, r53 |
 | hold at FF, 8 ps | WNS >= 0 | slice +7.9 ps, place +8.3 ps, top +9.4 ps (sign-off); flat +8.6 ps; ECO slice +7.9 ps, ECO flat +8.5 ps | r48, r53 |
 | DRC and LVS | pass | every level and both ECO levels pass (the top on the 266 of 1326 windows that the command draws) | r53 |
