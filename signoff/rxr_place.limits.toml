@@ -24,3 +24,9 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram7_64x256 = 4.0
 fakeram_256x64 = 3.0
+
+# Outline fixed at RTL freeze: 93.312 x 216.0 um
+[[goal]]
+figure = "die_area_um2"
+min = 20155.0
+max = 20156.0

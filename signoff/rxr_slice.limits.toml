@@ -24,3 +24,9 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x128 = 5.0
 fakeram_256x64 = 3.0
+
+# Outline fixed at RTL freeze: 157.248 x 103.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 16303.0
+max = 16304.0

@@ -68,3 +68,9 @@ min = 990
 [[goal]]
 figure = "bench_same_message_headers_per_kcycle"
 min = 990
+
+# Outline fixed at RTL freeze: 501.12 x 250.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 125560.0
+max = 125561.0
