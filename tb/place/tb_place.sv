@@ -2,6 +2,8 @@
 module tb_place;
   import rxr_tb_pkg::prng;
   import rxr_tb_pkg::payload;
+  import rxr_tb_pkg::slice_of;
+  import rxr_tb_pkg::id_in_slice;
 
   // CLOCK
   real period_ns = 0.952;
@@ -26,7 +28,21 @@ module tb_place;
   localparam int KIND_MALFORMED  = 2;
   localparam int REPLAY_CYCLES   = 1500;
   localparam int REPLAY_ROUNDS   = 6;
-  localparam int VERDICT_TURN    = 8;    // hh_valid seen to pv_valid driven, 10 cycles register to register
+  localparam int SLICE_TURN      = 7;    // slice issue to verdict, 10 cycles header register to verdict register
+
+  // TOP MODEL LIMITS
+  localparam int SLICES           = 4;
+  localparam int REQUEST_CREDITS  = 12;   // per slice
+  localparam int VERDICT_SLOTS    = 24;   // per slice verdict FIFO
+  localparam int ORDER_DEPTH      = 64;
+  localparam int TARGET_CONFIG    = 4;
+  localparam int TARGET_MALFORMED = 5;
+  localparam int CREDIT_TURN      = 3;    // slice issue to the credit counted in the hub, not specified
+
+  // The configuration decoder's intake has no specified depth, so the bench takes four, the size of the
+  // response queue behind it. Response credits are left out, as the completion stream lies outside the
+  // partition.
+  localparam int CONFIG_SLOTS     = 4;
 
   // DUT
   logic         rst_n = 1'b0;
@@ -94,7 +110,24 @@ module tb_place;
     logic [127:0] user;
     logic [511:0] data[$];
     verdict_plan plan;
+    int target;               // slice, TARGET_CONFIG or TARGET_MALFORMED
+    int turn;                 // cycles from slice issue to verdict
     longint verdict_cycle;
+  endclass
+
+  // A post is a request with no packet: it takes a request credit and an issue slot, and has no verdict.
+  class slice_model;
+    rx_packet requests[$];
+    int request_index[$];
+    longint request_arrival[$];
+    rx_packet verdicts[$];
+    longint credit_return[$];
+    int credits;
+    int outstanding;
+    int last_index;
+    longint last_issue;
+    longint last_verdict;
+    longint stall_end;
   endclass
 
   class write_packet;
@@ -202,6 +235,9 @@ module tb_place;
   int error_percent = 0;
   int exokay_percent = 0;
   int bubble_percent = 0;
+  int post_percent = 0;
+  int slice_stall_percent = 0;   // chance a cycle that an issuing slice stops, as on a full completion queue
+  int slice_stall_max = 1;
   bit early_enable = 1'b0;
 
   function automatic void fail(string rule, string detail);
@@ -223,7 +259,9 @@ module tb_place;
   // TOP STATE
   rx_packet header_fifo[$];
   longint header_ready[$];
-  rx_packet verdict_due[$];
+  rx_packet order[$];
+  slice_model slices[SLICES];
+  int config_held = 0;
   int header_sent = 0;
   int header_returned = 0;
   int verdict_credits = 0;
@@ -265,6 +303,12 @@ module tb_place;
   longint rx_stall_cycles = 0;
   int header_pulses = 0;
   longint last_header_cycle = 0;
+  int drops[5] = '{0, 0, 0, 0, 0};
+  longint credits_out_cycles = 0;
+  longint hub_waits[4] = '{0, 0, 0, 0};   // request credit, verdict slot, order FIFO, configuration intake
+  longint verdict_credit_waits = 0;
+  int order_most = 0;
+  int outstanding_most = 0;
 
   // RESET AND INIT STATE
   int low_cycles = 0;
@@ -335,7 +379,10 @@ module tb_place;
 
   function automatic void push_data(int handle, int offset, int lines, int reason, bit complete, int slice,
                                     int response);
-    push_packet(data_user(offset, lines), lines, make_plan(reason, handle, complete, slice, response));
+    logic [127:0] user;
+    user = data_user(offset, lines);
+    user[13:4] = 10'(id_in_slice(handle, slice));
+    push_packet(user, lines, make_plan(reason, handle, complete, slice, response));
   endfunction
 
   function automatic void push_config(int command, int index, logic [63:0] base, int size, bit valid);
@@ -454,6 +501,9 @@ module tb_place;
       end
     end else begin
       next_pv_reason = 3'(packet.plan.reason);
+      next_pv_slice = 2'(packet.target);
+      if (packet.plan.reason != 0)
+        drops[packet.plan.reason]++;
       if (packet.plan.reason == 0) begin
         next_pv_handle = 8'(packet.plan.handle);
         next_pv_last = packet.plan.complete;
@@ -534,7 +584,19 @@ module tb_place;
     header_due.delete();
     header_fifo.delete();
     header_ready.delete();
-    verdict_due.delete();
+    order.delete();
+    config_held = 0;
+
+    // The slices' init walks are left out, so each slice holds its credits from reset on.
+    for (int s = 0; s < SLICES; s++) begin
+      slices[s] = new;
+      slices[s].credits = REQUEST_CREDITS;
+      slices[s].outstanding = 0;
+      slices[s].last_index = -1;
+      slices[s].last_issue = -2;
+      slices[s].last_verdict = 0;
+      slices[s].stall_end = 0;
+    end
     aw_due.delete();
     w_due.delete();
     unretired.delete();
@@ -591,37 +653,163 @@ module tb_place;
                $sformatf("kind %0d header %h, expected kind %0d header %h", hh_kind, hh_header, packet.kind,
                          packet.user[127:1]));
         headers_seen[packet.kind]++;
+        if (packet.kind == KIND_DATA)
+          packet.target = slice_of(int'(packet.user[13:4]));
+        else
+          packet.target = packet.kind == KIND_CONFIG ? TARGET_CONFIG : TARGET_MALFORMED;
         header_fifo.push_back(packet);
         header_ready.push_back(cycle + random.range(0, header_delay_max));
       end
     end
   endfunction
 
-  // VERDICTS
-  function automatic void verdict_port();
+  // HUB
+  // Takes the head of the header intake when its target has room: a data header needs a request
+  // credit and a verdict slot of its slice, every header an order FIFO entry. The freed intake entry
+  // returns a header credit, so a stalled head withholds them.
+  function automatic void hub();
     rx_packet packet;
+    slice_model slice;
+    next_hh_credit = 1'b0;
+    if (header_sent - header_returned == HEADER_CREDITS)
+      credits_out_cycles++;
+    if (header_fifo.size() == 0 || header_ready[0] > cycle)
+      return;
+    packet = header_fifo[0];
+    if (order.size() == ORDER_DEPTH) begin
+      hub_waits[2]++;
+      return;
+    end
+    if (packet.target == TARGET_CONFIG && config_held == CONFIG_SLOTS) begin
+      hub_waits[3]++;
+      return;
+    end
+    if (packet.target < SLICES) begin
+      slice = slices[packet.target];
+      if (slice.credits == 0) begin
+        hub_waits[0]++;
+        return;
+      end
+      if (slice.outstanding == VERDICT_SLOTS) begin
+        hub_waits[1]++;
+        return;
+      end
+      slice.credits--;
+      slice.outstanding++;
+      if (slice.outstanding > outstanding_most)
+        outstanding_most = slice.outstanding;
+      slice.requests.push_back(packet);
+      slice.request_index.push_back(int'(packet.user[13:6]));
+      slice.request_arrival.push_back(cycle + 1);
+    end else if (packet.target == TARGET_CONFIG) begin
+      config_held++;
+    end
+    packet.turn = random.range(verdict_delay_min, verdict_delay_max);
+    packet.verdict_cycle = cycle + 1;
+    void'(header_fifo.pop_front());
+    void'(header_ready.pop_front());
+    next_hh_credit = 1'b1;
+    order.push_back(packet);
+    if (order.size() > order_most)
+      order_most = order.size();
+  endfunction
+
+  // SLICES
+  // A request that continues the message of the one before issues in the next cycle, any other one
+  // cycle later. Verdicts leave a slice in request order.
+  function automatic void slice_step(int s);
+    slice_model slice;
+    rx_packet packet;
+    int index;
+    longint verdict;
+    slice = slices[s];
+    while (slice.credit_return.size() > 0 && slice.credit_return[0] <= cycle) begin
+      void'(slice.credit_return.pop_front());
+      slice.credits++;
+    end
+
+    // Posts take credits beside running traffic, and never in a cycle in which the hub sent a header here.
+    if (post_percent > 0 && mac_queue.size() > 0 && slice.credits > 0
+        && !(slice.request_arrival.size() > 0 && slice.request_arrival[$] == cycle + 1)
+        && random.chance(post_percent)) begin
+      slice.credits--;
+      slice.requests.push_back(null);
+      slice.request_index.push_back(random.range(0, 255));
+      slice.request_arrival.push_back(cycle + 1);
+    end
+
+    // Issue
+    if (slice.requests.size() == 0 || slice.request_arrival[0] > cycle)
+      return;
+    index = slice.request_index[0];
+    if (cycle < slice.last_issue + (index == slice.last_index ? 1 : 2))
+      return;
+    if (cycle < slice.stall_end)
+      return;
+    if (slice_stall_percent > 0 && random.chance(slice_stall_percent)) begin
+      slice.stall_end = cycle + longint'(random.range(1, slice_stall_max));
+      return;
+    end
+    packet = slice.requests.pop_front();
+    void'(slice.request_index.pop_front());
+    void'(slice.request_arrival.pop_front());
+    slice.last_index = index;
+    slice.last_issue = cycle;
+    slice.credit_return.push_back(cycle + CREDIT_TURN);
+    if (packet == null)
+      return;
+    verdict = cycle + longint'(packet.turn);
+    if (verdict < slice.last_verdict)
+      verdict = slice.last_verdict;
+    slice.last_verdict = verdict;
+    packet.verdict_cycle = verdict;
+    slice.verdicts.push_back(packet);
+  endfunction
+
+  // VERDICT RETURN
+  // Pops the order FIFO's head when its verdict is there and the partition has given a verdict credit.
+  function automatic void verdict_return();
+    rx_packet packet;
+    slice_model slice;
+    next_pv_valid = 1'b0;
+    next_pv_tbl_we = 1'b0;
+    if (order.size() == 0)
+      return;
+    packet = order[0];
+    if (packet.target < SLICES) begin
+      slice = slices[packet.target];
+      if (slice.verdicts.size() == 0 || slice.verdicts[0].verdict_cycle > cycle)
+        return;
+      if (slice.verdicts[0] != packet)
+        fail("bench top model", "the head of the order and of its slice's verdict FIFO differ");
+    end else if (packet.verdict_cycle > cycle) begin
+      return;
+    end
+    if (verdict_credits == 0) begin
+      verdict_credit_waits++;
+      return;
+    end
+    verdict_credits--;
+    void'(order.pop_front());
+    if (packet.target < SLICES) begin
+      void'(slice.verdicts.pop_front());
+      slice.outstanding--;
+    end else if (packet.target == TARGET_CONFIG) begin
+      config_held--;
+    end
+    send_verdict(packet);
+  endfunction
+
+  function automatic void verdict_port();
     if (pv_credit === 1'b1) begin
       verdict_credits++;
       if (verdict_credits > VERDICT_CREDITS)
         fail("at most 8 verdict credits outstanding", $sformatf("%0d verdict credits held", verdict_credits));
     end
-
-    // The header FIFO frees its entry, and the verdict follows after the hub's latency.
-    next_hh_credit = 1'b0;
-    if (header_fifo.size() > 0 && header_ready[0] <= cycle) begin
-      packet = header_fifo.pop_front();
-      void'(header_ready.pop_front());
-      next_hh_credit = 1'b1;
-      packet.verdict_cycle = cycle + random.range(verdict_delay_min, verdict_delay_max);
-      verdict_due.push_back(packet);
-    end
-
-    next_pv_valid = 1'b0;
-    next_pv_tbl_we = 1'b0;
-    if (verdict_due.size() > 0 && verdict_due[0].verdict_cycle <= cycle && verdict_credits > 0) begin
-      verdict_credits--;
-      send_verdict(verdict_due.pop_front());
-    end
+    hub();
+    for (int s = 0; s < SLICES; s++)
+      slice_step(s);
+    verdict_return();
   endfunction
 
   // HOST WRITES
@@ -801,8 +989,13 @@ module tb_place;
   endfunction
 
   function automatic bit quiet();
+    bit slices_idle;
+    slices_idle = 1'b1;
+    for (int s = 0; s < SLICES; s++)
+      if (slices[s].requests.size() > 0 || slices[s].verdicts.size() > 0)
+        slices_idle = 1'b0;
     return mac_queue.size() == 0 && parsing == null && header_due.size() == 0 && header_fifo.size() == 0
-           && verdict_due.size() == 0 && aw_due.size() == 0 && w_due.size() == 0 && token_due.size() == 0
+           && order.size() == 0 && slices_idle && aw_due.size() == 0 && w_due.size() == 0 && token_due.size() == 0
            && aw_fifo.size() == 0 && w_fifo.size() == 0 && bridge_aw.size() == 0 && bridge_w.size() == 0
            && b_due.size() == 0 && !rx_tvalid;
   endfunction
@@ -1585,6 +1778,9 @@ module tb_place;
         error_percent = 3;
         exokay_percent = 20;
         bubble_percent = random.range(0, 30);
+        slice_stall_percent = random.range(0, 4);
+        slice_stall_max = random.range(2, 80);
+        post_percent = random.range(0, 8);
       end
       "reset": begin
         verdict_delay_max = 6;
@@ -1594,6 +1790,9 @@ module tb_place;
         error_percent = 3;
         exokay_percent = 10;
         bubble_percent = 10;
+        slice_stall_percent = 2;
+        slice_stall_max = 40;
+        post_percent = 3;
       end
       "handles": begin
         cycle_limit = 80000;
@@ -1604,6 +1803,8 @@ module tb_place;
         b_delay_max = 60;
         exokay_percent = 10;
         bubble_percent = 5;
+        slice_stall_percent = 1;
+        slice_stall_max = 60;
       end
       "replay": begin
         cycle_limit = 60000;
@@ -1612,11 +1813,14 @@ module tb_place;
         error_percent = 5;
         exokay_percent = 10;
         bubble_percent = 10;
+        slice_stall_percent = 2;
+        slice_stall_max = 40;
+        post_percent = 3;
       end
       "workload": begin
         header_delay_max = 0;
-        verdict_delay_min = VERDICT_TURN;
-        verdict_delay_max = VERDICT_TURN;
+        verdict_delay_min = SLICE_TURN;
+        verdict_delay_max = SLICE_TURN;
         b_delay_min = 4;
         b_delay_max = 4;
       end
@@ -1628,6 +1832,9 @@ module tb_place;
         verdict_delay_max = 11;
         header_delay_max = 4;
         error_percent = 2;
+        slice_stall_percent = 2;
+        slice_stall_max = 120;
+        post_percent = 5;
       end
       default: fail("plusargs", $sformatf("unknown test %s", test_name));
     endcase
@@ -1665,6 +1872,11 @@ module tb_place;
              translation_drops);
     $display("host writes: %0d bursts, %0d beats, %0d error responses, %0d tokens, %0d with error",
              bursts_seen, beats_seen, error_responses, tokens_seen, token_errors);
+    $display("top: header credits all out in %0d cycles, hub held by request credits %0d, verdict slots %0d, order FIFO %0d, configuration intake %0d, verdict credits %0d; most %0d in order, %0d in one slice",
+             credits_out_cycles, hub_waits[0], hub_waits[1], hub_waits[2], hub_waits[3], verdict_credit_waits,
+             order_most, outstanding_most);
+    $display("slice drops: %0d duplicate, %0d overflow, %0d idle, %0d out of range", drops[1], drops[2], drops[3],
+             drops[4]);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
