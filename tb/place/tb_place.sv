@@ -298,6 +298,7 @@ module tb_place;
   int tokens_seen = 0;
   int token_errors = 0;
   int error_responses = 0;
+  int exokay_responses = 0;
   longint rx_beats = 0;
   longint mac_idle_cycles = 0;
   longint rx_stall_cycles = 0;
@@ -933,6 +934,8 @@ module tb_place;
       burst = b_due.pop_front();
       next_b_valid = 1'b1;
       next_b_resp = 2'(burst.response);
+      if (burst.response == 1)
+        exokay_responses++;
       if (burst.packet != null) begin
         burst.packet.bursts_answered++;
         if (burst.response >= 2) begin
@@ -1755,6 +1758,154 @@ module tb_place;
     wait_quiet();
   endtask
 
+  // MIXED TRAFFIC
+  // Running traffic at the MAC's full rate with what the workload run leaves out: configuration packets
+  // of every command, slice drops, malformed packets, EXOKAY and error responses, translation drops,
+  // random B delays and posts beside the headers. Bursts of one-line packets to distinct messages of one
+  // slice, and slices that stop for a while, fill the top's queues until header credits are withheld.
+  // The rate figures need the clean window of the workload run, so this traffic is not measured.
+
+  localparam int MIXED_CYCLES = 8000;
+
+  function automatic logic [63:0] mixed_base();
+    logic [63:0] base;
+    base = {1'b0, random.next64()} >> 1;
+    case (random.range(0, 2))
+      0: base[5:0] = 6'd0;
+      1: base[11:0] = 12'(random.range(3900, 4095));
+      default: ;
+    endcase
+    return base;
+  endfunction
+
+  function automatic void mixed_table_write(int handle);
+    push_config(0, handle, mixed_base(), random.chance(20) ? random.range(1, 100) : random.range(320, 4000),
+                !random.chance(10));
+  endfunction
+
+  // A duplicate overlaps a received line, out of range passes the message's end.
+  function automatic void mixed_drop();
+    live_message message;
+    int reason;
+    int lines;
+    int length;
+    int offset;
+    reason = random.range(1, 4);
+    lines = random.range(1, 8);
+    if (reason == 3 || live.size() == 0) begin
+      push_data(random.range(0, 255), random.range(0, 500), lines, 3, 1'b0, random.range(0, 3), 0);
+      return;
+    end
+    message = live[random.range(0, live.size() - 1)];
+    length = message.next_offset + message.lines_left;
+    if (reason == 1 && message.next_offset == 0)
+      reason = 2;
+    case (reason)
+      1: offset = random.range(0, message.next_offset - 1);
+      2: offset = random.range(0, length - 1);
+      default: offset = random.range(length > lines ? length - lines + 1 : 0, length + 40);
+    endcase
+    push_data(message.handle, offset, lines, reason, 1'b0, message.slice, 0);
+  endfunction
+
+  // Idle drops of one line, to one slice or spread over all four (slice -1)
+  function automatic void mixed_burst(int count, int slice);
+    for (int i = count; i > 0; i--)
+      push_data(random.range(0, 255), random.range(0, 500), 1, 3, 1'b0, slice < 0 ? random.range(0, 3) : slice, 0);
+  endfunction
+
+  function automatic void mixed_packet();
+    case (random.range(0, 99)) inside
+      [0:2]: mixed_table_write(random.range(0, WORKLOAD_HANDLES - 1));
+      [3:4]: push_config(random.range(1, 15), random.range(0, 255), random.next64(), 10, 1'b1);
+      [5:6]: random_malformed();
+      [7:18]: mixed_drop();
+      [19:20]: mixed_burst(random.range(8, 40), random.chance(30) ? -1 : random.range(0, 3));
+      default: void'(workload_packet(1'b1));
+    endcase
+  endfunction
+
+  task automatic mixed_traffic();
+    longint start;
+    longint beats_before;
+    longint out_before;
+    longint waits_before[4];
+    longint pause_end = 0;
+    int episode = 0;
+    int stopped;
+
+    header_delay_max = 1;
+    verdict_delay_min = SLICE_TURN;
+    verdict_delay_max = SLICE_TURN + 4;
+    aw_take_percent = 100;
+    w_take_percent = 100;
+    b_delay_min = 1;
+    b_delay_max = 40;
+    error_percent = 2;
+    exokay_percent = 30;
+    bubble_percent = 0;
+    post_percent = 4;
+    slice_stall_percent = 1;
+    slice_stall_max = 150;
+    for (int h = 0; h < WORKLOAD_HANDLES; h++)
+      push_config(0, h, mixed_base(), random.range(320, 4000), 1'b1);
+
+    start = cycle;
+    beats_before = rx_beats;
+    out_before = credits_out_cycles;
+    waits_before = hub_waits;
+    // Every 1000 cycles the MAC drains and a burst follows. The host stops behind more accepted beats
+    // than the W credits, so the partition holds its verdict credits while the top's queues fill, or a
+    // stopped slice holds the order's head while another slice's verdict slots fill.
+    while (cycle < start + MIXED_CYCLES) begin
+      if (pause_end <= cycle) begin
+        aw_take_percent = 100;
+        w_take_percent = 100;
+      end
+      if (cycle >= start + longint'(episode + 1) * 1000) begin
+        while (mac_queue.size() > 0)
+          wait_cycles(1);
+        pause_end = cycle + longint'(random.range(100, 400));
+        stopped = random.range(0, 3);
+        if (episode % 3 == 1) begin
+          slices[stopped].stall_end = pause_end;
+          mixed_burst(1, stopped);
+        end else begin
+          aw_take_percent = 0;
+          w_take_percent = 0;
+          while (mac_queue.size() < 12)
+            void'(workload_packet(1'b1));
+        end
+        case (episode % 3)
+          0: mixed_burst(random.range(70, 100), -1);
+          1: mixed_burst(random.range(30, 50), (stopped + random.range(1, 3)) % 4);
+          default:
+            for (int i = random.range(16, 24); i > 0; i--)
+              if (random.chance(60))
+                mixed_table_write(random.range(0, WORKLOAD_HANDLES - 1));
+              else
+                push_config(random.range(1, 15), random.range(0, 255), random.next64(), 10, 1'b1);
+        endcase
+        episode++;
+      end
+      while (mac_queue.size() < WORKLOAD_DEPTH)
+        mixed_packet();
+      wait_cycles(1);
+    end
+    aw_take_percent = 100;
+    w_take_percent = 100;
+    while (live.size() > 0)
+      workload_cycles(1, 1'b0);
+    $display("mixed: %0d beats in %0d cycles, header credits all out in %0d, hub held by request credits %0d, verdict slots %0d, order FIFO %0d, configuration intake %0d",
+             rx_beats - beats_before, cycle - start, credits_out_cycles - out_before, hub_waits[0] - waits_before[0],
+             hub_waits[1] - waits_before[1], hub_waits[2] - waits_before[2], hub_waits[3] - waits_before[3]);
+    if (credits_out_cycles == out_before || hub_waits[0] == waits_before[0] || hub_waits[1] == waits_before[1]
+        || hub_waits[3] == waits_before[3])
+      fail("mixed traffic withholds header credits",
+           "no cycle with all header credits out, or the hub never held by request credits, verdict slots or configuration intake");
+    wait_quiet();
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1854,6 +2005,7 @@ module tb_place;
         random_table();
         random_packets(400, cycle_limit);
         wait_quiet();
+        mixed_traffic();
       end
       "backpressure": begin
         random_table();
@@ -1870,8 +2022,8 @@ module tb_place;
     $display("run %s seed %0d: %0d cycles, %0d packets, headers %0d data %0d config %0d malformed, %0d accepted, %0d translation drops",
              test_name, seed, cycle, packets_made, headers_seen[0], headers_seen[1], headers_seen[2], accepted,
              translation_drops);
-    $display("host writes: %0d bursts, %0d beats, %0d error responses, %0d tokens, %0d with error",
-             bursts_seen, beats_seen, error_responses, tokens_seen, token_errors);
+    $display("host writes: %0d bursts, %0d beats, %0d EXOKAY and %0d error responses, %0d tokens, %0d with error",
+             bursts_seen, beats_seen, exokay_responses, error_responses, tokens_seen, token_errors);
     $display("top: header credits all out in %0d cycles, hub held by request credits %0d, verdict slots %0d, order FIFO %0d, configuration intake %0d, verdict credits %0d; most %0d in order, %0d in one slice",
              credits_out_cycles, hub_waits[0], hub_waits[1], hub_waits[2], hub_waits[3], verdict_credit_waits,
              order_most, outstanding_most);
