@@ -226,6 +226,7 @@ module tb_place;
   longint cycle_limit = 40000;
   int errors = 0;
   int header_delay_max = 2;
+  int hub_turn = 1;   // hub to the slice's request queue, or to a configuration or malformed verdict
   int verdict_delay_min = 0;
   int verdict_delay_max = 4;
   int aw_take_percent = 100;
@@ -701,12 +702,12 @@ module tb_place;
         outstanding_most = slice.outstanding;
       slice.requests.push_back(packet);
       slice.request_index.push_back(int'(packet.user[13:6]));
-      slice.request_arrival.push_back(cycle + 1);
+      slice.request_arrival.push_back(cycle + longint'(hub_turn));
     end else if (packet.target == TARGET_CONFIG) begin
       config_held++;
     end
     packet.turn = random.range(verdict_delay_min, verdict_delay_max);
-    packet.verdict_cycle = cycle + 1;
+    packet.verdict_cycle = cycle + longint'(hub_turn);
     void'(header_fifo.pop_front());
     void'(header_ready.pop_front());
     next_hh_credit = 1'b1;
@@ -731,12 +732,12 @@ module tb_place;
 
     // Posts take credits beside running traffic, and never in a cycle in which the hub sent a header here.
     if (post_percent > 0 && mac_queue.size() > 0 && slice.credits > 0
-        && !(slice.request_arrival.size() > 0 && slice.request_arrival[$] == cycle + 1)
+        && !(slice.request_arrival.size() > 0 && slice.request_arrival[$] == cycle + longint'(hub_turn))
         && random.chance(post_percent)) begin
       slice.credits--;
       slice.requests.push_back(null);
       slice.request_index.push_back(random.range(0, 255));
-      slice.request_arrival.push_back(cycle + 1);
+      slice.request_arrival.push_back(cycle + longint'(hub_turn));
     end
 
     // Issue
@@ -1917,6 +1918,7 @@ module tb_place;
       "early": begin
         early_enable = 1'b1;
         header_delay_max = 0;
+        hub_turn = 0;
         verdict_delay_max = 0;
         b_delay_max = 1;
       end
