@@ -92,6 +92,37 @@ All ports are registered inside the block, and the ready outputs come from
 flops. No path runs from an input to an output within one cycle.
 ``rst_n`` is asynchronous and enters a synchronizer, so it has no budget.
 
+Partition budgets
+=================
+
+Each partition is signed off alone against a share of the period at its
+ports, and the top is timed with the partitions' views against the rest. The
+external delays below count from the mean clock arrival at the registers,
+which the top's tree gives the partitions' registers within a few ps of its
+own. The minimum external delay is 0 ps at every partition port, so each side
+holds its own data past the clock edge.
+
+=============================================  ==============  ================  ============  ================
+ports                                          top, func       partition, func   top, shift    partition, shift
+=============================================  ==============  ================  ============  ================
+``rxr_slice``, every port but ``scan_en``      666.4 ps (70%)  285.6 ps (30%)    7.0 ns        3.0 ns
+``rxr_place``, other ports but ``scan_en``     666.4 ps (70%)  285.6 ps (30%)    7.0 ns        3.0 ns
+``rxr_place``, receive stream (``rx_t*``)      475.2 ps        476.8 ps          7.0 ns        3.0 ns
+``scan_en``, both partitions                   held at 0       held at 0         5.5 ns (55%)  4.5 ns (45%)
+=============================================  ==============  ================  ============  ================
+
+* The top's share at a partition port is the time from its own register to
+  that pin, wire and port buffers included. The partition's share is the time
+  from the pin to its port register, or from the register to the pin.
+* The placement partition's receive ports abut the block's ``rx_`` pins, so
+  their outside is the block's 380 ps external delay and 95.2 ps (10% of the
+  period) of top wire.
+* ``scan_en`` reaches the partitions from the block's pin over an unregistered
+  wire. The block's pin takes 30% of the period and the wire about 25%, so the
+  enable tree inside each partition gets the remaining 45% in shift.
+* The ECO keeps every budget. Its slice is signed off with the frozen slice's
+  constraints and port entries, and its top with the frozen top's.
+
 Outline and pins
 ================
 
@@ -165,7 +196,36 @@ file                contents
 * The macros have typical views alone. Their delays get 10% each way, and
   every figure that rests on them is an estimate.
 
+* Both view sets of release 1.0 were built by run r57, ``make signoff
+  SIGNOFF_RELEASE=--release`` from an empty build folder on the release
+  commit: the frozen set by its ``handoff-frozen`` step and the ECO set by its
+  ``handoff-eco`` step, each from the routed databases of the same run.
+
 The ECO changes only the slices' logic beside their context macros. The
 outline, pins and macro placement of every level stay as they are, so the LEF
 views of the ECO equal those of the frozen design, and the top's own cells and
 wires are the frozen top's.
+
+Release 1.0
+===========
+
+Release 1.0 holds the frozen design and the stale-packet ECO, both signed off
+at every level with the same limits, and the hand-off views of each.
+
+* ``make handoff`` writes the views to ``build/handoff/frozen/LEVEL`` and
+  ``build/handoff/eco/LEVEL``. The ECO set differs from the frozen one in the
+  slice's views, all but its LEF, and in the top's GDS, SPEF and timing
+  views. The placement partition's views, every LEF and the top's netlist and
+  constraints are the same in both.
+* The partition budgets are given above and are the same for both designs.
+* The rest of the analysis stands on these limits:
+
+  * The SRAMs have typical views alone. Every timing and power figure that
+    rests on them is an estimate, with 10% each way on their delays.
+  * The SRAMs' power in the drop analysis is the specification's figure per
+    macro, not a measured one.
+  * ASAP7 has no antenna rules, so the antenna check finds nothing to judge.
+  * The DRC deck runs on a sample of windows that the sign-off command draws:
+    266 of the top's 1,326, 44 of the placement partition's 220 and 36 of the
+    slice's 176. The SRAMs have no layout there and are taken as their LEF
+    pins.

@@ -1,5 +1,5 @@
 name,figure,value
-rxr_place,bench_cycles,16410
+rxr_place,bench_cycles,16094
 rxr_place,bench_hh_headers_per_kcycle,1000
 rxr_place,bench_rx_beats_per_kcycle,1000
 rxr_place,cell_area_um2,8330.17
@@ -9,7 +9,7 @@ rxr_place,excepted_endpoints,0
 rxr_place,exceptions,2
 rxr_place,hold_slack_ns,0.008346
 rxr_place,period_ns,0.952
-rxr_place,power_mw,69.0967
+rxr_place,power_mw,69.0731
 rxr_place,setup_slack_ns,0.031468
 rxr_place,synth_cells,35987
 rxr_place,timed_endpoints,62460
