@@ -270,6 +270,22 @@ scan-shift-eco:
 model: $(MODEL_TARGETS)
 	@test -n "$(MODEL_TARGETS)" || { echo "model: murphi/model.mk gives no models"; exit 1; }
 
+# PICTURES
+# The README's top and the plan's partitions, drawn from the routed DEFs under PICTURE_BUILD, which can be another
+# build's folder. name, level, width in pixels
+PICTURE_BUILD ?= build
+PICTURES      := layout:rxr_top:1200 slice:rxr_slice:1200 place:rxr_place:800
+
+pictures:
+	@mkdir -p build/pictures
+	@for picture in $(PICTURES); do \
+	    name=$${picture%%:*}; rest=$${picture#*:}; level=$${rest%%:*}; width=$${rest#*:}; start=$$(date +%s); \
+	    LEVEL=$$level BLOCKS_DIR=$(PICTURE_BUILD) PICTURE=doc/images/$$name.png PICTURE_WIDTH=$$width \
+	        python3 flow/pictures.py > build/pictures/$$name.log 2>&1 || { tail -n 20 build/pictures/$$name.log; exit 1; }; \
+	    echo "doc/images/$$name.png from $$level ($$(( $$(date +%s) - start )) s)"; \
+	done
+.PHONY: pictures
+
 # CI
 # Every step runs, and one that fails fails the whole. A step whose name stands as a row of signoff/pending counts
 # as open.
