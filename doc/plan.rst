@@ -719,6 +719,24 @@ Placement
   cell, macro, pin or partition of any level enters it.
 * **Channels.** Every channel between partitions is 8.64 um wide.
 
+.. figure:: images/slice.png
+   :width: 100%
+
+   The slice master after detailed routing, with its five extent set macros
+   and the context macro at the west end and its ports at the south end of
+   the east edge. Drawn by ``flow/pictures.py`` from the routed DEF of the
+   build at commit ``be8966e``.
+
+.. figure:: images/place.png
+   :width: 60%
+
+   The placement partition after detailed routing, with the staging cluster
+   around the logic spine, the two buffer table macros below it, the receive
+   ports on the west edge, the host-write ports on the south edge and the
+   other ports at the south end of the east edge. Drawn by
+   ``flow/pictures.py`` from the routed DEF of the build at commit
+   ``be8966e``.
+
 Pin sides
 ---------
 

@@ -11,9 +11,9 @@ one tracker slice (`rxr_slice`), with 30 SRAM macros.
 
 ![Top level after detailed routing](doc/images/layout.png)
 
-The top after detailed routing in run r48 (commit `88334ee`), drawn by `flow/image.tcl` from the routed DEF: the
-placement partition on the west edge, the four slices in a 2 x 2 block, the corridor along the south edge, the east
-region and the keep-out at the north-east corner (shaded). The M7 to M9 grid covers most of the picture.
+The top after detailed routing, drawn by `flow/pictures.py` (`make pictures`) from the routed DEF of the build at
+commit `be8966e`, with the power grid and the wires left out. The partitions with their SRAM groups, the corridor,
+the east region, the keep-out and the port sides are named, and the arrows give the data flow.
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the integration notes in [doc/integration.rst](doc/integration.rst), the review table in
