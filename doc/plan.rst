@@ -585,6 +585,17 @@ after each burst's last beat. It measures ``rx_beats_per_kcycle`` over 10,240 cy
 and ``hh_headers_per_kcycle`` over an unbroken run of 2,048 one-line packets,
 and each must be 990 or more. The partition's power comes from this run.
 
+The bench's model of the top takes each header against the top's limits: 12
+request credits and 24 verdict slots per slice and a 64-entry order FIFO,
+with verdicts returned in header order. The configuration decoder's intake,
+whose depth this plan leaves to the top, is taken as 4 entries. A header
+that can't go holds up those behind it and withholds the partition's header
+credits, as in the block. The two random runs go on into 8,000 cycles of mixed traffic at the
+MAC's full rate, with configuration packets, slice drops of every reason,
+EXOKAY and error responses, B delays of 1 to 40 cycles, posts and stalls of
+the host or a slice. That phase is checked but not measured, because the rate
+figures need the clean window of the workload run.
+
 Sizing parameter
 ================
 
@@ -740,17 +751,18 @@ Placement
 Pin sides
 ---------
 
-=============================  ===================================
-pins                           side
-=============================  ===================================
-``rx_``                        west, along ``u_place``
-``msg_``                       south, beside the post intake
-``hw_``, ``cpl_``              east, below the keep-out
-``clk``, ``rst_n``, ``scan_``  south, in the corridor
-``u_place`` receive ports      west edge of the partition
-``u_place`` other ports        south edge of the partition
-``rxr_slice`` ports            south end of the master's east edge
-=============================  ===================================
+====================================  =========================================
+pins                                  side
+====================================  =========================================
+``rx_``                               west, along ``u_place``
+``msg_``                              south, beside the post intake
+``hw_``, ``cpl_``                     east, below the keep-out
+``clk``, ``rst_n``, ``scan_``         south, in the corridor
+``u_place`` receive ports             west edge of the partition
+``u_place`` ``aw_``, ``w_``, ``clk``  south edge of the partition
+``u_place`` other ports               lowest 80 um of the partition's east edge
+``rxr_slice`` ports                   south end of the master's east edge
+====================================  =========================================
 
 Macro orientation
 -----------------
