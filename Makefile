@@ -10,7 +10,7 @@ SIGNOFF     ?= signoff
 SIGNOFF_JOBS ?= 4
 
 .DELETE_ON_ERROR:
-.PHONY: all bench model ci lock check-kept-registers check-floorplan FORCE
+.PHONY: all bench model mutant-proofs ci lock check-kept-registers check-floorplan FORCE
 all: $(addprefix synth-,$(LEVELS))
 
 # RTL
@@ -269,6 +269,14 @@ scan-shift-eco:
 -include murphi/model.mk
 model: $(MODEL_TARGETS)
 	@test -n "$(MODEL_TARGETS)" || { echo "model: murphi/model.mk gives no models"; exit 1; }
+
+# MUTANT PROOFS
+# Formal checks of the sign-off's surviving mutants against the RTL, each on a patched copy in
+# build/mutant-proofs. The target fails unless every proof of tests/cases/mutants/proofs.toml passes, and CI
+# does not run it.
+mutant-proofs:
+	python3 tests/cases/mutants/prove.py tests/cases/mutants/proofs.toml
+.PHONY: mutant-proofs
 
 # CI
 # Every step runs, and one that fails fails the whole. A step whose name stands as a row of signoff/pending counts
