@@ -360,7 +360,9 @@ def prove(proof, build):
         out.write("hierarchy -top harness\n")
         # the RTL's own checks read signals that are free here
         out.write("chformal -remove * harness %d\n")
-        out.write("proc\nflatten\ndelete t:$print t:$scopeinfo\nsetundef -anyseq\nopt_clean\n")
+        # An unknown value (the macros' read data after a write) is free and separate in each copy, or zero in both
+        out.write("proc\nflatten\ndelete t:$print t:$scopeinfo\n")
+        out.write("setundef -" + ("zero" if proof.get("undefined") == "zero" else "anyseq") + "\nopt_clean\n")
         out.write(f"write_json {folder}/miter_gated.json\n")
     if run(["yosys", "-s", script], os.path.join(folder, "miter.log"), ROOT) != 0:
         raise RuntimeError(f"yosys failed on the miter, see {folder}/miter.log")
