@@ -87,11 +87,13 @@ difference that the mutant makes.
 
 With that word taken as zero in both copies (``undefined = "zero"``, not in the
 list), mutant 93's base case passes and its induction step fails after 4
-minutes on ``u_rotator.previous_data`` and ``u_wout.u_beat_queue.entry``. In a
+minutes on ``u_rotator.previous_data`` and ``u_wout.u_beat_queue.entry`` (the
+run ends as TIMEOUT at 600 s). In a
 reset the open gates copy the differing ``rotated_data`` into both, where it is
 never read before the next load. An unbounded proof of 93, and likewise of 4,
 94 and 25, needs invariants that bound such dead words by the valid flags and
-pointers that hold them.
+pointers that hold them. Mutant 101's whole-state check at cycle 19 with that
+word as zero reached step 16 in 2.5 minutes and ended as TIMEOUT at 600 s.
 
 Mutant 101
 ----------
