@@ -42,38 +42,38 @@ slice mutant 94 and top mutant 29 drives the slice's inverted reset net, whose
 34 readers are the reset terms of all 34 clock gates of the slice, not the gate
 of write-back entry 0 alone as r50 read it.
 
-=========  =======  ==========================================  ===============  =====================================================  ======================
-level      mutant   change                                      class            how it was shown                                       proof run, time
-=========  =======  ==========================================  ===============  =====================================================  ======================
-rxr_place  4        ``reset_rotator`` stuck at 0                hidden by reset  argued: the reader's reset clears both slot valids     none
-                                                                (argued)         from cycle 4 of the reset and holds ``read_cycle`` at
-                                                                                 0, so ``held_valid`` and ``rotated_valid`` are 0 from
-                                                                                 cycle 5; the gated data registers only miss loads
-rxr_place  14       ``u_table_size`` ``ce`` stuck at 1          hidden by reset  argued: an accepted lookup always follows its own      none
-                                                                (argued)         read, since ``table_enable`` and ``access_valid``
-                                                                                 load from the same ``go`` and clear in one reset
-rxr_place  19       ``slot_b_flush`` loads its complement in    hidden by reset  argued: the flag is read in even cycles only, where    none
-                    odd cycles                                  (argued)         both agree while ``read_cycle`` alternates; after the
-                                                                                 release the complement reaches ``held_flush`` and
-                                                                                 ``rotated_flush`` under invalid beats, gone 6 cycles
-                                                                                 after ``rst_n`` rises
-rxr_place  93 (c)   ``u_rotated_gate`` enable stuck at 1        equivalent       argued: ``rotated_data`` is read only under a valid    rxr_place-93, FAIL,
-                                                                (argued)         beat that is no flush, which opened the gate a cycle   17 s (base case on the
-                                                                                 before; k-induction with that invariant               macros' unknown word)
-rxr_place  101 (c)  ``u_packet_queue`` ``read_pointer`` reset   open             argued below: hidden by 16 cycles unless the table     rxr_place-101, FAIL,
-                    stuck at 0                                                   macro's output during the walk holds a valid entry      157 s (the macros'
-                                                                                                                                        unknown word)
-rxr_top    25       ``token_valid`` reset stuck at 0            hidden by reset  argued: the token differs in the first cycle of the    rxr_top-25, TIMEOUT,
-                                                                (argued)         completion reset only, and its push writes entry 0     900 s (abc pdr)
-                                                                                 of one token queue held in reset
-rxr_top    29       slice 94's change in ``u_slice3``           as slice 94      through the slice's ports: ``slice_rst_n[3]`` is       none of its own
-                                                                                 ``rst_n`` through four flops
-rxr_slice  94 (c)   every clock gate's reset term stuck at 0    hidden by reset  argued: no gated register of the slice has a reset,    rxr_slice-94, TIMEOUT,
-                                                                (argued)         and the valid and dirty flags of what they hold are    600 s (BMC at step 2)
-                                                                                 reset outside the gates (r50)
-=========  =======  ==========================================  ===============  =====================================================  ======================
+=========  ============  =========================================  ===============  =======================================================  ======================
+level      mutant        change                                     class            how it was shown                                         proof run, time
+=========  ============  =========================================  ===============  =======================================================  ======================
+rxr_place  4             ``reset_rotator`` stuck at 0               hidden by reset  argued: the reader's reset clears both slot valids       none
+                                                                    (argued)         from cycle 4 of the reset and holds ``read_cycle`` at
+                                                                                     0, so ``held_valid`` and ``rotated_valid`` are 0 from
+                                                                                     cycle 5; the gated data registers only miss loads
+rxr_place  14            ``u_table_size`` ``ce`` stuck at 1         hidden by reset  argued: an accepted lookup always follows its own        none
+                                                                    (argued)         read, since ``table_enable`` and ``access_valid``
+                                                                                     load from the same ``go`` and clear in one reset
+rxr_place  19            ``slot_b_flush`` loads its complement in   hidden by reset  argued: the flag is read in even cycles only, where      none
+                         odd cycles                                 (argued)         both agree while ``read_cycle`` alternates; after the
+                                                                                     release the complement reaches ``held_flush`` and
+                                                                                     ``rotated_flush`` under invalid beats, gone 6 cycles
+                                                                                     after ``rst_n`` rises
+rxr_place  93, control   ``u_rotated_gate`` enable stuck at 1       equivalent       argued: ``rotated_data`` is read only under a valid      rxr_place-93, FAIL,
+                                                                    (argued)         beat that is no flush, which opened the gate a cycle     17 s (base case on the
+                                                                                     before; k-induction with that invariant               m  acros' unknown word)
+rxr_place  101, control  ``u_packet_queue`` ``read_pointer`` reset  open             argued below: hidden by 16 cycles unless the table       rxr_place-101, FAIL,
+                         stuck at 0                                                  macro's output during the walk holds a valid entry       157 s (the macros'
+                                                                                                                                              unknown word)
+rxr_top    25            ``token_valid`` reset stuck at 0           hidden by reset  argued: the token differs in the first cycle of the      rxr_top-25, TIMEOUT,
+                                                                    (argued)         completion reset only, and its push writes entry 0       900 s (abc pdr)
+                                                                                     of one token queue held in reset
+rxr_top    29            slice 94's change in ``u_slice3``          as slice 94      through the slice's ports: ``slice_rst_n[3]`` is         none of its own
+                                                                                     ``rst_n`` through four flops
+rxr_slice  94, control   every clock gate's reset term stuck at 0   hidden by reset  argued: no gated register of the slice has a reset,      rxr_slice-94, TIMEOUT,
+                                                                    (argued)         and the valid and dirty flags of what they hold are      600 s (BMC at step 2)
+                                                                                     reset outside the gates (r50)
+=========  ============  =========================================  ===============  =======================================================  ======================
 
-(c) marks the control draw. No proof passed, so every class above rests on the
+No proof passed, so every class above rests on the
 reading of the RTL, and ``make mutant-proofs`` fails as it stands.
 
 The placement partition's level proofs carry 181 registers, 6 memories and 300
