@@ -76,8 +76,9 @@ rxr_slice  94, control   every clock gate's reset term stuck at 0   hidden by re
 No proof passed, so every class above rests on the
 reading of the RTL, and ``make mutant-proofs`` fails as it stands.
 
-The placement partition's level proofs carry 181 registers, 6 memories and 300
-clock gates over both copies, and the slice's 78, 7 and 68. Where a proof
+The placement partition's level proofs compare 181 named registers and share
+6 memories, with 150 clock gates a copy, and the slice's 78, 7 and 34. Where a
+proof
 failed, the counterexample traces back to the table and staging macros' read
 data after a write, which the model leaves unknown and the harness draws
 separately in each copy. Mutant 93's base case fails at step 1 on
