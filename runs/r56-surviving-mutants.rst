@@ -78,9 +78,8 @@ reading of the RTL, and ``make mutant-proofs`` fails as it stands.
 
 The placement partition's level proofs compare 181 named registers and share
 6 memories, with 150 clock gates a copy, and the slice's 78, 7 and 34. Where a
-proof
-failed, the counterexample traces back to the table and staging macros' read
-data after a write, which the model leaves unknown and the harness draws
+proof failed, the counterexample traces back to the table and staging macros'
+read data after a write, which the model leaves unknown and the harness draws
 separately in each copy. Mutant 93's base case fails at step 1 on
 ``u_translate.entry_upper``, and mutant 101's BMC at step 16 on ``aw_addr``
 while ``aw_valid`` is low, through ``sum_base`` and ``split_high``. Neither is a
