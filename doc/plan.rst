@@ -735,8 +735,8 @@ Placement
 
    The slice master after detailed routing, with its five extent set macros
    and the context macro at the west end and its ports at the south end of
-   the east edge. Drawn by ``flow/pictures.py`` from the routed DEF of the
-   build at commit ``be8966e``.
+   the east edge. Drawn by ``flow/pictures.py`` from the routed DEF of run
+   r57.
 
 .. figure:: images/place.png
    :width: 60%
@@ -745,8 +745,7 @@ Placement
    around the logic spine, the two buffer table macros below it, the receive
    ports on the west edge, the host-write ports on the south edge and the
    other ports at the south end of the east edge. Drawn by
-   ``flow/pictures.py`` from the routed DEF of the build at commit
-   ``be8966e``.
+   ``flow/pictures.py`` from the routed DEF of run r57.
 
 Pin sides
 ---------

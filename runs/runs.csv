@@ -93,3 +93,5 @@ r54,rxr_top_eco,6ce16e7,signoff,27.6,0.0,9.4,0,0,6484.6,"release run: SIGNOFF PA
 r54,ci,f758959,route,,,,,0,,"CI from an empty build in 35 minutes: 21 steps passed, 0 failed"
 r55,all,6ce16e7,signoff,,,,,,,"make signoff with SIGNOFF_RELEASE=--release from an empty build: 22 steps passed, 0 failed in 139 minutes; every level and both ECO levels SIGNOFF PASS under the release bars; routed DEFs as in r54"
 r56,all,bcef804,mutants,,,,,,,"mutant proofs of the eight survivors: none closed (rxr_top-25 TIMEOUT 900 s with abc pdr, rxr_slice-94 TIMEOUT 600 s in BMC, rxr_place-93 and rxr_place-101 FAIL on the macros' unknown read data); the caught control 108 fails the script in 2 s"
+r57,all,fe33ef2,signoff,,,,,,,"release 1.0: make signoff with SIGNOFF_RELEASE=--release from an empty build: 22 steps passed, 0 failed in 112 minutes; SIGNOFF PASS at every level and both ECO levels with the outline goals; routed DEFs as in r54"
+r57,ci,14bce9c,route,,,,,0,,"CI from an empty build beside r57: 21 steps passed, 0 failed in 37 minutes"
