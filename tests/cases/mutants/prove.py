@@ -71,6 +71,31 @@ def mutated_copy(proof, files, folder):
     return gold, gate
 
 
+# MACRO MODELS
+# The proof's copy of each model returns a named wire after a write in place of the unknown word. The wire is
+# left undriven here and driven once per macro, for both copies, when the miter is joined.
+UNKNOWN = re.compile(r"\{(\d+)\{1'bx\}\}")
+
+
+def model_copies(folder):
+    copies = []
+    os.makedirs(os.path.join(folder, "models"), exist_ok=True)
+    for model in MODELS:
+        text = open(os.path.join(ROOT, model)).read()
+        widths = set(UNKNOWN.findall(text))
+        if len(widths) != 1:
+            raise RuntimeError(f"{model} has no single unknown read word")
+        width = int(widths.pop())
+        text = UNKNOWN.sub("unknown_word", text)
+        text = re.sub(r"(\n\s*reg\s.*\[0:\d+\];\n)", rf"\1  (* keep *) wire [{width - 1}:0] unknown_word;\n", text, count=1)
+        if "wire [" not in text:
+            raise RuntimeError(f"{model}: no memory declaration to place the unknown word after")
+        copy = os.path.join(folder, "models", os.path.basename(model))
+        open(copy, "w").write(text)
+        copies.append(copy)
+    return copies
+
+
 # REGISTERS OF THE UNIT
 def unit_netlist(proof, files, folder):
     script = os.path.join(folder, "unit.ys")
@@ -157,6 +182,9 @@ def harness(proof, module, names, memories, folder):
         lines.append("  logic [7:0] low_run = 8'd0;")
         lines.append(f"  always_ff @(posedge clk) low_run <= rst_n ? 8'd0 : (low_run >= 8'd{reset_cycles} ? low_run : low_run + 8'd1);")
         lines.append(f"  always_comb if (released && low_run != 8'd0 && low_run < 8'd{reset_cycles}) assume (!rst_n);")
+        lines.append("")
+        lines.append("  // Before the release the counters agree, which induction cannot see from an arbitrary state.")
+        lines.append(f"  always_comb if (!released) assert (low_run == (cycle < 8'd{reset_cycles} ? cycle : 8'd{reset_cycles}));")
     if reset_port != "rst_n":
         lines.append(f"  wire {reset_port} = !rst_n;")
     if proof.get("ports_from_start"):
@@ -193,14 +221,15 @@ def harness(proof, module, names, memories, folder):
     if "equal_except" in proof:
         lines.append("")
         lines.append("  // EQUAL REGISTERS")
-        lines.append("  always_comb if (checked) begin")
+        lines.append("  always_comb if (" + ("1'b1" if proof.get("equal_always") else "checked") + ") begin")
         for name in names:
             if name not in proof["equal_except"]:
                 lines.append(f"    assert (gold.{path(name)} == gate.{path(name)});")
         lines.append("  end")
-    if proof.get("invariants"):
+    invariants = proof.get("invariants", [])
+    for name in [invariants] if isinstance(invariants, str) else invariants:
         lines.append("")
-        lines.append(f"  `include \"{os.path.join(CASES, proof['invariants'])}\"")
+        lines.append(f"  `include \"{os.path.join(CASES, name)}\"")
     lines.append("")
     lines.append("endmodule")
     with open(os.path.join(folder, "harness.sv"), "w") as out:
@@ -335,9 +364,39 @@ def ungate(source, target, top):
                 raise RuntimeError(f"{c['type']} {name} on a memory of the mutated copy")
         del memories[memory]
         shared += 1
+
+    # UNKNOWN READ WORD
+    # Each macro of the mutated copy returns the reference macro's unknown word, drawn once a cycle. The word is
+    # read only after a write, and the write ports above must agree in that cycle, so the two macros hold the same
+    # words and take the same write: one macro, one result. A copy that writes alone gets the word of a cycle in
+    # which the reference does not read it.
+    netnames = module["netnames"]
+    words = 0
+    for name in sorted(n for n in netnames if n.startswith("gate.") and n.endswith(".unknown_word")):
+        reference = "gold." + name[len("gate."):]
+        if reference not in netnames:
+            raise RuntimeError(f"{name} has no counterpart")
+        mine, other = netnames[name]["bits"], netnames[reference]["bits"]
+        if len(mine) != len(other) or not all(isinstance(b, int) for b in mine + other):
+            raise RuntimeError(f"{name} is not a plain wire")
+        drivers = [b for c in cells.values() for port, bits in c["connections"].items()
+                   if c["port_directions"].get(port) == "output" for b in bits]
+        if set(drivers) & set(mine + other):
+            raise RuntimeError(f"{name} or its counterpart has a driver")
+        swap = dict(zip(mine, other))
+        for c in cells.values():
+            for port, bits in c["connections"].items():
+                c["connections"][port] = [swap.get(b, b) if isinstance(b, int) else b for b in bits]
+        for wire in netnames.values():
+            wire["bits"] = [swap.get(b, b) if isinstance(b, int) else b for b in wire["bits"]]
+        cell("$anyseq", {"WIDTH": format(len(other), "032b")}, {"Y": other}, {"Y"})
+        words += 1
+    if any(n.endswith(".unknown_word") for n in netnames) and words == 0:
+        raise RuntimeError("the macros' unknown words were not joined")
+
     design["modules"] = {top: module}
     json.dump(design, open(target, "w"))
-    return len(gates), shared
+    return len(gates), shared, words
 
 
 # ONE PROOF
@@ -346,6 +405,7 @@ def prove(proof, build):
     os.makedirs(folder, exist_ok=True)
     files = design_files(proof["level"])
     gold_files, gate_files = mutated_copy(proof, files, folder)
+    models = MODELS if proof.get("undefined") == "zero" else model_copies(folder)
     module = unit_netlist(proof, files, folder)
     names, memories, uncovered = registers(module)
     if uncovered:
@@ -356,17 +416,17 @@ def prove(proof, build):
     with open(script, "w") as out:
         out.write(f"read_verilog -sv {CASES}/icg_box.v\n")
         out.write("read_slang --top harness --ignore-timing --compat vcs -Irtl/common "
-                  + " ".join(gold_files + gate_files + MODELS + [os.path.join(folder, "harness.sv")]) + "\n")
+                  + " ".join(gold_files + gate_files + models + [os.path.join(folder, "harness.sv")]) + "\n")
         out.write("hierarchy -top harness\n")
         # the RTL's own checks read signals that are free here
         out.write("chformal -remove * harness %d\n")
-        # An unknown value (the macros' read data after a write) is free and separate in each copy, or zero in both
+        # Any other unknown value is free and separate in each copy
         out.write("proc\nflatten\ndelete t:$print t:$scopeinfo\n")
         out.write("setundef -" + ("zero" if proof.get("undefined") == "zero" else "anyseq") + "\nopt_clean\n")
         out.write(f"write_json {folder}/miter_gated.json\n")
     if run(["yosys", "-s", script], os.path.join(folder, "miter.log"), ROOT) != 0:
         raise RuntimeError(f"yosys failed on the miter, see {folder}/miter.log")
-    gates, shared = ungate(os.path.join(folder, "miter_gated.json"), os.path.join(folder, "miter.json"), "harness")
+    gates, shared, words = ungate(os.path.join(folder, "miter_gated.json"), os.path.join(folder, "miter.json"), "harness")
 
     engine = proof.get("engine", "smtbmc yices")
     mode = proof.get("mode", "bmc" if proof["check"] == "state" else "prove")
@@ -385,7 +445,7 @@ def prove(proof, build):
         match = re.search(r"DONE \((\w+), rc=", line)
         if match:
             status = match.group(1)
-    detail = f"{len(names)} registers, {shared} memories, {gates} clock gates"
+    detail = f"{len(names)} registers, {shared} memories, {words} unknown words, {gates} clock gates"
     return status, seconds, detail
 
 
