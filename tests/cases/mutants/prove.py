@@ -23,8 +23,8 @@ def run(command, log, cwd):
         return subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT).returncode
 
 
-def design_files(level):
-    names = json.load(open(os.path.join(ROOT, "designs", level + ".json")))["files"]
+def design_files(level, extra=()):
+    names = json.load(open(os.path.join(ROOT, "designs", level + ".json")))["files"] + list(extra)
     files = []
     for name in names:
         for path in sorted(glob.glob(os.path.join(ROOT, name))):
@@ -150,6 +150,7 @@ def harness(proof, module, names, memories, folder):
     state_cycle = proof.get("state_cycle", reset_cycles)
     free_scan = proof.get("scan_en", "off") == "free"
     reset_port = proof.get("reset_port", "rst_n")
+    lead = proof.get("reset_lead", 0)
     special = ("clk", "scan_en", reset_port, "rst_n")
 
     lines = ["module harness ("]
@@ -171,11 +172,13 @@ def harness(proof, module, names, memories, folder):
     else:
         # rst_n is low from the first cycle for at least reset_cycles cycles, rises once when release_request
         # says so, and is free after that.
+        # A unit below the level's reset tree sees its reset from the tree's start state for the first
+        # reset_lead cycles.
         lines.append("  logic released = 1'b0;")
-        lines.append(f"  wire release_now = !released && cycle >= 8'd{reset_cycles} && "
+        lines.append(f"  wire release_now = !released && cycle >= 8'd{lead + reset_cycles} && "
                      + ("1'b1;" if check == "state" else "release_request;"))
         lines.append("  always_ff @(posedge clk) if (release_now) released <= 1'b1;")
-        lines.append("  wire rst_n = released ? rst_n_later : release_now;")
+        lines.append(f"  wire rst_n = released || cycle < 8'd{lead} ? rst_n_later : release_now;")
         lines.append("  wire checked = released || release_now;")
         lines.append("")
         lines.append("  // Every later reset is as long as the first.")
@@ -184,11 +187,19 @@ def harness(proof, module, names, memories, folder):
         lines.append(f"  always_comb if (released && low_run != 8'd0 && low_run < 8'd{reset_cycles}) assume (!rst_n);")
         lines.append("")
         lines.append("  // Before the release the counters agree, which induction cannot see from an arbitrary state.")
-        lines.append(f"  always_comb if (!released) assert (low_run == (cycle < 8'd{reset_cycles} ? cycle : 8'd{reset_cycles}));")
+        lines.append("  always_comb if (cycle == 8'd0) assert (low_run == 8'd0);")
+        lines.append(f"  always_comb if (cycle < 8'd{lead + reset_cycles}) assert (!released);")
+        if lead:
+            lines.append(f"  always_comb if (!released && cycle >= 8'd{lead}) assert (low_run >= (cycle < 8'd{lead + reset_cycles} ? cycle - 8'd{lead} : 8'd{reset_cycles}));")
+        else:
+            lines.append(f"  always_comb if (!released) assert (low_run == (cycle < 8'd{reset_cycles} ? cycle : 8'd{reset_cycles}));")
     if reset_port != "rst_n":
         lines.append(f"  wire {reset_port} = !rst_n;")
     if proof.get("ports_from_start"):
         lines.append("  wire ports_checked = 1'b1;")
+    elif lead:
+        # The level's rst_n is high here, or leads this reset's end by at most reset_lead cycles.
+        lines.append(f"  wire ports_checked = cycle >= 8'd{reset_cycles} && (rst_n || low_run >= 8'd{reset_cycles - lead});")
     else:
         lines.append("  wire ports_checked = checked;")
     lines.append("  wire scan_en = " + ("scan_en_free;" if free_scan else "1'b0;"))
@@ -208,8 +219,12 @@ def harness(proof, module, names, memories, folder):
     lines.append("")
     lines.append("  // PORTS")
     lines.append("  always_comb if (ports_checked) begin")
+    qualified = proof.get("qualified", {})
     for n, _ in outputs:
-        lines.append(f"    assert (gold_{n} == gate_{n});")
+        if n in qualified:
+            lines.append(f"    if (gold_{qualified[n]}) assert (gold_{n} == gate_{n});")
+        else:
+            lines.append(f"    assert (gold_{n} == gate_{n});")
     lines.append("  end")
     if check == "state":
         lines.append("")
@@ -221,7 +236,8 @@ def harness(proof, module, names, memories, folder):
     if "equal_except" in proof:
         lines.append("")
         lines.append("  // EQUAL REGISTERS")
-        lines.append("  always_comb if (" + ("1'b1" if proof.get("equal_always") else "checked") + ") begin")
+        start = proof.get("equal_from")
+        lines.append("  always_comb if (" + ("checked" if start is None else f"cycle >= 8'd{start}") + ") begin")
         for name in names:
             if name not in proof["equal_except"]:
                 lines.append(f"    assert (gold.{path(name)} == gate.{path(name)});")
@@ -239,7 +255,7 @@ def harness(proof, module, names, memories, folder):
 # CLOCK GATES
 # Each register behind a kit clock gate takes the gate's clock and an enable of ENA or SE, which is what the gate's
 # latch passes at the rising edge when its inputs settle within the cycle.
-def ungate(source, target, top):
+def ungate(source, target, top, merged=(), mutated_source=None):
     design = json.load(open(source))
     module = design["modules"][top]
     cells = module["cells"]
@@ -394,6 +410,23 @@ def ungate(source, target, top):
     if any(n.endswith(".unknown_word") for n in netnames) and words == 0:
         raise RuntimeError("the macros' unknown words were not joined")
 
+    # MERGED REGISTERS
+    # The mutated copy's logic reads the reference copy of every register that the proof asserts equal from the
+    # first cycle. Up to the first cycle in which one of them differs the two models agree, so a failure of the
+    # original is a failure here too, and the solver sees one copy of the logic that both share.
+    swap = {}
+    for name in merged:
+        mine, other = netnames.get("gate." + name), netnames.get("gold." + name)
+        if mine is None or other is None or len(mine["bits"]) != len(other["bits"]):
+            raise RuntimeError(f"register {name} has no pair of nets to merge")
+        swap.update((a, b) for a, b in zip(mine["bits"], other["bits"]) if isinstance(a, int) and isinstance(b, int))
+    for c in cells.values():
+        if not merged or mutated_source not in c["attributes"].get("src", ""):
+            continue
+        for port, bits in c["connections"].items():
+            if c["port_directions"].get(port) == "input":
+                c["connections"][port] = [swap.get(b, b) if isinstance(b, int) else b for b in bits]
+
     design["modules"] = {top: module}
     json.dump(design, open(target, "w"))
     return len(gates), shared, words
@@ -403,7 +436,7 @@ def ungate(source, target, top):
 def prove(proof, build):
     folder = os.path.join(build, proof["name"])
     os.makedirs(folder, exist_ok=True)
-    files = design_files(proof["level"])
+    files = design_files(proof["level"], proof.get("files", []))
     gold_files, gate_files = mutated_copy(proof, files, folder)
     models = MODELS if proof.get("undefined") == "zero" else model_copies(folder)
     module = unit_netlist(proof, files, folder)
@@ -426,7 +459,13 @@ def prove(proof, build):
         out.write(f"write_json {folder}/miter_gated.json\n")
     if run(["yosys", "-s", script], os.path.join(folder, "miter.log"), ROOT) != 0:
         raise RuntimeError(f"yosys failed on the miter, see {folder}/miter.log")
-    gates, shared, words = ungate(os.path.join(folder, "miter_gated.json"), os.path.join(folder, "miter.json"), "harness")
+    merged = []
+    if proof.get("merge_equal"):
+        if proof.get("equal_from") != 0:
+            raise RuntimeError("merge_equal needs the registers asserted equal from the first cycle")
+        merged = [n for n in names if n not in proof["equal_except"]]
+    gates, shared, words = ungate(os.path.join(folder, "miter_gated.json"), os.path.join(folder, "miter.json"), "harness",
+                                  merged, os.path.join(proof["name"], "gate") + os.sep)
 
     engine = proof.get("engine", "smtbmc yices")
     mode = proof.get("mode", "bmc" if proof["check"] == "state" else "prove")
