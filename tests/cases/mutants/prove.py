@@ -383,9 +383,8 @@ def ungate(source, target, top, merged=(), mutated_source=None):
 
     # UNKNOWN READ WORD
     # Each macro of the mutated copy returns the reference macro's unknown word, drawn once a cycle. The word is
-    # read only after a write, and the write ports above must agree in that cycle, so the two macros hold the same
-    # words and take the same write: one macro, one result. A copy that writes alone gets the word of a cycle in
-    # which the reference does not read it.
+    # returned only after a write, and the write ports above must agree in that cycle, so the two macros hold the
+    # same words and take the same write: one macro, one result. A write by one copy alone fails that check.
     netnames = module["netnames"]
     words = 0
     for name in sorted(n for n in netnames if n.startswith("gate.") and n.endswith(".unknown_word")):
