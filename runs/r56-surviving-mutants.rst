@@ -28,72 +28,136 @@ generated harness:
   the memories are equal, so the sharing is exact.
 * ``rst_n`` is low from the first cycle for 16 cycles or more, and every later
   reset is as long. A ``state`` proof asserts every register equal at a given
-  cycle, from which equal inputs keep both copies equal. An ``outputs`` proof
-  asserts the ports equal in every cycle after the release, unbounded.
+  cycle. An ``outputs`` proof asserts the ports equal in every cycle after the
+  release, unbounded.
+* Invariants are assertions of the same run, so each is proved with the rest.
 
-The unknown word that the macro models return after a write is free and
-separate in each copy, unless a proof says ``undefined = "zero"``.
+The macro models return an unknown word in the cycle after a write. The
+harness now draws that word once a cycle for each macro and gives it to both
+copies. This is sound because the word is only returned after a write, and in
+that cycle the shared write port has already been checked to take the same
+address and data in both copies, so both copies stand for one macro doing one
+write. A write by one copy alone fails the write check, so the shared word is
+never given to two different writes. With ``undefined = "zero"`` the word is
+zero instead.
+
+Unit proofs
+~~~~~~~~~~~
+
+Where a mutant sits in one unit, the proof takes that unit (or a wrapper of a
+few units from ``tests/cases/mutants``) as its top. The rest of the level is
+the same in both copies, so equal unit ports give equal level ports, and free
+unit inputs cover whatever the rest of the level can drive. The wrapper
+``rxr_place_read_path.sv`` holds the placement partition's read scheduler,
+rotator and write data output, with the four final reset flops and the read
+phase register as ``rxr_place.sv`` has them. Its reset input is the inverted
+``reset_middle_n``.
+
+A unit below a partition's reset tree sees its reset from the tree's start
+state for the first cycles (``reset_lead``: 2 for the read path, 3 for the
+translation unit). The harness leaves the reset free in those cycles, then
+applies the 16-cycle rule. It compares the unit's ports from cycle 16 in every
+cycle in which its reset input is low or has been high for at least
+16 minus ``reset_lead`` cycles, which covers every cycle in which the level's
+``rst_n`` can be high.
+
+Two more options are new:
+
+* ``qualified`` compares a port only where its valid is high. The top's host
+  port loads ``w_data``, ``w_strb`` and ``w_last`` only under ``w_valid``
+  (``rxr_top_host_port.sv``, the gate of ``w_stage``), so the partition's
+  write data while ``w_valid`` is low is never read.
+* ``merge_equal`` lets the mutated copy's logic read the reference copy of each
+  register that the proof asserts equal from the first cycle. Up to the first
+  cycle in which one of them differs the merged and the unmerged model agree,
+  so any failure of the unmerged model is a failure of the merged one. Without
+  it Yices spent minutes on step 1 of mutant 93's base case, showing two copies
+  of the rotator's 512-bit data path equal. With it Z3 reached step 3.
 
 Results
 -------
 
 The change column gives the mutant as the sign-off netlist applies it. That of
 slice mutant 94 and top mutant 29 drives the slice's inverted reset net, whose
-34 readers are the reset terms of all 34 clock gates of the slice, not the gate
-of write-back entry 0 alone as r50 read it.
+34 readers are the reset terms of all 34 clock gates of the slice.
 
-=========  ============  =========================================  ===============  =======================================================  ======================
+=========  ============  =========================================  ===============  =======================================================  ========================
 level      mutant        change                                     class            how it was shown                                         proof run, time
-=========  ============  =========================================  ===============  =======================================================  ======================
-rxr_place  4             ``reset_rotator`` stuck at 0               hidden by reset  argued: the reader's reset clears both slot valids       none
-                                                                    (argued)         from cycle 4 of the reset and holds ``read_cycle`` at
-                                                                                     0, so ``held_valid`` and ``rotated_valid`` are 0 from
-                                                                                     cycle 5; the gated data registers only miss loads
-rxr_place  14            ``u_table_size`` ``ce`` stuck at 1         hidden by reset  argued: an accepted lookup always follows its own        none
-                                                                    (argued)         read, since ``table_enable`` and ``access_valid``
-                                                                                     load from the same ``go`` and clear in one reset
-rxr_place  19            ``slot_b_flush`` loads its complement in   hidden by reset  argued: the flag is read in even cycles only, where      none
-                         odd cycles                                 (argued)         both agree while ``read_cycle`` alternates; after the
-                                                                                     release the complement reaches ``held_flush`` and
-                                                                                     ``rotated_flush`` under invalid beats, gone 6 cycles
-                                                                                     after ``rst_n`` rises
-rxr_place  93, control   ``u_rotated_gate`` enable stuck at 1       equivalent       argued: ``rotated_data`` is read only under a valid      rxr_place-93, FAIL,
-                                                                    (argued)         beat that is no flush, which opened the gate a cycle     17 s (base case on the
-                                                                                     before; k-induction with that invariant               m  acros' unknown word)
-rxr_place  101, control  ``u_packet_queue`` ``read_pointer`` reset  open             argued below: hidden by 16 cycles unless the table       rxr_place-101, FAIL,
-                         stuck at 0                                                  macro's output during the walk holds a valid entry       157 s (the macros'
-                                                                                                                                              unknown word)
-rxr_top    25            ``token_valid`` reset stuck at 0           hidden by reset  argued: the token differs in the first cycle of the      rxr_top-25, TIMEOUT,
-                                                                    (argued)         completion reset only, and its push writes entry 0       900 s (abc pdr)
-                                                                                     of one token queue held in reset
+=========  ============  =========================================  ===============  =======================================================  ========================
+rxr_place  4             ``reset_rotator`` stuck at 0               open             argued hidden: the reader's reset clears both slot       rxr_place-4, FAIL,
+                                                                                     valids and holds ``read_cycle`` at 0, so the rotator's   223 s (BMC, step 27)
+                                                                                     valid flags are 0 from cycle 5 of the reset; its data
+                                                                                     words then differ until their next load
+rxr_place  14            ``u_table_size`` ``ce`` stuck at 1         open             argued equivalent: an accepted lookup always follows     rxr_place-14, FAIL,
+                                                                                     its own read; the check fails on a start state, below    1 s (step 0)
+rxr_place  19            ``slot_b_flush`` loads its complement in   hidden by reset  argued: the complement reaches ``held_flush`` and        rxr_place-19, TIMEOUT,
+                         odd cycles                                 (argued)         ``rotated_flush`` under invalid beats, gone 3 cycles     602 s (k-induction)
+                                                                                     after the unit's reset falls, 6 after ``rst_n`` rises
+rxr_place  93, control   ``u_rotated_gate`` enable stuck at 1       equivalent       argued: ``rotated_data`` is read only under a valid      rxr_place-93, TIMEOUT,
+                                                                    (argued)         beat that is no flush; each reset copies it into         601 s (k-induction)
+                                                                                     ``previous_data``, the beat queue and ``w_data`` in its
+                                                                                     cycles 1 to 3, and loads equal words from cycle 4
+rxr_place  101, control  ``u_packet_queue`` ``read_pointer`` reset  open             argued below: hidden by 16 cycles unless the table       rxr_place-101, TIMEOUT,
+                         stuck at 0                                                  macro's output during the walk holds a valid entry       602 s (BMC, step 16)
+rxr_top    25            ``token_valid`` reset stuck at 0           hidden by reset  proved: ``token_valid`` differs in cycle 1 of each       rxr_top-25, PASS,
+                                                                    (proved)         reset only, and equal from cycle 2; the entry 0 it       15 s (k-induction)
+                                                                                     writes in one token queue is dead while the reset
+                                                                                     holds that queue empty and is overwritten by its next
+                                                                                     push
 rxr_top    29            slice 94's change in ``u_slice3``          as slice 94      through the slice's ports: ``slice_rst_n[3]`` is         none of its own
                                                                                      ``rst_n`` through four flops
 rxr_slice  94, control   every clock gate's reset term stuck at 0   hidden by reset  argued: no gated register of the slice has a reset,      rxr_slice-94, TIMEOUT,
-                                                                    (argued)         and the valid and dirty flags of what they hold are      600 s (BMC at step 2)
-                                                                                     reset outside the gates (r50)
-=========  ============  =========================================  ===============  =======================================================  ======================
+                                                                    (argued)         and the valid and dirty flags of what they hold are      602 s (BMC, step 2)
+                                                                                     reset outside the gates (r50), so no live register
+                                                                                     differs in any cycle of a 16-cycle reset; the gated
+                                                                                     words keep their old value until their next load
+=========  ============  =========================================  ===============  =======================================================  ========================
 
-No proof passed, so every class above rests on the
-reading of the RTL, and ``make mutant-proofs`` fails as it stands.
+One proof passed. The rest of the classes rest on the reading of the RTL, and
+``make mutant-proofs`` fails as it stands.
 
-The placement partition's level proofs compare 181 named registers and share
-6 memories, with 150 clock gates a copy, and the slice's 78, 7 and 34. Where a
-proof failed, the counterexample traces back to the table and staging macros'
-read data after a write, which the model leaves unknown and the harness draws
-separately in each copy. Mutant 93's base case fails at step 1 on
-``u_translate.entry_upper``, and mutant 101's BMC at step 16 on ``aw_addr``
-while ``aw_valid`` is low, through ``sum_base`` and ``split_high``. Neither is a
-difference that the mutant makes.
+Top mutant 25
+-------------
 
-With that word taken as zero in both copies (``undefined = "zero"``, not in the
-list), mutant 93's base case passes and its induction step fails after 4
-minutes on ``u_rotator.previous_data`` and ``u_wout.u_beat_queue.entry`` (the
-run ends as TIMEOUT at 600 s). In a
-reset the open gates copy the differing ``rotated_data`` into both, where it is
-never read before the next load. An unbounded proof of 93, and likewise of 4,
-94 and 25, needs invariants that bound such dead words by the valid flags and
-pointers that hold them. Mutant 101's whole-state check at cycle 19 with that
-word as zero reached step 16 in 2.5 minutes and ended as TIMEOUT at 600 s.
+The completion unit's proof is k-induction of depth 4 with two invariants in
+``token_storage.svh``. The token edge register is equal except in the cycle
+after the first reset cycle, and an entry of a token queue is equal unless it
+is entry 0 of an empty queue whose write pointer is 0. Without the second
+exemption the base case fails at step 2, where the mutant's token lands in
+entry 0::
+
+  pass: rxr_top-25 outputs PASS (15 s, 54 registers, 0 memories, 0 unknown words, 52 clock gates)
+
+Read path mutants 93, 19 and 4
+------------------------------
+
+For mutant 93 the invariants of ``read_path_93.svh`` tie ``rotated_data`` to a
+valid beat that is no flush or to a reset in the cycle before, and the dead
+copies in ``previous_data``, the beat queue and ``w_data`` to the count of
+reset cycles. An unsettled flag covers a reset run shorter than 16 cycles from
+the tree's start state until a later reset has run 4 cycles. Those for mutant
+19 in ``read_path_19.svh`` tie the mutant's ``slot_b_flush`` to the read phase
+of the cycle before, and ``held_flush`` and ``rotated_flush`` to the phase
+history or a valid beat.
+
+Mutant 4 fails even with the write data qualified by ``w_valid``. In the
+counterexample the first beat after the release is valid, first and a flush,
+so it does not load ``previous_data``, and the next beat is valid, not first
+and no flush, so it takes bytes of ``previous_data``, which the reference
+loaded in the reset and the mutant did not. The jobs are free inputs here, so
+the open question is whether the burst engine can give the reader such a job.
+Without the qualification the check fails at cycle 16 on ``w_data`` while
+``w_valid`` is low, from the queue entry that the reset loads.
+
+Mutant 14
+---------
+
+The translation unit's check fails in its first step on the shared table
+macro's write port. The start state may hold ``table_write_enable`` without
+``table_enable``, so the mutant writes where the reference does not. Both are
+reset at once and the reset walk rewrites all 256 entries after that, but the
+shared memory cannot hold two contents, so the check cannot follow it. A proof
+needs the two table macros kept apart until the walk is done.
 
 Mutant 101
 ----------
@@ -111,18 +175,22 @@ read data while the walk writes it. A stale accepted verdict is a skip unless
 its table entry fits, and the fakeram model returns an unknown word during a
 write. If the macro can return a valid entry there that fits and crosses a
 page, the head sticks, and after the release the partition sends a host write
-that the RTL does not. No test at the ports can reach that with the model,
-because the simulator turns the unknown word into a fixed value. The question
-is the macro's read data during a write.
+that the RTL does not. With the word now shared the whole-state check at cycle
+19 still ran out at step 16.
 
-Top mutant 25
--------------
+Slice mutant 94
+---------------
 
-A first PDR run let ``rst_n`` fall for a single cycle after the first reset.
-It found a port difference in 45 s: a token in that one-cycle reset is pushed
-by the mutant into slice 1's token queue, the slice's record leaves two cycles
-early and ``cr_credit`` differs four cycles after the release. With every reset
-held for 16 cycles or more, PDR ran out its 900 s without an answer.
+The whole-state check is the wrong check for this mutant, because the gated
+words that the reference loads in a reset keep their old value in the mutant.
+Its BMC step 2 is the first step in which a write can follow a one-cycle reset
+from the reset tree's start state. The memory unit alone
+(``rxr_slice_memory``, reset lead 3) fails there in 3 s on a context write of
+``macro_data``, which the reference loaded in that reset and the mutant did
+not, with ``data_ready`` low. At the level the solver spends minutes on the
+same step with six 256-word memories. An outputs proof needs the pipeline's
+guarantee that a write follows ``data_ready`` and invariants for the gated
+words of the queue, buffer, pipeline and completion units.
 
 Failing once
 ------------
@@ -131,15 +199,15 @@ Failing once
 inverted, caught by ``test=drops,seed=1``) in the completion unit's harness.
 The script fails on it with a counterexample and exits 1::
 
-  FAIL: rxr_top-108 outputs FAIL (2 s, 54 registers, 0 memories, 52 clock gates)
+  FAIL: rxr_top-108 outputs FAIL (2 s, 54 registers, 0 memories, 0 unknown words, 52 clock gates)
   0 passed, 1 failed
 
 Not done
 --------
 
-No proof closed. The slice's and the partition's BMC runs spend minutes a
-step from step 2 on, and PDR gave no answer on the completion unit. The
-unknown word after a write should be one value shared by both copies, or the
-macros' read-during-write behaviour should be fixed by their data sheet, before
-the partition's proofs can pass. Mutants 4, 14 and 19 have patches and no proof
-run. No testbench was changed.
+Only top mutant 25 is proved. Mutants 93 and 19 have their invariants but no
+answer within 600 s. Mutant 4 needs the burst engine's jobs, 14 separate table
+macros until the walk ends, 94 an outputs proof, and 101 the macros'
+read-during-write behaviour from their data sheet. ``make mutant-proofs`` was
+not run end to end, since its proofs take about 40 minutes one after the
+other; each proof was run with ``prove.py --only``. No testbench was changed.
