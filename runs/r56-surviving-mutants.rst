@@ -94,7 +94,7 @@ rxr_place  19            ``slot_b_flush`` loads its complement in   hidden by re
                          odd cycles                                 (argued)         ``rotated_flush`` under invalid beats, gone 3 cycles     602 s (k-induction)
                                                                                      after the unit's reset falls, 6 after ``rst_n`` rises
 rxr_place  93, control   ``u_rotated_gate`` enable stuck at 1       equivalent       argued: ``rotated_data`` is read only under a valid      rxr_place-93, TIMEOUT,
-                                                                    (argued)         beat that is no flush; each reset copies it into         601 s (k-induction)
+                                                                    (argued)         beat that is no flush; each reset copies it into         1202 s (PDR)
                                                                                      ``previous_data``, the beat queue and ``w_data`` in its
                                                                                      cycles 1 to 3, and loads equal words from cycle 4
 rxr_place  101, control  ``u_packet_queue`` ``read_pointer`` reset  open             argued below: hidden by 16 cycles unless the table       rxr_place-101, TIMEOUT,
@@ -139,6 +139,15 @@ the tree's start state until a later reset has run 4 cycles. Those for mutant
 19 in ``read_path_19.svh`` tie the mutant's ``slot_b_flush`` to the read phase
 of the cycle before, and ``held_flush`` and ``rotated_flush`` to the phase
 history or a valid beat.
+
+Neither set closed. For mutant 93, Z3's k-induction of depth 4 stopped in the
+base case at step 3 (TIMEOUT at 600 s, and again at 1200 s). PDR on the merged
+model, the listed proof, had proved 67 of its assertions when its 1200 s ran
+out::
+
+  FAIL: rxr_place-93 outputs TIMEOUT (1202 s, 53 registers, 0 memories, 0 unknown words, 40 clock gates)
+
+For mutant 19, k-induction of depth 10 timed out at 600 s, and PDR at 1200 s.
 
 Mutant 4 fails even with the write data qualified by ``w_valid``. In the
 counterexample the first beat after the release is valid, first and a flush,
@@ -206,8 +215,8 @@ Not done
 --------
 
 Only top mutant 25 is proved. Mutants 93 and 19 have their invariants but no
-answer within 600 s. Mutant 4 needs the burst engine's jobs, 14 separate table
+answer within 1200 s. Mutant 4 needs the burst engine's jobs, 14 separate table
 macros until the walk ends, 94 an outputs proof, and 101 the macros'
 read-during-write behaviour from their data sheet. ``make mutant-proofs`` was
 not run end to end, since its proofs take about 40 minutes one after the
-other; each proof was run with ``prove.py --only``. No testbench was changed.
+other; each proof was run on its own with ``prove.py --only``. No testbench was changed.

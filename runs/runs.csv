@@ -92,4 +92,4 @@ r54,rxr_top,6ce16e7,signoff,27.6,0.0,9.4,0,0,6484.6,"release run: SIGNOFF PASS, 
 r54,rxr_top_eco,6ce16e7,signoff,27.6,0.0,9.4,0,0,6484.6,"release run: SIGNOFF PASS, 31 passed, levels closed"
 r54,ci,f758959,route,,,,,0,,"CI from an empty build in 35 minutes: 21 steps passed, 0 failed"
 r55,all,6ce16e7,signoff,,,,,,,"make signoff with SIGNOFF_RELEASE=--release from an empty build: 22 steps passed, 0 failed in 139 minutes; every level and both ECO levels SIGNOFF PASS under the release bars; routed DEFs as in r54"
-r56,all,e6d321a,mutants,,,,,,,"mutant proofs of the eight survivors with the macros' unknown read word shared by both copies: rxr_top-25 PASS in 15 s (k-induction on the completion unit); rxr_place-93 and rxr_place-19 TIMEOUT 600 s (k-induction on the read path), rxr_place-101 and rxr_slice-94 TIMEOUT 600 s (BMC), rxr_place-4 FAIL at step 27 and rxr_place-14 FAIL at step 0; the caught control 108 fails the script in 2 s"
+r56,all,b8d5476,mutants,,,,,,,"mutant proofs of the eight survivors with the macros' unknown read word shared by both copies: rxr_top-25 PASS in 15 s (k-induction on the completion unit); rxr_place-93 TIMEOUT 1200 s (PDR) and rxr_place-19 TIMEOUT 600 s (k-induction) on the read path, rxr_place-101 and rxr_slice-94 TIMEOUT 600 s (BMC), rxr_place-4 FAIL at step 27 and rxr_place-14 FAIL at step 0; the caught control 108 fails the script in 2 s"
