@@ -23,8 +23,8 @@ def run(command, log, cwd):
         return subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT).returncode
 
 
-def design_files(level):
-    names = json.load(open(os.path.join(ROOT, "designs", level + ".json")))["files"]
+def design_files(level, extra=()):
+    names = json.load(open(os.path.join(ROOT, "designs", level + ".json")))["files"] + list(extra)
     files = []
     for name in names:
         for path in sorted(glob.glob(os.path.join(ROOT, name))):
@@ -69,6 +69,31 @@ def mutated_copy(proof, files, folder):
     # packages are shared, since only modules take the suffix
     gate = [os.path.join(copy, path) for path in files if re.search(r"^\s*module\s", open(os.path.join(copy, path)).read(), re.M)]
     return gold, gate
+
+
+# MACRO MODELS
+# The proof's copy of each model returns a named wire after a write in place of the unknown word. The wire is
+# left undriven here and driven once per macro, for both copies, when the miter is joined.
+UNKNOWN = re.compile(r"\{(\d+)\{1'bx\}\}")
+
+
+def model_copies(folder):
+    copies = []
+    os.makedirs(os.path.join(folder, "models"), exist_ok=True)
+    for model in MODELS:
+        text = open(os.path.join(ROOT, model)).read()
+        widths = set(UNKNOWN.findall(text))
+        if len(widths) != 1:
+            raise RuntimeError(f"{model} has no single unknown read word")
+        width = int(widths.pop())
+        text = UNKNOWN.sub("unknown_word", text)
+        text = re.sub(r"(\n\s*reg\s.*\[0:\d+\];\n)", rf"\1  (* keep *) wire [{width - 1}:0] unknown_word;\n", text, count=1)
+        if "wire [" not in text:
+            raise RuntimeError(f"{model}: no memory declaration to place the unknown word after")
+        copy = os.path.join(folder, "models", os.path.basename(model))
+        open(copy, "w").write(text)
+        copies.append(copy)
+    return copies
 
 
 # REGISTERS OF THE UNIT
@@ -125,6 +150,7 @@ def harness(proof, module, names, memories, folder):
     state_cycle = proof.get("state_cycle", reset_cycles)
     free_scan = proof.get("scan_en", "off") == "free"
     reset_port = proof.get("reset_port", "rst_n")
+    lead = proof.get("reset_lead", 0)
     special = ("clk", "scan_en", reset_port, "rst_n")
 
     lines = ["module harness ("]
@@ -146,21 +172,34 @@ def harness(proof, module, names, memories, folder):
     else:
         # rst_n is low from the first cycle for at least reset_cycles cycles, rises once when release_request
         # says so, and is free after that.
+        # A unit below the level's reset tree sees its reset from the tree's start state for the first
+        # reset_lead cycles.
         lines.append("  logic released = 1'b0;")
-        lines.append(f"  wire release_now = !released && cycle >= 8'd{reset_cycles} && "
+        lines.append(f"  wire release_now = !released && cycle >= 8'd{lead + reset_cycles} && "
                      + ("1'b1;" if check == "state" else "release_request;"))
         lines.append("  always_ff @(posedge clk) if (release_now) released <= 1'b1;")
-        lines.append("  wire rst_n = released ? rst_n_later : release_now;")
+        lines.append(f"  wire rst_n = released || cycle < 8'd{lead} ? rst_n_later : release_now;")
         lines.append("  wire checked = released || release_now;")
         lines.append("")
         lines.append("  // Every later reset is as long as the first.")
         lines.append("  logic [7:0] low_run = 8'd0;")
         lines.append(f"  always_ff @(posedge clk) low_run <= rst_n ? 8'd0 : (low_run >= 8'd{reset_cycles} ? low_run : low_run + 8'd1);")
         lines.append(f"  always_comb if (released && low_run != 8'd0 && low_run < 8'd{reset_cycles}) assume (!rst_n);")
+        lines.append("")
+        lines.append("  // Before the release the counters agree, which induction cannot see from an arbitrary state.")
+        lines.append("  always_comb if (cycle == 8'd0) assert (low_run == 8'd0);")
+        lines.append(f"  always_comb if (cycle < 8'd{lead + reset_cycles}) assert (!released);")
+        if lead:
+            lines.append(f"  always_comb if (!released && cycle >= 8'd{lead}) assert (low_run >= (cycle < 8'd{lead + reset_cycles} ? cycle - 8'd{lead} : 8'd{reset_cycles}));")
+        else:
+            lines.append(f"  always_comb if (!released) assert (low_run == (cycle < 8'd{reset_cycles} ? cycle : 8'd{reset_cycles}));")
     if reset_port != "rst_n":
         lines.append(f"  wire {reset_port} = !rst_n;")
     if proof.get("ports_from_start"):
         lines.append("  wire ports_checked = 1'b1;")
+    elif lead:
+        # The level's rst_n is high here, or leads this reset's end by at most reset_lead cycles.
+        lines.append(f"  wire ports_checked = cycle >= 8'd{reset_cycles} && (rst_n || low_run >= 8'd{reset_cycles - lead});")
     else:
         lines.append("  wire ports_checked = checked;")
     lines.append("  wire scan_en = " + ("scan_en_free;" if free_scan else "1'b0;"))
@@ -180,8 +219,12 @@ def harness(proof, module, names, memories, folder):
     lines.append("")
     lines.append("  // PORTS")
     lines.append("  always_comb if (ports_checked) begin")
+    qualified = proof.get("qualified", {})
     for n, _ in outputs:
-        lines.append(f"    assert (gold_{n} == gate_{n});")
+        if n in qualified:
+            lines.append(f"    if (gold_{qualified[n]}) assert (gold_{n} == gate_{n});")
+        else:
+            lines.append(f"    assert (gold_{n} == gate_{n});")
     lines.append("  end")
     if check == "state":
         lines.append("")
@@ -193,14 +236,16 @@ def harness(proof, module, names, memories, folder):
     if "equal_except" in proof:
         lines.append("")
         lines.append("  // EQUAL REGISTERS")
-        lines.append("  always_comb if (checked) begin")
+        start = proof.get("equal_from")
+        lines.append("  always_comb if (" + ("checked" if start is None else f"cycle >= 8'd{start}") + ") begin")
         for name in names:
             if name not in proof["equal_except"]:
                 lines.append(f"    assert (gold.{path(name)} == gate.{path(name)});")
         lines.append("  end")
-    if proof.get("invariants"):
+    invariants = proof.get("invariants", [])
+    for name in [invariants] if isinstance(invariants, str) else invariants:
         lines.append("")
-        lines.append(f"  `include \"{os.path.join(CASES, proof['invariants'])}\"")
+        lines.append(f"  `include \"{os.path.join(CASES, name)}\"")
     lines.append("")
     lines.append("endmodule")
     with open(os.path.join(folder, "harness.sv"), "w") as out:
@@ -210,7 +255,7 @@ def harness(proof, module, names, memories, folder):
 # CLOCK GATES
 # Each register behind a kit clock gate takes the gate's clock and an enable of ENA or SE, which is what the gate's
 # latch passes at the rising edge when its inputs settle within the cycle.
-def ungate(source, target, top):
+def ungate(source, target, top, merged=(), mutated_source=None):
     design = json.load(open(source))
     module = design["modules"][top]
     cells = module["cells"]
@@ -335,17 +380,64 @@ def ungate(source, target, top):
                 raise RuntimeError(f"{c['type']} {name} on a memory of the mutated copy")
         del memories[memory]
         shared += 1
+
+    # UNKNOWN READ WORD
+    # Each macro of the mutated copy returns the reference macro's unknown word, drawn once a cycle. The word is
+    # returned only after a write, and the write ports above must agree in that cycle, so the two macros hold the
+    # same words and take the same write: one macro, one result. A write by one copy alone fails that check.
+    netnames = module["netnames"]
+    words = 0
+    for name in sorted(n for n in netnames if n.startswith("gate.") and n.endswith(".unknown_word")):
+        reference = "gold." + name[len("gate."):]
+        if reference not in netnames:
+            raise RuntimeError(f"{name} has no counterpart")
+        mine, other = netnames[name]["bits"], netnames[reference]["bits"]
+        if len(mine) != len(other) or not all(isinstance(b, int) for b in mine + other):
+            raise RuntimeError(f"{name} is not a plain wire")
+        drivers = [b for c in cells.values() for port, bits in c["connections"].items()
+                   if c["port_directions"].get(port) == "output" for b in bits]
+        if set(drivers) & set(mine + other):
+            raise RuntimeError(f"{name} or its counterpart has a driver")
+        swap = dict(zip(mine, other))
+        for c in cells.values():
+            for port, bits in c["connections"].items():
+                c["connections"][port] = [swap.get(b, b) if isinstance(b, int) else b for b in bits]
+        for wire in netnames.values():
+            wire["bits"] = [swap.get(b, b) if isinstance(b, int) else b for b in wire["bits"]]
+        cell("$anyseq", {"WIDTH": format(len(other), "032b")}, {"Y": other}, {"Y"})
+        words += 1
+    if any(n.endswith(".unknown_word") for n in netnames) and words == 0:
+        raise RuntimeError("the macros' unknown words were not joined")
+
+    # MERGED REGISTERS
+    # The mutated copy's logic reads the reference copy of every register that the proof asserts equal from the
+    # first cycle. Up to the first cycle in which one of them differs the two models agree, so a failure of the
+    # original is a failure here too, and the solver sees one copy of the logic that both share.
+    swap = {}
+    for name in merged:
+        mine, other = netnames.get("gate." + name), netnames.get("gold." + name)
+        if mine is None or other is None or len(mine["bits"]) != len(other["bits"]):
+            raise RuntimeError(f"register {name} has no pair of nets to merge")
+        swap.update((a, b) for a, b in zip(mine["bits"], other["bits"]) if isinstance(a, int) and isinstance(b, int))
+    for c in cells.values():
+        if not merged or mutated_source not in c["attributes"].get("src", ""):
+            continue
+        for port, bits in c["connections"].items():
+            if c["port_directions"].get(port) == "input":
+                c["connections"][port] = [swap.get(b, b) if isinstance(b, int) else b for b in bits]
+
     design["modules"] = {top: module}
     json.dump(design, open(target, "w"))
-    return len(gates), shared
+    return len(gates), shared, words
 
 
 # ONE PROOF
 def prove(proof, build):
     folder = os.path.join(build, proof["name"])
     os.makedirs(folder, exist_ok=True)
-    files = design_files(proof["level"])
+    files = design_files(proof["level"], proof.get("files", []))
     gold_files, gate_files = mutated_copy(proof, files, folder)
+    models = MODELS if proof.get("undefined") == "zero" else model_copies(folder)
     module = unit_netlist(proof, files, folder)
     names, memories, uncovered = registers(module)
     if uncovered:
@@ -356,17 +448,23 @@ def prove(proof, build):
     with open(script, "w") as out:
         out.write(f"read_verilog -sv {CASES}/icg_box.v\n")
         out.write("read_slang --top harness --ignore-timing --compat vcs -Irtl/common "
-                  + " ".join(gold_files + gate_files + MODELS + [os.path.join(folder, "harness.sv")]) + "\n")
+                  + " ".join(gold_files + gate_files + models + [os.path.join(folder, "harness.sv")]) + "\n")
         out.write("hierarchy -top harness\n")
         # the RTL's own checks read signals that are free here
         out.write("chformal -remove * harness %d\n")
-        # An unknown value (the macros' read data after a write) is free and separate in each copy, or zero in both
+        # Any other unknown value is free and separate in each copy
         out.write("proc\nflatten\ndelete t:$print t:$scopeinfo\n")
         out.write("setundef -" + ("zero" if proof.get("undefined") == "zero" else "anyseq") + "\nopt_clean\n")
         out.write(f"write_json {folder}/miter_gated.json\n")
     if run(["yosys", "-s", script], os.path.join(folder, "miter.log"), ROOT) != 0:
         raise RuntimeError(f"yosys failed on the miter, see {folder}/miter.log")
-    gates, shared = ungate(os.path.join(folder, "miter_gated.json"), os.path.join(folder, "miter.json"), "harness")
+    merged = []
+    if proof.get("merge_equal"):
+        if proof.get("equal_from") != 0:
+            raise RuntimeError("merge_equal needs the registers asserted equal from the first cycle")
+        merged = [n for n in names if n not in proof["equal_except"]]
+    gates, shared, words = ungate(os.path.join(folder, "miter_gated.json"), os.path.join(folder, "miter.json"), "harness",
+                                  merged, os.path.join(proof["name"], "gate") + os.sep)
 
     engine = proof.get("engine", "smtbmc yices")
     mode = proof.get("mode", "bmc" if proof["check"] == "state" else "prove")
@@ -385,7 +483,7 @@ def prove(proof, build):
         match = re.search(r"DONE \((\w+), rc=", line)
         if match:
             status = match.group(1)
-    detail = f"{len(names)} registers, {shared} memories, {gates} clock gates"
+    detail = f"{len(names)} registers, {shared} memories, {words} unknown words, {gates} clock gates"
     return status, seconds, detail
 
 
