@@ -67,6 +67,9 @@ Two more options are new:
   port loads ``w_data``, ``w_strb`` and ``w_last`` only under ``w_valid``
   (``rxr_top_host_port.sv``, the gate of ``w_stage``), so the partition's
   write data while ``w_valid`` is low is never read.
+* ``masked`` compares only the bytes of ``w_data`` whose strobe is set, under
+  ``w_valid``. A byte with its strobe low is not written at the host, so its
+  value carries nothing.
 * ``merge_equal`` lets the mutated copy's logic read the reference copy of each
   register that the proof asserts equal from the first cycle. Up to the first
   cycle in which one of them differs the merged and the unmerged model agree,
@@ -84,8 +87,8 @@ slice mutant 94 and top mutant 29 drives the slice's inverted reset net, whose
 =========  ============  =========================================  ===============  =======================================================  ========================
 level      mutant        change                                     class            how it was shown                                         proof run, time
 =========  ============  =========================================  ===============  =======================================================  ========================
-rxr_place  4             ``reset_rotator`` stuck at 0               open             argued hidden: the reader's reset clears both slot       rxr_place-4, FAIL,
-                                                                                     valids and holds ``read_cycle`` at 0, so the rotator's   223 s (BMC, step 27)
+rxr_place  4             ``reset_rotator`` stuck at 0               open             argued hidden: the reader's reset clears both slot       rxr_place-4, TIMEOUT,
+                                                                                     valids and holds ``read_cycle`` at 0, so the rotator's   602 s (BMC, in step 27)
                                                                                      valid flags are 0 from cycle 5 of the reset; its data
                                                                                      words then differ until their next load
 rxr_place  14            ``u_table_size`` ``ce`` stuck at 1         open             argued equivalent: an accepted lookup always follows     rxr_place-14, FAIL,
@@ -157,6 +160,16 @@ loaded in the reset and the mutant did not. The jobs are free inputs here, so
 the open question is whether the burst engine can give the reader such a job.
 Without the qualification the check fails at cycle 16 on ``w_data`` while
 ``w_valid`` is low, from the queue entry that the reset loads.
+
+The listed proof of mutant 4 now compares only the strobed bytes of
+``w_data`` (``masked``). Run from a copy of that entry named
+``rxr_place-4-strobed``, it found no difference up to step 26 and ran out its
+600 s in step 27, the step of the counterexample above, so it is undecided::
+
+  FAIL: rxr_place-4-strobed outputs TIMEOUT (602 s, 53 registers, 0 memories, 0 unknown words, 40 clock gates)
+
+Whether the bytes that the second beat takes from ``previous_data`` can carry
+a strobe is therefore still open.
 
 Mutant 14
 ---------

@@ -220,8 +220,15 @@ def harness(proof, module, names, memories, folder):
     lines.append("  // PORTS")
     lines.append("  always_comb if (ports_checked) begin")
     qualified = proof.get("qualified", {})
+    masked = proof.get("masked", {})
+    widths = dict(outputs)
     for n, _ in outputs:
-        if n in qualified:
+        if n in masked:
+            # Bytes whose write strobe is low carry no data, so only the strobed bytes are compared.
+            valid, strobe = masked[n]
+            mask = ", ".join(f"{{8{{gold_{strobe}[{b}]}}}}" for b in reversed(range(widths[strobe])))
+            lines.append(f"    if (gold_{valid}) assert (((gold_{n} ^ gate_{n}) & {{{mask}}}) == '0);")
+        elif n in qualified:
             lines.append(f"    if (gold_{qualified[n]}) assert (gold_{n} == gate_{n});")
         else:
             lines.append(f"    assert (gold_{n} == gate_{n});")
