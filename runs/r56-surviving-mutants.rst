@@ -224,6 +224,16 @@ The script fails on it with a counterexample and exits 1::
   FAIL: rxr_top-108 outputs FAIL (2 s, 54 registers, 0 memories, 0 unknown words, 52 clock gates)
   0 passed, 1 failed
 
+The masked comparison was put to placement partition mutant 8 as a bad input
+(``rxr_place-8`` in ``caught.toml``: a bit of ``previous_data`` inverted in the
+rotator's old-byte term, which the bench catches). It ran out its 600 s without
+a counterexample::
+
+  FAIL: rxr_place-8 outputs TIMEOUT (602 s, 53 registers, 0 memories, 0 unknown words, 40 clock gates)
+
+The script fails on it, but only by the time-out, so the masked comparison
+itself has not yet been seen to find a difference.
+
 Not done
 --------
 
