@@ -11,8 +11,8 @@ one tracker slice (`rxr_slice`), with 30 SRAM macros.
 
 ![Top level after detailed routing](doc/images/layout.png)
 
-The top after detailed routing, drawn by `flow/pictures.py` (`make pictures`) from the routed DEF of the build at
-commit `be8966e`, with the power grid and the wires left out. The partitions with their SRAM groups, the corridor,
+The top after detailed routing in run r57, drawn by `flow/pictures.py` (`make pictures`) from its routed DEFs,
+with the power grid and the wires left out. The partitions with their SRAM groups, the corridor,
 the east region, the keep-out and the port sides are named, and the arrows give the data flow.
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
@@ -21,107 +21,78 @@ the integration notes in [doc/integration.rst](doc/integration.rst), the review 
 [doc/model_checking.rst](doc/model_checking.rst), and the stale-packet ECO in [doc/eco.rst](doc/eco.rst). Runs are
 recorded in [runs/](runs/).
 
-## Status
+## Release 1.0
 
-`make signoff SIGNOFF_RELEASE=--release` from an empty build folder on commit `6ce16e7` (run r55) gives
-**SIGNOFF PASS** under the release bars at every level and at both ECO levels, and every one of the project's own
-scripts passes (22 steps, none failed). The placement partition is judged by its own testbench. The routed layouts
-are the same, line for line, as those of r48 to r54, so the timing and area figures below stand.
+Release 1.0 is commit `fe33ef2`. `make signoff SIGNOFF_RELEASE=--release` from an empty build folder on that commit
+(run r57) gives **SIGNOFF PASS** under the release bars at every level and at both ECO levels, with the outline goals
+of the limits, and every one of the project's own scripts passes (22 steps, none failed, in 112 minutes).
+The release holds the frozen design and the stale-packet ECO. `make handoff` writes the hand-off views of both (GDS,
+LEF, Liberty at three corners, netlist, SPEF and the SDC of both modes) to `build/handoff/frozen` and
+`build/handoff/eco`. The integration notes give the partition budgets (Partition budgets) and the release note with
+the known limits of the analysis (Release 1.0). The commits after `fe33ef2` add documents, the layout pictures and
+the mutant proofs with their make targets (`pictures`, `mutant-proofs`), and change no step of `make signoff` and no
+file that its steps read.
 
-| level | release sign-off run | open items |
+| level | release run r57 | open items |
 |---|---|---|
-| `rxr_slice` | SIGNOFF PASS, 28 passed (r54, r55) | none |
-| `rxr_place` | SIGNOFF PASS, 29 passed (r54, r55) | none |
-| `rxr_top` | SIGNOFF PASS, 30 passed (r54, r55) | none |
-| `rxr_slice_eco` | SIGNOFF PASS, 29 passed (r54, r55) | none |
-| `rxr_top_eco` | SIGNOFF PASS, 31 passed (r54, r55) | none |
+| `rxr_slice` | SIGNOFF PASS, 29 passed | none |
+| `rxr_place` | SIGNOFF PASS, 29 passed, goals met | none |
+| `rxr_top` | SIGNOFF PASS, 30 passed, levels closed | none |
+| `rxr_slice_eco` | SIGNOFF PASS, 30 passed, frozen layout kept | none |
+| `rxr_top_eco` | SIGNOFF PASS, 31 passed | none |
 
-**RTL freeze.** The RTL is frozen at commit `06fd951`, with the die outline of 501.12 x 250.56 um
-derived in the plan (Floorplan, Sizes from the first synthesis). From here on an RTL change needs a
-reason from a report, a review or a failing test. One change followed, in `6ff57a5`: the slice's
-completion queue read is bounded to its 14 rows, because a read past them was unknown in the
-reference and the equivalence check found no answer. The stale-packet ECO is a patch that make
-applies to a copy (`eco/`), and the frozen RTL stays as it is.
+CI from an empty build folder on commit `14bce9c`: 21 steps passed, none failed, in 37 minutes (beside r57).
+The RTL is frozen at commit `06fd951` with the die outline of 501.12 x 250.56 um derived in the plan (Floorplan,
+Sizes from the first synthesis), and one later change, in `6ff57a5`, bounds the slice's completion queue read to its
+14 rows. The routed layouts of every level are the same, line for line, as those of r48 to r55.
 
-Closed:
+Open (`signoff/pending` has no row):
 
-- Specification, interface, integration notes, review table and the two protocol models.
-- RTL of every unit at full size, with all 30 SRAMs behind wrappers. The testbench passes all 12
-  runs, including both locked throughput goals and the plan's distinct-message rates.
-- Every level is routed to GDS with no router violation, with a power grid to M6 in the partitions
-  and to M9 at the top, port buffers on every port, and scan chains stitched by location. The top's
-  tree now clocks each partition's registers within -3.5 to +13.5 ps of the top's own, and a repair
-  on the routed layout closes the last misses (r48).
-- The top's drop at bumps: 1.49% on VDD and 1.44% on VSS against its 2% share, with M8 and M9
-  straps of 1.9 um every 10.8 um. With each partition's own drop the worst total is 1.85% against
-  3% (r48, r54).
-- Flat timing across the levels with the extracted parasitics of every copy passes in both modes at
-  both corners, for the frozen design and for the ECO. The scan shift simulation passes every chain
-  of every level, for both designs. The four-state reset simulation and the floorplan and target
-  scripts (utilization, keep-out, channels, SLVT share, clock arrival at the port registers, the IR
-  split of both designs) pass.
-- The stale-packet ECO: 15 cells on the routed slice, none of its cells moved, proved equal to the
-  patched RTL, and a whole sign-off run that passes with its `frozen` check (r45, r53). The top
-  takes the ECO slice's views and GDS and keeps its own database.
-- Hand-off views of both designs (`make handoff`): GDS, netlist, SPEF, LEF, Liberty at three corners
-  and the SDC of both modes for every level (see the integration notes, Hand-off views).
-- After each reset of 16 cycles or more the same inputs give the same outputs in every cycle: the
-  bench replays its traffic after five resets in running traffic and compares every port (r51).
-- CI from an empty build folder on commit `f758959`: 21 steps passed, none failed, in 35 minutes.
-- The placement partition has a testbench of its own (`tb/place/tb_place.sv`), which is its testbench in
-  sign-off in place of the top's. It stands in for the top at the partition's ports and checks every header,
-  the credits of every credit port, host write addresses, data, strobes and bursts, tokens and their error
-  bits on all 256 handles, and replays its traffic after resets and compares every output. Its workload run
-  gives the partition the top's environment at full rate, with `rx_beats_per_kcycle` and
-  `hh_headers_per_kcycle` at 1000 against goals of 990, and the partition's power comes from it. Alone it
-  catches 27 of 30 mutants against 26 and 18 of 20 in control logic against 14, with 100% line and branch
-  coverage, and these are the figures that a release counts (r54).
-- `make signoff` from an empty build folder: 22 steps passed, none failed, in 114 minutes (r53, before the
-  partition's bench change and not under the release bars), and `make signoff SIGNOFF_RELEASE=--release`
-  from an empty build folder: 22 steps passed, none failed, in 139 minutes (r55).
+- Surviving mutants that leave the bars met, classed in r56. Top 25 is proved hidden by any reset of 16 cycles or
+  more (k-induction on the completion unit, 15 s). Placement partition 19 and slice 94 (and top 29, the same change in
+  `u_slice3`) are argued hidden by the reset, 19 gone 6 cycles after `rst_n` rises and 94 with no live register
+  different in any cycle of a 16-cycle reset, and placement partition 93 is argued equivalent. Their proofs timed out.
+  Placement partition 4, 14 and 101 stay open. For 4 a check of the read path alone reaches a write beat that takes
+  bytes of the unreset rotator, and whether the burst engine can issue such a job and those bytes carry a strobe is
+  undecided. For 14 the proof can't yet keep the two table macros apart until the reset walk ends. 101 depends on
+  what the table macro returns during a write, which its model leaves unknown. `make mutant-proofs` therefore fails
+  (one of seven proofs passes), and its byte-masked comparison has not yet been seen to find a difference.
 
-Open ([signoff/pending](signoff/pending) has no row):
-
-- Surviving mutants that leave the bar met: top 25 and 29 and slice 94, resets of a write-back
-  entry's clock gate and of a completion token. The reset runs sweep resets through dirty write-back
-  entries and through held slice 0 completions (r50) and replay the traffic after resets (r51), and
-  still do not catch them. The entry's valid and dirty flags are reset outside the gate, and the
-  token differs only in the first cycle of a reset, so neither shows at a port under the
-  specification's 16-cycle reset.
-- Surviving mutants of the placement partition that leave the bar met: 4 (the rotator's reset), 14, 19
-  and 93, which read as equivalent against the RTL or show only under a reset shorter than 16 cycles
-  (r51), and the control mutant 101, a packet queue entry's gate reset, which any reset of 16 cycles or
-  more hides (r53).
-- Weaknesses of the partition's own testbench: its model of the top holds any number of waiting
-  verdicts and never withholds header credits as the top's order FIFO would, its workload window has
-  no configuration packets, slice drops or EXOKAY responses and a fixed B delay, and its replay runs
-  compare every byte of `w_data`, masked bytes included, which is stricter than the specification.
+- Weaknesses of the placement partition's testbench. Its model of the top now holds the top's request credits,
+  verdict slots, order FIFO and in-order verdict return, and its random runs go on into mixed traffic with
+  configuration packets, slice drops, EXOKAY and error responses and B delays of 1 to 40 cycles. These stay open:
+  - The mixed traffic has no run of its own, because the sign-off command takes at most 12 runs a bench.
+  - The order FIFO never fills (at most 31 of its 64 entries in any run).
+  - The slices are modelled without their write-back buffer, merge and init walk, and the configuration decoder's
+    intake (4 entries, a depth that the plan leaves open) without response credits.
+  - The replay runs compare every byte of `w_data`, masked bytes included, which is stricter than the specification.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, whole run | SIGNOFF PASS | every level and both ECO levels PASS under `--release`, in `make signoff` from an empty build | r54, r55 |
-| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +68.0 ps, place +31.5 ps, top +27.6 ps (sign-off); flat +9.6 ps; ECO slice +69.0 ps, ECO flat +8.4 ps | r48, r53 |
-| hold at FF, 8 ps | WNS >= 0 | slice +7.9 ps, place +8.3 ps, top +9.4 ps (sign-off); flat +8.6 ps; ECO slice +7.9 ps, ECO flat +8.5 ps | r48, r53 |
-| DRC and LVS | pass | every level and both ECO levels pass (the top on the 266 of 1326 windows that the command draws) | r53 |
-| receive throughput | >= 990 beats/kcycle | 1000 | bench `+test=workload` |
-| same-message headers | >= 990 /kcycle | 1000 | bench `+test=workload` |
+| sign-off, whole run | SIGNOFF PASS | every level and both ECO levels PASS under `--release`, in `make signoff` from an empty build | r57 |
+| outline, fixed at RTL freeze | 501.12 x 250.56 um top, 157.248 x 103.68 um slice, 93.312 x 216.0 um place | 125,560.6, 16,303.5 and 20,155.4 um2, goals met | r57 |
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +68.0 ps, place +31.5 ps, top +27.6 ps (sign-off); flat +9.6 ps; ECO slice +69.0 ps, ECO flat +8.4 ps | r57 |
+| hold at FF, 8 ps | WNS >= 0 | slice +7.9 ps, place +8.3 ps, top +9.4 ps (sign-off); flat +8.6 ps; ECO slice +7.9 ps, ECO flat +8.5 ps | r57 |
+| DRC and LVS | pass | every level and both ECO levels pass (DRC on the windows that the command draws: top 266 of 1,326, place 44 of 220, slice 36 of 176) | r57 |
+| receive throughput | >= 990 beats/kcycle | 1000; placement partition's bench 1000 | bench `+test=workload`, r57 |
+| same-message headers | >= 990 /kcycle | 1000; placement partition's header output 1000 | bench `+test=workload`, r57 |
 | distinct messages (plan) | 1000 two slices, 500 one slice | 1000, 500 | bench `+test=workload` |
 | header to verdict | <= 11 cycles | 10 cycles | hub assertion, bench |
 | ready after reset | <= 300 cycles | 282 | bench `+test=reset_traffic` |
-| SLVT share | <= 25% at every level | slice 2.5%, place 4.4%, top 4.0% (routed) | `make targets` |
+| SLVT share | <= 25% at every level | slice 2.5%, place 4.4%, top 4.0% (routed) | r57, `make targets` |
 | utilization at placement | slice 60%, place 64% (+/- 5) | 59.0%, 67.7%; routed 66.6%, 72.7% | r03, `make targets` |
-| channels between partitions | <= 10 um | 8.64 um | `make targets` |
-| keep-out 70 x 70 um | nothing inside | nothing inside | `make targets` |
-| clock at the port registers, top | within 47.6 ps of the top's mean | partition means -3.5 to +13.5 ps, port registers -18.2 to +31.9 ps | r48, `make targets` |
+| channels between partitions | <= 10 um | 8.64 um | r57, `make targets` |
+| keep-out 70 x 70 um | nothing inside | nothing inside | r57, `make targets` |
+| clock at the port registers, top | within 47.6 ps of the top's mean | partition means -3.5 to +13.5 ps, port registers -18.2 to +31.9 ps | r57, `make targets` |
 | layers | partitions M6, top M7, grid M8-M9 | as set | floorplan check, sign-off |
-| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.49% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst | r54, `make targets` |
-| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r54 |
-| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 27/30 (18/20 control, by its own testbench), top 28/30 (20/20 control); ECO slice 30/30 | r54 |
-| equivalence, last netlist | proved | every level's routed netlist and the ECO slice's: equal | `equiv-LEVEL`, CI |
-| scan shift, every chain | pass | 8 chains a level, both designs | `make scan-shift`, `make scan-shift-eco` |
-| ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r53 |
+| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.49% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst | r57, `make targets` |
+| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r57 |
+| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 27/30 (18/20 control, by its own testbench), top 28/30 (20/20 control); ECO slice 30/30 | r57; survivors in r56 |
+| equivalence, last netlist | proved | every level's routed netlist and the ECO slice's: equal | r57, CI |
+| scan shift, every chain | pass | 8 chains, both designs | r57, `make scan-shift`, `make scan-shift-eco` |
+| ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r57 |
 
 ## Size
 
@@ -163,7 +134,9 @@ clock arrival at the port registers across the levels and the IR split), the ECO
 (`targets-ir-eco`) and the four-state simulation. Other targets:
 `make synth-LEVEL`, `make flow-LEVEL`, `make equiv-LEVEL`, `make eco-rtl` (the patched copy of the
 RTL and bench), `make power-sources` (the top's feed points under its bumps, committed in
-`signoff/rxr_top.power.toml`) and `make model` (the protocol and pipeline models).
+`signoff/rxr_top.power.toml`), `make model` (the protocol and pipeline models), `make pictures` (the layout
+pictures in `doc/images`, from the routed DEFs under `PICTURE_BUILD`) and `make mutant-proofs` (the formal checks of
+the surviving mutants, run r56).
 
 The project needs these installed tools:
 
