@@ -95,3 +95,4 @@ r55,all,6ce16e7,signoff,,,,,,,"make signoff with SIGNOFF_RELEASE=--release from 
 r56,all,b8d5476,mutants,,,,,,,"mutant proofs of the eight survivors with the macros' unknown read word shared by both copies: rxr_top-25 PASS in 15 s (k-induction on the completion unit); rxr_place-93 TIMEOUT 1200 s (PDR) and rxr_place-19 TIMEOUT 600 s (k-induction) on the read path, rxr_place-101 and rxr_slice-94 TIMEOUT 600 s (BMC), rxr_place-4 FAIL at step 27 and rxr_place-14 FAIL at step 0; the caught control 108 fails the script in 2 s"
 r57,all,fe33ef2,signoff,,,,,,,"release 1.0: make signoff with SIGNOFF_RELEASE=--release from an empty build: 22 steps passed, 0 failed in 112 minutes; SIGNOFF PASS at every level and both ECO levels with the outline goals; routed DEFs as in r54"
 r57,ci,14bce9c,route,,,,,0,,"CI from an empty build beside r57: 21 steps passed, 0 failed in 37 minutes"
+r58,ci,4c4f73e,route,,,,,0,,"CI from an empty build after release 1.0: 21 steps passed, 0 failed in 32 minutes"

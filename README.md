@@ -41,7 +41,7 @@ file that its steps read.
 | `rxr_slice_eco` | SIGNOFF PASS, 30 passed, frozen layout kept | none |
 | `rxr_top_eco` | SIGNOFF PASS, 31 passed | none |
 
-CI from an empty build folder on commit `14bce9c`: 21 steps passed, none failed, in 37 minutes (beside r57).
+CI from an empty build folder on commit `4c4f73e`: 21 steps passed, none failed, in 32 minutes.
 The RTL is frozen at commit `06fd951` with the die outline of 501.12 x 250.56 um derived in the plan (Floorplan,
 Sizes from the first synthesis), and one later change, in `6ff57a5`, bounds the slice's completion queue read to its
 14 rows. The routed layouts of every level are the same, line for line, as those of r48 to r55.
