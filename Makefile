@@ -37,6 +37,7 @@ endef
 FLOW_COMMON = flow/common.tcl flow/floorplan_settings.tcl flow/scan_order.tcl
 STAGE_SOURCES_cts := flow/clock_arrival.tcl
 STAGE_SOURCES_abstract := flow/clock_arrival.tcl
+STAGE_SOURCES_place := flow/spares.tcl
 
 # SYNTHESIS
 define synth_rules

@@ -148,6 +148,28 @@ proc cell_areas {} {
   return [list $cell_area $tap_area $free_area]
 }
 
+# Every spare that the place stage listed is still there, as the same cell.
+proc check_spares {} {
+  set block [ord::get_db_block]
+  set path $::build_dir/place/spares.txt
+  set file [open $path]
+  set missing {}
+  set count 0
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      lappend missing $name
+    }
+    incr count
+  }
+  close $file
+  if {$count == 0 || [llength $missing] > 0} {
+    error "spares: [llength $missing] of $count in $path are gone or changed, [lrange $missing 0 4]"
+  }
+  puts "spares: all $count kept"
+}
+
 # Summary and paths of a stage after the tree, at every loaded corner.
 proc report_stage {stage} {
   set dir $::build_dir/$stage

@@ -88,6 +88,7 @@ if {[info exists hold_cells]} {
 detailed_placement
 check_placement -verbose
 
+check_spares
 save_checkpoint $build_dir/cts/cts.odb
 
 # REPORTS

@@ -30,3 +30,14 @@ set target_utilization(rxr_slice) 0.60
 set target_utilization(rxr_place) 0.64
 set utilization_tolerance 0.05
 set macro_halo 2.0
+
+# SPARE CELLS
+# cell and count in each cluster, with a tie cell for every few inputs besides. ASAP7 has no two-input mux, so
+# AOI22 with a spare inverter stands in.
+set spare_mix {
+  NAND2x1 2 NOR2x1 2 INVx1 2 BUFx2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1 AOI22x1 1 DFFHQNx1 1 TIEHIx1 1
+}
+set spare_vt L
+set spare_tie_loads 12
+set spare_span 6.0 ;# um of row that a cluster takes
+set spare_clearance 1.0 ;# um beyond a macro's halo

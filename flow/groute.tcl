@@ -75,6 +75,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 check_placement -verbose
 
+check_spares
 save_checkpoint $build_dir/groute/groute.odb
 
 # REPORTS

@@ -17,6 +17,7 @@ STYLES = {
     "east": (0xE9F1E0, 0xE9F1E0, 0),
     "top_cells": (0x2F6598, 0x2F6598, 0),
     "cells": (0x9DB3CA, 0x9DB3CA, 0),
+    "spares": (0xD62728, 0xD62728, 0),
     "macro": (0xF2B35B, 0x8A5200, 0),
     "keepout": (0xC0504D, 0xC0504D, 5),
     "outline": (0x303030, 0x303030, 0),
@@ -101,6 +102,7 @@ class Level:
         self.partitions = []
         self.macros = []
         self.cells = []
+        self.spares = []
         for instance in top.each_inst():
             master = instance.cell.name
             name = instance.property(config.instance_property_name)
@@ -110,7 +112,8 @@ class Level:
                 self.macros.append((name, master, instance.dbbox()))
             elif not any(pattern.match(master) for pattern in physical):
                 outline = instance.cell.dbbox_per_layer(layers["OUTLINE"])
-                self.cells.append(instance.dcplx_trans * outline if not outline.empty() else instance.dbbox())
+                box = instance.dcplx_trans * outline if not outline.empty() else instance.dbbox()
+                (self.spares if (name or "").startswith("spare_") else self.cells).append(box)
 
         # Ports, from the pin labels
         self.pins = []
@@ -142,6 +145,10 @@ class Picture:
         shapes = self.top.shapes(self.layers[layer])
         for box in boxes:
             shapes.insert(box)
+
+    def marks(self, layer, boxes, margin):
+        """Small cells, each drawn larger by the margin so that it shows at the picture's scale."""
+        self.boxes(layer, [box.enlarged(margin, margin) for box in boxes])
 
     def frame(self, box, width):
         outer = db.Region(box.enlarged(width / 2, width / 2).to_itype(self.layout.dbu))
@@ -301,12 +308,15 @@ def draw_top(level, output, width):
     picture.box("corridor", corridor)
     picture.box("east", east)
     picture.boxes("top_cells", level.cells)
+    mark = die.width() / 600
+    picture.marks("spares", level.spares, mark)
 
     # Partitions, each with the placement and macros of its own routed DEF
     contents = {master: Level(master) for master in sorted({master for master, transform, box in partitions.values()})}
     for name, (master, transform, box) in sorted(partitions.items()):
         picture.box("partition", box)
         picture.boxes("cells", [transform * cell for cell in contents[master].cells])
+        picture.marks("spares", [transform * cell for cell in contents[master].spares], mark)
         draw_macros(picture, contents[master].macros, transform, named=False)
         picture.frame(box, die.width() / 500)
         picture.label(name, db.DPoint(box.center().x, box.top - 0.07 * box.height()), size=1.4 * picture.text_size)
@@ -364,6 +374,7 @@ def draw_partition(level, output, width):
     picture = Picture(die, max(die.width(), die.height()) / 75)
     picture.box("partition", die)
     picture.boxes("top_cells", level.cells)
+    picture.marks("spares", level.spares, max(die.width(), die.height()) / 400)
     draw_macros(picture, level.macros, db.DCplxTrans(), named=True)
     picture.frame(die, max(die.width(), die.height()) / 500)
     draw_ports(picture, level.pins, die, die.width() / 80, die.width() / 150)

@@ -7,6 +7,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

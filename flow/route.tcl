@@ -19,6 +19,7 @@ detailed_route -output_drc $build_dir/route/drc.rpt -bottom_routing_layer $min_r
   -top_routing_layer $max_routing_layer -verbose 1
 run_hook routed_timing
 
+check_spares
 # The database and the DEF are written before extraction, which drops the router's patches.
 save_checkpoint $build_dir/route/final.odb
 

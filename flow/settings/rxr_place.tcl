@@ -70,6 +70,9 @@ set max_routing_layer M6
 set place_density 0.68
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 
+# SPARE CELLS
+set spare_pitch 20 ;# um
+
 # CLOCK TREE
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

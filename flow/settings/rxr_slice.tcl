@@ -67,6 +67,15 @@ set max_routing_layer M6
 set place_density 0.68
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 
+# SPARE CELLS
+set spare_pitch 18 ;# um
+# The merge stage's group beside the context macro holds a generation compare and its gating twice over.
+set spare_dense {
+  fakeram_256x64 {
+    XNOR2x1 8 XOR2x1 2 NAND2x1 6 NOR2x1 6 INVx1 6 BUFx2 2 AOI21x1 2 OAI21x1 2 AOI22x1 2 DFFHQNx1 2 TIEHIx1 1
+  }
+}
+
 # CLOCK TREE
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -91,6 +91,9 @@ set max_routing_layer M7
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 
+# SPARE CELLS
+set spare_pitch 30 ;# um
+
 # CLOCK TREE
 # One tree from the corridor feeds the top's registers and the five partition clock pins.
 set cts_root_buffer BUFx12_ASAP7_75t_L
