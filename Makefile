@@ -399,6 +399,36 @@ eco:
 	@$(MAKE) --no-print-directory eco-layout
 .PHONY: eco eco-layout equiv-eco-rxr_slice
 
+# METAL-ONLY ECO
+# The slice's connectivity edit runs on its frozen routed layout with no instance changed, and only the changed
+# nets are routed again, below M5, with every other wire held. Three sessions: the edit writes the patched DEF, a
+# scratch session routes the changed nets and splices their wiring into it, and the last reads the spliced DEF and
+# writes the results under the frozen stage's names in build/metal/rxr_slice/route. METAL_FROZEN takes the frozen
+# level from another build.
+METAL_EDITS   ?= eco/stale_packet_metal.tcl
+METAL_FROZEN  ?= build/rxr_slice
+METAL_SLICE   := build/metal/rxr_slice
+METAL_SCRIPTS := flow/metal_common.tcl flow/metal_eco.tcl flow/metal_route.tcl flow/metal_final.tcl \
+	scripts/splice_def.py scripts/compare_def.py scripts/merge_gds.py
+
+$(METAL_SLICE)/route/inputs.sha: $(METAL_FROZEN)/route/result.sha FORCE
+	$(call write_stamp,$(METAL_FROZEN)/route/result.sha $(METAL_SCRIPTS) $(METAL_EDITS) $(FLOW_COMMON) \
+		flow/settings/rxr_slice.tcl constraints/rxr_slice.sdc,$(TOOL_VERSIONS) $(METAL_EDITS))
+
+# Results of an earlier run are removed first, so that a failed session leaves none that look current.
+METAL_SETTINGS = FROZEN_DIR=$(METAL_FROZEN)
+
+$(METAL_SLICE)/route/result.sha: $(METAL_SLICE)/route/inputs.sha
+	@echo "metal rxr_slice"
+	@rm -f $(@D)/*.def $(@D)/*.odb $(@D)/*.spef $(@D)/*.gds $(@D)/*.rpt $(@D)/eco_nets.txt
+	$(call metal_pnr_command,rxr_slice,flow/metal_eco.tcl,$(@D)/metal_eco.log,$(METAL_SETTINGS) ECO_SCRIPT=$(METAL_EDITS))
+	$(call metal_pnr_command,rxr_slice,flow/metal_route.tcl,$(@D)/metal_route.log,$(METAL_SETTINGS))
+	$(call metal_pnr_command,rxr_slice,flow/metal_final.tcl,$(@D)/metal_final.log,$(METAL_SETTINGS))
+	$(write_result)
+
+metal-rxr_slice: $(METAL_SLICE)/route/result.sha
+.PHONY: metal-rxr_slice
+
 # HAND-OFF
 # Each level's GDS, netlist, SPEF, LEF, Liberty at every corner and SDC of every mode, for the frozen design and for
 # the ECO, in build/handoff/VARIANT/LEVEL with the hashes of all of them. The top's own LEF and Liberty are written
