@@ -411,7 +411,7 @@ METAL_SLICE   := build/metal/rxr_slice
 METAL_SCRIPTS := flow/metal_common.tcl flow/metal_eco.tcl flow/metal_route.tcl flow/metal_final.tcl \
 	scripts/splice_def.py scripts/compare_def.py scripts/merge_gds.py
 
-$(METAL_SLICE)/route/inputs.sha: $(METAL_FROZEN)/route/result.sha FORCE
+$(METAL_SLICE)/route/inputs.sha: $(METAL_FROZEN)/route/result.sha $(METAL_EDITS) FORCE
 	$(call write_stamp,$(METAL_FROZEN)/route/result.sha $(METAL_SCRIPTS) $(METAL_EDITS) $(FLOW_COMMON) \
 		flow/settings/rxr_slice.tcl constraints/rxr_slice.sdc,$(TOOL_VERSIONS) $(METAL_EDITS))
 

@@ -17,6 +17,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 save_checkpoint $build_dir/route/final.odb
 
+# HELD LAYOUT
+# Instances, pins, supply wiring and the unchanged nets must read as in the frozen DEF, and no net may differ
+# above the top layer. The comparison runs ahead of extraction, which stops at a short or an open.
+set held [expr {![catch {exec [env_or PYTHON_EXE python3] $root_dir/scripts/compare_def.py \
+  $frozen_dir/route/final.def $build_dir/route/final.def $changed_list $eco_top_layer --lef {*}$lef_files \
+  >@ stdout 2>@ stderr}]}]
+
 # PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route/final.spef
@@ -65,11 +72,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   lappend faults [format "negative slack (setup %.1f ps, hold %.1f ps)" $setup_slack $hold_slack]
 }
 
-# Instances, pins, supply wiring and the unchanged nets must read as in the frozen DEF, and no net may differ
-# above the top layer.
-if {[catch {exec [env_or PYTHON_EXE python3] $root_dir/scripts/compare_def.py $frozen_dir/route/final.def \
-    $build_dir/route/final.def $changed_list $eco_top_layer --lef {*}$lef_files >@ stdout 2>@ stderr}]} {
-  lappend faults "the layout differs from the frozen one outside the changed nets"
+if {!$held} {
+  lappend faults "the held layout differs from the frozen one"
 }
 if {[llength $faults] > 0} {
   error "metal eco: [join $faults {; }]"
