@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # METAL-ONLY ECO
-# The edit changes connectivity alone, and only the changed nets are routed again, on M1 to the top layer below.
+# The edit changes connectivity alone, and only the changed nets are routed again, up to the top layer below.
 # Every other wire, and every shape above that layer, stays as the frozen level left it.
 set frozen_dir [file normalize [env_or FROZEN_DIR $root_dir/build/$level]]
 set eco_top_layer M4

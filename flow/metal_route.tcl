@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] metal_common.tcl]
 
-# A scratch session on the patched DEF, whose database is thrown away. It is read from the DEF because the router
-# crashed on a held layout read from the database.
+# A scratch session on the patched DEF, whose database is thrown away. The router is known to crash where the held
+# wires are made on a database read from .odb, so the DEF is read.
 foreach lef $lef_files {
   read_lef $lef
 }
