@@ -34,8 +34,8 @@ eco_pnr_command = $(4) LEVEL=$(1) THREADS=$(THREADS) HOOKS_DIR=$(HOOKS) BUILD_DI
 # METAL-ONLY ECO
 # $(1) level, $(2) script, $(3) log, $(4) settings put ahead of the command. The script runs on build/metal/LEVEL,
 # whose partitions are those of build/metal.
-metal_pnr_command = $(4) LEVEL=$(1) THREADS=$(THREADS) BUILD_DIR=build/metal/$(1) BLOCKS_DIR=build/metal \
-	$(PNR) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+metal_pnr_command = $(4) LEVEL=$(1) THREADS=$(THREADS) HOOKS_DIR=$(HOOKS) BUILD_DIR=build/metal/$(1) \
+	BLOCKS_DIR=build/metal STAGE=route $(PNR) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 
 # HAND-OFF
 # $(1) level, $(2) its build folder, $(3) partitions' folder, $(4) mode, $(5) SDC written
