@@ -442,4 +442,10 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-eco
 .PHONY: handoff
 
+# Two GDS files of one top cell are compared layer by layer with scripts/compare_gds.py, run by KLayout's Python
+# (--all for the same design built twice, --held for the layers an ECO must leave alone).
+check-compare-gds:
+	sh tests/check_compare_gds.sh
+.PHONY: check-compare-gds
+
 FORCE:
