@@ -170,11 +170,13 @@ signoff-%:
 # RELEASE SIGN-OFF
 # Every level is built to GDS and its routed netlist is checked against the RTL, which also writes the netlists
 # that the scan shift and flat timing read. Then the command runs on each level, one whole run at a time because
-# each takes most of the memory. The ECO follows on the routed frozen levels with its own runs, then the hand-off
-# views of both and the project's own scripts. Every step runs, and the target fails if one fails.
+# each takes most of the memory. Both forms of the ECO follow on the routed frozen levels with their own runs, the
+# metal-only one with its layer comparison, then the hand-off views of all three and the project's own scripts.
+# Every step runs, and the target fails if one fails.
 SIGNOFF_STEPS = $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) eco equiv-eco-rxr_slice \
-	signoff-rxr_slice_eco signoff-rxr_top_eco handoff-frozen handoff-eco scan-shift scan-shift-eco flat-timing flat-timing-eco \
-	targets targets-ir-eco xcheck
+	signoff-rxr_slice_eco signoff-rxr_top_eco metal equiv-metal-rxr_slice gds-layers-metal signoff-rxr_slice_metal \
+	signoff-rxr_top_metal handoff-frozen handoff-eco handoff-metal scan-shift scan-shift-eco scan-shift-metal flat-timing \
+	flat-timing-eco flat-timing-metal targets targets-ir-eco targets-ir-metal xcheck
 
 signoff:
 	@rm -rf build/release && mkdir -p build/release
@@ -300,7 +302,7 @@ mutant-proofs:
 # as open.
 CI_STEPS = lock $(addprefix checks-,$(LEVELS)) xcheck $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
 	scan-shift flat-timing $(addprefix early-,$(LEVELS)) check-floorplan check-kept-registers eco equiv-eco-rxr_slice \
-	scan-shift-eco
+	scan-shift-eco metal equiv-metal-rxr_slice scan-shift-metal
 
 check-floorplan: $(foreach level,$(FLOW_LEVELS),$(call placed,$(level)))
 	@script=$$(ls scripts/check_floorplan.* 2> /dev/null | head -n 1); \
@@ -410,7 +412,7 @@ METAL_EDITS   ?= eco/stale_packet_metal.tcl
 METAL_FROZEN  ?= build/rxr_slice
 METAL_SLICE   := build/metal/rxr_slice
 METAL_SCRIPTS := flow/metal_common.tcl flow/metal_eco.tcl flow/metal_route.tcl flow/metal_final.tcl \
-	scripts/splice_def.py scripts/compare_def.py scripts/merge_gds.py
+	scripts/trim_def.py scripts/splice_def.py scripts/compare_def.py scripts/merge_gds.py
 
 $(METAL_SLICE)/route/inputs.sha: $(METAL_FROZEN)/route/result.sha $(METAL_EDITS) FORCE
 	$(call write_stamp,$(METAL_FROZEN)/route/result.sha $(METAL_SCRIPTS) $(METAL_EDITS) $(FLOW_COMMON) \
@@ -429,6 +431,61 @@ $(METAL_SLICE)/route/result.sha: $(METAL_SLICE)/route/inputs.sha
 
 metal-rxr_slice: $(METAL_SLICE)/route/result.sha
 .PHONY: metal-rxr_slice
+
+# The top keeps its database and takes the metal slice's views and GDS, beside the placement partition as it was
+# routed. It shares the all-layer ECO's patched RTL, synthesis and bench.
+METAL_TOP := build/metal/rxr_top
+
+build/metal/rxr_place:
+	@mkdir -p build/metal && ln -sfn ../rxr_place $@
+
+$(METAL_SLICE)/abstract/result.sha: $(METAL_SLICE)/route/result.sha flow/abstract.tcl flow/clock_arrival.tcl
+	@mkdir -p $(@D)
+	$(foreach corner,$(VIEW_CORNERS),$(call metal_pnr_command,rxr_slice,flow/abstract.tcl,$(@D)/abstract_$(corner).log,CORNER=$(corner))$(newline))
+	$(write_result)
+
+$(METAL_TOP)/route/inputs.sha: build/rxr_top/route/result.sha $(METAL_SLICE)/route/result.sha \
+		$(METAL_SLICE)/abstract/result.sha build/metal/rxr_place FORCE
+	$(call write_stamp,build/rxr_top/route/result.sha $(METAL_SLICE)/route/result.sha $(METAL_SLICE)/abstract/result.sha \
+		flow/eco.tcl $(FLOW_COMMON) flow/settings/rxr_top.tcl constraints/rxr_top.sdc,$(TOOL_VERSIONS))
+
+$(METAL_TOP)/route/result.sha: $(METAL_TOP)/route/inputs.sha
+	@echo "metal rxr_top"
+	$(call metal_pnr_command,rxr_top,flow/eco.tcl,$(@D)/eco.log)
+	$(write_result)
+
+$(METAL_TOP)/abstract/result.sha: $(METAL_TOP)/route/result.sha flow/abstract.tcl flow/clock_arrival.tcl
+	@mkdir -p $(@D)
+	$(foreach corner,$(VIEW_CORNERS),$(call metal_pnr_command,rxr_top,flow/abstract.tcl,$(@D)/abstract_$(corner).log,CORNER=$(corner))$(newline))
+	$(write_result)
+$(METAL_TOP)/abstract/result.sha $(METAL_SLICE)/abstract/result.sha: | build/metal/rxr_place
+
+build/metal/%/equiv/netlist.v: build/metal/%/route/result.sha flow/netlist.tcl
+	@mkdir -p $(@D)
+	$(call metal_pnr_command,$*,flow/netlist.tcl,$(@D)/netlist.log)
+
+metal-layout: $(ECO_SLICE)/synth/synth.v $(METAL_SLICE)/abstract/result.sha $(METAL_SLICE)/equiv/netlist.v \
+	$(METAL_TOP)/route/result.sha $(METAL_TOP)/equiv/netlist.v
+
+equiv-metal-rxr_slice: $(METAL_SLICE)/equiv/netlist.v $(ECO_SLICE)/synth/synth.v
+	$(call equiv_command,rxr_slice,$<,$(METAL_SLICE)/equiv,$(call design_files,rxr_slice_metal))
+
+metal:
+	@$(MAKE) --no-print-directory eco-rtl
+	@$(MAKE) --no-print-directory metal-layout
+
+scan-shift-metal:
+	@$(MAKE) --no-print-directory scan-shift SCAN_BLOCKS=build/metal SCAN_DIR=build/scan-metal
+
+flat-timing-metal:
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=build/flat-metal FLAT_BLOCKS=build/metal
+
+# The metal ECO's split takes its slice's and top's runs, with the frozen placement partition's.
+targets-ir-metal:
+	@TARGETS_DIR=$(TARGETS_DIR)-metal IR_DIR_rxr_slice=build/signoff/rxr_slice_metal.full/ir \
+		IR_DIR_rxr_top=build/signoff/rxr_top_metal.full/ir IR_DIR_rxr_place=build/signoff/rxr_place.full/ir \
+		openroad -no_splash -no_init -exit scripts/ir_split.tcl
+.PHONY: metal metal-layout equiv-metal-rxr_slice scan-shift-metal flat-timing-metal targets-ir-metal
 
 # HAND-OFF
 # Each level's GDS, netlist, SPEF, LEF, Liberty at every corner and SDC of every mode, for the frozen design and for
@@ -465,18 +522,39 @@ handoff-$(1): $(foreach level,$(LEVELS),$(2)/$(level)/abstract/result.sha $(2)/$
 endef
 $(eval $(call handoff_rules,frozen,build))
 $(eval $(call handoff_rules,eco,build/eco))
+$(eval $(call handoff_rules,metal,build/metal))
 $(ECO_TOP)/abstract/result.sha $(ECO_SLICE)/abstract/result.sha: | build/eco/rxr_place
 
 handoff:
 	@$(MAKE) --no-print-directory handoff-frozen
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory handoff-eco
+	@$(MAKE) --no-print-directory metal
+	@$(MAKE) --no-print-directory handoff-metal
 .PHONY: handoff
 
-# Two GDS files of one top cell are compared layer by layer with scripts/compare_gds.py, run by KLayout's Python
-# (--all for the same design built twice, --held for the layers an ECO must leave alone).
+# GDS BY LAYER
+# Two GDS files of one top cell are compared layer by layer, by their merged shapes and texts. gds-layers-metal
+# holds the metal ECO's slice to the frozen slice on the layers that it must leave alone and reports every layer.
+# gds-rebuilt compares each level's GDS with that of another build of the same commit, GDS_REFERENCE, on every
+# layer.
+METAL_HELD_LAYERS := V4 M5 V5 M6
+COMPARE_GDS = $(or $(PYTHON_EXE),python3) scripts/compare_gds.py
+
+gds-layers-metal: $(METAL_SLICE)/route/result.sha build/rxr_slice/route/result.sha
+	$(COMPARE_GDS) build/rxr_slice/route/final.gds $(METAL_SLICE)/route/final.gds --held $(METAL_HELD_LAYERS) \
+		--report build/metal/gds_layers.rpt
+
+gds-rebuilt:
+	@test -n "$(GDS_REFERENCE)" || { echo "gds-rebuilt: GDS_REFERENCE names no build folder"; exit 1; }
+	@status=0; for level in $(LEVELS); do \
+	    $(COMPARE_GDS) $(GDS_REFERENCE)/$$level/route/final.gds build/$$level/route/final.gds --all \
+	        --report build/gds_rebuilt_$$level.rpt > /dev/null || status=1; \
+	    tail -n 1 build/gds_rebuilt_$$level.rpt; \
+	done; exit $$status
+
 check-compare-gds:
 	sh tests/check_compare_gds.sh
-.PHONY: check-compare-gds
+.PHONY: gds-layers-metal gds-rebuilt check-compare-gds
 
 FORCE:

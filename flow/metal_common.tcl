@@ -9,3 +9,5 @@ set patched_def $build_dir/route/patched.def
 set scratch_def $build_dir/route/scratch.def
 set spliced_def $build_dir/route/spliced.def
 set changed_list $build_dir/route/eco_nets.txt
+set new_pin_list $build_dir/route/new_pins.txt
+set reduced_list $build_dir/route/kept_wires.txt

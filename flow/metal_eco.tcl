@@ -20,6 +20,14 @@ proc placement {} {
 }
 set start_placement [placement]
 
+proc pins_of {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+set start_pins {}
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [pins_of $net]
+}
+
 # EDITS
 set eco_nets {}
 set eco_spares {}
@@ -42,45 +50,79 @@ foreach name [lsort -unique [concat [dict keys $start_placement] [dict keys $fin
 }
 
 # CHANGED NETS
-# Their old wires are destroyed, so a changed net with wiring above the top layer would change that layer too.
-set tech [ord::get_db_tech]
-set top_number [[$tech findLayer $eco_top_layer] getNumber]
-set shape [odb::dbShape]
+# A changed net keeps its wires, and the router adds the branches to its new loads. Where a net lost pins, the
+# branches that served them are cut from the patched DEF, back to where they left the rest of the net, and the
+# pins that it keeps are listed for that cut.
+set trimmed {}
+set extended 0
+set pin_list [open $build_dir/route/kept_pins.txt w]
+set cut_list [open $build_dir/route/cut_nets.txt w]
 foreach net $eco_nets {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  set name [$net getName]
+  if {[$net getWire] eq "NULL" || ![dict exists $start_pins $name]} {
     continue
   }
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  set upper {}
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
+  set pins [pins_of $net]
+  set lost 0
+  foreach pin [dict get $start_pins $name] {
+    if {$pin ni $pins} {
+      incr lost
+    }
+  }
+  if {$lost == 0} {
+    incr extended
+    continue
+  }
+  lappend trimmed $name
+  puts $cut_list $name
+  foreach iterm [$net getITerms] {
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend layers [[$box getTechLayer] getName]
+        }
       }
-      set layer [$via getTopLayer]
-    } else {
-      set layer [$shape getTechLayer]
     }
-    if {[$layer getNumber] > $top_number} {
-      lappend upper [$layer getName]
+    set box [$iterm getBBox]
+    foreach layer [lsort -unique $layers] {
+      puts $pin_list "$name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
   }
-  if {[llength $upper]} {
-    lappend faults "changed net [$net getName] has wiring on [join [lsort -unique $upper] {, }], above $eco_top_layer"
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $pin_list "$name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
   }
-  odb::dbWire_destroy $wire
 }
+close $pin_list
+close $cut_list
+puts "metal eco: $extended changed nets gain loads, [llength $trimmed] lose pins and are cut back: $trimmed"
 if {[llength $faults]} {
   error "metal eco: [llength $faults] faults: [join [lrange $faults 0 9] {; }]"
 }
 
 # PATCHED LAYOUT
-write_def $patched_def
-set channel [open $changed_list w]
-foreach net $eco_nets {
-  puts $channel [$net getName]
+write_def $build_dir/route/patched_raw.def
+if {[llength $trimmed]} {
+  exec [env_or PYTHON_EXE python3] $root_dir/scripts/trim_def.py $build_dir/route/patched_raw.def \
+    $build_dir/route/kept_pins.txt $patched_def --lef {*}$lef_files >@ stdout 2>@ stderr
+} else {
+  file copy -force $build_dir/route/patched_raw.def $patched_def
 }
+set channel [open $changed_list w]
+set added [open $new_pin_list w]
+foreach net $eco_nets {
+  set name [$net getName]
+  puts $channel $name
+  set before [expr {[dict exists $start_pins $name] ? [dict get $start_pins $name] : {}}]
+  foreach pin [pins_of $net] {
+    if {$pin ni $before} {
+      puts $added "$name $pin"
+    }
+  }
+}
+close $added
 close $channel

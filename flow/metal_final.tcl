@@ -11,6 +11,13 @@ foreach lef $lef_files {
   read_lef $lef
 }
 read_def $spliced_def
+
+# ROUTING CHECK
+# The scratch route counted the held wires' cut ends against the copies that it saw apart, so the final layout is
+# checked as a whole, into drc.rpt. Only the router's own form of the step can check without routing.
+if {![run_hook routing_check]} {
+  error "metal eco: no routing check: the router's hook for it is missing"
+}
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
@@ -22,6 +29,7 @@ save_checkpoint $build_dir/route/final.odb
 # above the top layer. The comparison runs ahead of extraction, which stops at a short or an open.
 set held [expr {![catch {exec [env_or PYTHON_EXE python3] $root_dir/scripts/compare_def.py \
   $frozen_dir/route/final.def $build_dir/route/final.def $changed_list $eco_top_layer --lef {*}$lef_files \
+  --cut $build_dir/route/cut_nets.txt \
   >@ stdout 2>@ stderr}]}]
 
 # PARASITICS

@@ -1,6 +1,6 @@
 # Spare cells for a late change in metal alone, added after global placement. Each cluster holds the mix of the
-# settings around a point of a square grid, and the slice's merge stage gets a denser group beside its context
-# macro. Every input of a spare is tied low by a tie cell of its cluster, and every output stays open. Spares other
+# settings around a point of a square grid, and the slice gets denser groups beside its context macro and at its
+# merge stage's generation registers. Every input of a spare is tied low by a tie cell of its cluster, and every output stays open. Spares other
 # than flops are dont_touch, so that repair neither sizes nor removes them. The flops stay free, because the tree
 # builder stops on a dont_touch sink: their clock pins join the level's clock, and they stay off the chains.
 set block [ord::get_db_block]
@@ -129,24 +129,38 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
   }
 }
 
-# DENSE GROUP
-# Beside the pin edge of the macro that the settings name, at its middle height
+# DENSE GROUPS
+# Each at the middle height of a macro's pin edge, or at the centre of the cells that a pattern names, as the
+# settings say.
 if {[info exists spare_dense]} {
-  lassign $spare_dense dense_master dense_mix
-  set found 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $dense_master} {
-      continue
+  set gap [expr {round(($macro_halo + $spare_clearance) * $dbu)}]
+  foreach {group anchor dense_mix} $spare_dense {
+    lassign $anchor kind pattern
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {($kind eq "macro" && [[$inst getMaster] getName] eq $pattern)
+          || ($kind eq "cells" && [string match $pattern [$inst getName]])} {
+        lappend boxes [$inst getBBox] [$inst getOrient]
+      }
     }
-    set box [$inst getBBox]
-    set gap [expr {round(($macro_halo + $spare_clearance) * $dbu)}]
-    set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] + $gap : [$box xMin] - $gap - round($spare_span * $dbu)}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    add_cluster spare_dense $x $y $dense_mix
-    incr found
-  }
-  if {$found != 1} {
-    error "spares: $found macros of $dense_master for the dense group, one expected"
+    if {$kind eq "macro" && [llength $boxes] == 2} {
+      lassign $boxes box orient
+      set x [expr {$orient eq "MY" ? [$box xMax] + $gap : [$box xMin] - $gap - round($spare_span * $dbu)}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } elseif {$kind eq "cells" && [llength $boxes] > 0} {
+      set x 0
+      set y 0
+      foreach {box orient} $boxes {
+        incr x [$box xMin]
+        incr y [$box yMin]
+      }
+      set count [expr {[llength $boxes] / 2}]
+      set x [expr {$x / $count - round($spare_span * $dbu) / 2}]
+      set y [expr {$y / $count}]
+    } else {
+      error "spares: $kind $pattern gives [expr {[llength $boxes] / 2}] anchors for the group $group"
+    }
+    add_cluster spare_$group $x $y $dense_mix
   }
 }
 
@@ -158,5 +172,5 @@ foreach inst $spare_cells {
   puts $list "[$inst getName] [[$inst getMaster] getName]"
 }
 close $list
-puts "spares: $clusters clusters on a $spare_pitch um grid, [expr {[info exists spare_dense] ? 1 : 0}] dense group,\
+puts "spares: $clusters clusters on a $spare_pitch um grid, [expr {[info exists spare_dense] ? [llength $spare_dense] / 3 : 0}] dense groups,\
   [llength $spare_cells] cells"

@@ -1,9 +1,11 @@
 """Compare a metal-only ECO's final DEF with the frozen level's DEF.
 
-compare_def.py START FINAL NET_LIST TOP_LAYER --lef FILE...
+compare_def.py START FINAL NET_LIST TOP_LAYER --lef FILE... [--cut CUT_LIST]
 
 Fails where an instance, a pin or a special net differs at all, where a net outside NET_LIST differs in its pins or
-wiring, or where any net's wiring on a layer above TOP_LAYER differs. Both DEFs must come from the same writer, so
+wiring, or where any net's wiring on a layer above TOP_LAYER differs. A net of CUT_LIST, which lost pins, may have
+lost wiring above TOP_LAYER, the branches that served those pins, but has none that is new there. The report gives
+the elements lost on each layer. Both DEFs must come from the same writer, so
 that equal wiring is written as equal text.
 """
 import argparse
@@ -92,8 +94,8 @@ def upper_elements(text, held, vias):
     elements = []
     for element in re.split(r" NEW ", routing):
         words = element.split()
-        if words[0].startswith("+"):
-            words = words[1:]
+        if words[0] == "+":
+            words = words[2:]
         layers = {words[0]}
         for word in words[1:]:
             if word in vias:
@@ -110,8 +112,13 @@ def main():
     parser.add_argument("net_list")
     parser.add_argument("top_layer")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--cut")
     args = parser.parse_args()
 
+    cut = set()
+    if args.cut:
+        with open(args.cut) as f:
+            cut = set(f.read().split())
     start = read_sections(args.start)
     final = read_sections(args.final)
     with open(args.net_list) as f:
@@ -158,8 +165,13 @@ def main():
         upper_before.update((name, element) for element in upper_elements(text, held, vias))
     for name, text in final["NETS"].items():
         upper_after.update((name, element) for element in upper_elements(text, held, vias))
+    lost_layers = collections.Counter()
     for name, element in sorted((upper_before - upper_after) + (upper_after - upper_before)):
         side = "lost" if upper_before[(name, element)] > upper_after[(name, element)] else "new"
+        if side == "lost" and name in cut:
+            for layer in {element.split()[0]}.union(*(vias.get(word, set()) for word in element.split())) & held:
+                lost_layers[layer] += 1
+            continue
         faults.append(f"NETS: {name} has {side} wiring above {args.top_layer}: {element}")
 
     layers = collections.Counter()
@@ -170,6 +182,8 @@ def main():
           f"as at the start, {len(changed)} changed nets")
     print(f"compare_def: routing elements above {args.top_layer}, by layer touched: "
           + ", ".join(f"{layer} {layers[layer]}" for layer in order if layer in layers))
+    print(f"compare_def: elements above {args.top_layer} cut from nets that lost pins, by layer touched: "
+          + (", ".join(f"{layer} {lost_layers[layer]}" for layer in order if layer in lost_layers) or "none"))
     for fault in faults[:20]:
         print(f"compare_def: {fault}", file=sys.stderr)
     if faults:

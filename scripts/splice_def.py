@@ -1,10 +1,13 @@
 """Put the changed nets' new wiring from the scratch route's DEF into the patched DEF.
 
-splice_def.py PATCHED SCRATCH NET_LIST OUT
+splice_def.py PATCHED SCRATCH NET_LIST KEPT_LIST OUT
 
-Both DEFs come from the same writer. A changed net keeps the patched DEF's statement up to its routing, and must
-connect the same pins in both. Every other line of the patched DEF is copied unchanged.
+Both DEFs come from the same writer. A changed net keeps the patched DEF's statement up to its routing. A net of
+KEPT_LIST keeps its wiring of the patched DEF, which the scratch route held apart, and gains the scratch route's
+branches, which connect some of its pins. Any other changed net takes the scratch route's wiring and must connect
+the same pins in both. Every other line of the patched DEF is copied unchanged.
 """
+import argparse
 import re
 import sys
 
@@ -50,8 +53,27 @@ def split_routing(text):
     return text[:match.start()], text[match.start():]
 
 
+def routing_elements(text):
+    """The routing elements of a net statement, each as whitespace-normalised text."""
+    _, routing = split_routing(text)
+    routing = " ".join(routing.split()).removesuffix(";").strip()
+    if not routing:
+        return []
+    routing = re.sub(r"^\+ (ROUTED|FIXED|COVER|NOSHIELD) ", "", routing)
+    return [element.strip() for element in re.split(r"\bNEW\b", routing)]
+
+
 def main():
-    patched_file, scratch_file, list_file, out_file = sys.argv[1:5]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("patched")
+    parser.add_argument("scratch")
+    parser.add_argument("net_list")
+    parser.add_argument("kept_list")
+    parser.add_argument("out")
+    args = parser.parse_args()
+    patched_file, scratch_file, list_file, out_file = args.patched, args.scratch, args.net_list, args.out
+    with open(args.kept_list) as f:
+        kept_wires = set(f.read().split())
     with open(patched_file) as f:
         patched = f.readlines()
     with open(scratch_file) as f:
@@ -68,6 +90,7 @@ def main():
 
     faults = []
     new_text = {}
+    branches = 0
     for name in changed:
         if name not in patched_nets or name not in scratch_nets:
             side = "patched" if name not in patched_nets else "scratch"
@@ -75,14 +98,22 @@ def main():
             continue
         head, _ = split_routing("".join(patched_nets[name]))
         scratch_head, routing = split_routing("".join(scratch_nets[name]))
-        if head.split() != scratch_head.split():
+        pins = set(re.findall(r"\( \S+ \S+ \)", head))
+        scratch_pins = set(re.findall(r"\( \S+ \S+ \)", scratch_head))
+        if name in kept_wires and not scratch_pins <= pins or name not in kept_wires and pins != scratch_pins:
             faults.append(f"net {name} connects other pins in the scratch DEF")
             continue
         # Vias that the router defined in the scratch DEF alone would be lost.
         for via in re.findall(r"\)\s+(\S+)", routing):
             if via in scratch_vias and via not in patched_vias:
                 faults.append(f"net {name} uses via {via}, which the patched DEF does not define")
-        new_text[name] = head.rstrip() + ("\n      " + routing.rstrip() if routing else " ;") + "\n"
+        # The kept wiring, then the new branches
+        kept = routing_elements("".join(patched_nets[name])) if name in kept_wires else []
+        added = routing_elements(routing)
+        elements = kept + added
+        branches += len(added) if kept else 0
+        routing = ("+ ROUTED " + "\n      NEW ".join(elements)) if elements else ""
+        new_text[name] = head.rstrip() + ("\n      " + routing + " ;" if routing else " ;") + "\n"
     if faults:
         for fault in faults[:20]:
             print(f"splice_def: {fault}", file=sys.stderr)
@@ -105,7 +136,8 @@ def main():
     with open(out_file, "w") as f:
         f.writelines(out)
     routed = sum(1 for name in changed if "ROUTED" in new_text[name])
-    print(f"splice_def: {len(changed)} changed nets, {routed} with wiring, written to {out_file}")
+    print(f"splice_def: {len(changed)} changed nets, {routed} with wiring, {len(kept_wires)} of them with kept wiring and {branches} elements of new branches, "
+          f"written to {out_file}")
     return 0
 
 

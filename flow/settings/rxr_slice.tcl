@@ -69,9 +69,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 
 # SPARE CELLS
 set spare_pitch 18 ;# um
-# The merge stage's group beside the context macro holds a generation compare and its gating twice over.
+# Two denser groups, each with a generation compare and its gating twice over: one beside the context macro,
+# and one at the merge stage's generation registers, which global placement puts some 30 um east of it beside the
+# ports. name, anchor, mix
 set spare_dense {
-  fakeram_256x64 {
+  context {macro fakeram_256x64} {
+    XNOR2x1 8 XOR2x1 2 NAND2x1 6 NOR2x1 6 INVx1 6 BUFx2 2 AOI21x1 2 OAI21x1 2 AOI22x1 2 DFFHQNx1 2 TIEHIx1 1
+  }
+  merge {cells u_pipeline.m_generation*} {
     XNOR2x1 8 XOR2x1 2 NAND2x1 6 NOR2x1 6 INVx1 6 BUFx2 2 AOI21x1 2 OAI21x1 2 AOI22x1 2 DFFHQNx1 2 TIEHIx1 1
   }
 }
