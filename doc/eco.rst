@@ -141,6 +141,95 @@ The equivalence check proves the ECO's routed netlist equal to the patched RTL.
 The top keeps its own cells and wires and takes the changed slice's views and
 GDS.
 
+Metal-only change
+=================
+
+The same change is made a second time on the routed slice of the base with
+spare cells, in the metal and via masks alone, as it would be on wafers held
+before metal. It uses the same patched RTL, bench patch and equivalence
+reference as the all-layer change. Only its implementation differs: no
+instance is added, removed, moved, resized or given another master, fill and
+taps included, and nets change only on the routing layers. Its levels are
+``rxr_slice_metal`` and ``rxr_top_metal``. The top keeps its own layout and
+takes the metal slice's views and GDS, one master for all four slices.
+
+The edit, ``eco/stale_packet_metal.tcl``, maps the logic of the all-layer script
+onto the spare mix (Skardu-RXR plan, Spare cells):
+
+======================================  ===============================  ======
+function                                spare cells                      count
+======================================  ===============================  ======
+bit equality of the two generations     XNOR2x1                          8
+stale, from the equalities              NAND2x1, NOR2x1, NAND2x1         4, 2, 1
+current, for the verdict reason         BUFx2, INVx1                     1, 1
+forced stop bit                         NOR2x1, INVx1                    1, 1
+reason bit 2 cleared                    NAND2x1, INVx1                   1, 1
+reason bit 0 set                        AOI21x1, INVx1                   1, 1
+======================================  ===============================  ======
+
+The spare buffer takes the reason's loads off the stale net, which the forced
+stop bit reads on the merge's path. The spares are picked as the plan's Spare
+cells section describes, and the 23 come from both dense groups and three
+clusters of the slice.
+
+Routing below M5
+----------------
+
+The stage, ``make metal``, routes only the changed nets, on M2 to M4 with their
+vias, and holds every other wire:
+
+#. The edit changes connections alone, and the stage fails if any instance,
+   master, place or orientation differs from the routed slice.
+#. A net that only gains loads keeps its wires. A net that loses pins is cut
+   back to where the branch of each lost pin left the rest of the net.
+#. In a scratch session every other net is made special, with its shapes as
+   special wires, so the router cannot move it. The router routes anew any net
+   that has wire above its top layer, so a changed net with wire on M5 or M6 is
+   held on a special net of its own, and its new branches start at its driver.
+#. The new wiring is spliced into the patched layout, which is read whole, and
+   the router's check counts the violations of the final layout.
+#. The final layout is compared with the routed slice: instances, pins, supply
+   wiring and every unchanged net must be as they were, and no net may differ on
+   V4 or above.
+
+Two edit points of the all-layer script lie on nets that run on M5 and M6 in
+this base. Cutting a pin off such a net leaves a dead end on the upper layers,
+which the router's check counts, or changes those layers. So the edit takes an
+equal point below M5 in both cases:
+
+* The range compare reads the stop bit on the B input of an AO21. The stop bit's
+  net runs on M5 and M6, so the gate's output is forced to 1 for a stale header
+  instead, which B at 1 gives.
+* Reason bit 0 enters its register from an AO21 over a net that runs on M6, so
+  the new term goes into that AO21's B input, which ORs into its output.
+
+The equivalence check proves the result equal to the patched RTL either way.
+A first version that cut the branches but kept their upper parts left 20 dead
+ends and 13 spacing and area violations at the cut ends. Choosing each spare
+from its inputs alone missed setup by 29.6 ps, because the compare zigzagged
+between groups up to 30 um apart. The refinement passes brought that to
+-3.1 ps and the buffer to +29.8 ps (run r60).
+
+Results
+-------
+
+=========================================  ================  ================
+routed slice (flow's figures, run r59)     all-layer ECO     metal-only ECO
+=========================================  ================  ================
+cells added, moved, removed, resized       15, 0, 0, 0       0, 0, 0, 0
+spare cells used                           \-                23 of 432
+nets changed                               18                56
+setup WNS at the slow corner               +53.8 ps          +29.8 ps
+hold WNS at the fast corner                +7.6 ps           +7.6 ps
+router violations, unrouted nets           0, 0              0, 0
+layers changed                             all                M2, M3, M4, V1 to V3
+=========================================  ================  ================
+
+The layers changed are read from a comparison of the routed slice's GDS and the
+metal ECO's, layer by layer, by their merged shapes and texts
+(``make gds-layers-metal``). Every base layer, M1, V4, M5, V5 and M6 are the
+same in both.
+
 Registers kept for the change
 =============================
 

@@ -120,8 +120,9 @@ ports                                          top, func       partition, func  
 * ``scan_en`` reaches the partitions from the block's pin over an unregistered
   wire. The block's pin takes 30% of the period and the wire about 25%, so the
   enable tree inside each partition gets the remaining 45% in shift.
-* The ECO keeps every budget. Its slice is signed off with the frozen slice's
-  constraints and port entries, and its top with the frozen top's.
+* Both forms of the ECO keep every budget. Each slice is signed off with the
+  frozen slice's constraints and port entries, and each top with the frozen
+  top's.
 
 Outline and pins
 ================
@@ -168,11 +169,12 @@ take ``scan_en`` as their test enable.
 Hand-off views
 ==============
 
-``make handoff`` builds the views for the frozen design and again for the ECO
-(``make handoff-frozen`` and ``make handoff-eco`` build one set each). They are
-written to ``build/handoff/frozen/LEVEL`` and ``build/handoff/eco/LEVEL`` for
-each of ``rxr_top``, ``rxr_place`` and ``rxr_slice``, with the SHA-256 of every
-file in ``hashes.txt`` beside them.
+``make handoff`` builds the views for the frozen design, for the all-layer ECO
+and for the metal-only ECO (``make handoff-frozen``, ``make handoff-eco`` and
+``make handoff-metal`` build one set each). They are written to
+``build/handoff/frozen/LEVEL``, ``build/handoff/eco/LEVEL`` and
+``build/handoff/metal/LEVEL`` for each of ``rxr_top``, ``rxr_place`` and
+``rxr_slice``, with the SHA-256 of every file in ``hashes.txt`` beside them.
 
 ==================  ====================================================================
 file                contents
@@ -205,6 +207,81 @@ The ECO changes only the slices' logic beside their context macros. The
 outline, pins and macro placement of every level stay as they are, so the LEF
 views of the ECO equal those of the frozen design, and the top's own cells and
 wires are the frozen top's.
+
+Metal-only ECO
+==============
+
+The stale-packet check is also delivered as a change in metal alone, made on
+the base with spare cells (Skardu-RXR stale-packet check ECO, Metal-only
+change). It has the function, ports, budgets, outline, pins and macro places of
+the all-layer ECO, and every cell of the base stays where it is.
+
+Spares used, all in the slice master, so in each of the four slices:
+
+=========  =====  ==========================================================
+cell       count  instances
+=========  =====  ==========================================================
+XNOR2x1    8      ``spare_context_xnor2x1_1``, ``spare_context_xnor2x1_6``,
+                  ``spare_context_xnor2x1_7``, ``spare_merge_xnor2x1_6``,
+                  ``spare_merge_xnor2x1_7``, ``spare_05_xnor2x1_0``,
+                  ``spare_06_xnor2x1_0``, ``spare_08_xnor2x1_0``
+NAND2x1    6      ``spare_context_nand2x1_0``, ``spare_context_nand2x1_5``,
+                  ``spare_merge_nand2x1_2``, ``spare_05_nand2x1_0``,
+                  ``spare_05_nand2x1_1``, ``spare_06_nand2x1_1``
+NOR2x1     3      ``spare_context_nor2x1_1``, ``spare_05_nor2x1_1``,
+                  ``spare_06_nor2x1_0``
+INVx1      4      ``spare_context_invx1_5``, ``spare_merge_invx1_4``,
+                  ``spare_merge_invx1_5``, ``spare_05_invx1_1``
+BUFx2      1      ``spare_05_bufx2_0``
+AOI21x1    1      ``spare_merge_aoi21x1_1``
+=========  =====  ==========================================================
+
+Spares left after the change:
+
+=============  =====  =====================================================
+level          left   of them
+=============  =====  =====================================================
+``rxr_slice``  409    79 in the dense groups, 11 of them XNOR2x1, and 17 XNOR2x1 in the clusters
+``rxr_place``  391    all, none used
+``rxr_top``    544    all, none used
+=============  =====  =====================================================
+
+Mask layers, read from a comparison of the base slice's GDS and the metal ECO
+slice's, layer by layer, by merged shapes and texts (``make gds-layers-metal``,
+run RELEASE_RUN):
+
+==============================================  ==============================
+layers                                          base against metal-only ECO
+==============================================  ==============================
+M2, M3, M4, V1, V2, V3                          differ
+M1, V4, M5, V5, M6, their pins and labels       same
+every base layer (well, fin, gate, active,      same
+diffusion, V0, select, Vt, boundary)
+==============================================  ==============================
+
+So a metal ECO wafer needs new M2 to M4 masks and their three via masks. The top
+keeps its own cells and wires, and its GDS changes only inside the slices.
+
+METAL_TIMING
+
+Steps for the next metal ECO:
+
+#. Write the change as a patch of the RTL and the bench in ``eco/``, as the
+   all-layer ECO does, and prove the bench on it.
+#. Write an edit script in the form of ``eco/stale_packet_metal.tcl``. It finds
+   the frozen registers by name, builds the change from spares with its gate
+   procedure, lists the nets it changed and the spares it used, and adds no
+   instance. Keep edit points off nets that run above M4: take an equal point
+   below, or widen the layers and say why.
+#. ``make metal METAL_EDITS=FILE`` runs the stage. It fails on an instance that
+   changed, a router violation, an unrouted net, negative slack, or a wire that
+   differs on V4 or above.
+#. ``make equiv-metal-rxr_slice`` proves the routed slice equal to the patched
+   RTL, ``make gds-layers-metal`` gives the mask layers, and the sign-off runs of
+   ``rxr_slice_metal`` and ``rxr_top_metal`` with ``scan-shift-metal``,
+   ``flat-timing-metal`` and ``targets-ir-metal`` sign it off.
+#. A second metal change on top of this one starts from its routed slice
+   (``METAL_FROZEN``), and the spares it used are no longer free.
 
 Release 1.0
 ===========

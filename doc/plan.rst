@@ -829,6 +829,101 @@ partition 22 mW, 134 mW for the block. Cell power comes from the activity of the
 sustained workload runs, the partition's own for the placement partition and the
 top's for the slices and the top.
 
+Spare cells
+===========
+
+Every level carries spare cells, so that a fix found after the layout is
+frozen can be made in the metal and via masks alone, on wafers held before
+metal. The RTL has none: the place stage adds them after global placement,
+before repair and legalization, so that the timing-driven placement of the
+function is not disturbed and the legalizer finds them sites.
+
+Mix and count
+-------------
+
+A cluster holds the gates that late changes to this design need. ASAP7 has no
+two-input mux, so AOI22 with a spare inverter stands in for one. Tie cells
+hold the inputs, one TIELOx1 for every 12 inputs, and are spares too.
+
+=============  =======  ===========  ==============================
+cell           cluster  dense group  use
+=============  =======  ===========  ==============================
+NAND2x1        2        6            gating, AND and OR with INV
+NOR2x1         2        6            gating, AND and OR with INV
+INVx1          2        6            polarity
+BUFx2          1        2            repeater, load split
+AOI21x1        1        2            AND-OR terms
+OAI21x1        1        2            OR-AND terms
+XOR2x1         1        2            compares
+XNOR2x1        1        8            compares
+AOI22x1        1        2            mux with an INV
+DFFHQNx1       1        2            a late register
+TIEHIx1        1        1            a constant one
+TIELOx1        3        7            ties, or a constant zero
+=============  =======  ===========  ==============================
+
+=============  =====  ========  ============  =====  =========  ==========
+level          grid   clusters  dense groups  cells  cell area  of placed
+=============  =====  ========  ============  =====  =========  ==========
+``rxr_slice``  18 um  20        2 of 46       432    43.9 um2   SLICE_SHARE
+``rxr_place``  20 um  23        none          391    39.2 um2   PLACE_SHARE
+``rxr_top``    30 um  32        none          544    54.6 um2   TOP_SHARE
+=============  =====  ========  ============  =====  =========  ==========
+
+The placement partition sits at the top of its utilization band, so its grid
+is sized to that margin, about 1% of its cells. The top's own logic fills a
+fifth of its free area and takes a 30 um grid.
+
+Grid and dense groups
+---------------------
+
+The grid points lie on a square pitch, offset by half a pitch from the core's
+lower left corner. A point is kept when a row lies under the cluster's 6 um
+span and no macro, partition or keep-out comes within its halo and 1 um of it.
+The cells go side by side on two rows from the point, and the legalizer moves
+them a few microns into free sites. In the slice the points fall in the logic
+east of the macros and in the rows above them, in the placement partition along
+the spine and in the logic below the table macros, and at the top in the
+corridor, the east region and the strips between the partitions.
+
+The slice has two dense groups, each with an 8-bit compare and the gates to
+fold it into the verdict twice over. One stands at the pin edge of the context
+macro, at its middle height, where the plan puts the generation check beside
+the context SRAM. Global placement puts the merge stage's generation registers
+(``m_generation`` and the generation bits of ``m_operand``) some 30 um further
+east, beside the slice's ports, so the second group stands at the centre of the
+``m_generation`` registers as global placement left them. The legalizer spreads
+each group over about 10 um, since the logic around it is dense.
+
+How the spares survive
+----------------------
+
+* Every spare but the flops, and every tie net, is dont_touch, so repair
+  neither sizes, buffers nor removes them.
+* The spare flops are left free, because the tree builder stops on a dont_touch
+  sink. Their clock pins join ``clk`` before the tree is built, so they are
+  sinks of the level's tree and are balanced with the other registers. Their D
+  input is tied low and QN is open. They stay off the scan chains, which are
+  stitched before the spares exist, so a late register made from one is not
+  scanned.
+* The place stage writes the list of spares, and the tree, global-route and
+  route stages fail if one of them is gone or has another master.
+* Fill is placed around them, and the routed database holds them as any other
+  cell.
+
+How an ECO picks a spare
+------------------------
+
+The edit script writes the change as gates of the mix. For each gate it takes
+the free spare of that cell nearest to the mean of the pins that drive its
+inputs and of the pins that it will drive, where they are known. A spare is free
+while its output is open. Passes of refinement then move each gate to a free
+spare nearer to the mean of all the pins on its nets, until no gate moves. The
+inputs leave their tie net and join the nets that they read, and the output gets
+a net of its own. Only the nets whose pins change are routed again, and every
+other wire is held. The stale-packet check made in metal alone, in the ECO
+notes, is made this way.
+
 Vt policy
 =========
 
