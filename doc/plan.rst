@@ -857,7 +857,7 @@ OAI21x1        1        2            OR-AND terms
 XOR2x1         1        2            compares
 XNOR2x1        1        8            compares
 AOI22x1        1        2            mux with an INV
-DFFHQNx1       1        2            a late register
+DFFHQNx1       1        2            a late register, partitions only
 TIEHIx1        1        1            a constant one
 TIELOx1        3        7            ties, or a constant zero
 =============  =======  ===========  ==============================
@@ -867,12 +867,16 @@ level          grid   clusters  dense groups  cells  cell area  of placed
 =============  =====  ========  ============  =====  =========  ==========
 ``rxr_slice``  18 um  20        2 of 46       432    43.9 um2   SLICE_SHARE
 ``rxr_place``  20 um  23        none          391    39.2 um2   PLACE_SHARE
-``rxr_top``    30 um  32        none          544    54.6 um2   TOP_SHARE
+``rxr_top``    30 um  32        none          512    45.3 um2   TOP_SHARE
 =============  =====  ========  ============  =====  =========  ==========
 
 The placement partition sits at the top of its utilization band, so its grid
 is sized to that margin, about 1% of its cells. The top's own logic fills a
-fifth of its free area and takes a 30 um grid.
+fifth of its free area and takes a 30 um grid. The top's clusters hold no flop:
+with one in each, 32 more sinks on the top's tree clocked the host port's clock
+gates 54 ps earlier, and the path from ``hw_wready`` to their enables missed
+setup by 8.6 ps in flat timing. A late register at the top is therefore not a
+metal-only change.
 
 Grid and dense groups
 ---------------------
@@ -900,10 +904,10 @@ How the spares survive
 
 * Every spare but the flops, and every tie net, is dont_touch, so repair
   neither sizes, buffers nor removes them.
-* The spare flops are left free, because the tree builder stops on a dont_touch
-  sink. Their clock pins join ``clk`` before the tree is built, so they are
-  sinks of the level's tree and are balanced with the other registers. Their D
-  input is tied low and QN is open. They stay off the scan chains, which are
+* The spare flops of the partitions are left free, because the tree builder
+  stops on a dont_touch sink. Their clock pins join ``clk`` before the tree is
+  built, so they are sinks of the level's tree and are balanced with the other
+  registers. Their D input is tied low and QN is open. They stay off the scan chains, which are
   stitched before the spares exist, so a late register made from one is not
   scanned.
 * The place stage writes the list of spares, and the tree, global-route and

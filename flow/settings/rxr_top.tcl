@@ -93,6 +93,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 
 # SPARE CELLS
 set spare_pitch 30 ;# um
+# The top's clusters hold no flop. 32 spare flops on the top's tree clocked the host port's clock gates 54 ps
+# earlier, and the enable path from hw_wready then missed setup by 8.6 ps in flat timing.
+set spare_mix {
+  NAND2x1 2 NOR2x1 2 INVx1 2 BUFx2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1 AOI22x1 1 TIEHIx1 1
+}
 
 # CLOCK TREE
 # One tree from the corridor feeds the top's registers and the five partition clock pins.
@@ -109,8 +114,10 @@ set clock_balance_limit 6
 set setup_margin 10 ;# ps
 set hold_margin 6 ;# ps
 # The repair on the routed layout aims at these, in ps. Hold keeps the margin of the repairs before, which flat
-# timing takes back inside a partition.
-set routed_setup_margin 5
+# timing takes back inside a partition. Flat timing reads the paths from the top's input ports to its clock gates
+# 13 to 14 ps worse than the top alone, since their budgets then count from the mean arrival of every level's
+# registers, so setup aims 20 ps high.
+set routed_setup_margin 20
 set routed_hold_margin 6
 # Long corridor and channel wires came out 50% over the slew limit after extraction at a margin of 0.
 set slew_margin 25 ;# percent
