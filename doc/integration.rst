@@ -262,7 +262,24 @@ diffusion, V0, select, Vt, boundary)
 So a metal ECO wafer needs new M2 to M4 masks and their three via masks. The top
 keeps its own cells and wires, and its GDS changes only inside the slices.
 
-METAL_TIMING
+Timing against the all-layer ECO, from the sign-off runs of run r59 and flat
+timing of the same layouts:
+
+===========================================  ===============  ===============  ===============
+figure                                       base 1.1         all-layer ECO    metal-only ECO
+===========================================  ===============  ===============  ===============
+slice setup WNS, slow corner (sign-off)      +60.7 ps         +60.7 ps         +49.3 ps
+slice hold WNS, fast corner (sign-off)       +4.9 ps          +4.9 ps          +4.9 ps
+flat setup WNS, func, slow corner            +18.2 ps         +17.2 ps         +16.2 ps
+flat hold WNS, func, fast corner             +7.6 ps          +7.6 ps          +7.6 ps
+slice power at the workload                  48.33 mW         48.33 mW         48.33 mW
+===========================================  ===============  ===============  ===============
+
+The metal-only change costs 11 ps of the slice's setup margin against the
+all-layer one. Its compare is built of x1 spares spread over three clusters and
+two groups, where the all-layer script placed its cells at the registers, and
+its worst path runs from ``m_generation`` through the compare and the forced
+range check into the merge.
 
 Steps for the next metal ECO:
 
@@ -282,6 +299,23 @@ Steps for the next metal ECO:
    ``flat-timing-metal`` and ``targets-ir-metal`` sign it off.
 #. A second metal change on top of this one starts from its routed slice
    (``METAL_FROZEN``), and the spares it used are no longer free.
+
+Release 1.1
+===========
+
+Release 1.1 is the base with spare cells at every level, the stale-packet ECO
+made on it in all layers, and the same change made in metal alone, each signed
+off at every level with the same limits, and the hand-off views of the three.
+
+* ``make handoff`` writes ``build/handoff/frozen``, ``build/handoff/eco`` and
+  ``build/handoff/metal``. The metal set differs from the all-layer one in the
+  slice's GDS, netlist, SPEF and timing views and in the top's GDS, SPEF and
+  timing views. Every LEF, the placement partition's views and the top's
+  netlist and constraints are the same in all three sets.
+* The base's outline, pins, macro places and partition budgets are those of
+  release 1.0, and so are the limits of the analysis listed under Release 1.0.
+* The base's layout differs from 1.0's by its spares and the placement and
+  repair around them, so 1.0's views do not serve the base 1.1 design.
 
 Release 1.0
 ===========

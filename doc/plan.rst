@@ -874,8 +874,8 @@ The placement partition sits at the top of its utilization band, so its grid
 is sized to that margin, about 1% of its cells. The top's own logic fills a
 fifth of its free area and takes a 30 um grid. The top's clusters hold no flop:
 with one in each, 32 more sinks on the top's tree clocked the host port's clock
-gates 54 ps earlier, and the path from ``hw_wready`` to their enables missed
-setup by 8.6 ps in flat timing. A late register at the top is therefore not a
+gates 17 ps further ahead of the registers' mean arrival, and the path from
+``hw_wready`` to their enables missed setup by 8.6 ps in flat timing. A late register at the top is therefore not a
 metal-only change.
 
 Grid and dense groups

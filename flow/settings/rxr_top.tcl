@@ -93,8 +93,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 
 # SPARE CELLS
 set spare_pitch 30 ;# um
-# The top's clusters hold no flop. 32 spare flops on the top's tree clocked the host port's clock gates 54 ps
-# earlier, and the enable path from hw_wready then missed setup by 8.6 ps in flat timing.
+# The top's clusters hold no flop. With 32 spare flops on the top's tree the host port's clock gates were clocked
+# 17 ps further ahead of the registers' mean arrival, and the enable path from hw_wready missed setup by 8.6 ps in
+# flat timing.
 set spare_mix {
   NAND2x1 2 NOR2x1 2 INVx1 2 BUFx2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1 AOI22x1 1 TIEHIx1 1
 }
