@@ -309,9 +309,12 @@ off at every level with the same limits, and the hand-off views of the three.
 
 * ``make handoff`` writes ``build/handoff/frozen``, ``build/handoff/eco`` and
   ``build/handoff/metal``. The metal set differs from the all-layer one in the
-  slice's GDS, netlist, SPEF and timing views and in the top's GDS, SPEF and
-  timing views. Every LEF, the placement partition's views and the top's
-  netlist and constraints are the same in all three sets.
+  slice's GDS, netlist, SPEF, timing views and SDC files, and in the top's GDS
+  and timing views. The SDC files differ only in the register that stands for
+  the mean clock arrival. The metal slice's LEF holds the same pins and shapes
+  as the others in another order, since its database is read back from DEF.
+  The placement partition's views and the top's netlist, SPEF, LEF and
+  constraints are the same in both sets.
 * The base's outline, pins, macro places and partition budgets are those of
   release 1.0, and so are the limits of the analysis listed under Release 1.0.
 * The base's layout differs from 1.0's by its spares and the placement and

@@ -865,9 +865,9 @@ TIELOx1        3        7            ties, or a constant zero
 =============  =====  ========  ============  =====  =========  ==========
 level          grid   clusters  dense groups  cells  cell area  of placed
 =============  =====  ========  ============  =====  =========  ==========
-``rxr_slice``  18 um  20        2 of 46       432    43.9 um2   SLICE_SHARE
-``rxr_place``  20 um  23        none          391    39.2 um2   PLACE_SHARE
-``rxr_top``    30 um  32        none          512    45.3 um2   TOP_SHARE
+``rxr_slice``  18 um  20        2 of 46       432    43.9 um2   1.64%
+``rxr_place``  20 um  23        none          391    39.2 um2   0.87%
+``rxr_top``    30 um  32        none          512    45.3 um2   1.34%
 =============  =====  ========  ============  =====  =========  ==========
 
 The placement partition sits at the top of its utilization band, so its grid
