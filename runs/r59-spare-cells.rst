@@ -16,7 +16,7 @@ level          grid   clusters  dense groups  cells  of placed cells
 =============  =====  ========  ============  =====  ===============
 ``rxr_slice``  18 um  20        2 of 46       432    1.64%
 ``rxr_place``  20 um  23        none          391    0.87%
-``rxr_top``    30 um  32        none          512    TOP_SHARE
+``rxr_top``    30 um  32        none          512    1.34%
 =============  =====  ========  ============  =====  ===============
 
 The first layout of the top had a spare flop in each cluster, on its clock.
@@ -64,6 +64,22 @@ renewed ``runs/signoff.csv`` for every level and added rows for the two metal
 levels. Each said SIGNOFF PASS, with the record check not applicable under
 ``--record``:
 
-RECORD_TABLE
+=====================  =================  =========  ========  ==========
+level                  verdict, passed    setup WNS  hold WNS  power
+=====================  =================  =========  ========  ==========
+``rxr_slice``          SIGNOFF PASS, 28   +60.7 ps   +4.9 ps   48.33 mW
+``rxr_place``          SIGNOFF PASS, 28   +35.9 ps   +7.5 ps   68.51 mW
+``rxr_top``            SIGNOFF PASS, 29   +21.8 ps   +7.5 ps   281.77 mW
+``rxr_slice_eco``      SIGNOFF PASS, 29   +60.7 ps   +4.9 ps   48.33 mW
+``rxr_top_eco``        SIGNOFF PASS, 30   +21.8 ps   +7.5 ps   281.77 mW
+``rxr_slice_metal``    SIGNOFF PASS, 29   +49.3 ps   +4.9 ps   48.33 mW
+``rxr_top_metal``      SIGNOFF PASS, 30   +21.8 ps   +7.5 ps   281.77 mW
+=====================  =================  =========  ========  ==========
+
+The counts include the lock check. Against release 1.0 (r57) the slice's
+sign-off setup fell from +68.0 to +60.7 ps and its hold from +7.9 to +4.9 ps,
+the placement partition's setup rose from +31.5 to +35.9 ps, and the top's
+setup fell from +27.6 to +21.8 ps. The metal slice's frozen check passed all
+10 items, ``base_layers`` and the held layers V4, M5, V5 and M6 among them.
 
 Not run here: the release bars (r61).

@@ -96,3 +96,11 @@ r56,all,b8d5476,mutants,,,,,,,"mutant proofs of the eight survivors with the mac
 r57,all,fe33ef2,signoff,,,,,,,"release 1.0: make signoff with SIGNOFF_RELEASE=--release from an empty build: 22 steps passed, 0 failed in 112 minutes; SIGNOFF PASS at every level and both ECO levels with the outline goals; routed DEFs as in r54"
 r57,ci,14bce9c,route,,,,,0,,"CI from an empty build beside r57: 21 steps passed, 0 failed in 37 minutes"
 r58,ci,4c4f73e,route,,,,,0,,"CI from an empty build after release 1.0: 21 steps passed, 0 failed in 32 minutes"
+r59,rxr_slice,c6d5854,signoff,60.7,0.0,4.9,0,0,4667.8,"base 1.1 with 432 spare cells (20 clusters, 2 dense groups); whole run with record: SIGNOFF PASS, 28 passed; placement utilization 61.6%"
+r59,rxr_place,c6d5854,signoff,35.9,0.0,7.5,0,0,8314.4,"base 1.1 with 391 spare cells (23 clusters); whole run with record: SIGNOFF PASS, 28 passed; placement utilization 67.5%"
+r59,rxr_top,c6d5854,signoff,21.8,0.0,7.5,0,0,6583.8,"base 1.1 with 512 spare cells (32 clusters without flops); whole run with record: SIGNOFF PASS, 29 passed; flat +18.2 ps setup, +7.6 ps hold; with a spare flop in each cluster flat setup missed by 8.6 ps"
+r59,rxr_slice_eco,c6d5854,signoff,60.7,0.0,4.9,0,0,4669.9,"all-layer ECO on base 1.1, 15 cells added; whole run with record: SIGNOFF PASS, 29 passed"
+r59,rxr_top_eco,c6d5854,signoff,21.8,0.0,7.5,0,0,6583.8,"all-layer ECO top on base 1.1; whole run with record: SIGNOFF PASS, 30 passed; flat +17.2 ps setup"
+r59,rxr_slice_metal,c6d5854,signoff,49.3,0.0,4.9,0,0,4667.8,"metal-only ECO, 23 spares, V4 to M6 held; whole run with record: SIGNOFF PASS, 29 passed, frozen 10 of 10"
+r59,rxr_top_metal,c6d5854,signoff,21.8,0.0,7.5,0,0,6583.8,"metal-only ECO top; whole run with record: SIGNOFF PASS, 30 passed; flat +16.2 ps setup"
+r60,rxr_slice_metal,6eee844,route,29.8,0.0,7.6,0,0,4667.8,"metal-only ECO stage, nine attempts: setup -40.8 ps to +29.8 ps; 0 router violations; layers differing from the base: M2 M3 M4 V1 V2 V3"
