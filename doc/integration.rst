@@ -248,7 +248,7 @@ level          left   of them
 
 Mask layers, read from a comparison of the base slice's GDS and the metal ECO
 slice's, layer by layer, by merged shapes and texts (``make gds-layers-metal``,
-run RELEASE_RUN):
+run r61):
 
 ==============================================  ==============================
 layers                                          base against metal-only ECO

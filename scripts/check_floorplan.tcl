@@ -359,18 +359,38 @@ if {$level eq "rxr_top"} {
 }
 
 # SCAN FLOPS AND CHAINS
+# The spare flops that the place stage lists stay off the chains. Its list lies beside the placed DEF, and one
+# level above a routed one.
+set spare_list [file normalize [file dirname $def_file]/../place/spares.txt]
+set spares {}
+if {[file exists $spare_list]} {
+  set channel [open $spare_list]
+  foreach line [split [string trim [read $channel]] \n] {
+    dict set spares [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+}
 set plain {}
 set scan 0
+set spare_flops 0
 foreach inst $std_cells {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
-    lappend plain "[$inst getName] ($master)"
+    if {[dict exists $spares [$inst getName]] && [dict get $spares [$inst getName]] eq $master} {
+      incr spare_flops
+    } else {
+      lappend plain "[$inst getName] ($master)"
+    }
   } elseif {[string match SDFH* $master]} {
     incr scan
   }
 }
-result [expr {[llength $plain] == 0 && $scan > 0}] scan-flops \
-  [expr {[llength $plain] ? "[llength $plain] without scan: [join [lrange $plain 0 4] {, }]" : "$scan scan flops, no other register"}]
+if {[dict size $spares] == 0} {
+  result 0 scan-flops "no spare list at $spare_list"
+} else {
+  result [expr {[llength $plain] == 0 && $scan > 0}] scan-flops \
+    [expr {[llength $plain] ? "[llength $plain] without scan: [join [lrange $plain 0 4] {, }]" : "$scan scan flops and $spare_flops listed spare flops, no other register"}]
+}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
