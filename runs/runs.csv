@@ -104,3 +104,6 @@ r59,rxr_top_eco,c6d5854,signoff,21.8,0.0,7.5,0,0,6583.8,"all-layer ECO top on ba
 r59,rxr_slice_metal,c6d5854,signoff,49.3,0.0,4.9,0,0,4667.8,"metal-only ECO, 23 spares, V4 to M6 held; whole run with record: SIGNOFF PASS, 29 passed, frozen 10 of 10"
 r59,rxr_top_metal,c6d5854,signoff,21.8,0.0,7.5,0,0,6583.8,"metal-only ECO top; whole run with record: SIGNOFF PASS, 30 passed; flat +16.2 ps setup"
 r60,rxr_slice_metal,6eee844,route,29.8,0.0,7.6,0,0,4667.8,"metal-only ECO stage, nine attempts: setup -40.8 ps to +29.8 ps; 0 router violations; layers differing from the base: M2 M3 M4 V1 V2 V3"
+r61,all,111ff2d,signoff,,,,,,,"release 1.1: make signoff with SIGNOFF_RELEASE=--release SIGNOFF_JOBS=8 from an empty build: 31 steps passed, 0 failed in 155 minutes; SIGNOFF PASS at all seven levels; routed DEFs as in r59; GDS of every level equal to r59's on every layer"
+r61,ci,111ff2d,route,,,,,0,,"CI from an empty build beside r61: 23 steps passed, check-floorplan failed on the spare flops (scan-flop rule), 2369 s"
+r61,ci,37e2b7d,route,,,,,0,,"CI from an empty build beside r61 after the floorplan check's fix: 24 steps passed, 0 failed in 2205 s"

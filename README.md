@@ -11,40 +11,59 @@ one tracker slice (`rxr_slice`), with 30 SRAM macros.
 
 ![Top level after detailed routing](doc/images/layout.png)
 
-The top after detailed routing in run r57, drawn by `flow/pictures.py` (`make pictures`) from its routed DEFs,
-with the power grid and the wires left out. The partitions with their SRAM groups, the corridor,
-the east region, the keep-out and the port sides are named, and the arrows give the data flow.
+The top after detailed routing in run r61, drawn by `flow/pictures.py` (`make pictures`) from its routed DEFs,
+with the power grid and the wires left out. The partitions with their SRAM groups, the corridor, the east region,
+the keep-out and the port sides are named, the arrows give the data flow, and the red marks are spare cells.
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the integration notes in [doc/integration.rst](doc/integration.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the protocol models in
-[doc/model_checking.rst](doc/model_checking.rst), and the stale-packet ECO in [doc/eco.rst](doc/eco.rst). Runs are
-recorded in [runs/](runs/).
+[doc/model_checking.rst](doc/model_checking.rst), and the stale-packet ECO in both its forms in
+[doc/eco.rst](doc/eco.rst). Runs are recorded in [runs/](runs/).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `fe33ef2`. `make signoff SIGNOFF_RELEASE=--release` from an empty build folder on that commit
-(run r57) gives **SIGNOFF PASS** under the release bars at every level and at both ECO levels, with the outline goals
-of the limits, and every one of the project's own scripts passes (22 steps, none failed, in 112 minutes).
-The release holds the frozen design and the stale-packet ECO. `make handoff` writes the hand-off views of both (GDS,
-LEF, Liberty at three corners, netlist, SPEF and the SDC of both modes) to `build/handoff/frozen` and
-`build/handoff/eco`. The integration notes give the partition budgets (Partition budgets) and the release note with
-the known limits of the analysis (Release 1.0). The commits after `fe33ef2` add documents, the layout pictures and
-the mutant proofs with their make targets (`pictures`, `mutant-proofs`), and change no step of `make signoff` and no
-file that its steps read.
+Release 1.1 is commit `111ff2d`. `make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=8` from an empty build
+folder on that commit (run r61) gives **SIGNOFF PASS** under the release bars at all seven levels, and every one of
+the project's own scripts passes (31 steps, none failed, in 155 minutes). The release holds three designs, each signed off at every level with the
+same limits:
 
-| level | release run r57 | open items |
+- the base: the frozen RTL laid out again with spare cells at every level (Skardu-RXR plan, Spare cells);
+- the stale-packet ECO made on it in all layers, as in release 1.0;
+- the same change made in metal alone, from the slice's spare cells and wiring on M2 to M4 and V1 to V3, with every
+  instance in place and V4, M5, V5 and M6 unchanged (`make metal`).
+
+`make handoff` writes the hand-off views of all three (GDS, LEF, Liberty at three corners, netlist, SPEF and the
+SDC of both modes) to `build/handoff/frozen`, `build/handoff/eco` and `build/handoff/metal`. The commits after
+`111ff2d` add documents and fix the project's floorplan check, whose scan-flop rule did not know the spare flops
+and failed CI's `check-floorplan` step; `make signoff`'s `targets` step runs that script too, but does not take
+over that rule.
+
+| level | release run r61 | open items |
 |---|---|---|
 | `rxr_slice` | SIGNOFF PASS, 29 passed | none |
 | `rxr_place` | SIGNOFF PASS, 29 passed, goals met | none |
 | `rxr_top` | SIGNOFF PASS, 30 passed, levels closed | none |
 | `rxr_slice_eco` | SIGNOFF PASS, 30 passed, frozen layout kept | none |
 | `rxr_top_eco` | SIGNOFF PASS, 31 passed | none |
+| `rxr_slice_metal` | SIGNOFF PASS, 30 passed, frozen base layers and V4 to M6 kept | none |
+| `rxr_top_metal` | SIGNOFF PASS, 31 passed | none |
 
-CI from an empty build folder on commit `4c4f73e`: 21 steps passed, none failed, in 32 minutes.
-The RTL is frozen at commit `06fd951` with the die outline of 501.12 x 250.56 um derived in the plan (Floorplan,
-Sizes from the first synthesis), and one later change, in `6ff57a5`, bounds the slice's completion queue read to its
-14 rows. The routed layouts of every level are the same, line for line, as those of r48 to r55.
+The passed counts include the lock check, which compares the limits with the locked copies beside the checkout. In a
+checkout without them that check is not applicable, and each level counts one fewer.
+
+| level | grid | clusters | dense groups | spare cells | of placed cells |
+|---|---|---|---|---|---|
+| `rxr_slice` | 18 um | 20 | 2 of 46 cells | 432 | 1.64% |
+| `rxr_place` | 20 um | 23 | none | 391 | 0.87% |
+| `rxr_top` | 30 um | 32, without flops | none | 512 | 1.34% |
+
+The metal-only ECO uses 23 of the slice's spares, 8 XNOR2, 6 NAND2, 3 NOR2, 4 INV, a BUF and an AOI21, and
+leaves 409 (integration notes, Metal-only ECO).
+
+Release 1.0 (commit `fe33ef2`, tag `v1.0`, run r57) stays buildable: `git checkout v1.0` and
+`make signoff SIGNOFF_RELEASE=--release` from an empty build folder rebuild it. Its build reads only its own
+commit, the installed tools and the kit, and release 1.1 changed nothing outside the repository.
 
 Open (`signoff/pending` has no row):
 
@@ -69,30 +88,34 @@ Open (`signoff/pending` has no row):
 
 ## Targets and measured results
 
+From release run r61 on commit `111ff2d`, whose routed layouts are byte for byte those of r59.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, whole run | SIGNOFF PASS | every level and both ECO levels PASS under `--release`, in `make signoff` from an empty build | r57 |
-| outline, fixed at RTL freeze | 501.12 x 250.56 um top, 157.248 x 103.68 um slice, 93.312 x 216.0 um place | 125,560.6, 16,303.5 and 20,155.4 um2, goals met | r57 |
-| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +68.0 ps, place +31.5 ps, top +27.6 ps (sign-off); flat +9.6 ps; ECO slice +69.0 ps, ECO flat +8.4 ps | r57 |
-| hold at FF, 8 ps | WNS >= 0 | slice +7.9 ps, place +8.3 ps, top +9.4 ps (sign-off); flat +8.6 ps; ECO slice +7.9 ps, ECO flat +8.5 ps | r57 |
-| DRC and LVS | pass | every level and both ECO levels pass (DRC on the windows that the command draws: top 266 of 1,326, place 44 of 220, slice 36 of 176) | r57 |
-| receive throughput | >= 990 beats/kcycle | 1000; placement partition's bench 1000 | bench `+test=workload`, r57 |
-| same-message headers | >= 990 /kcycle | 1000; placement partition's header output 1000 | bench `+test=workload`, r57 |
+| sign-off, whole run | SIGNOFF PASS | all seven levels PASS under `--release`, in `make signoff` from an empty build | r61 |
+| outline, fixed at RTL freeze | 501.12 x 250.56 um top, 157.248 x 103.68 um slice, 93.312 x 216.0 um place | 125,560.6, 16,303.5 and 20,155.4 um2, goals met; pins as in 1.0 | r61 |
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +60.7 ps, place +35.9 ps, top +21.8 ps (sign-off); flat +18.2 ps; ECO slice +60.7 ps, flat +17.2 ps; metal ECO slice +49.3 ps, flat +16.2 ps | r61 |
+| hold at FF, 8 ps | WNS >= 0 | slice +4.9 ps, place +7.5 ps, top +7.5 ps (sign-off); flat +7.6 ps in all three designs | r61 |
+| DRC and LVS | pass | every level and every ECO level pass (DRC on the windows that the command draws: top 266 of 1,326, place 44 of 220, slice 36 of 176) | r61 |
+| receive throughput | >= 990 beats/kcycle | 1000; placement partition's bench 1000 | bench `+test=workload`, r61 |
+| same-message headers | >= 990 /kcycle | 1000; placement partition's header output 1000 | bench `+test=workload`, r61 |
 | distinct messages (plan) | 1000 two slices, 500 one slice | 1000, 500 | bench `+test=workload` |
 | header to verdict | <= 11 cycles | 10 cycles | hub assertion, bench |
 | ready after reset | <= 300 cycles | 282 | bench `+test=reset_traffic` |
-| SLVT share | <= 25% at every level | slice 2.5%, place 4.4%, top 4.0% (routed) | r57, `make targets` |
-| utilization at placement | slice 60%, place 64% (+/- 5) | 59.0%, 67.7%; routed 66.6%, 72.7% | r03, `make targets` |
-| channels between partitions | <= 10 um | 8.64 um | r57, `make targets` |
-| keep-out 70 x 70 um | nothing inside | nothing inside | r57, `make targets` |
-| clock at the port registers, top | within 47.6 ps of the top's mean | partition means -3.5 to +13.5 ps, port registers -18.2 to +31.9 ps | r57, `make targets` |
+| SLVT share | <= 25% at every level | slice 2.1%, place 7.2%, top 2.5% (routed) | r61, `make targets` |
+| utilization at placement, spares counted | slice 60%, place 64% (+/- 5) | 61.6%, 67.5% (1.0: 61.0%, 67.2%); routed 67.0%, 72.6% | r59, place stage; `make targets` |
+| spare cells | about 1 to 2% of each level's cells, grid 40 um or finer | slice 432 (1.64%, 18 um), place 391 (0.87%, 20 um), top 512 (1.34%, 30 um) | r59 |
+| channels between partitions | <= 10 um | 8.64 um | r61, `make targets` |
+| keep-out 70 x 70 um | nothing inside | nothing inside | r61, `make targets` |
+| clock at the port registers, top | within 47.6 ps of the top's mean | partition means -8.5 to +11.4 ps, port registers -18.8 to +19.7 ps | r61, `make targets` |
 | layers | partitions M6, top M7, grid M8-M9 | as set | floorplan check, sign-off |
-| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.49% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst | r57, `make targets` |
-| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r57 |
-| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 27/30 (18/20 control, by its own testbench), top 28/30 (20/20 control); ECO slice 30/30 | r57; survivors in r56 |
-| equivalence, last netlist | proved | every level's routed netlist and the ECO slice's: equal | r57, CI |
-| scan shift, every chain | pass | 8 chains, both designs | r57, `make scan-shift`, `make scan-shift-eco` |
-| ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r57 |
+| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.49% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst, in all three designs | r61, `make targets`, `targets-ir-eco`, `targets-ir-metal` |
+| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r61 |
+| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 27/30 (18/20 control, by its own testbench), top 28/30 (20/20 control); both ECO slices 30/30 | r61; survivors in r56 |
+| equivalence, last netlist | proved | every level's routed netlist, the ECO slice's and the metal ECO slice's: equal | r61, CI |
+| scan shift, every chain | pass | 8 chains, all three designs | r61, `scan-shift`, `scan-shift-eco`, `scan-shift-metal` |
+| all-layer ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r61 |
+| metal-only ECO, frozen layout | ports, pins, pin order, outline, tree, base layers, V4 M5 V5 M6 kept | 0 instances changed, 23 spares used; M2 to M4 and V1 to V3 alone differ | r61, `gds-layers-metal` |
 
 ## Size
 
@@ -119,32 +142,35 @@ the four-state reset simulation, the flow at full size through detailed routing 
 (the route stage fails on a router violation, an unrouted net or negative slack), the equivalence
 check of each level's last netlist against its RTL, the scan shift simulation, flat timing across
 the levels, the early sign-off checks on each placed layout, the project's own floorplan and
-register checks, and the stale-packet ECO on the routed slice with its equivalence check and scan
-shift. A step
-that fails counts as open when its name stands in `signoff/pending`.
+register checks, the stale-packet ECO on the routed slice with its equivalence check and scan
+shift, and the same change made in metal alone from the slice's spare cells (`make metal`) with its
+equivalence check and scan shift. A step that fails counts as open when its name stands in
+`signoff/pending`.
 
-`make signoff` runs outside CI, and `make signoff SIGNOFF_RELEASE=--release` applies the release bars. It builds every level to GDS, checks each level's routed netlist
-against its RTL (`make equiv-LEVEL`), runs the sign-off command on each
-level in turn (`make signoff-LEVEL`, one whole run), makes the ECO (`make eco`) and runs the command
-on the ECO slice and the ECO top (`signoff/rxr_slice_eco.toml`, `signoff/rxr_top_eco.toml`), builds
-the hand-off views of both (`make handoff-frozen`, `make handoff-eco`), and then runs the project's
-own scripts: scan shift and flat timing of both designs (`scan-shift`, `scan-shift-eco`,
-`flat-timing`, `flat-timing-eco`), `make targets` (utilization, keep-out, channels, SLVT share,
-clock arrival at the port registers across the levels and the IR split), the ECO's IR split
-(`targets-ir-eco`) and the four-state simulation. Other targets:
-`make synth-LEVEL`, `make flow-LEVEL`, `make equiv-LEVEL`, `make eco-rtl` (the patched copy of the
-RTL and bench), `make power-sources` (the top's feed points under its bumps, committed in
-`signoff/rxr_top.power.toml`), `make model` (the protocol and pipeline models), `make pictures` (the layout
-pictures in `doc/images`, from the routed DEFs under `PICTURE_BUILD`) and `make mutant-proofs` (the formal checks of
-the surviving mutants, run r56).
+`make signoff` runs outside CI, and `make signoff SIGNOFF_RELEASE=--release` applies the release bars. It builds
+every level to GDS, checks each level's routed netlist against its RTL (`make equiv-LEVEL`), runs the sign-off
+command on each level in turn (`make signoff-LEVEL`, one whole run), makes the all-layer ECO (`make eco`) and runs
+the command on its slice and top (`signoff/rxr_slice_eco.toml`, `signoff/rxr_top_eco.toml`), makes the metal-only
+ECO (`make metal`), compares its slice's GDS with the base's layer by layer (`make gds-layers-metal`) and runs the
+command on its slice and top (`signoff/rxr_slice_metal.toml`, `signoff/rxr_top_metal.toml`), builds the hand-off
+views of all three (`make handoff-frozen`, `make handoff-eco`, `make handoff-metal`), and then runs the project's own
+scripts: scan shift and flat timing of the three designs (`scan-shift`, `scan-shift-eco`, `scan-shift-metal`,
+`flat-timing`, `flat-timing-eco`, `flat-timing-metal`), `make targets` (utilization, keep-out, channels, SLVT
+share, clock arrival at the port registers across the levels and the IR split), the ECOs' IR splits
+(`targets-ir-eco`, `targets-ir-metal`) and the four-state simulation. Other targets: `make synth-LEVEL`,
+`make flow-LEVEL`, `make equiv-LEVEL`, `make eco-rtl` (the patched copy of the RTL and bench), `make gds-rebuilt
+GDS_REFERENCE=DIR` (each level's GDS against another build's, layer by layer), `make power-sources` (the top's feed
+points under its bumps, committed in `signoff/rxr_top.power.toml`), `make model` (the protocol and pipeline models),
+`make pictures` (the layout pictures in `doc/images`, from the routed DEFs under `PICTURE_BUILD`) and
+`make mutant-proofs` (the formal checks of the surviving mutants, run r56).
 
 The project needs these installed tools:
 
 - `signoff`, the sign-off command, which alone decides what is signed off (only SIGNOFF PASS).
 - The synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
   with their versions and the step each one runs.
-- OpenROAD and KLayout (pictures, the GDS merge), Verilator, `patch` for the ECO's copy, and the
-  Murphi compiler `rumur` for `make model`.
+- OpenROAD and KLayout (pictures, the GDS merge and the GDS comparison), Verilator, `patch` for the ECO's copy,
+  and the Murphi compiler `rumur` for `make model`.
 - The ASAP7 kit and its platform files under `$FLOW_HOME/platforms/asap7`.
 
 `build/` holds every result and is never committed. Every stage is redone when the content of its
