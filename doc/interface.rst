@@ -244,7 +244,7 @@ The host-write port uses this subset of AXI4:
   rotated to the host alignment, the first and last beats of a packet carry
   partial strobes, and the packet takes one more beat than its length.
 * The host address of line k of a message is the buffer's base address plus
-  k x 64.
+  k x 64. Addresses wrap at 2^64.
 * ``hw_bresp`` OKAY (0) and EXOKAY (1) are success. SLVERR (2) and DECERR (3)
   set the handle's error bit.
 * AW and W are independent. The block does not wait for ``hw_wready`` before it
@@ -323,7 +323,8 @@ read therefore reports all such drops of the packets before it and none after
 it, and a clear removes exactly those before it. The translation-drop counter
 counts completion tokens whose error bit is set, one per message whatever the
 number of its dropped packets. These tokens arrive after the host writes, so
-its order with respect to a read or clear is free.
+its order with respect to a read or clear is free, but a message is counted
+before its record is shown on ``cpl_``.
 
 Reset at the ports
 ==================
@@ -343,8 +344,10 @@ port            in reset                  after ``rst_n`` rises
 ``scan_out``    chain data in mode shift  chain data in mode shift
 ==============  ========================  =================================================
 
-The outputs reach these values at most 8 cycles after ``rst_n`` falls. No port
-takes a transfer while the logic behind it is in reset or init.
+The outputs reach these values at most 8 cycles after ``rst_n`` falls. Cycles
+are counted in rising edges of ``clk`` after the edge of ``rst_n``, with one more
+where the synchronizer samples that edge late. No port takes a transfer while
+the logic behind it is in reset or init.
 
 After a reset all contexts are idle, all buffer table entries are invalid and the
 drop counters are zero. Packets, posts, records and host writes that were in

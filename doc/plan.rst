@@ -563,7 +563,10 @@ Throughput runs
 ---------------
 
 The testbench measures three figures, each over at least 10,000 cycles with
-the host always ready and line-aligned buffers. Each must be 990 or more.
+the host always ready, B responses 1 to 3 cycles after each burst's last W
+beat, and line-aligned buffers. Each must be 990 or more. Up to 64 accepted
+packets can wait for their B responses, so later responses lower the rate of
+short packets first.
 
 ===================================  =======================================================================================
 figure                               workload
