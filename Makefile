@@ -309,6 +309,11 @@ check-floorplan: $(foreach level,$(FLOW_LEVELS),$(call placed,$(level)))
 	test -n "$$script" || { echo "check-floorplan: scripts/check_floorplan.* is missing"; exit 1; }; \
 	case $$script in *.py) python3 $$script ;; *.tcl) openroad -no_init -exit $$script ;; *) sh $$script ;; esac
 
+# The route stages' unrouted-net check, on the routed slice and on the same with one tie net's wire taken away.
+check-unrouted: build/rxr_slice/route/result.sha
+	LEVEL=rxr_slice THREADS=$(THREADS) $(PNR) tests/check_unrouted.tcl
+.PHONY: check-unrouted
+
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
 	@for step in $(CI_STEPS); do \

@@ -170,6 +170,84 @@ proc check_spares {} {
   puts "spares: all $count kept"
 }
 
+# Signal nets with a driver and a load but no wire. Only pins that touch on one layer, as abutting cells' pins do,
+# may share a net without one.
+proc unrouted_nets {block} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    if {[llength $iterms] + [llength $bterms] < 2} {
+      continue
+    }
+    if {[llength $bterms] == 0 && [pins_abut $iterms]} {
+      continue
+    }
+    lappend unrouted [$net getName]
+  }
+  return $unrouted
+}
+
+proc pin_shapes {iterm} {
+  set transform [[$iterm getInst] getTransform]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $shapes
+}
+
+# The pins form one group in which each touches another on a common layer.
+proc pins_abut {iterms} {
+  set groups {}
+  foreach iterm $iterms {
+    lappend groups [pin_shapes $iterm]
+  }
+  set joined [lindex $groups 0]
+  set left [lrange $groups 1 end]
+  set grown 1
+  while {$grown && [llength $left]} {
+    set grown 0
+    set rest {}
+    foreach shapes $left {
+      set touches 0
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        foreach other $joined {
+          lassign $other other_layer u0 v0 u1 v1
+          if {$layer eq $other_layer && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+            set touches 1
+            break
+          }
+        }
+        if {$touches} {
+          break
+        }
+      }
+      if {$touches} {
+        lappend joined {*}$shapes
+        set grown 1
+      } else {
+        lappend rest $shapes
+      }
+    }
+    set left $rest
+  }
+  return [expr {[llength $left] == 0}]
+}
+
 # Summary and paths of a stage after the tree, at every loaded corner.
 proc report_stage {stage} {
   set dir $::build_dir/$stage

@@ -55,16 +55,7 @@ exec [env_or PYTHON_EXE python3] $root_dir/scripts/merge_gds.py $platform_dir/KL
 set report [open $build_dir/route/drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net isDoNotTouch]} {
-    continue
-  }
-  lappend unrouted [$net getName]
-}
+set unrouted [unrouted_nets $block]
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts "router violations: $violations"

@@ -43,17 +43,7 @@ exec [env_or PYTHON_EXE python3] $root_dir/scripts/merge_gds.py $platform_dir/KL
   --empty fakeram* >@ stdout 2>@ stderr
 
 # UNROUTED NETS
-# Every signal net with a driver and a load must carry wires, except one that joins two pins by abutment.
-set unrouted {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net isDoNotTouch]} {
-    continue
-  }
-  lappend unrouted [$net getName]
-}
+set unrouted [unrouted_nets [ord::get_db_block]]
 puts "unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
 
 # SLACK
