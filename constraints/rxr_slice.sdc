@@ -16,9 +16,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so their delays get 10% each way in place of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+# The SRAM macros have a typical view only. Their delays take the kit's own spread from typical to the sign-off
+# corners, the flip-flop's clock to output (x1.44 at SS, x0.75 at FF), with the 5% OCV on top. Their setup and hold
+# checks grow by the same factor at every corner, since a typical check can move either way.
+set_timing_derate -early 0.71 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late 1.52 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early 1.52 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late 1.52 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

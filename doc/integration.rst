@@ -195,8 +195,9 @@ file                contents
 * The SDC files are written from the routed layout with its clock tree. The port
   budgets in them are resolved against the mean clock arrival of that layout's
   registers, with the register nearest the mean as the reference pin.
-* The macros have typical views alone. Their delays get 10% each way, and
-  every figure that rests on them is an estimate.
+* The macros have typical views alone. Their delays and checks are derated
+  from the kit's corner spread (Skardu-RXR plan, Memories), and every figure
+  that rests on them is an estimate.
 
 * Both view sets of release 1.0 were built by run r57, ``make signoff
   SIGNOFF_RELEASE=--release`` from an empty build folder on the release

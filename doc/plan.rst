@@ -196,6 +196,25 @@ extent set (each slice)  fakeram_256x128  5 x 4  16.72 x 84.0  256 sets of 640 b
 The six macros of a slice share one address (the message index) and are
 accessed together.
 
+The macros have a typical view only (0.7 V, 25 C). We take their spread to the
+sign-off corners from the kit's own cells. DFFHQNx1 (LVT) at its smallest slew
+and load moves from typical by these factors, and INVx2 by less:
+
+============================  =======  =======
+arc                           SS/TT    FF/TT
+============================  =======  =======
+DFFHQNx1 clock to QN, rise    1.398    0.760
+DFFHQNx1 clock to QN, fall    1.442    0.747
+INVx2, rise                   1.368    0.777
+INVx2, fall                   1.292    0.796
+============================  =======  =======
+
+With the 5% OCV on top, the macros' delays take 1.52 late and 0.71 early in
+every timing run, at both partitions and in flat timing. Their setup and hold
+checks (50 ps typical) take 1.52 at every corner, because a typical check can
+move either way. This makes the read access 331 ps late and 155 ps early. Every
+timing figure that rests on these views is an estimate.
+
 Data formats
 ============
 
@@ -398,7 +417,7 @@ cycle   stage
 1       hub request register
 2       slice stage I
 3       slice stage A, address registered beside the macros
-4       slice stage S, SRAM access (218 ps typical, 240 ps derated by 10%)
+4       slice stage S, SRAM access (218 ps typical, 331 ps derated)
 5       slice stage R, read data registered
 6       slice stage M, verdict register
 7       hub verdict FIFO and order select

@@ -100,6 +100,22 @@ read_sdc $root_dir/constraints/mode_$mode.sdc
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# The SRAMs take the derates that their partitions' constraints give them.
+set macro_derates 0
+foreach partition $partitions {
+  set file [open $root_dir/constraints/$partition.sdc]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_timing_derate .*\[get_lib_cells } $line]} {
+      eval $line
+      incr macro_derates
+    }
+  }
+  close $file
+}
+if {$macro_derates == 0} {
+  error "flat timing $run: no SRAM derate in the partitions' constraints"
+}
+
 # RESULTS
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
