@@ -156,16 +156,34 @@ module rxr_top_hub
   logic data_go;
   logic config_go;
   logic malformed_go;
+  logic [SLICES-1:0] post_waiting;   // the head post was not taken last cycle
+  logic [SLICES-1:0] slice_open;     // a credit, a verdict slot and no waiting post
 
   assign head_data = !header_empty && (head_kind == KIND_DATA);
   assign head_config = !header_empty && (head_kind == KIND_CONFIG);
 
-  assign data_go = head_data && (request_credits[head_slice] != '0) && (outstanding[head_slice] != VERDICT_SLOTS) && !order_full;
+  // A header takes its slice ahead of a post that arrives with it, and a post that has waited takes it
+  // ahead of the header. The waiting post's slice is kept in flops and each slice's state is formed
+  // ahead of the head's select, so the dispatch gains no depth.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      post_waiting <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        post_waiting[s] <= post_valid && !post_taken && (post_slice == 2'(s));
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_open
+    assign slice_open[s] = (request_credits[s] != '0) && (outstanding[s] != VERDICT_SLOTS) && !post_waiting[s];
+  end
+
+  assign data_go = head_data && slice_open[head_slice] && !order_full;
   assign config_go = head_config && !config_full && !order_full;
   assign malformed_go = !header_empty && !head_data && !head_config && !order_full;
   assign header_go = data_go || config_go || malformed_go;
 
-  // A header takes its slice ahead of a post that arrives with it.
   assign post_taken = post_valid && (request_credits[post_slice] != '0) && !(data_go && (head_slice == post_slice));
 
   for (genvar s = 0; s < SLICES; s++) begin : g_send
