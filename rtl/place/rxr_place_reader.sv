@@ -49,6 +49,7 @@ module rxr_place_reader (
   logic [6:0]          head_beats;
   logic [6:0]          head_first_burst;
   logic                head_read;
+  logic                head_drop;
 
   rxr_place_fifo #(
     .WIDTH        (JOB_BITS),
@@ -68,6 +69,7 @@ module rxr_place_reader (
 
   assign {head_skip, head_lines, head_rotation, head_beats, head_first_burst} = head;
   assign head_read = head_valid & ~head_skip;
+  assign head_drop = head_valid & head_skip;
 
   // CURRENT JOB
   // The job in progress keeps its remaining counts, so that slot A needs no arithmetic.
@@ -77,7 +79,7 @@ module rxr_place_reader (
   logic [6:0] current_reads;      // staged beats still to read, zero at the flush slot
   logic [6:0] current_to_split;   // slots up to the end of the first burst
   logic [5:0] current_rotation;
-  logic [6:0] read_index;
+  logic [6:0] read_index;         // next beat to read, less passed_lines
   logic [3:0] slots_owed;         // issued slots whose beat has not left the output queue
 
   // SLOT A
@@ -89,10 +91,10 @@ module rxr_place_reader (
   assign a_end = current_left == 7'd1;
   assign a_flush = current_reads == 7'd0;
   assign a_last = current_to_split == 7'd1 || a_end;
-  assign a_read = ~a_flush;
+  assign a_read = current_valid & ~a_flush;
 
   // SLOT B
-  // Slot B continues A's job, or starts the head job when A ends the current one.
+  // Slot B continues A's job, or starts the head job when A ends the current one or has none.
   logic       b_same;
   logic       b_from_head;
   logic       b_valid;
@@ -103,8 +105,8 @@ module rxr_place_reader (
   logic       b_read;
   logic [5:0] b_rotation;
 
-  assign b_same = ~a_end;
-  assign b_from_head = a_end & head_read;
+  assign b_same = current_valid & ~a_end;
+  assign b_from_head = ~b_same & head_read;
   assign b_valid = b_same | b_from_head;
   assign b_end = b_same ? current_left == 7'd2 : head_beats == 7'd1;
   assign b_flush = b_same & (current_reads == 7'd1);
@@ -113,46 +115,57 @@ module rxr_place_reader (
   assign b_read = b_valid & ~b_flush;
   assign b_rotation = b_same ? current_rotation : head_rotation;
 
-  // ISSUE AND OPEN
-  // Pairs are issued on even cycles for the odd read. Odd cycles open the head job or
-  // pass over a dropped packet's beats, which never costs a read.
+  // ISSUE, OPEN AND PASS
+  // Pairs are issued on even cycles for the odd read, and odd cycles open the head job. Slot B
+  // alone starts the head job when none is in progress. A dropped packet's beats are passed over
+  // in any cycle without a job, or beside a pair that ends one, so a drop never costs a read.
+  // The passed beats reach the read index a cycle later, and the reads of a pair beside a pass
+  // are freed after it, which keeps the queue head out of both sums.
   logic       issue;
+  logic       open_cycle;
   logic       open;
+  logic       pass;
+  logic [6:0] passed_lines;     // beats passed over last cycle
+  logic [1:0] deferred_reads;   // reads beside a pass, not yet freed
+  logic [6:0] next_index;
   logic [6:0] index_a;
   logic [6:0] index_b;
   logic [3:0] slots_issued;
 
-  assign issue = ~read_cycle & current_valid & (slots_owed <= 4'(OUTPUT_DEPTH - 2));
-  assign open = read_cycle & ~current_valid & head_valid;
-  assign job_pop = (issue & b_from_head) | open;
-  assign index_a = read_index;
-  assign index_b = read_index + {6'd0, a_read};
-  assign slots_issued = issue ? 4'd1 + {3'd0, b_valid} : 4'd0;
+  assign issue = ~read_cycle & (slots_owed <= 4'(OUTPUT_DEPTH - 2));
+  assign open_cycle = read_cycle & ~current_valid;
+  assign open = open_cycle & head_read;
+  assign pass = head_drop & (~current_valid | (issue & (current_left <= 7'd2)));
+  assign job_pop = (issue & b_from_head) | open | pass;
+  assign next_index = read_index + passed_lines;
+  assign index_a = next_index;
+  assign index_b = next_index + {6'd0, a_read};
+  assign slots_issued = issue ? {3'd0, current_valid} + {3'd0, b_valid} : 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      current_valid <= 1'b0;
-      read_index    <= '0;
-      ring_freed    <= '0;
-      slots_owed    <= '0;
+      current_valid  <= 1'b0;
+      read_index     <= '0;
+      passed_lines   <= '0;
+      deferred_reads <= '0;
+      ring_freed     <= '0;
+      slots_owed     <= '0;
     end else begin
-      slots_owed <= slots_owed + slots_issued - {3'd0, beat_sent};
+      slots_owed     <= slots_owed + slots_issued - {3'd0, beat_sent};
+      read_index     <= next_index + {6'd0, issue & a_read} + {6'd0, issue & b_read};
+      passed_lines   <= pass ? head_lines : 7'd0;
+      deferred_reads <= pass ? deferred_reads + {1'b0, issue & a_read} + {1'b0, issue & b_read} : 2'd0;
+      ring_freed     <= pass ? head_lines : {5'd0, deferred_reads} + {6'd0, issue & a_read} + {6'd0, issue & b_read};
       if (issue) begin
         current_valid <= b_valid & ~b_end;
-        read_index    <= read_index + {6'd0, a_read} + {6'd0, b_read};
-        ring_freed    <= {6'd0, a_read} + {6'd0, b_read};
-      end else if (open && head_skip) begin
-        read_index    <= read_index + head_lines;
-        ring_freed    <= head_lines;
       end else if (open) begin
         current_valid <= 1'b1;
-        ring_freed    <= '0;
-      end else begin
-        ring_freed    <= '0;
       end
     end
   end
 
+  // An odd cycle without a job loads the head whatever it holds, which keeps the select off the
+  // queue head. current_valid stays low for a drop.
   always_ff @(posedge clk) begin
     if (issue && b_same) begin
       current_fresh    <= 1'b0;
@@ -165,7 +178,7 @@ module rxr_place_reader (
       current_reads    <= head_lines - 7'd1;
       current_to_split <= head_first_burst - 7'd1;
       current_rotation <= head_rotation;
-    end else if (open) begin
+    end else if (open_cycle) begin
       current_fresh    <= 1'b1;
       current_left     <= head_beats;
       current_reads    <= head_lines;
@@ -184,7 +197,7 @@ module rxr_place_reader (
     end else if (!read_cycle) begin
       read_enable[0] <= issue & ((a_read & ~index_a[0]) | (b_read & ~index_b[0]));
       read_enable[1] <= issue & ((a_read & index_a[0]) | (b_read & index_b[0]));
-      slot_a_valid   <= issue;
+      slot_a_valid   <= issue & current_valid;
       slot_b_valid   <= issue & b_valid;
     end
   end
