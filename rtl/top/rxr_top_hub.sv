@@ -388,15 +388,18 @@ module rxr_top_hub
   // ASSERTIONS
   // A data header meets no contention when, in the cycle that placement drives it, the intake and
   // order FIFOs are empty, its slice holds all 12 request credits and was sent no request in that
-  // cycle or the six before, and placement holds a verdict credit. Its verdict must then be driven
-  // within 10 cycles, so that placement registers it on the 11th edge.
+  // cycle or the six before, placement holds a verdict credit, and the slice's stage A takes it at
+  // once. A can hold it for a completion queue slot, which back-pressure on the records fills. With
+  // every credit home, the next credit pulse is the header's own, and it reaches credit_in 7 cycles
+  // after the arrival only when A took the header at once. Its verdict must then be driven within
+  // 10 cycles, so that placement registers it on the 11th edge.
   for (genvar s = 0; s < SLICES; s++) begin : g_latency
     logic quiet_arrival;
 
     assign quiet_arrival = hh_valid && (hh_kind == KIND_DATA) && (incoming_slice == 2'(s)) && header_empty && order_empty && (request_credits[s] == REQUEST_CREDITS) && (verdict_credits != '0);
 
     assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      $past(quiet_arrival && !send[s] && !$past(send[s], 1) && !$past(send[s], 2) && !$past(send[s], 3) && !$past(send[s], 4) && !$past(send[s], 5) && !$past(send[s], 6), 10)
+      $past(quiet_arrival && !send[s] && !$past(send[s], 1) && !$past(send[s], 2) && !$past(send[s], 3) && !$past(send[s], 4) && !$past(send[s], 5) && !$past(send[s], 6), 10) && $past(credit_in[s], 3)
       |-> (pv_valid || $past(pv_valid, 1) || $past(pv_valid, 2) || $past(pv_valid, 3) || $past(pv_valid, 4) || $past(pv_valid, 5) || $past(pv_valid, 6) || $past(pv_valid, 7) || $past(pv_valid, 8) || $past(pv_valid, 9)));
   end
 
