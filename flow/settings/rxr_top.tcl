@@ -89,7 +89,9 @@ set sync_first_stages {*reset_sync*stage1*}
 set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.60
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
+# The DC clock gates need about twice the enable setup of the others (58 to 77 ps against 34 to 44 at SS), and the
+# gates behind the host-write ready inputs can't spare it.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R ICGx*DC_ASAP7*}
 
 # SPARE CELLS
 set spare_pitch 30 ;# um
@@ -116,13 +118,14 @@ set setup_margin 10 ;# ps
 set hold_margin 6 ;# ps
 # The repair on the routed layout aims at these, in ps. Hold keeps the margin of the repairs before, which flat
 # timing takes back inside a partition. Flat timing reads the paths from the top's input ports to its clock gates
-# 13 to 14 ps worse than the top alone, since their budgets then count from the mean arrival of every level's
+# 13 to 20 ps worse than the top alone, since their budgets then count from the mean arrival of every level's
 # registers, so setup aims 20 ps high.
 set routed_setup_margin 20
 set routed_hold_margin 6
 # Long corridor and channel wires came out 50% over the slew limit after extraction at a margin of 0.
 set slew_margin 25 ;# percent
-set port_buffer BUFx2_ASAP7_75t_L
+# SLVT port buffers, because the host-write ready inputs reach clock gates that sit high in the tree.
+set port_buffer BUFx2_ASAP7_75t_SL
 
 # ROUTING
 set fill_cells {}
