@@ -48,7 +48,7 @@
          return;
 --- a/tb/tb.sv
 +++ b/tb/tb.sv
-@@ -657,11 +657,78 @@
+@@ -696,12 +696,79 @@
      void'(send(7, 2, 1, 77, item));
      check_counters();
  
@@ -56,6 +56,7 @@
      busy_slice_then_idle();
      command(COMMAND_CLEAR_COUNTERS);
      check_counters();
+     drop_rates();
    endtask
  
 +  // STALE HEADERS

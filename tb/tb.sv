@@ -699,6 +699,7 @@ module tb;
     busy_slice_then_idle();
     command(COMMAND_CLEAR_COUNTERS);
     check_counters();
+    drop_rates();
   endtask
 
   // Slice 0 takes a run of distinct messages and idle packets, then slice 2 gets one header.
@@ -724,6 +725,117 @@ module tb;
     void'(send(late, 0, 1, 60, null));
     foreach (ids[i])
       void'(send(ids[i], 1, 1, i, null));
+    check_counters();
+  endtask
+
+  // DROPS AT FULL RATE
+  // Plan, Throughput: the block takes one beat and one header a cycle, whatever the verdicts. Each feed
+  // offers one-line packets in every cycle to line-aligned buffers, with the host always ready, and must
+  // have at least DROP_RATE_MIN beats taken in DROP_WINDOW cycles. The count starts DROP_SETTLE cycles
+  // into the feed, so that less of a shortfall hides in the staging buffer.
+  localparam int DROP_WINDOW   = 1000;
+  localparam int DROP_SETTLE   = 200;
+  localparam int DROP_RATE_MIN = 990;
+
+  int drop_open[$];           // posted, valid entry, line 0 received
+  int drop_untranslated[$];   // posted, invalid entry
+  int drop_next_line[$];
+
+  // The k-th packet of a feed: 0 duplicates, 1 idle messages, 2 translation drops, 3 pairs of identical
+  // headers, 4 one duplicate to three accepted packets.
+  function automatic rx_packet drop_packet(int feed, int k);
+    int s;
+    int id;
+    int offset;
+    int generation;
+
+    s = k % 4;
+    id = drop_open[s];
+    offset = 0;
+    generation = 1;
+    case (feed)
+      1: begin
+        id = id_in_slice(168 + s, s);
+        generation = 0;
+      end
+      2: begin
+        id = drop_untranslated[s];
+        offset = k / 4;
+        generation = 2;
+      end
+      3: begin
+        s = k / 2 % 4;
+        id = drop_open[s];
+        if (k % 2 == 0)
+          drop_next_line[s]++;
+        offset = drop_next_line[s] - 1;
+      end
+      4: if (k % 4 == 3) begin
+        id = drop_open[k / 4 % 4];
+      end else begin
+        s = (k - k / 4) % 4;
+        id = drop_open[s];
+        drop_next_line[s]++;
+        offset = drop_next_line[s] - 1;
+      end
+      default: ;
+    endcase
+    return send(id, offset, 1, generation, null);
+  endfunction
+
+  task automatic drop_feed(int feed);
+    string names[5];
+    string name;
+    rx_packet first;
+    rx_packet packet;
+    longint start;
+    longint beats;
+    int k;
+
+    names = '{"duplicate", "idle", "translation_drop", "identical_pair", "one_duplicate_in_four"};
+    name = {names[feed], "_rx_beats_per_kcycle"};
+    wait_quiet(5000);
+    first = null;
+    start = -1;
+    beats = 0;
+    k = 0;
+    while (start < 0 || cycle - start < DROP_SETTLE + DROP_WINDOW) begin
+      while (mac.queue.size() < 8) begin
+        packet = drop_packet(feed, k);
+        if (k == 0)
+          first = packet;
+        k++;
+      end
+      @(negedge clk);
+      if (start < 0 && first.done)
+        start = cycle;
+      if (start >= 0 && cycle - start == DROP_SETTLE)
+        beats = model.rx_beats;
+    end
+    beats = model.rx_beats - beats;
+    figure(name, beats, DROP_WINDOW);
+    if (beats < DROP_RATE_MIN)
+      bench_error($sformatf("%s: %0d beats taken in %0d cycles with one offered in every cycle, at least %0d expected",
+                            name, beats, DROP_WINDOW, DROP_RATE_MIN));
+  endtask
+
+  task automatic drop_rates();
+    post_item item;
+
+    for (int s = 0; s < 4; s++) begin
+      drop_open.push_back(id_in_slice(160 + s, s));
+      drop_untranslated.push_back(id_in_slice(164 + s, s));
+      drop_next_line.push_back(1);
+    end
+    foreach (drop_open[s]) begin
+      configure(48 + s, region(48 + s), (1 << 18) - 1, 1'b1);
+      configure(52 + s, region(52 + s), (1 << 18) - 1, 1'b0);
+      item = post(drop_open[s], 48 + s, 4096, 1);
+      void'(post(drop_untranslated[s], 52 + s, 4096, 2));
+      void'(send(drop_open[s], 0, 1, 1, item));
+    end
+    for (int feed = 0; feed < 5; feed++)
+      drop_feed(feed);
     check_counters();
   endtask
 
