@@ -917,6 +917,84 @@ module tb;
     wait_cycles(1200);
     wait_quiet(10000);
     check_counters();
+    completions_held_back();
+    check_counters();
+  endtask
+
+  // HELD COMPLETIONS
+  // Plan, Top: the hub's assertion bounds header to verdict by 11 cycles only for a header that meets
+  // no contention. Forty one-line messages of slice 3 are posted on valid entries, and one completing
+  // packet follows every 30 cycles while the completion stream, the AW and W channels, or the B
+  // responses are held back. Each of these is legal back-pressure, so no assertion may fire, and every
+  // record must leave with its own fields once the hold ends. The hold must have kept more records
+  // waiting than the slice's completion queue (14) and the top's record FIFO (4) take, so that the
+  // slice's request queue was stopped too.
+  task automatic completions_held_back();
+    sink.ready_percent = 100;
+    mac.bubble_percent = 0;
+    bridge.aw_ready_percent = 100;
+    bridge.w_ready_percent = 100;
+    bridge.b_valid_percent = 100;
+    bridge.b_delay_min = 1;
+    bridge.b_delay_max = 3;
+    set_up_table(64, 40, 0);
+    for (int hold = 0; hold < 3; hold++)
+      completions_held(hold);
+  endtask
+
+  task automatic completions_held(int hold);
+    string names[3];
+    string name;
+    int ids[$];
+    int earlier[$];
+    rx_packet packet;
+    int most;
+
+    names = '{"completion stream held", "AW and W held", "B responses late"};
+    name = names[hold];
+    while (ids.size() < 40)
+      ids.push_back(id_in_slice(40 + ids.size(), 3));
+    foreach (ids[i]) begin
+      earlier.push_back(model.completions[ids[i]]);
+      void'(post(ids[i], 64 + i, 1, 40 * hold + i));
+    end
+    wait_sent();
+    wait_cycles(POST_MARGIN);
+    case (hold)
+      0: begin
+        sink.hold_from = cycle;
+        sink.hold_until = cycle + 1500;
+      end
+      1: begin
+        bridge.aw_ready_percent = 0;
+        bridge.w_ready_percent = 0;
+      end
+      default: begin
+        bridge.b_delay_min = 300;
+        bridge.b_delay_max = 1500;
+      end
+    endcase
+    foreach (ids[i]) begin
+      packet = send(ids[i], 0, 1, 40 * hold + i, null);
+      packet.gap = 29;
+    end
+    most = 0;
+    repeat (1500) begin
+      @(negedge clk);
+      if (model.pending_records() > most)
+        most = model.pending_records();
+    end
+    $display("%s: up to %0d records waiting", name, most);
+    if (most <= 18)
+      bench_error($sformatf("%s: at most %0d records waited, too few to stop the slice's requests", name, most));
+    bridge.aw_ready_percent = 100;
+    bridge.w_ready_percent = 100;
+    wait_quiet(5000);
+    bridge.b_delay_min = 1;
+    bridge.b_delay_max = 3;
+    foreach (ids[i])
+      if (model.completions[ids[i]] != earlier[i] + 1)
+        bench_error($sformatf("%s: message %0d has %0d records", name, ids[i], model.completions[ids[i]] - earlier[i]));
   endtask
 
   task automatic test_axi();
