@@ -1903,6 +1903,7 @@ module tb;
     extent_orders();
     extent_sweep();
     check_counters();
+    posts_among_header_runs();
   endtask
 
   // Interface, Verdict reasons: the same gaps at every place in a set of up to 16 extents. Message p
@@ -2171,6 +2172,186 @@ module tb;
     item = post(id, 254, (1 << 16) + 64, 5);
     void'(send_message(id, (1 << 16) + 64, 5, 64, item));
     wait_quiet(80000);
+  endtask
+
+  // POSTS AMONG HEADER RUNS
+  // Interface, Ordering: a post reaches its slice's request order 3 cycles after its handshake when the
+  // intake holds no earlier post and the slice has a request credit, and the slice serves headers and
+  // posts in the order they arrive. Posts go to slice 2 while headers reach it in every cycle, or at its
+  // full rate of one every two cycles, and the record of a post of length 0 must leave within a bound
+  // counted from the post's handshake. At a busy slice that is the post path (3), twelve requests queued
+  // ahead at two cycles each (24) and the header-to-verdict loop (11), about 40 cycles.
+  localparam int BUSY_ANSWER_LIMIT   = 64;
+  localparam int IDLE_ANSWER_LIMIT   = 24;   // post path, slice stages I to W and the record's way out, about 16
+  localparam int QUEUED_ANSWER_LIMIT = 32;   // the same behind a post that waits for a credit of the busy slice
+
+  int early_ids[$];
+  int early_records[$];
+  int early_leads[$];
+  logic [127:0] last_record;
+
+  always @(posedge clk)
+    if (rst_n && cpl_tvalid === 1'b1 && cpl_tready)
+      last_record <= cpl_tdata;
+
+  task automatic posts_among_header_runs();
+    string names[4];
+    int targets[4];
+    int limits[4];
+    rx_packet first;
+    post_item zero;
+    int earlier;
+
+    names = '{"post in a message run", "post to an idle slice", "post to a busy slice",
+              "post to an idle slice behind one to a busy slice"};
+    targets[0] = id_in_slice(209, 2);
+    targets[1] = id_in_slice(211, 0);
+    targets[2] = id_in_slice(210, 2);
+    targets[3] = targets[1];
+    limits = '{BUSY_ANSWER_LIMIT, IDLE_ANSWER_LIMIT, BUSY_ANSWER_LIMIT, QUEUED_ANSWER_LIMIT};
+    set_up_table(0, 64, 0);
+
+    // A same-message run takes a post of length 0, and a busy slice's run takes one to the idle slice 0,
+    // one to slice 2, and one to slice 0 right behind another to slice 2. A run of each kind then takes
+    // new messages posted ahead of their first beat.
+    for (int run = 0; run < 4; run++) begin
+      if (run % 2 == 0)
+        first = message_run(id_in_slice(208 + 3 * run, 2), 40 + run / 2, 1 + run);
+      else
+        busy_slice_run(1 + run, first);
+      wait_done(first);
+      wait_cycles(100);
+      if (run < 2) begin
+        for (int c = run == 0 ? 0 : 1; c < (run == 0 ? 1 : 4); c++) begin
+          wait_cycles(20);
+          if (c == 3)
+            void'(post(id_in_slice(212, 2), 60, 0, 9));
+          earlier = model.completions[targets[c]];
+          zero = post(targets[c], 60, 0, 5 + c);
+          answered_within(names[c], zero, earlier, limits[c]);
+        end
+      end else begin
+        for (int k = run == 2 ? 0 : 8; k < (run == 2 ? 8 : 12); k++)
+          post_ahead_of_first_beat(id_in_slice(216 + k, 2), 42 + k, 20 + k, 3 + k % 8);
+      end
+      wait_sent();
+    end
+    check_early_posts();
+    check_counters();
+  endtask
+
+  // One-line packets to one message of slice 2, offered in every cycle.
+  function automatic rx_packet message_run(int id, int handle, int generation);
+    post_item item;
+    rx_packet first;
+
+    item = post(id, handle, 800, generation);
+    first = send(id, 0, 1, generation, item);
+    for (int offset = 1; offset < 800; offset++)
+      void'(send(id, offset, 1, generation, item));
+    return first;
+  endfunction
+
+  // Thirty-two messages of slice 2 take one-line packets in turn, offered in every cycle, so that the
+  // slice runs at one header every two cycles and its request queue stays full. The posts are all made
+  // before the first packet.
+  task automatic busy_slice_run(int generation, output rx_packet first);
+    rx_packet packet;
+    int ids[$];
+
+    while (ids.size() < 32)
+      ids.push_back(id_in_slice(ids.size(), 2));
+    foreach (ids[i])
+      void'(post(ids[i], i, 16, generation));
+    wait_sent();
+    wait_cycles(POST_MARGIN);
+    for (int line = 0; line < 16; line++)
+      foreach (ids[i]) begin
+        packet = send(ids[i], line, 1, generation, null);
+        if (line == 0 && i == 0)
+          first = packet;
+      end
+  endtask
+
+  task automatic answered_within(string name, post_item item, int earlier, int limit);
+    int id;
+
+    id = int'(item.data[9:0]);
+    while (!item.accepted)
+      @(negedge clk);
+    while (model.completions[id] == earlier && cycle - item.accept_cycle < limit)
+      @(negedge clk);
+    if (model.completions[id] == earlier)
+      bench_error($sformatf("%s: no record for the post to message %0d of slice %0d within %0d cycles of its handshake at cycle %0d",
+                            name, id, slice_of(id), limit, item.accept_cycle));
+    else
+      $display("%s: record %0d cycles after the post", name, model.completion_cycle[id] - item.accept_cycle);
+  endtask
+
+  // A two-line message is posted alone in the intake, and its first one-line packet is put at the head
+  // of the MAC's queue so that it is taken lead cycles after the post, with a counter read right behind
+  // it. The packet must be merged into the new message and written, so the read counts no idle drop.
+  // A stall of rx_tready can take the packet later, which the rule allows as well.
+  task automatic post_ahead_of_first_beat(int id, int handle, int generation, int lead);
+    post_item item;
+    rx_packet packet;
+    rx_packet counters;
+    int seen;
+    int responses;
+    int idle_drops;
+
+    wait_cycles(40);
+    early_ids.push_back(id);
+    early_records.push_back(model.completions[id]);
+    item = post(id, handle, 2, generation);
+    while (!item.accepted)
+      @(negedge clk);
+
+    // a packet put at the head of the queue is offered in the next cycle and taken in the one after
+    while (cycle < item.accept_cycle + lead - 2)
+      @(negedge clk);
+    counters = make_packet(config_header(COMMAND_READ_COUNTERS, next_tag, 0, 0, 0, 1'b0), 1, traffic.new_key());
+    next_tag++;
+    packet = make_packet(data_header(id, 0, 1, generation), 1, traffic.new_key());
+    responses = model.config_responses;
+    mac.queue.push_front(counters);
+    mac.queue.push_front(packet);
+    wait_done(packet);
+    seen = int'(packet.done_cycle - item.accept_cycle);
+    early_leads.push_back(seen);
+    $display("post ahead of first beat: message %0d posted at cycle %0d, its first beat taken %0d cycles later",
+             id, item.accept_cycle, seen);
+    if (seen < 3)
+      bench_error($sformatf("post ahead of first beat: message %0d's first beat taken %0d cycles after its post", id, seen));
+    void'(send(id, 1, 1, generation, null));
+
+    // the read's response, against the model's idle count at that point of the stream
+    wait_done(counters);
+    idle_drops = model.counter[REASON_IDLE - 1];
+    while (model.config_responses == responses && cycle < counters.done_cycle + 200)
+      @(negedge clk);
+    if (model.config_responses == responses)
+      bench_error($sformatf("post ahead of first beat: no response to the counter read behind message %0d", id));
+    else if (int'(last_record[63:48]) != idle_drops)
+      bench_error($sformatf("post ahead of first beat: the counter read behind message %0d's first packet, taken %0d cycles after its post, counts %0d idle drops, %0d expected",
+                            id, seen, int'(last_record[63:48]), idle_drops));
+  endtask
+
+  task automatic check_early_posts();
+    int waited;
+
+    waited = 0;
+    while (waited < 2000 && (mac.busy() || model.pending_records() > 0)) begin
+      @(negedge clk);
+      waited++;
+    end
+    foreach (early_ids[k])
+      if (model.completions[early_ids[k]] != early_records[k] + 1)
+        bench_error($sformatf("post ahead of first beat: message %0d, posted %0d cycles ahead of its first beat, has %0d records",
+                              early_ids[k], early_leads[k], model.completions[early_ids[k]] - early_records[k]));
+    early_ids.delete();
+    early_records.delete();
+    early_leads.delete();
   endtask
 
   task automatic test_random();
