@@ -344,6 +344,7 @@ module rxr_top
   );
 
   // HUB
+  logic [3:0]   records_held;
   logic         config_push;
   logic [104:0] config_fields;
   logic         config_full;
@@ -368,6 +369,7 @@ module rxr_top
     .post_gen           (post_gen),
     .post_handle        (post_handle),
     .post_taken         (post_taken),
+    .records_held       (records_held),
     .req_valid          (req_valid),
     .req_post           (req_post),
     .req_index          (req_index),
@@ -448,6 +450,7 @@ module rxr_top
     .cr_handle         (cr_handle),
     .cr_status         (cr_status),
     .cr_credit         (cr_credit),
+    .records_held      (records_held),
     .tok_valid         (tok_valid),
     .tok_slice         (tok_slice),
     .tok_error         (tok_error),

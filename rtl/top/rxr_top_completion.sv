@@ -16,6 +16,7 @@ module rxr_top_completion
   input  logic [3:0][HANDLE_BITS-1:0]   cr_handle,
   input  logic [3:0][1:0]               cr_status,
   output logic [3:0]                    cr_credit,
+  output logic [3:0]                    records_held,     // a record waits here or on its way, for the hub's assertion
 
   // COMPLETION TOKENS
   input  logic       tok_valid,
@@ -137,6 +138,7 @@ module rxr_top_completion
     assign request[s] = (record_count != '0) && ((status != 2'd0) || (token_count != '0));
 
     assign record_pop = take && grant[s];
+    assign records_held[s] = record_edge_valid || (record_count != '0);
     assign token_pop = record_pop && (status == 2'd0);
 
     // RECORD FORMAT

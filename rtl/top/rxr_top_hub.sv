@@ -22,6 +22,7 @@ module rxr_top_hub
   input  logic [GEN_BITS-1:0]    post_gen,
   input  logic [HANDLE_BITS-1:0] post_handle,
   output logic                   post_taken,
+  input  logic [3:0]             records_held,   // read by the latency assertion alone
 
   // SLICE REQUESTS AND VERDICTS
   output logic [3:0]                       req_valid,
@@ -388,18 +389,20 @@ module rxr_top_hub
   // ASSERTIONS
   // A data header meets no contention when, in the cycle that placement drives it, the intake and
   // order FIFOs are empty, its slice holds all 12 request credits and was sent no request in that
-  // cycle or the six before, placement holds a verdict credit, and the slice's stage A takes it at
-  // once. A can hold it for a completion queue slot, which back-pressure on the records fills. With
-  // every credit home, the next credit pulse is the header's own, and it reaches credit_in 7 cycles
-  // after the arrival only when A took the header at once. Its verdict must then be driven within
-  // 10 cycles, so that placement registers it on the 11th edge.
+  // cycle or the six before, placement holds a verdict credit, and no record of the slice has waited
+  // at the top in that cycle or the 15 before. Stage A holds a header while the slice's completion
+  // queue is full, which happens only with records held at the top for cpl_tready or host-write
+  // tokens. Its verdict must then be driven within 10 cycles, so that placement registers it on the
+  // 11th edge.
   for (genvar s = 0; s < SLICES; s++) begin : g_latency
     logic quiet_arrival;
 
     assign quiet_arrival = hh_valid && (hh_kind == KIND_DATA) && (incoming_slice == 2'(s)) && header_empty && order_empty && (request_credits[s] == REQUEST_CREDITS) && (verdict_credits != '0);
 
     assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      $past(quiet_arrival && !send[s] && !$past(send[s], 1) && !$past(send[s], 2) && !$past(send[s], 3) && !$past(send[s], 4) && !$past(send[s], 5) && !$past(send[s], 6), 10) && $past(credit_in[s], 3)
+      $past(quiet_arrival && !send[s] && !$past(send[s], 1) && !$past(send[s], 2) && !$past(send[s], 3) && !$past(send[s], 4) && !$past(send[s], 5) && !$past(send[s], 6)
+            && !records_held[s] && !$past(records_held[s], 1) && !$past(records_held[s], 2) && !$past(records_held[s], 3) && !$past(records_held[s], 4) && !$past(records_held[s], 5) && !$past(records_held[s], 6) && !$past(records_held[s], 7)
+            && !$past(records_held[s], 8) && !$past(records_held[s], 9) && !$past(records_held[s], 10) && !$past(records_held[s], 11) && !$past(records_held[s], 12) && !$past(records_held[s], 13) && !$past(records_held[s], 14) && !$past(records_held[s], 15), 10)
       |-> (pv_valid || $past(pv_valid, 1) || $past(pv_valid, 2) || $past(pv_valid, 3) || $past(pv_valid, 4) || $past(pv_valid, 5) || $past(pv_valid, 6) || $past(pv_valid, 7) || $past(pv_valid, 8) || $past(pv_valid, 9)));
   end
 
