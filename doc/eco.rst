@@ -214,13 +214,13 @@ Results
 -------
 
 =========================================  ================  ================
-routed slice (flow's figures, run r59)     all-layer ECO     metal-only ECO
+routed slice (flow's figures, run r62)     all-layer ECO     metal-only ECO
 =========================================  ================  ================
 cells added, moved, removed, resized       15, 0, 0, 0       0, 0, 0, 0
 spare cells used                           \-                23 of 432
-nets changed                               18                56
-setup WNS at the slow corner               +53.8 ps          +29.8 ps
-hold WNS at the fast corner                +7.6 ps           +7.6 ps
+nets changed                               18                52
+setup WNS at the slow corner               +42.7 ps          +43.0 ps
+hold WNS at the fast corner                +8.4 ps           +8.4 ps
 router violations, unrouted nets           0, 0              0, 0
 layers changed                             all                M2, M3, M4, V1 to V3
 =========================================  ================  ================

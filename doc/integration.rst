@@ -222,19 +222,19 @@ Spares used, all in the slice master, so in each of the four slices:
 =========  =====  ==========================================================
 cell       count  instances
 =========  =====  ==========================================================
-XNOR2x1    8      ``spare_context_xnor2x1_1``, ``spare_context_xnor2x1_6``,
-                  ``spare_context_xnor2x1_7``, ``spare_merge_xnor2x1_6``,
-                  ``spare_merge_xnor2x1_7``, ``spare_05_xnor2x1_0``,
-                  ``spare_06_xnor2x1_0``, ``spare_08_xnor2x1_0``
-NAND2x1    6      ``spare_context_nand2x1_0``, ``spare_context_nand2x1_5``,
-                  ``spare_merge_nand2x1_2``, ``spare_05_nand2x1_0``,
-                  ``spare_05_nand2x1_1``, ``spare_06_nand2x1_1``
-NOR2x1     3      ``spare_context_nor2x1_1``, ``spare_05_nor2x1_1``,
-                  ``spare_06_nor2x1_0``
-INVx1      4      ``spare_context_invx1_5``, ``spare_merge_invx1_4``,
-                  ``spare_merge_invx1_5``, ``spare_05_invx1_1``
-BUFx2      1      ``spare_05_bufx2_0``
-AOI21x1    1      ``spare_merge_aoi21x1_1``
+XNOR2x1    8      ``spare_merge_xnor2x1_1``, ``spare_merge_xnor2x1_2``,
+                  ``spare_merge_xnor2x1_3``, ``spare_merge_xnor2x1_6``,
+                  ``spare_merge_xnor2x1_7``, ``spare_06_xnor2x1_0``,
+                  ``spare_07_xnor2x1_0``, ``spare_08_xnor2x1_0``
+NAND2x1    6      ``spare_merge_nand2x1_0``, ``spare_merge_nand2x1_1``,
+                  ``spare_merge_nand2x1_3``, ``spare_06_nand2x1_0``,
+                  ``spare_06_nand2x1_1``, ``spare_08_nand2x1_1``
+NOR2x1     3      ``spare_merge_nor2x1_1``, ``spare_06_nor2x1_0``,
+                  ``spare_06_nor2x1_1``
+INVx1      4      ``spare_merge_invx1_4``, ``spare_merge_invx1_5``,
+                  ``spare_06_invx1_0``, ``spare_06_invx1_1``
+BUFx2      1      ``spare_merge_bufx2_1``
+AOI21x1    1      ``spare_06_aoi21x1_0``
 =========  =====  ==========================================================
 
 Spares left after the change:
@@ -242,14 +242,14 @@ Spares left after the change:
 =============  =====  =====================================================
 level          left   of them
 =============  =====  =====================================================
-``rxr_slice``  409    79 in the dense groups, 11 of them XNOR2x1, and 17 XNOR2x1 in the clusters
+``rxr_slice``  409    80 in the dense groups, 11 of them XNOR2x1, and 17 XNOR2x1 in the clusters
 ``rxr_place``  391    all, none used
-``rxr_top``    544    all, none used
+``rxr_top``    512    all, none used
 =============  =====  =====================================================
 
 Mask layers, read from a comparison of the base slice's GDS and the metal ECO
 slice's, layer by layer, by merged shapes and texts (``make gds-layers-metal``,
-run r61):
+run r62):
 
 ==============================================  ==============================
 layers                                          base against metal-only ECO

@@ -107,3 +107,9 @@ r60,rxr_slice_metal,6eee844,route,29.8,0.0,7.6,0,0,4667.8,"metal-only ECO stage,
 r61,all,111ff2d,signoff,,,,,,,"release 1.1: make signoff with SIGNOFF_RELEASE=--release SIGNOFF_JOBS=8 from an empty build: 31 steps passed, 0 failed in 155 minutes; SIGNOFF PASS at all seven levels; routed DEFs as in r59; GDS of every level equal to r59's on every layer"
 r61,ci,111ff2d,route,,,,,0,,"CI from an empty build beside r61: 23 steps passed, check-floorplan failed on the spare flops (scan-flop rule), 2369 s"
 r61,ci,37e2b7d,route,,,,,0,,"CI from an empty build beside r61 after the floorplan check's fix: 24 steps passed, 0 failed in 2205 s"
+r62,rxr_slice,f7e0da4,route,43.0,0.0,8.4,0,0,4842.5,"SRAM derates from the kit's corner spread, new unrouted-net check; sign-off slack run +53.5 ps setup, +6.0 ps hold"
+r62,rxr_place,ba4d2a7,route,30.3,0.0,8.9,0,0,8493.8,"reader passes over dropped packets at a beat a cycle; sign-off slack run passed"
+r62,rxr_top,ba4d2a7,route,16.0,0.0,9.5,0,0,,"post priority and latency assertion in the hub; flat setup -3.7 ps, hw_wready to the W queue's ICGx5p33DC gates"
+r62,rxr_top,ba4d2a7,route,19.5,0.0,7.3,0,0,,"DC clock gates not used; flat setup +0.1 ps at hw_wready to the W register gate"
+r62,rxr_top,ba4d2a7,route,18.8,0.0,7.3,0,0,,"as before with a routed setup aim of 30 ps; flat setup -0.3 ps"
+r62,rxr_top,591be6f,route,22.9,0.0,7.5,0,0,6633.3,"DC clock gates not used and SLVT port buffers, kept; flat +3.1 ps setup, +7.5 ps hold; sign-off slack run +18.0 ps, +7.3 ps"
