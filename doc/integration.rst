@@ -263,24 +263,25 @@ diffusion, V0, select, Vt, boundary)
 So a metal ECO wafer needs new M2 to M4 masks and their three via masks. The top
 keeps its own cells and wires, and its GDS changes only inside the slices.
 
-Timing against the all-layer ECO, from the sign-off runs of run r59 and flat
-timing of the same layouts:
+Timing against the all-layer ECO, from the sign-off runs of run r62 and flat
+timing of the same layouts (estimates, since they rest on the SRAMs' typical
+views):
 
 ===========================================  ===============  ===============  ===============
-figure                                       base 1.1         all-layer ECO    metal-only ECO
+figure                                       base             all-layer ECO    metal-only ECO
 ===========================================  ===============  ===============  ===============
-slice setup WNS, slow corner (sign-off)      +60.7 ps         +60.7 ps         +49.3 ps
-slice hold WNS, fast corner (sign-off)       +4.9 ps          +4.9 ps          +4.9 ps
-flat setup WNS, func, slow corner            +18.2 ps         +17.2 ps         +16.2 ps
-flat hold WNS, func, fast corner             +7.6 ps          +7.6 ps          +7.6 ps
-slice power at the workload                  48.33 mW         48.33 mW         48.33 mW
+slice setup WNS, slow corner (sign-off)      +53.5 ps         +55.0 ps         +53.5 ps
+slice hold WNS, fast corner (sign-off)       +6.0 ps          +6.0 ps          +6.0 ps
+flat setup WNS, func, slow corner            +3.1 ps          +2.5 ps          +2.1 ps
+flat hold WNS, func, fast corner             +7.5 ps          +7.5 ps          +7.5 ps
+slice power at the workload                  48.42 mW         48.42 mW         48.42 mW
 ===========================================  ===============  ===============  ===============
 
-The metal-only change costs 11 ps of the slice's setup margin against the
-all-layer one. Its compare is built of x1 spares spread over three clusters and
-two groups, where the all-layer script placed its cells at the registers, and
-its worst path runs from ``m_generation`` through the compare and the forced
-range check into the merge.
+The slice's worst setup path lies outside the change in all three, and flat
+timing's worst path in all three runs from ``hw_wready`` to a clock gate of the
+top's host-write port. The metal-only compare is built of x1 spares spread over
+two clusters and the merge group, where the all-layer script placed its cells at
+the registers.
 
 Steps for the next metal ECO:
 

@@ -113,3 +113,12 @@ r62,rxr_top,ba4d2a7,route,16.0,0.0,9.5,0,0,,"post priority and latency assertion
 r62,rxr_top,ba4d2a7,route,19.5,0.0,7.3,0,0,,"DC clock gates not used; flat setup +0.1 ps at hw_wready to the W register gate"
 r62,rxr_top,ba4d2a7,route,18.8,0.0,7.3,0,0,,"as before with a routed setup aim of 30 ps; flat setup -0.3 ps"
 r62,rxr_top,591be6f,route,22.9,0.0,7.5,0,0,6633.3,"DC clock gates not used and SLVT port buffers, kept; flat +3.1 ps setup, +7.5 ps hold; sign-off slack run +18.0 ps, +7.3 ps"
+r62,rxr_slice,a97e6ad,signoff,53.5,0.0,6.0,0,0,4842.5,"whole run with record: SIGNOFF PASS, 28 passed; mutants 29/30 (4 and 94 survive)"
+r62,rxr_place,a97e6ad,signoff,27.2,0.0,8.4,0,0,8493.8,"whole run with record: SIGNOFF PASS, 28 passed; mutants 27/30"
+r62,rxr_top,a97e6ad,signoff,18.0,0.0,7.3,0,0,6633.3,"whole run with record: SIGNOFF PASS, 29 passed; flat +3.1 ps setup, +7.5 ps hold"
+r62,rxr_slice_eco,a97e6ad,signoff,55.0,0.0,6.0,0,0,4844.6,"all-layer ECO, 15 cells added; whole run with record: SIGNOFF PASS, 29 passed"
+r62,rxr_top_eco,a97e6ad,signoff,18.0,0.0,7.3,0,0,6633.3,"all-layer ECO top; whole run with record: SIGNOFF PASS, 30 passed; flat +2.5 ps setup"
+r62,rxr_slice_metal,a97e6ad,signoff,53.5,0.0,6.0,0,0,4842.5,"metal-only ECO, 23 spares, V4 to M6 held; whole run with record: SIGNOFF PASS, 29 passed, frozen 10 of 10"
+r62,rxr_top_metal,a97e6ad,signoff,18.0,0.0,7.3,0,0,6633.3,"metal-only ECO top; whole run with record: SIGNOFF PASS, 30 passed; flat +2.1 ps setup"
+r62,ci,a97e6ad,route,,,,,0,,"CI from an empty build beside r62: 24 steps passed, 0 failed in 3011 s"
+r62,checks,e746775,signoff,,,,,,,"lock, design, bench, coverage and mutants of six levels on the assertion commit: all pass; slice 30/30, top 27/30"

@@ -11,7 +11,7 @@ one tracker slice (`rxr_slice`), with 30 SRAM macros.
 
 ![Top level after detailed routing](doc/images/layout.png)
 
-The top after detailed routing in run r61, drawn by `flow/pictures.py` (`make pictures`) from its routed DEFs,
+The top after detailed routing in run r62, drawn by `flow/pictures.py` (`make pictures`) from its routed DEFs,
 with the power grid and the wires left out. The partitions with their SRAM groups, the corridor, the east region,
 the keep-out and the port sides are named, the arrows give the data flow, and the red marks are spare cells.
 
@@ -21,61 +21,72 @@ the integration notes in [doc/integration.rst](doc/integration.rst), the review 
 [doc/model_checking.rst](doc/model_checking.rst), and the stale-packet ECO in both its forms in
 [doc/eco.rst](doc/eco.rst). Runs are recorded in [runs/](runs/).
 
-## Release 1.1
+## Sign-off
 
-Release 1.1 is commit `111ff2d`. `make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=8` from an empty build
-folder on that commit (run r61) gives **SIGNOFF PASS** under the release bars at all seven levels, and every one of
-the project's own scripts passes (31 steps, none failed, in 155 minutes). The release holds three designs, each signed off at every level with the
-same limits:
+Commit `e746775` is signed off. `make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=8` on commit `a97e6ad` (run r62)
+gives **SIGNOFF PASS** at all seven levels, and every one of the project's own scripts passes (31 steps, none
+failed, in 160 minutes, with the layout steps made beforehand in the same build folder). Commit `e746775` then
+changes the hub's latency assertion and the signal that feeds it alone: synthesis gives the top's netlist of r62
+byte for byte, r62's routed top is proved equal to its RTL, and the command's lock, design, bench, coverage and
+mutant checks pass on it at every level that runs the top-level bench. The commits after it add the run's records
+and documents. CI passed on `a97e6ad` (24 of 24 steps, beside the run) and has not run on the later commits.
+Against release 1.1 the design changed in four ways, and every level was laid out again from synthesis:
 
-- the base: the frozen RTL laid out again with spare cells at every level (Skardu-RXR plan, Spare cells);
-- the stale-packet ECO made on it in all layers, as in release 1.0;
-- the same change made in metal alone, from the slice's spare cells and wiring on M2 to M4 and V1 to V3, with every
-  instance in place and V4, M5, V5 and M6 unchanged (`make metal`).
+- A post that waited at the head of the hub's post intake goes ahead of the next header to its slice, so posts no
+  longer wait behind a run of headers and a new message's first packet can't overtake its post.
+- The placement partition passes over a dropped packet's beats at one a cycle, so dropped one-line packets no longer
+  halve the receive rate.
+- The hub's header-to-verdict assertion checks only headers that the slice takes at once, so it holds under legal
+  back-pressure.
+- The SRAM macros, which have typical views only, take the kit's corner spread in every timing run (Skardu-RXR plan,
+  Memories), and every timing figure below is an estimate for that reason.
 
-`make handoff` writes the hand-off views of all three (GDS, LEF, Liberty at three corners, netlist, SPEF and the
-SDC of both modes) to `build/handoff/frozen`, `build/handoff/eco` and `build/handoff/metal`. The commits after
-`111ff2d` add documents and fix the project's floorplan check, whose scan-flop rule did not know the spare flops
-and failed CI's `check-floorplan` step; `make signoff`'s `targets` step runs that script too, but does not take
-over that rule.
+The route stages' unrouted-net check now exempts only nets whose pins abut (`make check-unrouted`). The design
+holds three forms, each signed off at every level with the same limits: the base with spare cells, the stale-packet
+ECO made on it in all layers, and the same change made in metal alone from the slice's spares (`make metal`).
+`make handoff` writes the hand-off views of all three to `build/handoff/frozen`, `build/handoff/eco` and
+`build/handoff/metal`.
 
-| level | release run r61 | open items |
+| level | run r62 | open items |
 |---|---|---|
-| `rxr_slice` | SIGNOFF PASS, 29 passed | none |
-| `rxr_place` | SIGNOFF PASS, 29 passed, goals met | none |
-| `rxr_top` | SIGNOFF PASS, 30 passed, levels closed | none |
-| `rxr_slice_eco` | SIGNOFF PASS, 30 passed, frozen layout kept | none |
-| `rxr_top_eco` | SIGNOFF PASS, 31 passed | none |
-| `rxr_slice_metal` | SIGNOFF PASS, 30 passed, frozen base layers and V4 to M6 kept | none |
-| `rxr_top_metal` | SIGNOFF PASS, 31 passed | none |
+| `rxr_slice` | SIGNOFF PASS, 28 passed | none |
+| `rxr_place` | SIGNOFF PASS, 28 passed, goals met | none |
+| `rxr_top` | SIGNOFF PASS, 29 passed, levels closed | none |
+| `rxr_slice_eco` | SIGNOFF PASS, 29 passed, frozen layout kept | none |
+| `rxr_top_eco` | SIGNOFF PASS, 30 passed | none |
+| `rxr_slice_metal` | SIGNOFF PASS, 29 passed, frozen base layers and V4 to M6 kept | none |
+| `rxr_top_metal` | SIGNOFF PASS, 30 passed | none |
 
 The passed counts include the lock check, which compares the limits with the locked copies beside the checkout. In a
-checkout without them that check is not applicable, and each level counts one fewer.
+checkout without them that check is not applicable, and each level counts one fewer. The record check is not
+applicable in a run with `--record`, which wrote every level's figures into `runs/signoff.csv`.
 
-| level | grid | clusters | dense groups | spare cells | of placed cells |
-|---|---|---|---|---|---|
-| `rxr_slice` | 18 um | 20 | 2 of 46 cells | 432 | 1.64% |
-| `rxr_place` | 20 um | 23 | none | 391 | 0.87% |
-| `rxr_top` | 30 um | 32, without flops | none | 512 | 1.34% |
+| level | grid | clusters | dense groups | spare cells |
+|---|---|---|---|---|
+| `rxr_slice` | 18 um | 20 | 2 of 46 cells | 432 |
+| `rxr_place` | 20 um | 23 | none | 391 |
+| `rxr_top` | 30 um | 32, without flops | none | 512 |
 
 The metal-only ECO uses 23 of the slice's spares, 8 XNOR2, 6 NAND2, 3 NOR2, 4 INV, a BUF and an AOI21, and
 leaves 409 (integration notes, Metal-only ECO).
 
-Release 1.0 (commit `fe33ef2`, tag `v1.0`, run r57) stays buildable: `git checkout v1.0` and
-`make signoff SIGNOFF_RELEASE=--release` from an empty build folder rebuild it. Its build reads only its own
-commit, the installed tools and the kit, and release 1.1 changed nothing outside the repository.
+Releases 1.1 (commit `111ff2d`, run r61) and 1.0 (commit `fe33ef2`, run r57) stay buildable: `git checkout` of
+the commit and `make signoff SIGNOFF_RELEASE=--release` from an empty build folder rebuild either. Their builds read
+only their own commit, the installed tools and the kit. Both hold the faults above.
 
 Open (`signoff/pending` has no row):
 
-- Surviving mutants that leave the bars met, classed in r56. Top 25 is proved hidden by any reset of 16 cycles or
-  more (k-induction on the completion unit, 15 s). Placement partition 19 and slice 94 (and top 29, the same change in
-  `u_slice3`) are argued hidden by the reset, 19 gone 6 cycles after `rst_n` rises and 94 with no live register
-  different in any cycle of a 16-cycle reset, and placement partition 93 is argued equivalent. Their proofs timed out.
-  Placement partition 4, 14 and 101 stay open. For 4 a check of the read path alone reaches a write beat that takes
-  bytes of the unreset rotator, and whether the burst engine can issue such a job and those bytes carry a strobe is
-  undecided. For 14 the proof can't yet keep the two table macros apart until the reset walk ends. 101 depends on
-  what the table macro returns during a write, which its model leaves unknown. `make mutant-proofs` therefore fails
-  (one of seven proofs passes), and its byte-masked comparison has not yet been seen to find a difference.
+- Surviving mutants that leave the bars met (run r62, with the assertion commit's checks). Slice and both ECO slices
+  94 (control) and top 29 (the same change in `u_slice3`): a clock gate's reset input stuck off, argued hidden by
+  the reset in r56. Top 25: proved hidden by any reset of 16 cycles or more in r56. Top 14: the order FIFO's full
+  compare off by two, argued equivalent in r62, because the placement partition's 32-entry descriptor queue keeps at
+  most 32 headers in the 64-entry order FIFO. Placement partition 19: slot B's flush flag with its next state
+  inverted, argued hidden by the reset in r56 and again in r62, where a lockstep copy showed no port difference in
+  any run.
+  Placement partition 93 (control, the rotator's gate held open) was argued equivalent in r56. Placement partition
+  4 (the rotator's reset stuck off), 14 (a table macro's enable stuck on) and 99 (control, the packet queue's read
+  pointer without reset, numbered 101 in r56) stay open, as in r56. `make mutant-proofs` names the survivors of
+  r56, whose numbers the new RTL changed in part, and was not run again; it failed there (one of seven proofs passed).
 
 - Weaknesses of the placement partition's testbench. Its model of the top now holds the top's request credits,
   verdict slots, order FIFO and in-order verdict return, and its random runs go on into mixed traffic with
@@ -86,45 +97,60 @@ Open (`signoff/pending` has no row):
     intake (4 entries, a depth that the plan leaves open) without response credits.
   - The replay runs compare every byte of `w_data`, masked bytes included, which is stricter than the specification.
 
+- Weaknesses of the top-level testbench's new checks:
+  - The hub's header-to-verdict assertion leaves out every header that the slice's stage A does not take at once,
+    not only those that wait for a completion-queue slot, so a stage A that stalled without cause would go unseen
+    there. The hub can't tell the two apart without a signal from the slice.
+  - The drop-rate checks count 1000 cycles after 200 cycles of settling. The 128-beat staging buffer can hide a
+    shortfall in that window, so a rate between about 880 and 990 beats a kilocycle might pass.
+- The top's spare clusters hold no flop, so a late register at the top can't be made in metal alone, and the
+  slices' and placement partition's spare flops are off the scan chains.
+- CI takes about 37 minutes on this machine, above its 30-minute aim.
+- The plan sizes the hub's order FIFO at 64 entries, but the placement partition's 32-entry descriptor queue holds
+  every packet whose header is in it, so it never holds more than 32. The plan's Queue sizes section does not say so.
+
 ## Targets and measured results
 
-From release run r61 on commit `111ff2d`, whose routed layouts are byte for byte those of r59.
+From run r62 on commit `a97e6ad` and, for the bench, coverage and mutants, the checks on `e746775`. Timing and power
+figures rest on the SRAMs' typical views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, whole run | SIGNOFF PASS | all seven levels PASS under `--release`, in `make signoff` from an empty build | r61 |
-| outline, fixed at RTL freeze | 501.12 x 250.56 um top, 157.248 x 103.68 um slice, 93.312 x 216.0 um place | 125,560.6, 16,303.5 and 20,155.4 um2, goals met; pins as in 1.0 | r61 |
-| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | slice +60.7 ps, place +35.9 ps, top +21.8 ps (sign-off); flat +18.2 ps; ECO slice +60.7 ps, flat +17.2 ps; metal ECO slice +49.3 ps, flat +16.2 ps | r61 |
-| hold at FF, 8 ps | WNS >= 0 | slice +4.9 ps, place +7.5 ps, top +7.5 ps (sign-off); flat +7.6 ps in all three designs | r61 |
-| DRC and LVS | pass | every level and every ECO level pass (DRC on the windows that the command draws: top 266 of 1,326, place 44 of 220, slice 36 of 176) | r61 |
-| receive throughput | >= 990 beats/kcycle | 1000; placement partition's bench 1000 | bench `+test=workload`, r61 |
-| same-message headers | >= 990 /kcycle | 1000; placement partition's header output 1000 | bench `+test=workload`, r61 |
-| distinct messages (plan) | 1000 two slices, 500 one slice | 1000, 500 | bench `+test=workload` |
+| sign-off, whole run | SIGNOFF PASS | all seven levels PASS, in `make signoff` | r62 |
+| outline, fixed at RTL freeze | 501.12 x 250.56 um top, 157.248 x 103.68 um slice, 93.312 x 216.0 um place | 125,560.6, 16,303.5 and 20,155.4 um2, goals met; pins as in 1.0 | r62 |
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS >= 0 | estimates: slice +53.5 ps, place +27.2 ps, top +18.0 ps (sign-off); flat +3.1 ps; ECO slice +55.0 ps, flat +2.5 ps; metal ECO slice +53.5 ps, flat +2.1 ps | r62 |
+| hold at FF, 8 ps | WNS >= 0 | estimates: slice +6.0 ps, place +8.4 ps, top +7.3 ps (sign-off); ECO slice +6.0 ps, metal ECO slice +6.0 ps; flat +7.5 ps in all three designs | r62 |
+| DRC and LVS | pass | every level and every ECO level pass (DRC on the windows that the command draws: top 266 of 1,326, place 44 of 220, slice 36 of 176) | r62 |
+| receive throughput | >= 990 beats/kcycle | 1000; placement partition's bench 1000 | bench `+test=workload`, r62 |
+| same-message headers | >= 990 /kcycle | 1000; placement partition's header output 1000 | bench `+test=workload`, r62 |
+| dropped one-line packets (five feeds) | >= 990 beats/kcycle | 1000 in each | bench `+test=drops`, r62 |
+| distinct messages (plan) | 1000 two slices, 500 one slice | 1000, 500 | bench `+test=workload`, `+test=slice` |
 | header to verdict | <= 11 cycles | 10 cycles | hub assertion, bench |
 | ready after reset | <= 300 cycles | 282 | bench `+test=reset_traffic` |
-| SLVT share | <= 25% at every level | slice 2.1%, place 7.2%, top 2.5% (routed) | r61, `make targets` |
-| utilization at placement, spares counted | slice 60%, place 64% (+/- 5) | 61.6%, 67.5% (1.0: 61.0%, 67.2%); routed 67.0%, 72.6% | r59, place stage; `make targets` |
-| spare cells | about 1 to 2% of each level's cells, grid 40 um or finer | slice 432 (1.64%, 18 um), place 391 (0.87%, 20 um), top 512 (1.34%, 30 um) | r59 |
-| channels between partitions | <= 10 um | 8.64 um | r61, `make targets` |
-| keep-out 70 x 70 um | nothing inside | nothing inside | r61, `make targets` |
-| clock at the port registers, top | within 47.6 ps of the top's mean | partition means -8.5 to +11.4 ps, port registers -18.8 to +19.7 ps | r61, `make targets` |
+| SLVT share | <= 25% at every level | slice 10.5%, place 7.7%, top 5.2% (routed) | r62, `make targets` |
+| utilization at placement, spares counted | slice 60%, place 64% (+/- 5) | 61.7%, 68.0%; routed 69.5%, 74.1% | r62, place stage; `make targets` |
+| spare cells | about 1 to 2% of each level's cells, grid 40 um or finer | slice 432 (18 um), place 391 (20 um), top 512 (30 um) | r62 |
+| channels between partitions | <= 10 um | 8.64 um | r62, `make targets` |
+| keep-out 70 x 70 um | nothing inside | nothing inside | r62, `make targets` |
+| clock at the port registers, top | within 47.6 ps of the top's mean | partition means -2.9 to +15.2 ps, their port registers -14.0 to +37.8 ps (slow corner) | r62, `make targets` |
 | layers | partitions M6, top M7, grid M8-M9 | as set | floorplan check, sign-off |
-| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.49% on VDD and 1.44% on VSS at bumps; 1.85% in all at worst, in all three designs | r61, `make targets`, `targets-ir-eco`, `targets-ir-metal` |
-| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r61 |
-| mutants | 85% of 30, 70% of 20 control | slice 30/30 (19/20 control), place 27/30 (18/20 control, by its own testbench), top 28/30 (20/20 control); both ECO slices 30/30 | r61; survivors in r56 |
-| equivalence, last netlist | proved | every level's routed netlist, the ECO slice's and the metal ECO slice's: equal | r61, CI |
-| scan shift, every chain | pass | 8 chains, all three designs | r61, `scan-shift`, `scan-shift-eco`, `scan-shift-metal` |
-| all-layer ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r61 |
-| metal-only ECO, frozen layout | ports, pins, pin order, outline, tree, base layers, V4 M5 V5 M6 kept | 0 instances changed, 23 spares used; M2 to M4 and V1 to V3 alone differ | r61, `gds-layers-metal` |
+| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.49% on VDD and 1.45% on VSS at the pins; 1.85% in all at worst, in all three designs | r62, `make targets`, `targets-ir-eco`, `targets-ir-metal` |
+| top power at the workload | none | estimate: 283.41 mW, of it 263.34 mW in the macros | r62 |
+| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r62, checks on `e746775` |
+| mutants | 85% of 30, 70% of 20 control | slice and both ECO slices 30/30 (19/20 control), place 27/30 (18/20 control, by its own testbench), top and both ECO tops 27/30 (20/20 control) | checks on `e746775`; survivors above |
+| equivalence, last netlist | proved | every level's routed netlist, the ECO slice's and the metal ECO slice's: equal; the top's also to `e746775` | r62, CI |
+| scan shift, every chain | pass | 8 chains, all three designs | r62, `scan-shift`, `scan-shift-eco`, `scan-shift-metal` |
+| all-layer ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r62 |
+| metal-only ECO, frozen layout | ports, pins, pin order, outline, tree, base layers, V4 M5 V5 M6 kept | 0 instances changed, 23 spares used; M2 to M4 and V1 to V3 alone differ | r62, `gds-layers-metal` |
 
 ## Size
 
 | level | estimate | first synthesis | now | SRAMs |
 |---|---|---|---|---|
-| `rxr_slice` (each of 4) | 45,000 | 20,049 | 20,374 | 1 x 256x64, 5 x 256x128 |
-| `rxr_place` | 55,000 | 33,012 | 35,987 | 4 x 64x256, 2 x 256x64 |
-| `rxr_top` (own) | 30,000 | 22,618 | 25,224 | none |
-| whole block | 265,000 | 135,826 | 142,707 | 30 |
+| `rxr_slice` (each of 4) | 45,000 | 20,049 | 20,316 | 1 x 256x64, 5 x 256x128 |
+| `rxr_place` | 55,000 | 33,012 | 35,992 | 4 x 64x256, 2 x 256x64 |
+| `rxr_top` (own) | 30,000 | 22,618 | 25,057 | none |
+| whole block | 265,000 | 135,826 | 142,313 | 30 |
 
 The sizing parameter N (extents per message) is 16, the top of the range that keeps the five
 extent macros, and the slice still synthesizes to less than half its estimate. The planned sizes
@@ -162,7 +188,8 @@ share, clock arrival at the port registers across the levels and the IR split), 
 GDS_REFERENCE=DIR` (each level's GDS against another build's, layer by layer), `make power-sources` (the top's feed
 points under its bumps, committed in `signoff/rxr_top.power.toml`), `make model` (the protocol and pipeline models),
 `make pictures` (the layout pictures in `doc/images`, from the routed DEFs under `PICTURE_BUILD`) and
-`make mutant-proofs` (the formal checks of the surviving mutants, run r56).
+`make mutant-proofs` (the formal checks of the surviving mutants, run r56) and `make check-unrouted` (the route
+stages' unrouted-net check on the routed slice, and on the same with one spare tie net's wire taken away).
 
 The project needs these installed tools:
 
