@@ -122,20 +122,9 @@ the script uses two points that the frozen netlist keeps by name:
 
 The script finds the range compare's input by its cone. It follows the carry
 bit's loads through their buffers and inverters and takes the gate whose cone
-reads the context's length field (bits 29:10 of ``m_operand``). A first version
-forced the bit at every load, which put 200 ps of compare in front of the extent
-compares and missed setup by 131 ps. Forced at the range compare alone, the
-routed slice keeps its frozen slack.
-
-========================================  ===========  ===========
-routed slice (flow's figures, r48)        frozen       ECO
-========================================  ===========  ===========
-cells added, moved, removed, resized      \-           15, 0, 0, 0
-nets routed again (sign-off's count)      \-           38
-setup WNS at the slow corner              +53.8 ps     +53.8 ps
-hold WNS at the fast corner               +8.6 ps      +8.5 ps
-router violations, unrouted nets          0, 0         0, 0
-========================================  ===========  ===========
+reads the context's length field (bits 29:10 of ``m_operand``). The bit is
+forced there alone, because forcing it at every load would put the generation
+compare in front of the extent compares on the merge loop.
 
 The equivalence check proves the ECO's routed netlist equal to the patched RTL.
 The top keeps its own cells and wires and takes the changed slice's views and
@@ -204,26 +193,30 @@ equal point below M5 in both cases:
   the new term goes into that AO21's B input, which ORs into its output.
 
 The equivalence check proves the result equal to the patched RTL either way.
-A first version that cut the branches but kept their upper parts left 20 dead
-ends and 13 spacing and area violations at the cut ends. Choosing each spare
-from its inputs alone missed setup by 29.6 ps, because the compare zigzagged
-between groups up to 30 um apart. The refinement passes brought that to
--3.1 ps and the buffer to +29.8 ps (run r60).
+A branch is cut back whole, with its upper parts, because a cut end left on the
+upper layers is a dead end with spacing and area violations. Each spare is
+chosen by the pins of both its input and output nets, and then refined (Skardu-RXR
+plan, How an ECO picks a spare), since spares chosen by their inputs alone
+spread the compare over groups up to 30 um apart and miss setup.
 
 Results
--------
+=======
 
-=========================================  ================  ================
-routed slice (flow's figures, run r62)     all-layer ECO     metal-only ECO
-=========================================  ================  ================
-cells added, moved, removed, resized       15, 0, 0, 0       0, 0, 0, 0
-spare cells used                           \-                23 of 432
-nets changed                               18                52
-setup WNS at the slow corner               +42.7 ps          +43.0 ps
-hold WNS at the fast corner                +8.4 ps           +8.4 ps
-router violations, unrouted nets           0, 0              0, 0
-layers changed                             all                M2, M3, M4, V1 to V3
-=========================================  ================  ================
+The figures are the flow's for the routed slice in run r62. Setup and hold rest
+on the SRAMs' typical views, derated as the Skardu-RXR plan's Memories section
+gives, and are estimates.
+
+=====================================  ===========  =============  ==============
+routed slice                           base         all-layer ECO  metal-only ECO
+=====================================  ===========  =============  ==============
+cells added, moved, removed, resized   \-           15, 0, 0, 0    0, 0, 0, 0
+spare cells used                       \-           \-             23 of 432
+nets changed                           \-           18             52
+setup WNS at the slow corner           +43.0 ps     +42.7 ps       +43.0 ps
+hold WNS at the fast corner            +8.4 ps      +8.4 ps        +8.4 ps
+router violations, unrouted nets       0, 0         0, 0           0, 0
+layers changed                         \-           all            M2, M3, M4, V1 to V3
+=====================================  ===========  =============  ==============
 
 The layers changed are read from a comparison of the routed slice's GDS and the
 metal ECO's, layer by layer, by their merged shapes and texts

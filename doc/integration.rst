@@ -149,9 +149,9 @@ Supply and IR drop
   judged with the supplies fed under bumps 50 um apart on each rail, each
   16 um pad on the M9 straps of its rail, as listed in the top's sign-off
   power table. The chip's drop to the bumps comes on top of it.
-* At that feed the top's grid drops 1.49% on VDD and 1.44% on VSS, at the
-  slices' supply pins. With each partition's own drop the worst total is
-  1.85% (VDD at ``u_slice0``). The chip must feed the block at least as
+* In run r62 the top's grid drops 1.49% on VDD and 1.45% on VSS at that
+  feed, at the slices' supply pins. With each partition's own drop the worst
+  total is 1.85% (VDD at ``u_slice0``). The chip must feed the block at least as
   densely.
 * The analysis takes 5 mW for each of the 20 extent-set macros, 3 mW for each
   of the 6 context and buffer table macros, and 4 mW for each of the 4 staging
@@ -196,8 +196,7 @@ file                contents
   budgets in them are resolved against the mean clock arrival of that layout's
   registers, with the register nearest the mean as the reference pin.
 * The macros have typical views alone. Their delays and checks are derated
-  from the kit's corner spread (Skardu-RXR plan, Memories), and every figure
-  that rests on them is an estimate.
+  in every timing run from the kit's corner spread (Skardu-RXR plan, Memories).
 
 * Both view sets of release 1.0 were built by run r57, ``make signoff
   SIGNOFF_RELEASE=--release`` from an empty build folder on the release
@@ -302,6 +301,22 @@ Steps for the next metal ECO:
 #. A second metal change on top of this one starts from its routed slice
    (``METAL_FROZEN``), and the spares it used are no longer free.
 
+Limits of the analysis
+======================
+
+The analysis of every level stands on these limits:
+
+* The SRAMs have typical views alone, derated as the Skardu-RXR plan's
+  Memories section gives, so every timing and power figure that rests on them
+  is an estimate.
+* The SRAMs' power in the drop analysis is the specification's figure per
+  macro, not a measured one.
+* ASAP7 has no antenna rules, so the antenna check finds nothing to judge.
+* The DRC deck runs on a sample of windows that the sign-off command draws:
+  266 of the top's 1,326, 44 of the placement partition's 220 and 36 of the
+  slice's 176. The SRAMs have no layout there and are taken as their LEF
+  pins.
+
 Release 1.1
 ===========
 
@@ -318,7 +333,9 @@ off at every level with the same limits, and the hand-off views of the three.
   The placement partition's views and the top's netlist, SPEF, LEF and
   constraints are the same in both sets.
 * The base's outline, pins, macro places and partition budgets are those of
-  release 1.0, and so are the limits of the analysis listed under Release 1.0.
+  release 1.0.
+* Releases 1.1 and 1.0 derate the SRAMs less than the limits above give. The
+  integration notes in each release's own commit state its derate.
 * The base's layout differs from 1.0's by its spares and the placement and
   repair around them, so 1.0's views do not serve the base 1.1 design.
 
@@ -334,14 +351,3 @@ at every level with the same limits, and the hand-off views of each.
   views. The placement partition's views, every LEF and the top's netlist and
   constraints are the same in both.
 * The partition budgets are given above and are the same for both designs.
-* The rest of the analysis stands on these limits:
-
-  * The SRAMs have typical views alone. Every timing and power figure that
-    rests on them is an estimate, with 10% each way on their delays.
-  * The SRAMs' power in the drop analysis is the specification's figure per
-    macro, not a measured one.
-  * ASAP7 has no antenna rules, so the antenna check finds nothing to judge.
-  * The DRC deck runs on a sample of windows that the sign-off command draws:
-    266 of the top's 1,326, 44 of the placement partition's 220 and 36 of the
-    slice's 176. The SRAMs have no layout there and are taken as their LEF
-    pins.

@@ -30,18 +30,8 @@ changes the hub's latency assertion and the signal that feeds it alone: synthesi
 byte for byte, r62's routed top is proved equal to its RTL, and the command's lock, design, bench, coverage and
 mutant checks pass on it at every level that runs the top-level bench. The commits after it add the run's records
 and documents. CI passed on `a97e6ad` (24 of 24 steps, beside the run) and has not run on the later commits.
-Against release 1.1 the design changed in four ways, and every level was laid out again from synthesis:
 
-- A post that waited at the head of the hub's post intake goes ahead of the next header to its slice, so posts no
-  longer wait behind a run of headers and a new message's first packet can't overtake its post.
-- The placement partition passes over a dropped packet's beats at one a cycle, so dropped one-line packets no longer
-  halve the receive rate.
-- The hub's header-to-verdict assertion checks only headers that the slice takes at once, so it holds under legal
-  back-pressure.
-- The SRAM macros, which have typical views only, take the kit's corner spread in every timing run (Skardu-RXR plan,
-  Memories), and every timing figure below is an estimate for that reason.
-
-The route stages' unrouted-net check now exempts only nets whose pins abut (`make check-unrouted`). The design
+The route stages' unrouted-net check exempts only nets whose pins abut (`make check-unrouted`). The design
 holds three forms, each signed off at every level with the same limits: the base with spare cells, the stale-packet
 ECO made on it in all layers, and the same change made in metal alone from the slice's spares (`make metal`).
 `make handoff` writes the hand-off views of all three to `build/handoff/frozen`, `build/handoff/eco` and
@@ -72,7 +62,8 @@ leaves 409 (integration notes, Metal-only ECO).
 
 Releases 1.1 (commit `111ff2d`, run r61) and 1.0 (commit `fe33ef2`, run r57) stay buildable: `git checkout` of
 the commit and `make signoff SIGNOFF_RELEASE=--release` from an empty build folder rebuild either. Their builds read
-only their own commit, the installed tools and the kit. Both hold the faults above.
+only their own commit, the installed tools and the kit. Both hold faults that were mended later, as the records of
+runs r61 and r62 describe.
 
 Open (`signoff/pending` has no row):
 
@@ -88,7 +79,7 @@ Open (`signoff/pending` has no row):
   pointer without reset, numbered 101 in r56) stay open, as in r56. `make mutant-proofs` names the survivors of
   r56, whose numbers the new RTL changed in part, and was not run again; it failed there (one of seven proofs passed).
 
-- Weaknesses of the placement partition's testbench. Its model of the top now holds the top's request credits,
+- Weaknesses of the placement partition's testbench. Its model of the top holds the top's request credits,
   verdict slots, order FIFO and in-order verdict return, and its random runs go on into mixed traffic with
   configuration packets, slice drops, EXOKAY and error responses and B delays of 1 to 40 cycles. These stay open:
   - The mixed traffic has no run of its own, because the sign-off command takes at most 12 runs a bench.
@@ -97,10 +88,14 @@ Open (`signoff/pending` has no row):
     intake (4 entries, a depth that the plan leaves open) without response credits.
   - The replay runs compare every byte of `w_data`, masked bytes included, which is stricter than the specification.
 
-- Weaknesses of the top-level testbench's new checks:
-  - The hub's header-to-verdict assertion leaves out every header that the slice's stage A does not take at once,
-    not only those that wait for a completion-queue slot, so a stage A that stalled without cause would go unseen
-    there. The hub can't tell the two apart without a signal from the slice.
+- Weaknesses of the top-level testbench:
+  - The hub's header-to-verdict assertion checks a data header that arrives with the hub's intake and order FIFOs
+    empty, all request credits of its slice held, no request sent to that slice in the arrival cycle or the six
+    before, and a verdict credit held by the placement partition. It leaves out a header when a record of its slice
+    was in the top's record register or record FIFO in the arrival cycle or any of the 15 before, because stage A
+    may then wait for a completion-queue slot. A header that arrives while, or up to 15 cycles after, a record of
+    its slice waits at the top is therefore not checked, and a stage A that stalled without cause there would go
+    unseen.
   - The drop-rate checks count 1000 cycles after 200 cycles of settling. The 128-beat staging buffer can hide a
     shortfall in that window, so a rate between about 880 and 990 beats a kilocycle might pass.
 - The top's spare clusters hold no flop, so a late register at the top can't be made in metal alone, and the
@@ -111,8 +106,9 @@ Open (`signoff/pending` has no row):
 
 ## Targets and measured results
 
-From run r62 on commit `a97e6ad` and, for the bench, coverage and mutants, the checks on `e746775`. Timing and power
-figures rest on the SRAMs' typical views and are estimates.
+From run r62 on commit `a97e6ad` and, for the bench, coverage and mutants, the checks on `e746775`. The SRAM macros
+have typical views alone and take the kit's corner spread as derates in every timing run (Skardu-RXR plan,
+Memories), so every timing and power figure is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
