@@ -400,7 +400,10 @@ The sizes in the interface specification follow from the 11-cycle loop.
   slice's completion queue (14), the top's record FIFO (4) and one record in
   flight, 19 in all.
 * **Order FIFO, 64.** It covers the 11-cycle loop several times over. A full
-  order FIFO stalls the hub and loses nothing.
+  order FIFO stalls the hub and loses nothing. The placement partition's
+  32-entry descriptor queue keeps every packet until translation takes it
+  after its verdict, so at most 32 headers are in the order FIFO at once and
+  the FIFO never fills.
 * **Header intake, 4, and place verdict FIFO, 8.** Each covers the credit loop
   across one boundary (send register, receive register, free and credit
   registers) at one transfer a cycle.

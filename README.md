@@ -101,8 +101,6 @@ Open (`signoff/pending` has no row):
 - The top's spare clusters hold no flop, so a late register at the top can't be made in metal alone, and the
   slices' and placement partition's spare flops are off the scan chains.
 - CI takes about 37 minutes on this machine, above its 30-minute aim.
-- The plan sizes the hub's order FIFO at 64 entries, but the placement partition's 32-entry descriptor queue holds
-  every packet whose header is in it, so it never holds more than 32. The plan's Queue sizes section does not say so.
 
 ## Targets and measured results
 
