@@ -729,12 +729,15 @@ module tb;
   endtask
 
   // DROPS AT FULL RATE
-  // Plan, Throughput: the block takes one beat and one header a cycle, whatever the verdicts. Each feed
-  // offers one-line packets in every cycle to line-aligned buffers, with the host always ready, and must
-  // have at least DROP_RATE_MIN beats taken in DROP_WINDOW cycles. The count starts DROP_SETTLE cycles
-  // into the feed, so that less of a shortfall hides in the staging buffer.
-  localparam int DROP_WINDOW   = 1000;
-  localparam int DROP_SETTLE   = 200;
+  // Each feed offers a one-line packet in every cycle to line-aligned buffers, with the host always ready.
+  // Beats taken at the port can run up to 128 beats, the staging buffer, ahead of the reader, which is 13
+  // per kilocycle even over 10,000 cycles. The rate is taken instead from two accepted one-line markers,
+  // DROP_WINDOW packets apart, as the beats from the first marker up to the second over the cycles between
+  // their host writes. The stream is finished in order, and a reader that has fallen behind always has
+  // beats waiting, so the buffer's fill drops out. The two markers' latency from the reader to the host
+  // differs by a few cycles at most, so the error is under one beat per kilocycle.
+  localparam int DROP_SETTLE   = 200;     // packets ahead of the first marker
+  localparam int DROP_WINDOW   = 10000;   // packets from the first marker to the second
   localparam int DROP_RATE_MIN = 990;
 
   int drop_open[$];           // posted, valid entry, line 0 received
@@ -783,40 +786,60 @@ module tb;
     return send(id, offset, 1, generation, null);
   endfunction
 
+  // An accepted packet at the next line of slice 0's open message, and the host line it is written to
+  function automatic rx_packet drop_marker(output longint unsigned host_line);
+    int offset;
+
+    offset = drop_next_line[0];
+    drop_next_line[0]++;
+    host_line = (region(48) >> 6) + longint'(offset);
+    return send(drop_open[0], offset, 1, 1, null);
+  endfunction
+
   task automatic drop_feed(int feed);
     string names[5];
     string name;
-    rx_packet first;
-    rx_packet packet;
-    longint start;
+    rx_packet markers[$];
+    longint unsigned marker_lines[$];
+    longint unsigned host_line;
+    longint marker_sent[$];
+    longint written[$];
+    longint sent;
     longint beats;
+    longint cycles;
     int k;
 
     names = '{"duplicate", "idle", "translation_drop", "identical_pair", "one_duplicate_in_four"};
     name = {names[feed], "_rx_beats_per_kcycle"};
     wait_quiet(5000);
-    first = null;
-    start = -1;
-    beats = 0;
+    sent = 0;
     k = 0;
-    while (start < 0 || cycle - start < DROP_SETTLE + DROP_WINDOW) begin
+    while (written.size() < 2) begin
       while (mac.queue.size() < 8) begin
-        packet = drop_packet(feed, k);
-        if (k == 0)
-          first = packet;
+        if (k == DROP_SETTLE + DROP_WINDOW * markers.size() && markers.size() < 2) begin
+          markers.push_back(drop_marker(host_line));
+          marker_lines.push_back(host_line);
+          marker_sent.push_back(sent);
+          sent++;
+        end
+        void'(drop_packet(feed, k));
         k++;
+        sent++;
       end
       @(negedge clk);
-      if (start < 0 && first.done)
-        start = cycle;
-      if (start >= 0 && cycle - start == DROP_SETTLE)
-        beats = model.rx_beats;
+
+      // a marker is written once the model holds no line due at its address
+      if (written.size() < markers.size() && markers[written.size()].done
+          && !model.lines.exists(marker_lines[written.size()]))
+        written.push_back(cycle);
     end
-    beats = model.rx_beats - beats;
-    figure(name, beats, DROP_WINDOW);
-    if (beats < DROP_RATE_MIN)
-      bench_error($sformatf("%s: %0d beats taken in %0d cycles with one offered in every cycle, at least %0d expected",
-                            name, beats, DROP_WINDOW, DROP_RATE_MIN));
+
+    beats = marker_sent[1] - marker_sent[0];
+    cycles = written[1] - written[0];
+    figure(name, beats, cycles);
+    if (beats * 1000 < DROP_RATE_MIN * cycles)
+      bench_error($sformatf("%s: %0d beats finished in %0d cycles with one offered in every cycle, at least %0d per 1000 expected",
+                            name, beats, cycles, DROP_RATE_MIN));
   endtask
 
   task automatic drop_rates();
@@ -830,6 +853,7 @@ module tb;
     foreach (drop_open[s]) begin
       configure(48 + s, region(48 + s), (1 << 18) - 1, 1'b1);
       configure(52 + s, region(52 + s), (1 << 18) - 1, 1'b0);
+      // feeds 3 and 4 and the markers take about 3,300 lines of slice 0's message, so none completes
       item = post(drop_open[s], 48 + s, 4096, 1);
       void'(post(drop_untranslated[s], 52 + s, 4096, 2));
       void'(send(drop_open[s], 0, 1, 1, item));
@@ -2428,7 +2452,7 @@ module tb;
       reset_left = 16;
     if (test_name == "workload")
       cycle_limit = 40000;
-    if (test_name == "slice")
+    if (test_name == "slice" || test_name == "drops")
       cycle_limit = 150000;
 
     case (test_name)
