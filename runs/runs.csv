@@ -122,3 +122,5 @@ r62,rxr_slice_metal,a97e6ad,signoff,53.5,0.0,6.0,0,0,4842.5,"metal-only ECO, 23 
 r62,rxr_top_metal,a97e6ad,signoff,18.0,0.0,7.3,0,0,6633.3,"metal-only ECO top; whole run with record: SIGNOFF PASS, 30 passed; flat +2.1 ps setup"
 r62,ci,a97e6ad,route,,,,,0,,"CI from an empty build beside r62: 24 steps passed, 0 failed in 3011 s"
 r62,checks,e746775,signoff,,,,,,,"lock, design, bench, coverage and mutants of six levels on the assertion commit: all pass; slice 30/30, top 27/30"
+r63,bench,6d2fde5,bench,,,,,,,"drop rates from two markers' host writes 10,000 packets apart: five feeds at 1000; RTL of ee86783 reads 500, 500, 500, 500, 666 and a reader slowed to 63/64 reads 984 and fails"
+r63,checks,6d2fde5,signoff,,,,,,,"lock, design, bench, coverage and mutants of six levels: all pass; slice 30/30, top 27/30"

@@ -28,8 +28,9 @@ gives **SIGNOFF PASS** at all seven levels, and every one of the project's own s
 failed, in 160 minutes, with the layout steps made beforehand in the same build folder). Commit `e746775` then
 changes the hub's latency assertion and the signal that feeds it alone: synthesis gives the top's netlist of r62
 byte for byte, r62's routed top is proved equal to its RTL, and the command's lock, design, bench, coverage and
-mutant checks pass on it at every level that runs the top-level bench. The commits after it add the run's records
-and documents. CI passed on `a97e6ad` (24 of 24 steps, beside the run) and has not run on the later commits.
+mutant checks pass on it at every level that runs the top-level bench. Commit `6d2fde5` changes the top-level bench's
+drop-rate measurement alone (run r63), and the same checks pass on it at those six levels. The other commits after
+`e746775` add records and documents. CI passed on `a97e6ad` (24 of 24 steps, beside run r62) and has not run on the later commits.
 
 The route stages' unrouted-net check exempts only nets whose pins abut (`make check-unrouted`). The design
 holds three forms, each signed off at every level with the same limits: the base with spare cells, the stale-packet
@@ -67,7 +68,7 @@ runs r61 and r62 describe.
 
 Open (`signoff/pending` has no row):
 
-- Surviving mutants that leave the bars met (run r62, with the assertion commit's checks). Slice and both ECO slices
+- Surviving mutants that leave the bars met (runs r62 and r63). Slice and both ECO slices
   94 (control) and top 29 (the same change in `u_slice3`): a clock gate's reset input stuck off, argued hidden by
   the reset in r56. Top 25: proved hidden by any reset of 16 cycles or more in r56. Top 14: the order FIFO's full
   compare off by two, argued equivalent in r62, because the placement partition's 32-entry descriptor queue keeps at
@@ -96,17 +97,15 @@ Open (`signoff/pending` has no row):
     may then wait for a completion-queue slot. A header that arrives while, or up to 15 cycles after, a record of
     its slice waits at the top is therefore not checked, and a stage A that stalled without cause there would go
     unseen.
-  - The drop-rate checks count 1000 cycles after 200 cycles of settling. The 128-beat staging buffer can hide a
-    shortfall in that window, so a rate between about 880 and 990 beats a kilocycle might pass.
 - The top's spare clusters hold no flop, so a late register at the top can't be made in metal alone, and the
   slices' and placement partition's spare flops are off the scan chains.
 - CI takes about 37 minutes on this machine, above its 30-minute aim.
 
 ## Targets and measured results
 
-From run r62 on commit `a97e6ad` and, for the bench, coverage and mutants, the checks on `e746775`. The SRAM macros
-have typical views alone and take the kit's corner spread as derates in every timing run (Skardu-RXR plan,
-Memories), so every timing and power figure is an estimate.
+From run r62 on commit `a97e6ad` and, for the bench, coverage and mutants, the checks on `6d2fde5` (run r63; the
+placement partition's from r62). The SRAM macros have typical views alone and take the kit's corner spread as
+derates in every timing run (Skardu-RXR plan, Memories), so every timing and power figure is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -117,7 +116,7 @@ Memories), so every timing and power figure is an estimate.
 | DRC and LVS | pass | every level and every ECO level pass (DRC on the windows that the command draws: top 266 of 1,326, place 44 of 220, slice 36 of 176) | r62 |
 | receive throughput | >= 990 beats/kcycle | 1000; placement partition's bench 1000 | bench `+test=workload`, r62 |
 | same-message headers | >= 990 /kcycle | 1000; placement partition's header output 1000 | bench `+test=workload`, r62 |
-| dropped one-line packets (five feeds) | >= 990 beats/kcycle | 1000 in each | bench `+test=drops`, r62 |
+| dropped one-line packets (five feeds) | >= 990 beats/kcycle | 1000 in each, over 10,000 packets between two markers' host writes | bench `+test=drops`, r63 |
 | distinct messages (plan) | 1000 two slices, 500 one slice | 1000, 500 | bench `+test=workload`, `+test=slice` |
 | header to verdict | <= 11 cycles | 10 cycles | hub assertion, bench |
 | ready after reset | <= 300 cycles | 282 | bench `+test=reset_traffic` |
@@ -130,8 +129,8 @@ Memories), so every timing and power figure is an estimate.
 | layers | partitions M6, top M7, grid M8-M9 | as set | floorplan check, sign-off |
 | static IR drop | 1% each partition, 2% top, 3% in all | slice 0.37%, place 0.35%, top 1.49% on VDD and 1.45% on VSS at the pins; 1.85% in all at worst, in all three designs | r62, `make targets`, `targets-ir-eco`, `targets-ir-metal` |
 | top power at the workload | none | estimate: 283.41 mW, of it 263.34 mW in the macros | r62 |
-| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r62, checks on `e746775` |
-| mutants | 85% of 30, 70% of 20 control | slice and both ECO slices 30/30 (19/20 control), place 27/30 (18/20 control, by its own testbench), top and both ECO tops 27/30 (20/20 control) | checks on `e746775`; survivors above |
+| coverage | 90% lines and branches | 100% lines at every level, branches 98.98% to 100% | r62, r63 |
+| mutants | 85% of 30, 70% of 20 control | slice and both ECO slices 30/30 (19/20 control), place 27/30 (18/20 control, by its own testbench), top and both ECO tops 27/30 (20/20 control) | r62, r63; survivors above |
 | equivalence, last netlist | proved | every level's routed netlist, the ECO slice's and the metal ECO slice's: equal; the top's also to `e746775` | r62, CI |
 | scan shift, every chain | pass | 8 chains, all three designs | r62, `scan-shift`, `scan-shift-eco`, `scan-shift-metal` |
 | all-layer ECO, frozen layout | ports, pins, outline, tree and placement kept | 0 changes, 15 cells added | r62 |
