@@ -300,9 +300,13 @@ mutant-proofs:
 # CI
 # Every step runs, and one that fails fails the whole. A step whose name stands as a row of signoff/pending counts
 # as open.
-CI_STEPS = lock $(addprefix checks-,$(LEVELS)) xcheck $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
-	scan-shift flat-timing $(addprefix early-,$(LEVELS)) check-floorplan check-kept-registers eco equiv-eco-rxr_slice \
-	scan-shift-eco metal equiv-metal-rxr_slice scan-shift-metal
+# The steps run in two lanes side by side, the checks of the RTL and the layout with the steps that read it, which
+# share no file. Each lane keeps its own order.
+CI_RTL_STEPS = lock $(addprefix checks-,$(LEVELS)) xcheck
+CI_LAYOUT_STEPS = $(addprefix flow-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) scan-shift flat-timing \
+	$(addprefix early-,$(LEVELS)) check-floorplan check-kept-registers eco equiv-eco-rxr_slice scan-shift-eco metal \
+	equiv-metal-rxr_slice scan-shift-metal
+CI_STEPS = $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 
 check-floorplan: $(foreach level,$(FLOW_LEVELS),$(call placed,$(level)))
 	@script=$$(ls scripts/check_floorplan.* 2> /dev/null | head -n 1); \
@@ -316,7 +320,17 @@ check-unrouted: build/rxr_slice/route/result.sha
 
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
-	@for step in $(CI_STEPS); do \
+	@$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_RTL_STEPS)" & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LAYOUT_STEPS)"; \
+	wait
+	@missing=0; for step in $(CI_STEPS); do \
+	    test -f build/ci/$$step.result || { echo "missing: $$step"; missing=$$((missing + 1)); }; \
+	done; \
+	passed=$$(grep -lx 'passed\|open' build/ci/*.result | wc -l); failed=$$(grep -lx failed build/ci/*.result | wc -l); \
+	echo "$$passed passed, $$failed failed, $$missing missing"; test $$failed -eq 0 && test $$missing -eq 0
+
+ci-lane:
+	@for step in $(CI_LANE); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then result=passed; \
 	    elif grep -q "^$$step[[:space:]]" signoff/pending 2> /dev/null; then result=open; \
@@ -324,8 +338,7 @@ ci:
 	    echo "$$result" > build/ci/$$step.result; \
 	    echo "$$result: $$step ($$(( $$(date +%s) - start )) s)"; \
 	done
-	@passed=$$(grep -lx 'passed\|open' build/ci/*.result | wc -l); failed=$$(grep -lx failed build/ci/*.result | wc -l); \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+.PHONY: ci-lane
 
 # ECO
 # The frozen RTL and bench stay as they are. eco-rtl copies rtl/ and tb/ to build/eco and applies, in name order,
