@@ -1,5 +1,5 @@
-r63: drop rates measured at the host over 10,000 packets
-==========================================================
+r63: drop rates measured at the host over 10,000 packets, and CI in two lanes
+=============================================================================
 
 The drops run of the top-level testbench ends with five feeds of one-line
 packets offered in every cycle. Each feed counted the beats taken at the
@@ -66,3 +66,14 @@ Coverage reads 100% of lines at every level and 98.98% to 99.72% of branches.
 The survivors are those of run r62. The placement partition has a testbench
 of its own, which this change does not touch, and its checks were not run
 again.
+
+CI
+--
+
+``make ci`` ran its 24 steps one after another in about 37 minutes. From
+``9e763dc`` the sign-off checks of the RTL run in one lane and the layout with
+the steps that read it in another, side by side. ``.ci/run`` on ``9e763dc``,
+with an empty home and build folder, passed all 24 steps in 1701 s:
+``checks-rxr_top`` took 616 s in the first lane, and the second lane's flows
+took 67 s, 517 s and 242 s. With a step name that neither lane runs, the
+summary reports it missing and fails.

@@ -124,3 +124,4 @@ r62,ci,a97e6ad,route,,,,,0,,"CI from an empty build beside r62: 24 steps passed,
 r62,checks,e746775,signoff,,,,,,,"lock, design, bench, coverage and mutants of six levels on the assertion commit: all pass; slice 30/30, top 27/30"
 r63,bench,6d2fde5,bench,,,,,,,"drop rates from two markers' host writes 10,000 packets apart: five feeds at 1000; RTL of ee86783 reads 500, 500, 500, 500, 666 and a reader slowed to 63/64 reads 984 and fails"
 r63,checks,6d2fde5,signoff,,,,,,,"lock, design, bench, coverage and mutants of six levels: all pass; slice 30/30, top 27/30"
+r63,ci,9e763dc,route,,,,,0,,"CI in two lanes from an empty build: 24 steps passed, 0 failed, 0 missing in 1701 s"

@@ -30,7 +30,8 @@ changes the hub's latency assertion and the signal that feeds it alone: synthesi
 byte for byte, r62's routed top is proved equal to its RTL, and the command's lock, design, bench, coverage and
 mutant checks pass on it at every level that runs the top-level bench. Commit `6d2fde5` changes the top-level bench's
 drop-rate measurement alone (run r63), and the same checks pass on it at those six levels. The other commits after
-`e746775` add records and documents. CI passed on `a97e6ad` (24 of 24 steps, beside run r62) and has not run on the later commits.
+`e746775` add records and documents, and `9e763dc` runs CI in two lanes. CI passed on `9e763dc` (24 of 24 steps,
+in 1701 s from an empty build folder) and has not run on the later commits, which change documents alone.
 
 The route stages' unrouted-net check exempts only nets whose pins abut (`make check-unrouted`). The design
 holds three forms, each signed off at every level with the same limits: the base with spare cells, the stale-packet
@@ -99,7 +100,6 @@ Open (`signoff/pending` has no row):
     unseen.
 - The top's spare clusters hold no flop, so a late register at the top can't be made in metal alone, and the
   slices' and placement partition's spare flops are off the scan chains.
-- CI takes about 37 minutes on this machine, above its 30-minute aim.
 
 ## Targets and measured results
 
@@ -163,7 +163,8 @@ check of each level's last netlist against its RTL, the scan shift simulation, f
 the levels, the early sign-off checks on each placed layout, the project's own floorplan and
 register checks, the stale-packet ECO on the routed slice with its equivalence check and scan
 shift, and the same change made in metal alone from the slice's spare cells (`make metal`) with its
-equivalence check and scan shift. A step that fails counts as open when its name stands in
+equivalence check and scan shift. The sign-off checks of the RTL and the layout steps run in two lanes
+side by side, about 28 minutes in all on this machine. A step that fails counts as open when its name stands in
 `signoff/pending`.
 
 `make signoff` runs outside CI, and `make signoff SIGNOFF_RELEASE=--release` applies the release bars. It builds
